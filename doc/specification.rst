@@ -1,0 +1,163 @@
+Specification
+=============
+
+pucch_rx receives NR PUCCH format 2 on four beam-space streams and decodes 3 to 11 bits of uplink control information (UCI) per allocation. It estimates the channel and the residual interference covariance on the DMRS, solves per-PRB interference-rejection combining (IRC) weights with one shared Cholesky engine, combines the data REs, and searches all codewords of the (32,K) Reed-Muller code for max-log LLRs. It is one flat block on one clock (``clk``, 941 ps). The ports, packet formats, registers and status codes are in :doc:`interface`. The arithmetic below is bit-exact: the reference model (``model/pucch_model.py``) implements it, and the testbench compares every egress beat with the model.
+
+Arithmetic conventions
+----------------------
+
+All values are two's complement integers. ``rs(x, s)`` is rounding half up, ``(x + 2^(s-1)) >> s`` with an arithmetic shift, for s > 0. It is ``x`` for s = 0 and ``x << -s`` for s < 0. ``sat_n`` clamps to the signed n-bit range, and ``ssat_n`` to the symmetric range ±(2^(n-1) - 1). A complex product is formed exactly and then each of its parts is rounded and saturated on its own. ``conj`` is the complex conjugate.
+
+Data flow
+---------
+
+================  ==================================================================================================
+Unit              Function
+================  ==================================================================================================
+pucch_ingress     Skid buffer, packet framing, RE assembly from two beats, subcarrier and symbol counters, DMRS and data split, padding of short packets and cutting of long ones
+pucch_regs        Configuration packets, registers, the descriptor queue, the start state and acknowledgements
+pucch_sched       RE slots, allocation records in data-packet order, ring counters and memory arbitration
+pucch_seqgen      Gold sequence start states for every symbol of a descriptor (DMRS and scrambling)
+pucch_chest       Least-squares estimates on the DMRS, the per-PRB estimate sum and the residual covariance, ring writes
+pucch_chol        Diagonal loading, Cholesky factor, forward and back substitution, weight normalization
+pucch_rebuf       The four RE banks and their port arbitration
+pucch_combine     IRC combining, exponent removal, QPSK soft bits, descrambling, soft combining into 32 values
+pucch_search      Masks, 32-point fast Hadamard transform, per-bit max trees, running maxima, LLRs
+pucch_egress      Acknowledgement and result queues, packet formatter, skid buffer
+================  ==================================================================================================
+
+Every allocation moves through the units in order, and no allocation overtakes another. A PRB-hop is the set of REs of one PRB that share one weight vector: one symbol of a one-symbol allocation or of a hopping allocation, or both symbols of a two-symbol allocation without hopping.
+
+Sequences
+---------
+
+The Gold sequence c(n) is that of TS 38.211 section 5.2.1 with N_C = 1600. A sequence state is the pair of 31-bit registers (x1, x2) whose bit i holds x1(n+i) and x2(n+i). The output bit is ``x1[0] ^ x2[0]``. One step shifts both right and enters ``x1[3] ^ x1[0]`` and ``x2[3] ^ x2[2] ^ x2[1] ^ x2[0]`` at bit 30.
+
+The DMRS of symbol l of the allocation follows TS 38.211 section 6.4.1.3.2 with c_init = (2^17 (14 n_s + l_0 + l + 1)(2 N_ID^0 + 1) + 2 N_ID^0) mod 2^31, where n_s is the slot number and l_0 the first symbol. DMRS RE m of a hop whose lowest PRB is common resource block n_CRB uses c(2m') and c(2m'+1) with m' = 4 n_CRB + m. Its value is (1 - 2c(2m')) + j(1 - 2c(2m'+1)), so the 1/sqrt(2) of the standard is left out. The DMRS state of symbol l therefore starts at n = 1600 + 8 n_CRB.
+
+Scrambling follows TS 38.211 section 6.3.2.5.1 with c_init = n_RNTI 2^15 + n_ID, over E = 16 nPRB nSymb bits. Symbol 1 starts at bit 16 nPRB, so its state starts at n = 1600 + 16 nPRB.
+
+pucch_seqgen computes the four start states (DMRS and scrambling, two symbols) from a descriptor by jump-ahead with GF(2) matrix powers. It must deliver them within 16 cycles of the descriptor's acceptance. The states are kept with the descriptor in the queue and in the allocation record, so that combining uses the states of its own allocation however many descriptors have arrived since.
+
+Channel estimation
+------------------
+
+The DMRS REs are subcarriers 3m+1 of each PRB, four per PRB and symbol. The samples of one DMRS RE are y_i (i = 0 to 3, 16-bit I and Q). With the DMRS value c of the RE, the least-squares estimate is ``p_i = y_i · conj(c)``, exactly, in 17 bits.
+
+For each PRB and symbol, two differences are formed from the DMRS REs t = 0 to 3: ``d_0 = p(t=0) - p(t=1)`` and ``d_1 = p(t=2) - p(t=3)`` (18 bits). The residual covariance of the PRB and symbol is the exact sum ``R = d_0 d_0^H + d_1 d_1^H``, kept as four real diagonal values R_ii and six complex values R_ik with i > k. This is frequency smoothing over pairs of DMRS REs: the desired signal, which is flat over two adjacent DMRS REs, cancels, and the residual holds noise and interference. The estimate sum is ``S_i = sum over t of p_i(t)`` (19 bits per symbol, 20 bits over two symbols).
+
+The covariance is stored in block floating point. The exponent e_R is the smallest e >= 0 for which ``max_i(R_ii) >> e`` is below 2^13. Each part v of R is stored as ``sat_15(rs(v, e_R))``. In a two-symbol allocation without hopping, the second symbol reads the first symbol's entry, forms ``m << e_R`` for each stored mantissa m, adds its own exact R, and normalizes the sum again. The estimate sum is kept exactly in the estimate ring.
+
+Cholesky engine
+---------------
+
+For each PRB-hop, with P DMRS REs (4, or 8 for two symbols without hopping) and Q difference pairs (2, or 4), and the registers captured with the allocation:
+
+1. Estimate: ``h_i = sat_16(rs(S_i, log2(2P)))``.
+2. Loading: ``lambda = max(trace >> LOAD_SHIFT, LOAD_FLOOR)`` where trace is the sum of the four diagonal mantissas. The working matrix is ``a_ii = sat_24((m_ii + lambda) << 8)`` and ``a_ik = m_ik << 8``, and the right-hand side is ``g_i = h_i << 8``.
+3. Reciprocal square root of a value d (taken as 1 when below 1): let b be its bit length, s = b - 14 if that is even, else b - 15, and q = d >> s (d << -s for negative s), so that q lies in [2^13, 2^15). The table value is ``T = RSQRT[q >> 7]`` with ``RSQRT[x] = round(2^22 / sqrt(128 (x + 0.5)))`` for x = 64 to 255, rounded half up. Then 1/sqrt(d) is close to ``T · 2^(-22 - s/2)``, and the shift of the column is ``sh = 18 + s/2``.
+4. For column j = 0 to 3: ``T_j, sh_j`` from a_jj. ``l_ij = sat_17(rs(a_ij · T_j, sh_j))`` for i > j and ``u_j = sat_24(rs(g_j · T_j, sh_j))``. Then for every k > j and i >= k: ``a_ik = sat_24(a_ik - rs(l_ij · conj(l_kj), 8))`` (real part only on the diagonal), and for every i > j: ``g_i = sat_24(g_i - rs(l_ij · u_j, 8))``.
+5. Back substitution for j = 3 down to 0: ``w_j = sat_24(rs(u_j · T_j, sh_j))``, then for every i < j: ``u_i = sat_24(u_i - rs(w_j · conj(l_ji), 8))``.
+6. Normalization: e_w is the smallest e >= 0 for which every part of every w_j, shifted right by e, lies in [-2^13, 2^13). The weight mantissas are ``sat_15(rs(w_j, e_w))``.
+7. Combine shift: ``sigma = e_R - e_w + SOFT_SHIFT - log2(Q)``, an 8-bit signed value.
+
+The diagonal of L is never formed: the factor uses 1/sqrt(d_j) directly, so the solution is that of the loaded matrix with each pivot replaced by ``1/(T_j 2^(-22 - s_j/2))^2``, which differs from the pivot by less than 0.5%. The steps within one column are independent of each other, and the engine can order them freely, but each update must use the values of the previous column. The dependent chain of one problem is four table look-ups, four column scalings, three column updates and four back-substitution steps with their updates.
+
+Combining
+---------
+
+Data RE k of an allocation (k = 0 to 8 nPRB nSymb - 1, symbol by symbol, subcarriers ascending, DMRS REs skipped) is combined with the weights w of its PRB-hop: ``z = sum over i of y_i · conj(w_i)``, exact (33 bits). The soft bits of the two QPSK bits of RE k are ``ssat_10(rs(Re z, sigma))`` for bit 2k and ``ssat_10(rs(Im z, sigma))`` for bit 2k+1, a positive value meaning a likely zero. A soft bit is negated when the scrambling bit c(2k) or c(2k+1) is one. Bit index e is added into value ``e mod 32`` (TS 38.212 section 5.4.3, rate matching for small block lengths), and each of the 32 sums is finally ``ssat_12`` of its exact total. Values that receive no bit (E = 16) are zero.
+
+Combining keeps one running scrambling state for each symbol. Within one symbol the PRBs are taken in ascending order, so each state advances by two bits per data RE.
+
+Metric search
+-------------
+
+The code is that of TS 38.212 section 5.3.3.3, with coded bit n = sum over j < K of a_j M(n, j) mod 2. The basis is split in two. Bits a_1 to a_5 select a row of a 32-point Hadamard transform: row n of the code is placed at FHT input ``v(n) = sum over j = 1..5 of M(n, j) 2^(j-1)``, which is a permutation of 0 to 31. Bits a_6 to a_10 form a mask index ``mask = sum over j = 6..10 of a_j 2^(j-6)``, and a_0 is the sign.
+
+For each mask the input is ``t(v(n)) = S_n`` negated where the mask bit ``sum over j of a_j M(n, j)`` for j = 6 to 10 is one, and the transform gives ``C(u) = sum over v of t(v) (-1)^popcount(u & v)``. The metric of codeword (a_0, u, mask) is ``C(u)`` for a_0 = 0 and ``-C(u)`` for a_0 = 1. Codewords with a nonzero bit at index K or above (u >= 2^(K-1) for K below 6, mask >= 2^(K-6) for K of 6 or more, every nonzero mask for K below 7) are excluded, which is the same as giving them the most negative metric.
+
+For each bit j below K, M0_j and M1_j are the largest metrics over the codewords with a_j = 0 and a_j = 1. Then ``LLR_j = ssat_16((M0_j - M1_j) / 2)``, where the division is exact because two metrics always differ by an even number. The LLRs do not depend on the order in which equal metrics are found, so no tie rule is needed. A bit whose two values give the same set of metrics gets an LLR of zero: with E = 16 and K = 11, columns 0 and 10 of the basis are equal on the sixteen coded bits, so LLR_0 and LLR_10 are both zero.
+
+The search takes 32 cycles per UCI for L = 1, one mask per cycle, and ceil(32/L) cycles for L masks a cycle. The masks are taken in ascending order. The running maxima are the only state that is carried from one mask to the next.
+
+Memories
+--------
+
+=================  ====================  ========  =======================================================================
+Instance group     Macro                 Words     Contents
+=================  ====================  ========  =======================================================================
+RE banks 0 to 3    fakeram_256x128       256x128   Data REs, one RE of four streams a word, in the layout of the ingress beats (beat 2n in bits 63:0)
+Estimate ring      fakeram7_64x256       64x256    One entry per PRB-hop
+Covariance ring    fakeram7_128x64       128x64    Four words per PRB-hop, 32 entries
+=================  ====================  ========  =======================================================================
+
+Each bank holds two RE slots of 128 words. An allocation of at most 128 data REs (nPRB nSymb at most 16) takes one slot, and a larger one takes both slots of a bank. Slots are taken in ring order 0 to 7 (slot 2b and 2b+1 in bank b), and a large allocation skips an odd slot to start on a bank. Data RE k of an allocation is written at word ``base + k``. Eight slots cover the time from the first data beat to the last combine read of one-PRB allocations at one result every 32 cycles.
+
+PRB-hops are numbered in the order in which channel estimation first writes them. PRB-hop n uses estimate entry n mod 64 and covariance entry n mod 32 (words 4(n mod 32) to 4(n mod 32)+3). A covariance entry is released when the Cholesky engine has read it, and an estimate entry when combining has read its weights.
+
+Covariance entry, words 0 to 3 (15-bit fields from bit 0 up, e_R in bits 63:60 of word 0 and bit 60 of word 1):
+
+====  =========================================================
+Word  Fields
+====  =========================================================
+0     R00, R11, R22, R33, e_R[3:0]
+1     Re R10, Im R10, Re R20, Im R20, e_R[4]
+2     Re R21, Im R21, Re R30, Im R30
+3     Re R31, Im R31, Re R32, Im R32
+====  =========================================================
+
+Estimate entry, written by channel estimation: the estimate sums in bits 159:0 (20 bits each, Re S0, Im S0, Re S1 and so on), Q = 4 in bit 160, LOAD_SHIFT in 164:161, LOAD_FLOOR in 176:165 and SOFT_SHIFT in 181:177. After the Cholesky engine: the weight mantissas in bits 119:0 (15 bits each, Re w0, Im w0, Re w1 and so on), sigma in 127:120, and h in bits 255:128 (16 bits each, in the same order).
+
+Every macro has one port and no write mask. The arbitration is fixed: on a bank an ingress write wins over a combine read, on the covariance ring channel estimation wins over the Cholesky engine, and on the estimate ring channel estimation wins over the Cholesky engine, which wins over combining. Channel estimation needs at most eight covariance and two estimate accesses per PRB and symbol (24 cycles), and the Cholesky engine five reads and one write per PRB-hop, so no requester waits longer than the 24 cycles of one PRB.
+
+Rates
+-----
+
+==============  ============================================================================================
+Unit            Required rate
+==============  ============================================================================================
+pucch_ingress   One beat a cycle, one RE every two cycles
+pucch_seqgen    All four states of a descriptor within 16 cycles
+pucch_chest     One DMRS RE every six cycles, and a closed PRB every 24 cycles
+pucch_chol      One PRB-hop every 24 cycles, reads and writes included (16 PRBs, two symbols, hopping)
+pucch_combine   One data RE every three cycles sustained. The plan is one RE every two cycles
+pucch_search    One UCI every ceil(32/L) cycles, back to back, from a double-buffered input
+==============  ============================================================================================
+
+A one-PRB, one-symbol allocation takes 26 ingress beats, so back-to-back traffic of that shape is bound by the search at 32 cycles a UCI. Larger allocations are bound by ingress.
+
+Internal interfaces
+-------------------
+
+Streams between units use valid and ready with the AXI4-Stream rule. A memory requester drives ``req``, ``we``, ``addr`` and ``wdata`` and sees ``gnt`` in the same cycle. Read data is valid on ``rdata`` in the cycle after a granted read, and the requester holds its request until it is granted.
+
+==========================  ===================================================================================================
+Interface                   Contents
+==========================  ===================================================================================================
+regs to seqgen              Slot, first symbol, nSymb, hopping, both lowest CRBs, nPRB, N_ID^0, n_RNTI, n_ID
+seqgen to regs              DMRS state of symbols 0 and 1, scrambling state of symbols 0 and 1 (62 bits each)
+ingress to chest            One DMRS RE: 128-bit samples, PRB (0 to 15), DMRS index in the PRB (0 to 3), symbol (0 or 1), a first-of-symbol flag, the symbol's DMRS state, nPRB, nSymb, hopping and the captured registers. Chest may hold ready low when it has no ring entry
+ingress to rebuf            Bank write of one data RE: bank, address and 128-bit word
+sched to combine            Allocation records in data-packet order: tag, status, K, nPRB, nSymb, hopping, slot base, both scrambling states, and whether the record is decoded
+combine to search           32 soft values (12 bits), K, tag, status and the decoded flag
+search to egress            Up to 11 LLRs (16 bits), K, tag, status and the decoded flag
+regs to egress              Acknowledgements: tag, status and type
+chest, chol, combine        PRB-hop counters in sched: taken and closed (chest), solved (chol), consumed (combine)
+==========================  ===================================================================================================
+
+Records that are not decoded (``REJECTED``, ``NO_DESCRIPTOR``, ``OVERFLOW``) pass through combine and search without work, so that results keep data-packet order. ``SHORT`` and ``LONG`` allocations are decoded in full, and egress sends only their header.
+
+Clock, reset and test
+---------------------
+
+clk is the only functional clock, and shift mode runs it at 10 ns. Each unit has its own clock gate (``pucch_icg``) at the root of its subtree, and the gate's enable comes from a register beside it, computed one cycle ahead from the unit's own state and the valid signals of its inputs. The synchronized reset is ORed into every enable, so gated registers see every reset edge. The input registers of each unit's handshake stay on the ungated clock. The test enable of every gate is scan_en.
+
+rst_n passes the two-stage synchronizer pucch_rst_sync, which is the only register with an asynchronous input and is not in a scan chain. Every other register resets synchronously, so every register has a scan equivalent. While the synchronized reset is asserted, one gate at each port holds s_axis_tready and m_axis_tvalid low.
+
+A stage budget at the slow corner leaves about 718 ps of logic after routing: 941 ps less 28 ps of uncertainty, about 50 ps of OCV, about 115 ps for the scan flip-flop and 30 ps of skew. Synthesis should see no stage over about 620 ps. Every multiplier of 12 bits or more has two stages. The FHT has two butterfly stages a cycle, and the max trees two compare-select levels a cycle. The running-maximum loop holds a single compare-select between registers.
+
+Sizing
+------
+
+The parameter ``MASKS_PER_CYCLE`` (L) is 1 by default and may be 2. The cell count per unit at the first synthesis, and the choice of L from it, are recorded in ``runs/``.
