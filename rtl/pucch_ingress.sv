@@ -1,0 +1,418 @@
+module pucch_ingress (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  input  logic [63:0]  s_axis_tdata,
+  input  logic         s_axis_tvalid,
+  input  logic         s_axis_tlast,
+  input  logic         s_axis_tuser,
+  output logic         s_axis_tready,
+  output logic         activity,
+
+  output logic         config_valid,
+  input  logic         config_ready,
+  output logic [63:0]  config_data,
+  output logic         config_first,
+  output logic         config_last,
+
+  input  logic         queue_empty,
+  input  logic         queue_placeholder,
+  input  logic [7:0]   queue_tag,
+  input  logic [3:0]   queue_context,
+  input  logic [3:0]   queue_prb_last,
+  input  logic         queue_two_symbols,
+  input  logic         queue_hopping,
+  input  logic [3:0]   queue_k,
+  input  logic [3:0]   queue_load_shift,
+  input  logic [11:0]  queue_load_floor,
+  input  logic [4:0]   queue_soft_shift,
+  output logic         queue_pop,
+  input  logic         overflow_pending,
+  output logic         overflow_take,
+
+  output logic         slot_large,
+  input  logic         slot_free,
+  input  logic [2:0]   slot_index,
+  output logic         slot_take,
+
+  input  logic         entry_space,
+  output logic         entry_push,
+  output logic [7:0]   entry_tag,
+  output logic [7:0]   entry_status,
+  output logic [3:0]   entry_k,
+  output logic [4:0]   entry_prb_count,
+  output logic         entry_two_symbols,
+  output logic         entry_hopping,
+  output logic [2:0]   entry_slot,
+  output logic         entry_decoded,
+  output logic [3:0]   entry_context,
+
+  input  logic         status_space,
+  output logic         status_push,
+  output logic         status_short,
+  output logic         status_long,
+
+  output logic         pilot_valid,
+  input  logic         pilot_ready,
+  output logic [127:0] pilot_sample,
+  output logic [3:0]   pilot_prb,
+  output logic [1:0]   pilot_index,
+  output logic         pilot_symbol,
+  output logic         pilot_first,
+  output logic [3:0]   pilot_context,
+  output logic [4:0]   pilot_prb_count,
+  output logic         pilot_two_symbols,
+  output logic         pilot_hopping,
+  output logic [3:0]   pilot_load_shift,
+  output logic [11:0]  pilot_load_floor,
+  output logic [4:0]   pilot_soft_shift,
+
+  output logic         write_valid,
+  output logic [1:0]   write_bank,
+  output logic [7:0]   write_addr,
+  output logic [127:0] write_data
+);
+
+  localparam logic [2:0] IDLE = 3'd0;
+  localparam logic [2:0] CONFIG = 3'd1;
+  localparam logic [2:0] DATA = 3'd2;
+  localparam logic [2:0] PAD = 3'd3;
+  localparam logic [2:0] DISCARD = 3'd4;
+
+  localparam logic [7:0] NO_TAG = 8'd255;
+  localparam logic [7:0] REJECTED = 8'h10;
+  localparam logic [7:0] NO_DESCRIPTOR = 8'h11;
+  localparam logic [7:0] OVERFLOW = 8'h12;
+
+  logic        ready_q;
+  logic        port_ready;
+  logic        port_valid;
+  logic [65:0] port_beat;
+
+  logic [65:0] fifo_beat [0:2];
+  logic [1:0]  fifo_write;
+  logic [1:0]  fifo_read;
+  logic [1:0]  fifo_count;
+  logic [1:0]  fifo_count_next;
+
+  logic        enable_q;
+  logic        gated_clk;
+
+  logic [2:0]  state;
+  logic [2:0]  state_next;
+  logic        take;
+  logic        step;
+  logic        head_valid;
+  logic [63:0] head_data;
+  logic        head_last;
+  logic        head_user;
+  logic [63:0] beat;
+  logic        start_data;
+
+  logic [3:0]  alloc_prb_last;
+  logic        alloc_two_symbols;
+  logic        alloc_hopping;
+  logic [3:0]  alloc_context;
+  logic [2:0]  alloc_slot;
+  logic [3:0]  alloc_load_shift;
+  logic [11:0] alloc_load_floor;
+  logic [4:0]  alloc_soft_shift;
+
+  logic        half;
+  logic [3:0]  subcarrier;
+  logic [3:0]  prb;
+  logic        symbol;
+  logic [7:0]  data_index;
+  logic [63:0] low_beat;
+
+  logic        is_pilot;
+  logic [1:0]  pilot_number;
+  logic        final_beat;
+  logic        pilot_blocked;
+  logic        step_ok;
+
+  // port registers
+  assign port_ready = ready_q & ~rst;
+  assign s_axis_tready = port_ready;
+
+  always_ff @(posedge clk) begin
+    port_valid <= s_axis_tvalid & port_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_ready) begin
+      port_beat <= {s_axis_tuser, s_axis_tlast, s_axis_tdata};
+    end
+  end
+
+  // skid fifo
+  always_ff @(posedge clk) begin
+    if (port_valid) begin
+      fifo_beat[fifo_write] <= port_beat;
+    end
+  end
+
+  assign fifo_count_next = fifo_count + {1'b0, port_valid} - {1'b0, take};
+
+  // ready is registered, so it allows for one beat in the port register and one more on the pins
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fifo_write <= 2'd0;
+      fifo_read <= 2'd0;
+      fifo_count <= 2'd0;
+      ready_q <= 1'b1;
+    end else begin
+      if (port_valid) begin
+        fifo_write <= (fifo_write == 2'd2) ? 2'd0 : fifo_write + 2'd1;
+      end
+      if (take) begin
+        fifo_read <= (fifo_read == 2'd2) ? 2'd0 : fifo_read + 2'd1;
+      end
+      fifo_count <= fifo_count_next;
+      ready_q <= ({1'b0, fifo_count_next} + {2'b00, port_ready} <= 3'd2) && (state_next != PAD);
+    end
+  end
+
+  assign head_valid = (fifo_count != 2'd0);
+  assign head_data = fifo_beat[fifo_read][63:0];
+  assign head_last = fifo_beat[fifo_read][64];
+  assign head_user = fifo_beat[fifo_read][65];
+
+  // clock gate
+  assign activity = rst | port_valid | head_valid | (state == PAD) | pilot_valid | write_valid;
+
+  always_ff @(posedge clk) begin
+    enable_q <= activity;
+  end
+
+  pucch_icg gate (
+    .clk(clk),
+    .enable(enable_q),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  // position in the allocation
+  always_comb begin
+    is_pilot = (subcarrier == 4'd1) | (subcarrier == 4'd4) | (subcarrier == 4'd7) | (subcarrier == 4'd10);
+    case (subcarrier)
+      4'd1: pilot_number = 2'd0;
+      4'd4: pilot_number = 2'd1;
+      4'd7: pilot_number = 2'd2;
+      default: pilot_number = 2'd3;
+    endcase
+    final_beat = half & (subcarrier == 4'd11) & (prb == alloc_prb_last) & (symbol == alloc_two_symbols);
+    pilot_blocked = half & is_pilot & pilot_valid & ~pilot_ready;
+    step_ok = ~pilot_blocked & (~final_beat | status_space);
+    beat = (state == PAD) ? 64'd0 : head_data;
+  end
+
+  // packet framing
+  always_comb begin
+    state_next = state;
+    take = 1'b0;
+    step = 1'b0;
+    start_data = 1'b0;
+    config_valid = 1'b0;
+    config_first = (state == IDLE);
+    config_last = head_last;
+    config_data = head_data;
+    queue_pop = 1'b0;
+    overflow_take = 1'b0;
+    slot_large = queue_two_symbols & queue_prb_last[3];
+    slot_take = 1'b0;
+    entry_push = 1'b0;
+    entry_tag = NO_TAG;
+    entry_status = overflow_pending ? OVERFLOW : NO_DESCRIPTOR;
+    entry_k = 4'd0;
+    entry_prb_count = {1'b0, queue_prb_last} + 5'd1;
+    entry_two_symbols = queue_two_symbols;
+    entry_hopping = queue_hopping;
+    entry_slot = slot_index;
+    entry_decoded = 1'b0;
+    entry_context = queue_context;
+    status_push = 1'b0;
+    status_short = 1'b0;
+    status_long = 1'b0;
+
+    case (state)
+      IDLE: begin
+        if (head_valid && head_user) begin
+          config_valid = 1'b1;
+          if (config_ready) begin
+            take = 1'b1;
+            state_next = head_last ? IDLE : CONFIG;
+          end
+        end else if (head_valid && queue_empty) begin
+          if (entry_space) begin
+            entry_push = 1'b1;
+            overflow_take = overflow_pending;
+            take = 1'b1;
+            state_next = head_last ? IDLE : DISCARD;
+          end
+        end else if (head_valid && queue_placeholder) begin
+          entry_tag = queue_tag;
+          entry_status = REJECTED;
+          if (entry_space) begin
+            entry_push = 1'b1;
+            queue_pop = 1'b1;
+            take = 1'b1;
+            state_next = head_last ? IDLE : DISCARD;
+          end
+        end else if (head_valid) begin
+          entry_tag = queue_tag;
+          entry_status = 8'h00;
+          entry_k = queue_k;
+          entry_decoded = 1'b1;
+          if (entry_space && slot_free && !pilot_valid) begin
+            entry_push = 1'b1;
+            queue_pop = 1'b1;
+            slot_take = 1'b1;
+            take = 1'b1;
+            start_data = 1'b1;
+            state_next = head_last ? PAD : DATA;
+          end
+        end
+      end
+
+      CONFIG: begin
+        if (head_valid) begin
+          config_valid = 1'b1;
+          if (config_ready) begin
+            take = 1'b1;
+            state_next = head_last ? IDLE : CONFIG;
+          end
+        end
+      end
+
+      DATA: begin
+        if (head_valid && step_ok) begin
+          take = 1'b1;
+          step = 1'b1;
+          if (final_beat) begin
+            status_push = 1'b1;
+            status_long = ~head_last;
+            state_next = head_last ? IDLE : DISCARD;
+          end else if (head_last) begin
+            state_next = PAD;
+          end
+        end
+      end
+
+      PAD: begin
+        if (step_ok) begin
+          step = 1'b1;
+          if (final_beat) begin
+            status_push = 1'b1;
+            status_short = 1'b1;
+            state_next = IDLE;
+          end
+        end
+      end
+
+      default: begin
+        if (head_valid) begin
+          take = 1'b1;
+          state_next = head_last ? IDLE : DISCARD;
+        end
+      end
+    endcase
+  end
+
+  // allocation of the current data packet
+  always_ff @(posedge gated_clk) begin
+    if (start_data) begin
+      alloc_prb_last <= queue_prb_last;
+      alloc_two_symbols <= queue_two_symbols;
+      alloc_hopping <= queue_hopping;
+      alloc_context <= queue_context;
+      alloc_slot <= slot_index;
+      alloc_load_shift <= queue_load_shift;
+      alloc_load_floor <= queue_load_floor;
+      alloc_soft_shift <= queue_soft_shift;
+    end
+  end
+
+  // resource element assembly
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      state <= IDLE;
+      half <= 1'b0;
+      subcarrier <= 4'd0;
+      prb <= 4'd0;
+      symbol <= 1'b0;
+      data_index <= 8'd0;
+      pilot_valid <= 1'b0;
+      write_valid <= 1'b0;
+    end else begin
+      state <= state_next;
+      write_valid <= 1'b0;
+      if (pilot_valid && pilot_ready) begin
+        pilot_valid <= 1'b0;
+      end
+
+      if (start_data) begin
+        half <= 1'b1;
+        subcarrier <= 4'd0;
+        prb <= 4'd0;
+        symbol <= 1'b0;
+        data_index <= 8'd0;
+      end else if (step && !half) begin
+        half <= 1'b1;
+      end else if (step) begin
+        half <= 1'b0;
+        if (is_pilot) begin
+          pilot_valid <= 1'b1;
+        end else begin
+          write_valid <= 1'b1;
+          data_index <= data_index + 8'd1;
+        end
+        if (subcarrier == 4'd11) begin
+          subcarrier <= 4'd0;
+          if (prb == alloc_prb_last) begin
+            prb <= 4'd0;
+            symbol <= ~symbol;
+          end else begin
+            prb <= prb + 4'd1;
+          end
+        end else begin
+          subcarrier <= subcarrier + 4'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (start_data || (step && !half)) begin
+      low_beat <= beat;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (step && half && is_pilot) begin
+      pilot_sample <= {beat, low_beat};
+      pilot_prb <= prb;
+      pilot_index <= pilot_number;
+      pilot_symbol <= symbol;
+      pilot_first <= (prb == 4'd0) && (subcarrier == 4'd1);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (step && half && !is_pilot) begin
+      write_data <= {beat, low_beat};
+      write_bank <= alloc_slot[2:1];
+      write_addr <= {alloc_slot[0] | data_index[7], data_index[6:0]};
+    end
+  end
+
+  assign pilot_context = alloc_context;
+  assign pilot_prb_count = {1'b0, alloc_prb_last} + 5'd1;
+  assign pilot_two_symbols = alloc_two_symbols;
+  assign pilot_hopping = alloc_hopping;
+  assign pilot_load_shift = alloc_load_shift;
+  assign pilot_load_floor = alloc_load_floor;
+  assign pilot_soft_shift = alloc_soft_shift;
+
+endmodule

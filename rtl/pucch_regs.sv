@@ -1,0 +1,402 @@
+module pucch_regs #(
+  parameter int CONTEXTS = 12
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         activity_in,
+  output logic         activity,
+
+  input  logic         config_valid,
+  output logic         config_ready,
+  input  logic [63:0]  config_data,
+  input  logic         config_first,
+  input  logic         config_last,
+
+  output logic         queue_empty,
+  output logic         queue_placeholder,
+  output logic [7:0]   queue_tag,
+  output logic [3:0]   queue_context,
+  output logic [3:0]   queue_prb_last,
+  output logic         queue_two_symbols,
+  output logic         queue_hopping,
+  output logic [3:0]   queue_k,
+  output logic [3:0]   queue_load_shift,
+  output logic [11:0]  queue_load_floor,
+  output logic [4:0]   queue_soft_shift,
+  input  logic         queue_pop,
+  output logic         overflow_pending,
+  input  logic         overflow_take,
+
+  output logic         ack_valid,
+  input  logic         ack_ready,
+  output logic [7:0]   ack_tag,
+  output logic [7:0]   ack_status,
+  output logic [2:0]   ack_type,
+
+  output logic         request_valid,
+  input  logic         request_ready,
+  output logic [7:0]   request_slot,
+  output logic [3:0]   request_first_symbol,
+  output logic         request_two_symbols,
+  output logic         request_hopping,
+  output logic [8:0]   request_start_crb,
+  output logic [8:0]   request_second_crb,
+  output logic [4:0]   request_prb_count,
+  output logic [15:0]  request_dmrs_id,
+  output logic [15:0]  request_rnti,
+  output logic [9:0]   request_scrambling_id,
+  input  logic         states_valid,
+  input  logic [61:0]  states_dmrs0,
+  input  logic [61:0]  states_dmrs1,
+  input  logic [61:0]  states_scrambling0,
+  input  logic [61:0]  states_scrambling1,
+
+  input  logic [3:0]   dmrs_context,
+  input  logic         dmrs_symbol,
+  output logic [61:0]  dmrs_state,
+  input  logic [3:0]   scrambling_context,
+  output logic [61:0]  scrambling_state0,
+  output logic [61:0]  scrambling_state1,
+
+  input  logic         slot_release
+);
+
+  localparam logic [7:0] OK = 8'h00;
+  localparam logic [7:0] BAD_FIELD = 8'h01;
+  localparam logic [7:0] QUEUE_FULL = 8'h02;
+  localparam logic [7:0] NOT_STARTED = 8'h03;
+  localparam logic [7:0] BAD_LENGTH = 8'h04;
+  localparam logic [7:0] BAD_FIRST = 8'h05;
+  localparam logic [7:0] BAD_TYPE = 8'h06;
+  localparam logic [7:0] BAD_ADDRESS = 8'h07;
+  localparam logic [7:0] RESERVED_TAG = 8'h08;
+  localparam logic [7:0] NO_TAG = 8'd255;
+
+  localparam logic [2:0] TYPE_WRITE = 3'd0;
+  localparam logic [2:0] TYPE_DESCRIPTOR = 3'd1;
+  localparam logic [2:0] TYPE_START = 3'd2;
+
+  localparam logic [3:0] LAST_CONTEXT = 4'(CONTEXTS - 1);
+  localparam logic [4:0] CONTEXT_COUNT = 5'(CONTEXTS);
+
+  logic        enable_q;
+  logic        gated_clk;
+  logic        release_q;
+
+  // configuration state
+  logic        started;
+  logic [15:0] overflow;
+  logic [3:0]  load_shift;
+  logic [11:0] load_floor;
+  logic [4:0]  soft_shift;
+
+  // packet in progress
+  logic [62:0] first_q;
+  logic        first_ok_q;
+  logic        later_first_q;
+  logic [1:0]  beats_q;
+
+  // descriptor queue
+  logic        entry_placeholder [0:3];
+  logic [7:0]  entry_tag [0:3];
+  logic [3:0]  entry_context [0:3];
+  logic [3:0]  entry_prb_last [0:3];
+  logic        entry_two_symbols [0:3];
+  logic        entry_hopping [0:3];
+  logic [3:0]  entry_k [0:3];
+  logic [3:0]  entry_load_shift [0:3];
+  logic [11:0] entry_load_floor [0:3];
+  logic [4:0]  entry_soft_shift [0:3];
+  logic [1:0]  queue_head;
+  logic [1:0]  queue_tail;
+  logic [2:0]  queue_count;
+
+  // allocation contexts
+  logic [61:0] context_dmrs0 [0:CONTEXTS-1];
+  logic [61:0] context_dmrs1 [0:CONTEXTS-1];
+  logic [61:0] context_scrambling0 [0:CONTEXTS-1];
+  logic [61:0] context_scrambling1 [0:CONTEXTS-1];
+  logic [3:0]  context_next;
+  logic [3:0]  context_fill;
+  logic [4:0]  context_count;
+  logic [4:0]  requests_pending;
+  logic        context_free;
+
+  // decode
+  logic [62:0] first_word;
+  logic        first_ok;
+  logic [2:0]  kind;
+  logic [7:0]  tag;
+  logic        later_first;
+  logic        two_beats;
+  logic        descriptor;
+  logic        queue_full;
+  logic        fault;
+  logic [7:0]  status;
+  logic        enqueue;
+  logic        accept_ok;
+  logic        finishing;
+  logic        resources;
+  logic        done;
+  logic [3:0]  address;
+
+  logic [3:0]  prb_last;
+  logic        two_symbols;
+  logic        hopping;
+  logic [3:0]  first_symbol;
+  logic [7:0]  slot;
+  logic [8:0]  start_crb;
+  logic [8:0]  second_crb;
+  logic [3:0]  k;
+
+  // clock gate
+  assign activity = rst | activity_in | (requests_pending != 5'd0) | slot_release;
+
+  always_ff @(posedge clk) begin
+    enable_q <= activity;
+    release_q <= slot_release & ~rst;
+  end
+
+  pucch_icg gate (
+    .clk(clk),
+    .enable(enable_q),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  // descriptor fields of the first beat
+  assign prb_last = first_q[51:48];
+  assign two_symbols = first_q[47];
+  assign hopping = first_q[46];
+  assign first_symbol = first_q[45:42];
+  assign slot = first_q[41:34];
+  assign start_crb = first_q[33:25];
+  assign second_crb = first_q[24:16];
+  assign k = first_q[15:12];
+
+  always_comb begin
+    fault = 1'b0;
+    if ((k < 4'd3) || (k > 4'd11)) begin
+      fault = 1'b1;
+    end
+    if ({1'b0, first_symbol} + {4'd0, two_symbols} >= 5'd14) begin
+      fault = 1'b1;
+    end
+    if ({1'b0, start_crb} + {6'd0, prb_last} >= 10'd275) begin
+      fault = 1'b1;
+    end
+    if (hopping && ({1'b0, second_crb} + {6'd0, prb_last} >= 10'd275)) begin
+      fault = 1'b1;
+    end
+    if (slot > 8'd159) begin
+      fault = 1'b1;
+    end
+    if (hopping && !two_symbols) begin
+      fault = 1'b1;
+    end
+  end
+
+  // status of the packet at its last beat
+  always_comb begin
+    first_word = config_first ? config_data[62:0] : first_q;
+    first_ok = config_first ? config_data[63] : first_ok_q;
+    kind = first_word[62:60];
+    tag = first_word[59:52];
+    address = first_word[51:48];
+    later_first = ~config_first & (later_first_q | config_data[63]);
+    two_beats = ~config_first & (beats_q == 2'd1);
+    descriptor = first_ok & (kind == TYPE_DESCRIPTOR);
+    queue_full = (queue_count == 3'd4) | (overflow != 16'd0);
+    enqueue = descriptor & started & ~queue_full;
+
+    if (!first_ok) begin
+      status = BAD_FIRST;
+    end else if (descriptor) begin
+      if (!started) begin
+        status = NOT_STARTED;
+      end else if (queue_full) begin
+        status = QUEUE_FULL;
+      end else if (later_first) begin
+        status = BAD_FIRST;
+      end else if (!two_beats) begin
+        status = BAD_LENGTH;
+      end else if (tag == NO_TAG) begin
+        status = RESERVED_TAG;
+      end else if (fault) begin
+        status = BAD_FIELD;
+      end else begin
+        status = OK;
+      end
+    end else if (later_first) begin
+      status = BAD_FIRST;
+    end else if (kind > TYPE_START) begin
+      status = BAD_TYPE;
+    end else if (!config_first) begin
+      status = BAD_LENGTH;
+    end else if ((kind == TYPE_WRITE) && (address > 4'd2)) begin
+      status = BAD_ADDRESS;
+    end else begin
+      status = OK;
+    end
+
+    accept_ok = enqueue & (status == OK);
+  end
+
+  // handshakes
+  assign context_free = (context_count < CONTEXT_COUNT);
+  assign finishing = config_valid & config_last;
+  assign resources = ~accept_ok | (request_ready & context_free);
+  assign config_ready = ~config_last | (ack_ready & resources);
+  assign ack_valid = finishing & resources;
+  assign done = finishing & ack_ready & resources;
+  assign ack_tag = first_ok ? tag : NO_TAG;
+  assign ack_status = status;
+  assign ack_type = kind;
+
+  assign request_valid = finishing & accept_ok & ack_ready & context_free;
+  assign request_slot = slot;
+  assign request_first_symbol = first_symbol;
+  assign request_two_symbols = two_symbols;
+  assign request_hopping = hopping;
+  assign request_start_crb = start_crb;
+  assign request_second_crb = second_crb;
+  assign request_prb_count = {1'b0, prb_last} + 5'd1;
+  assign request_dmrs_id = config_data[15:0];
+  assign request_rnti = config_data[47:32];
+  assign request_scrambling_id = config_data[57:48];
+
+  // packet capture
+  always_ff @(posedge gated_clk) begin
+    if (config_valid && config_ready && config_first) begin
+      first_q <= config_data[62:0];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      first_ok_q <= 1'b0;
+      later_first_q <= 1'b0;
+      beats_q <= 2'd0;
+    end else if (config_valid && config_ready) begin
+      if (config_first) begin
+        first_ok_q <= config_data[63];
+        later_first_q <= 1'b0;
+        beats_q <= 2'd1;
+      end else begin
+        later_first_q <= later_first;
+        if (beats_q != 2'd3) begin
+          beats_q <= beats_q + 2'd1;
+        end
+      end
+    end
+  end
+
+  // registers, start state and overflow count
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      started <= 1'b0;
+      overflow <= 16'd0;
+      load_shift <= 4'd5;
+      load_floor <= 12'd64;
+      soft_shift <= 5'd2;
+    end else begin
+      if (done && first_ok && (kind == TYPE_START) && (status == OK)) begin
+        started <= 1'b1;
+      end
+      if (done && first_ok && (kind == TYPE_WRITE) && (status == OK)) begin
+        case (address)
+          4'd0: load_shift <= first_word[3:0];
+          4'd1: load_floor <= first_word[11:0];
+          default: soft_shift <= first_word[4:0];
+        endcase
+      end
+      if (done && descriptor && started && queue_full) begin
+        if (overflow != 16'hffff) begin
+          overflow <= overflow + 16'd1;
+        end
+      end else if (overflow_take && (overflow != 16'd0)) begin
+        overflow <= overflow - 16'd1;
+      end
+    end
+  end
+
+  assign overflow_pending = (overflow != 16'd0);
+
+  // descriptor queue
+  always_ff @(posedge gated_clk) begin
+    if (done && enqueue) begin
+      entry_placeholder[queue_tail] <= (status != OK);
+      entry_tag[queue_tail] <= tag;
+      entry_context[queue_tail] <= context_next;
+      entry_prb_last[queue_tail] <= prb_last;
+      entry_two_symbols[queue_tail] <= two_symbols;
+      entry_hopping[queue_tail] <= hopping;
+      entry_k[queue_tail] <= k;
+      entry_load_shift[queue_tail] <= load_shift;
+      entry_load_floor[queue_tail] <= load_floor;
+      entry_soft_shift[queue_tail] <= soft_shift;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      queue_head <= 2'd0;
+      queue_tail <= 2'd0;
+      queue_count <= 3'd0;
+    end else begin
+      if (done && enqueue) begin
+        queue_tail <= queue_tail + 2'd1;
+      end
+      if (queue_pop) begin
+        queue_head <= queue_head + 2'd1;
+      end
+      queue_count <= queue_count + {2'd0, done & enqueue} - {2'd0, queue_pop};
+    end
+  end
+
+  assign queue_empty = (queue_count == 3'd0);
+  assign queue_placeholder = entry_placeholder[queue_head];
+  assign queue_tag = entry_tag[queue_head];
+  assign queue_context = entry_context[queue_head];
+  assign queue_prb_last = entry_prb_last[queue_head];
+  assign queue_two_symbols = entry_two_symbols[queue_head];
+  assign queue_hopping = entry_hopping[queue_head];
+  assign queue_k = entry_k[queue_head];
+  assign queue_load_shift = entry_load_shift[queue_head];
+  assign queue_load_floor = entry_load_floor[queue_head];
+  assign queue_soft_shift = entry_soft_shift[queue_head];
+
+  // allocation contexts, taken at acceptance and returned when combine frees the slot
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      context_next <= 4'd0;
+      context_fill <= 4'd0;
+      context_count <= 5'd0;
+      requests_pending <= 5'd0;
+    end else begin
+      if (request_valid && request_ready) begin
+        context_next <= (context_next == LAST_CONTEXT) ? 4'd0 : context_next + 4'd1;
+      end
+      if (states_valid) begin
+        context_fill <= (context_fill == LAST_CONTEXT) ? 4'd0 : context_fill + 4'd1;
+      end
+      context_count <= context_count + {4'd0, request_valid & request_ready} - {4'd0, release_q};
+      requests_pending <= requests_pending + {4'd0, request_valid & request_ready} - {4'd0, states_valid};
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (states_valid) begin
+      context_dmrs0[context_fill] <= states_dmrs0;
+      context_dmrs1[context_fill] <= states_dmrs1;
+      context_scrambling0[context_fill] <= states_scrambling0;
+      context_scrambling1[context_fill] <= states_scrambling1;
+    end
+  end
+
+  assign dmrs_state = dmrs_symbol ? context_dmrs1[dmrs_context] : context_dmrs0[dmrs_context];
+  assign scrambling_state0 = context_scrambling0[scrambling_context];
+  assign scrambling_state1 = context_scrambling1[scrambling_context];
+
+endmodule

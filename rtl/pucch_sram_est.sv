@@ -1,0 +1,19 @@
+module pucch_sram_est (
+  input  logic         clk,
+  input  logic         req,
+  input  logic         we,
+  input  logic [5:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata
+);
+
+  fakeram7_64x256 macro (
+    .rd_out(rdata),
+    .addr_in(addr),
+    .we_in(we),
+    .wd_in(wdata),
+    .clk(clk),
+    .ce_in(req)
+  );
+
+endmodule

@@ -1,0 +1,44 @@
+#!/bin/sh
+# Builds the control-path bench and runs its scenarios against the model.
+# STUBS=dir replaces the units that are not in rtl/ by the modules in dir (headers and a data fold are compared then).
+set -e
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=${BUILD:-$root/build/ctrl}
+mkdir -p "$build"
+cd "$root"
+
+units="pucch_seqgen pucch_chest pucch_chol pucch_combine pucch_search"
+files="tb/cells/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv tb/models/fakeram7_128x64.sv"
+mode=""
+for unit in $units; do
+  if [ -n "$STUBS" ]; then
+    files="$files $STUBS/$unit.sv"
+    mode="--stubs"
+  else
+    files="$files rtl/$unit.sv"
+  fi
+done
+files="$files $(grep -v '^#' tests/unit/ctrl/ctrl_files.txt | tr '\n' ' ') tests/unit/ctrl/ctrl_tb.sv"
+
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module ctrl_tb \
+  --Mdir "$build/obj" -o ctrl_tb $files > "$build/verilator.log" 2>&1 || { tail -30 "$build/verilator.log"; exit 1; }
+
+status=0
+runs=${RUNS:-"smoke 1 20 70;smoke 2 0 100;smoke 3 50 30;stream 1 0 100"}
+old_ifs=$IFS
+IFS=';'
+set -- $runs
+IFS=$old_ifs
+for run in "$@"; do
+  set -- $run
+  name="$1-$2"
+  python3 tests/unit/ctrl/ctrl_vectors.py generate --scenario "$1" --seed "$2" --out "$build/$name.hex"
+  "$build/obj/ctrl_tb" +stimulus="$build/$name.hex" +gap="$3" +ready="$4" +verilator+seed+"$2" > "$build/$name.log" 2>&1 || true
+  if python3 tests/unit/ctrl/ctrl_vectors.py check $mode --scenario "$1" --seed "$2" --out "$build/$name.hex" --log "$build/$name.log"; then
+    echo "PASS $name"
+  else
+    echo "FAIL $name"
+    status=1
+  fi
+done
+exit $status
