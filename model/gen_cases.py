@@ -423,8 +423,8 @@ def errors():
     # orphan, short and long packets
     orphan = case.random_descriptor(2, 1, 0)
     case.data(orphan)
-    for shortfall in (47, 1, 13):
-        desc = case.random_descriptor(2, 1, 0)
+    for n_symb, hopping, shortfall in ((1, 0, 47), (1, 0, 1), (2, 1, 13), (2, 0, 150), (2, 1, 90)):
+        desc = case.random_descriptor(4, n_symb, hopping)
         case.descriptor(desc)
         words = case.data_words(desc)
         case.packet(0, words[:len(words) - shortfall])
@@ -568,8 +568,8 @@ def resets():
     case.write_files()
 
 
-def stream():
-    case = Case("stream", 6)
+def large():
+    case = Case("large", 6)
     case.ready(100)
     case.start()
     case.drain()
@@ -631,7 +631,7 @@ def workload():
 
 
 RUNS = {"shapes": shapes, "codes": codes, "errors": errors, "registers": registers, "reset": resets,
-        "stream": stream, "mixed": mixed, "hopping": hopping, "workload": workload}
+        "large": large, "mixed": mixed, "hopping": hopping, "workload": workload}
 
 
 def main(names):

@@ -205,6 +205,10 @@ module pucch_rx_tb;
     int need;
     bit header_read = 1'b0;
 
+    if (test_name == "") begin
+      finish_run("no +test=NAME given");
+      return;
+    end
     file = $fopen({"tests/cases/", test_name, ".stim"}, "r");
     if (file == 0) begin
       finish_run({"cannot read tests/cases/", test_name, ".stim"});
@@ -269,9 +273,7 @@ module pucch_rx_tb;
   initial begin
     real high_ns;
     real low_ns;
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "shapes";
-    end
+    void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", period_ns));
     high_ns = real'(int'(period_ns * 1000.0) / 2) / 1000.0;
     low_ns = period_ns - high_ns;

@@ -1,0 +1,138 @@
+Verification
+============
+
+The top-level testbench ``pucch_rx_tb`` (``tb/pucch_rx_tb.sv``) drives the ingress port of one ``pucch_rx`` instance from a case file, applies back-pressure on the egress port, and compares every egress beat with the streams that the reference model (``model/pucch_model.py``) gives for the same packets. It sees the design through its ports only. The bench is written from :doc:`interface` and :doc:`specification`, and it is independent of the RTL.
+
+Cases
+-----
+
+``model/gen_cases.py`` writes two files per run into ``tests/cases/``, with fixed seeds, so the files are reproducible and are committed with the generator. Each file begins with a comment line that names the generator. Both are plain text with hexadecimal fields, read by ``$fgets`` and ``$sscanf``.
+
+The stimulus file ``NAME.stim`` has a header line (watchdog cycles, ingress stall limit, first and last result of the throughput measurement, cycles-per-UCI limit) and then one operation a line:
+
+==========  ==================================  ==========================================================================
+Operation   Argument                            Meaning
+==========  ==================================  ==========================================================================
+0  beat     gap, ``tlast``, ``tuser``           Offer one ingress beat after the given number of idle cycles
+1  wait     cycles                              Hold ``s_axis_tvalid`` low
+2  drain    acknowledgements, results           Wait until that much egress of the current reset segment has been taken
+3  reset    length, trigger                     Pull ``rst_n`` low for the given number of cycles
+4  mark     marker                              Open or close the stall window or the idle window
+5  ready    percent, hold                       Set the egress ready pattern
+==========  ==================================  ==========================================================================
+
+The expected file ``NAME.expect`` lists acknowledgements and result beats in order, each with its reset segment, its ``tlast``, and for result beats the number of acknowledgements of the segment that must have left before the result header (the descriptor's own acknowledgement, and at least the ``RESET`` status).
+
+Samples are synthesized, not recorded. Each allocation carries a random message through the (32,K) code, rate matching and scrambling into QPSK, with the DMRS on subcarriers 3m+1, a random four-stream channel per hop with a phase slope across the PRBs, one QPSK interferer 6 dB below the signal, and white noise 18 dB below it. Some allocations use other levels to reach the saturation and loading corners: near full scale, a few LSBs, and all zeros. The generator counts how many bits the model decodes wrongly, which only happens where the code cannot separate two bits (K = 11 at E = 16) or at the low SNR and extreme register cases. The model's LLRs are always the expected values, right or wrong.
+
+Driver and monitor
+------------------
+
+The clock period comes from ``+period_ns`` (0.941 ns in sign-off). Every input of the design is changed on the falling edge, and every output is sampled there, so that no race with the rising edge is possible. ``s_axis_tready`` and ``m_axis_tvalid`` must come from registers for this to hold, which :doc:`interface` requires.
+
+The driver offers beats with the gaps of the stimulus file and never withdraws a beat. The egress ready pattern is a pseudo-random draw from a fixed LFSR, held for a given number of cycles, and ``m_axis_tready`` is forced high during reset and in the first cycle after it, so that an egress access is offered there.
+
+A reset operation can be triggered in three ways:
+
+========  ===========================================================================================================
+Trigger   Behaviour
+========  ===========================================================================================================
+stream    ``rst_n`` falls while the source keeps offering beats. Up to two more beats can be taken before the reset takes effect, so the generator places this cut inside a data packet with enough beats left that the outcome (one ``NO_DESCRIPTOR`` result for the tail) does not depend on where the cut falls
+egress    The ingress source pauses, the bench takes acknowledgements and one result header, holds ``m_axis_tready`` low to keep that result packet open, then resets. The tail of the ingress packet is offered from the first cycle of reset on
+hold      The ingress source pauses and the reset starts at once
+========  ===========================================================================================================
+
+The bench models the two-stage synchronizer from the ports, so it knows the cycles in which the reset is in effect. Egress beats taken before that belong to the old segment, later ones to the new segment.
+
+Checks
+------
+
+=============================  ==============================================================================================================
+Check                          Rule
+=============================  ==============================================================================================================
+Acknowledgements               Every beat with ``m_axis_tuser`` high equals the next expected acknowledgement of the segment and has ``tlast``
+Results                        Every beat with ``m_axis_tuser`` low equals the next expected result beat, including ``tlast``
+Order                          A result header leaves only after the acknowledgements that it needs. The two kinds are otherwise free to interleave
+Packet integrity               ``m_axis_tuser`` does not change inside a packet
+Egress handshake               A beat offered with ``m_axis_tready`` low stays unchanged until it is taken, except when a reset takes effect
+Reset segments                 After every reset the first egress packet is the ``RESET`` status. Output of a segment cut by a reset must be a prefix of the segment's expected streams, and a packet cut by the reset may end without ``tlast``
+Ports in reset                 ``s_axis_tready`` and ``m_axis_tvalid`` are low in every cycle in which the synchronized reset is asserted
+First cycle after reset        ``s_axis_tready`` is high in the first cycle after the synchronized reset ends
+Completion                     At the end every expected beat of the last segment has been taken, and no further beat follows for 200 cycles
+Ingress stalls                 In a stall window, cycles with ``s_axis_tvalid`` high and ``s_axis_tready`` low inside data packets, outside reset, do not exceed the run's limit
+Cycles per UCI                 Between two given result headers of the last segment, the mean spacing does not exceed the run's limit
+Watchdog                       A run ends with a failure after its watchdog cycles (three times the nominal length plus a margin), and every wait for egress or for a reset has its own limit
+=============================  ==============================================================================================================
+
+A run prints each mismatch with its cycle and the received and expected words, stops after 20, and ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line. A missing case file or a missing ``+test`` fails.
+
+Runs
+----
+
+Every run starts with ``rst_n`` low for at least eight cycles and sends a start packet before its first descriptor, except where the run tests the closed block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 12 18
+
+   * - Plusargs
+     - Contents
+     - Review items
+     - Interface rules
+   * - ``test=shapes``
+     - Every shape: 1 to 16 PRBs, one symbol, two symbols, and two symbols with hopping, with the hops at CRB 0 and at the top of the band (274 for one PRB). Random K and identities, two descriptors queued ahead of their data in some cases, and signal levels from zero to full scale. Ingress gaps on 12% of the beats, egress ready 60% and later 40% in runs of eight cycles.
+     - None
+     - Packets, data packets, pairing
+   * - ``test=codes``
+     - K = 3 to 11 at E = 16, 32, 64 and 512 with realistic samples, then eight directed cases whose best word in the (32,11) superset has a bit at index K or above set (the generator proves this with the model at K = 11), including the a_0 and a_10 twins at E = 16.
+     - R1
+     - Result packets
+   * - ``test=errors``
+     - Closed block (descriptor, data, write, start twice), a rejected descriptor between good ones, every field fault, a second hop that is ignored without hopping, the reserved tag, descriptors of one and three beats, a later beat with bit 63, several faults at once, configuration packets without bit 63 (one of them a descriptor, which must not be queued), reserved types, unknown addresses, writes and starts of two beats, an orphan packet, short packets of one and two symbols (from one beat long to 150 beats short), long packets (1 and 30 extra beats), later data beats with ``tuser`` high, and queue overflow, both with a full queue and with the count held while the queue drains.
+     - R5, S1, S3, S5
+     - Pairing and errors, status priority
+   * - ``test=registers``
+     - Writes between descriptors and while an allocation is in flight, extreme values of every register (``SOFT_SHIFT`` from -16 to 15, ``LOAD_FLOOR`` 0 and 4095, ``LOAD_SHIFT`` 0 and 15) with ignored upper bits and junk in ignored fields, writes to unknown addresses, and saturating and all-zero samples.
+     - None
+     - Configuration registers
+   * - ``test=reset``
+     - Writes before the start packet and their loss at reset, a stream reset inside a data packet, the slip case (descriptors A and B, data A cut by an egress-triggered reset with a result open, descriptor C and data B before the start packet, then new traffic), a reset between the two beats of a descriptor, and a reset while idle with a descriptor queued, whose data and an orphan packet after the start packet must get ``NO_DESCRIPTOR``.
+     - R6, R7, S2, S5
+     - Reset, closed block
+   * - ``test=large``
+     - Six back-to-back 16-PRB, two-symbol hopping allocations, hops alternating between CRB 0 and 259, no gaps, egress always ready. Figure ``large_stall_cycles``, limit 0.
+     - R4, R11
+     - Rates
+   * - ``test=mixed``
+     - One 16-PRB, two-symbol hopping allocation followed by ten one-PRB, one-symbol allocations, no gaps, egress always ready. Figures ``mixed_stall_cycles`` (limit 92) and ``mixed_uci_cycles`` over results 2 to 10 (limit 32).
+     - R9
+     - Rates
+   * - ``test=hopping``
+     - Twelve back-to-back one-PRB, two-symbol hopping allocations at starting CRB 274, each descriptor directly ahead of its data, with new n_RNTI, n_ID, N_ID^0 and slot on every UCI. Figure ``hopping_stall_cycles``, limit 0.
+     - R2, R3
+     - Rates, sequences
+   * - ``test=workload``
+     - An idle window of 3,000 cycles after the start packet, then 160 back-to-back one-PRB, one-symbol allocations, each descriptor directly ahead of its data, egress always ready. Figures ``uci_cycles`` (results 16 to 159, limit 32), ``idle_start_ns``, ``idle_end_ns``, ``load_start_ns`` and ``load_end_ns``.
+     - R2, R3, S4
+     - Rates
+
+Every run also prints ``FIGURE cycles``. The stall limit of ``test=mixed`` follows from the rates: a 26-beat UCI is searched in 32 cycles, so ingress must wait six cycles per one-PRB UCI once the RE slots are full, and one search time is allowed for the large allocation ahead of them.
+
+The idle and load windows of ``test=workload`` feed the power check. The idle window runs with the clock toggling, the block open and no traffic. The load window lies between the result headers over which ``uci_cycles`` is measured.
+
+Running
+-------
+
+``make cases`` runs the generator, and ``make sim`` (``tb/run.sh``) builds the bench with Verilator from ``rtl/*.sv``, ``tb/models/*.sv`` and ``tb/cells/*.sv`` and runs every case, or the cases named as arguments, with logs in ``build/tb/``. The build uses the options of sign-off (``--timing``, ``-O1``, unique initial values). In sign-off each plusargs entry above is one run, with ``+period_ns=0.941`` added.
+
+Not covered
+-----------
+
+- Scan (``scan_en`` is held low and ``scan_in`` at zero). The scan shift simulation covers the chains.
+- Unknown values. Verilator is two-state, and the four-state simulation after reset covers R7's unknown outputs.
+- ``MASKS_PER_CYCLE`` of 2, because the bench does not override parameters.
+- A reset pulse shorter than eight cycles, and ``rst_n`` edges near the rising clock edge.
+- The exact beat at which a stream reset cuts ingress, which moves by up to two beats with the design's ready timing. Resets with the egress and hold triggers fix it.
+- Internal arbitration and memory contents, which are visible only through result values, order and ``s_axis_tready``.
+- Latency of a result, other than through the throughput and stall figures.
+- Timing (R8) and floorplan (R10) items, which are covered by flow runs.
