@@ -1,0 +1,271 @@
+module pucch_seqgen (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        request_valid,
+  output logic        request_ready,
+  input  logic [7:0]  request_slot,
+  input  logic [3:0]  request_first_symbol,
+  input  logic        request_two_symbols,
+  input  logic        request_hopping,
+  input  logic [8:0]  request_start_crb,
+  input  logic [8:0]  request_second_crb,
+  input  logic [4:0]  request_prb_count,
+  input  logic [15:0] request_dmrs_id,
+  input  logic [15:0] request_rnti,
+  input  logic [9:0]  request_scrambling_id,
+  output logic        states_valid,
+  output logic [61:0] dmrs_state0,
+  output logic [61:0] dmrs_state1,
+  output logic [61:0] scrambling_state0,
+  output logic [61:0] scrambling_state1
+);
+
+  // Every start state is x(n) with n = 8w. It is formed as q(M^8) applied to the initial
+  // state, where q(x) = x^w mod p(x), so the offset of 1600 becomes w = 200.
+  localparam logic [9:0] BASE_POWER = 10'd200;
+  localparam logic [3:0] X1_TAPS = 4'b1001;
+  localparam logic [3:0] X2_TAPS = 4'b1111;
+  localparam int POWER_STEPS = 2;
+  localparam int HORNER_STEPS = 11;
+
+  function automatic logic [30:0] times_x(input logic [30:0] value, input logic [3:0] taps);
+    logic [30:0] product;
+    product = {value[29:0], 1'b0};
+    product[3:0] = product[3:0] ^ ({4{value[30]}} & taps);
+    return product;
+  endfunction
+
+  function automatic logic [30:0] square(input logic [30:0] value, input logic [3:0] taps);
+    logic [60:0] spread;
+    spread = '0;
+    for (int i = 0; i < 31; i++) begin
+      spread[2 * i] = value[i];
+    end
+    for (int t = 60; t >= 31; t--) begin
+      spread[t - 31 +: 4] = spread[t - 31 +: 4] ^ ({4{spread[t]}} & taps);
+    end
+    return spread[30:0];
+  endfunction
+
+  function automatic logic [30:0] advance8(input logic [30:0] value);
+    logic [30:0] state;
+    state = value;
+    for (int i = 0; i < 8; i++) begin
+      state = {^(state[3:0] & X2_TAPS), state[30:1]};
+    end
+    return state;
+  endfunction
+
+  // clock gate
+  logic running;
+  logic running_next;
+  logic accept;
+  logic enable_next;
+  logic clock_enable;
+  logic gated_clk;
+
+  assign accept = request_valid & request_ready;
+  assign enable_next = rst | request_valid | running | states_valid;
+
+  always_ff @(posedge clk) begin
+    clock_enable <= enable_next;
+    request_ready <= !rst & enable_next & !running_next;
+  end
+
+  pucch_icg gate (
+    .clk(clk),
+    .enable(clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  // sequencing: five slots of three cycles
+  logic [2:0] slot;
+  logic [1:0] phase;
+  logic       last_cycle;
+
+  assign last_cycle = (slot == 3'd4) && (phase == 2'd2);
+  assign running_next = accept | (running & !last_cycle);
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      running <= 1'b0;
+      states_valid <= 1'b0;
+      slot <= '0;
+      phase <= '0;
+    end else begin
+      running <= running_next;
+      states_valid <= running & last_cycle;
+      if (accept || phase == 2'd2) begin
+        phase <= '0;
+      end else if (running) begin
+        phase <= phase + 2'd1;
+      end
+      if (accept) begin
+        slot <= '0;
+      end else if (phase == 2'd2) begin
+        slot <= slot + 3'd1;
+      end
+    end
+  end
+
+  // captured request
+  logic [9:0]  power1;
+  logic [9:0]  power3;
+  logic [11:0] symbol_count;
+  logic [15:0] dmrs_id;
+  logic [30:0] scrambling_init;
+
+  always_ff @(posedge gated_clk) begin
+    if (accept) begin
+      power1 <= BASE_POWER + 10'(request_hopping ? request_second_crb : request_start_crb);
+      power3 <= BASE_POWER + 10'({request_prb_count, 1'b0});
+      symbol_count <= 12'(14 * request_slot) + 12'(request_first_symbol) + 12'd1;
+      dmrs_id <= request_dmrs_id;
+      scrambling_init <= {request_rnti, 5'b0, request_scrambling_id};
+    end
+  end
+
+  // dmrs c_init, only the low 14 bits of the product reach the register
+  logic [13:0] id_factor;
+  logic [13:0] product_low;
+  logic [6:0]  product_high;
+  logic [13:0] product0;
+  logic [13:0] product1;
+
+  assign product0 = product_low + {product_high, 7'b0};
+
+  assign id_factor = {dmrs_id[12:0], 1'b1};
+
+  always_ff @(posedge gated_clk) begin
+    product_low <= 14'(symbol_count * id_factor[6:0]);
+    product_high <= 7'(symbol_count[6:0] * id_factor[13:7]);
+    if (running && slot == 3'd0 && phase == 2'd2) begin
+      product1 <= product0 + id_factor;
+    end
+  end
+
+  // powers x^w mod p for both registers, two bits of w a cycle
+  logic [9:0]  exponent;
+  logic [30:0] x1_power;
+  logic [30:0] x2_power;
+  logic [30:0] x1_power_next;
+  logic [30:0] x2_power_next;
+
+  always_ff @(posedge gated_clk) begin
+    if (accept) begin
+      exponent <= BASE_POWER + 10'(request_start_crb);
+    end else if (phase == 2'd2) begin
+      case (slot[1:0])
+        2'd0: exponent <= power1;
+        2'd1: exponent <= BASE_POWER;
+        default: exponent <= power3;
+      endcase
+    end else begin
+      exponent <= exponent << 2;
+    end
+  end
+
+  always_comb begin
+    logic [30:0] x1_value;
+    logic [30:0] x2_value;
+    x1_value = x1_power;
+    x2_value = x2_power;
+    if (phase == 2'd0) begin
+      x1_value = 31'd1 << exponent[9:6];
+      x2_value = 31'd1 << exponent[9:6];
+    end
+    for (int i = POWER_STEPS - 1; i >= 0; i--) begin
+      x1_value = square(x1_value, X1_TAPS);
+      x2_value = square(x2_value, X2_TAPS);
+      if (exponent[4 + i]) begin
+        x1_value = times_x(x1_value, X1_TAPS);
+        x2_value = times_x(x2_value, X2_TAPS);
+      end
+    end
+    x1_power_next = x1_value;
+    x2_power_next = x2_value;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (running) begin
+      x1_power <= x1_power_next;
+      x2_power <= x2_power_next;
+    end
+  end
+
+  // x2 states by Horner's rule in M^8, eleven coefficients a cycle
+  logic [32:0] coefficients;
+  logic [30:0] x2_init;
+  logic [30:0] horner_sum;
+  logic [30:0] horner_next;
+  logic [1:0]  horner_index;
+  logic        horner_last;
+  logic [30:0] x2_dmrs0;
+  logic [30:0] x2_dmrs1;
+  logic [30:0] x2_scrambling0;
+  logic [30:0] x2_scrambling1;
+
+  assign horner_last = (phase == 2'd2) && (slot != 3'd0);
+
+  pucch_seqgen_horner horner (
+    .sum(horner_sum),
+    .coefficients(coefficients[32:22]),
+    .init(x2_init),
+    .sum_next(horner_next)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    if (phase == 2'd2) begin
+      horner_sum <= '0;
+      coefficients <= {2'b0, x2_power_next};
+      horner_index <= slot[1:0];
+      case (slot[1:0])
+        2'd0: x2_init <= {product0, dmrs_id, 1'b0};
+        2'd1: x2_init <= {product1, dmrs_id, 1'b0};
+        default: x2_init <= scrambling_init;
+      endcase
+    end else begin
+      horner_sum <= horner_next;
+      coefficients <= coefficients << HORNER_STEPS;
+    end
+    if (running && horner_last) begin
+      case (horner_index)
+        2'd0: x2_dmrs0 <= horner_next;
+        2'd1: x2_dmrs1 <= horner_next;
+        2'd2: x2_scrambling0 <= horner_next;
+        default: x2_scrambling1 <= horner_next;
+      endcase
+    end
+  end
+
+  // x1 states from the x1 powers
+  logic [30:0] x1_state;
+  logic [30:0] x1_dmrs0;
+  logic [30:0] x1_dmrs1;
+  logic [30:0] x1_scrambling0;
+  logic [30:0] x1_scrambling1;
+
+  pucch_seqgen_x1 x1_table (
+    .power(x1_power),
+    .state(x1_state)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    if (running && phase == 2'd0 && slot != 3'd0) begin
+      case (horner_index)
+        2'd0: x1_dmrs0 <= x1_state;
+        2'd1: x1_dmrs1 <= x1_state;
+        2'd2: x1_scrambling0 <= x1_state;
+        default: x1_scrambling1 <= x1_state;
+      endcase
+    end
+  end
+
+  assign dmrs_state0 = {x2_dmrs0, x1_dmrs0};
+  assign dmrs_state1 = {x2_dmrs1, x1_dmrs1};
+  assign scrambling_state0 = {x2_scrambling0, x1_scrambling0};
+  assign scrambling_state1 = {x2_scrambling1, x1_scrambling1};
+
+endmodule
