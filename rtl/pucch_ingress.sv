@@ -15,6 +15,7 @@ module pucch_ingress (
   output logic [63:0]  config_data,
   output logic         config_first,
   output logic         config_last,
+  input  logic         config_pending,
 
   input  logic         queue_empty,
   input  logic         queue_placeholder,
@@ -244,14 +245,16 @@ module pucch_ingress (
             take = 1'b1;
             state_next = head_last ? IDLE : CONFIG;
           end
-        end else if (head_valid && queue_empty) begin
+        end else if (!head_valid || config_pending) begin
+          state_next = IDLE;
+        end else if (queue_empty) begin
           if (entry_space) begin
             entry_push = 1'b1;
             overflow_take = overflow_pending;
             take = 1'b1;
             state_next = head_last ? IDLE : DISCARD;
           end
-        end else if (head_valid && queue_placeholder) begin
+        end else if (queue_placeholder) begin
           entry_tag = queue_tag;
           entry_status = REJECTED;
           if (entry_space) begin
@@ -260,7 +263,7 @@ module pucch_ingress (
             take = 1'b1;
             state_next = head_last ? IDLE : DISCARD;
           end
-        end else if (head_valid) begin
+        end else begin
           entry_tag = queue_tag;
           entry_status = 8'h00;
           entry_k = queue_k;
@@ -383,8 +386,9 @@ module pucch_ingress (
     end
   end
 
+  // the halves load on every cycle of their phase, which keeps the step decision off their enables
   always_ff @(posedge gated_clk) begin
-    if (start_data || (step && !half)) begin
+    if (!half) begin
       low_beat <= beat;
     end
   end
@@ -400,7 +404,7 @@ module pucch_ingress (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (step && half && !is_pilot) begin
+    if (half) begin
       write_data <= {beat, low_beat};
       write_bank <= alloc_slot[2:1];
       write_addr <= {alloc_slot[0] | data_index[7], data_index[6:0]};

@@ -12,6 +12,7 @@ module pucch_regs #(
   input  logic [63:0]  config_data,
   input  logic         config_first,
   input  logic         config_last,
+  output logic         config_pending,
 
   output logic         queue_empty,
   output logic         queue_placeholder,
@@ -86,13 +87,21 @@ module pucch_regs #(
 
   // configuration state
   logic        started;
-  logic [15:0] overflow;
+  logic [7:0]  overflow;
   logic [3:0]  load_shift;
   logic [11:0] load_floor;
   logic [4:0]  soft_shift;
 
+  // configuration beat register
+  logic        in_valid;
+  logic [63:0] in_data;
+  logic        in_first;
+  logic        in_last;
+  logic        in_done;
+
   // packet in progress
   logic [62:0] first_q;
+  logic        fault_q;
   logic        first_ok_q;
   logic        later_first_q;
   logic [1:0]  beats_q;
@@ -132,13 +141,17 @@ module pucch_regs #(
   logic        two_beats;
   logic        descriptor;
   logic        queue_full;
-  logic        fault;
   logic [7:0]  status;
   logic        enqueue;
   logic        accept_ok;
   logic        finishing;
   logic        resources;
   logic        done;
+  logic        fault_first;
+  logic        write_ok;
+  logic        start_ok;
+  logic [7:0]  overflow_up;
+  logic [7:0]  overflow_down;
   logic [3:0]  address;
 
   logic [3:0]  prb_last;
@@ -151,7 +164,7 @@ module pucch_regs #(
   logic [3:0]  k;
 
   // clock gate
-  assign activity = rst | activity_in | (requests_pending != 5'd0) | slot_release;
+  assign activity = rst | activity_in | in_valid | (requests_pending != 5'd0) | slot_release;
 
   always_ff @(posedge clk) begin
     enable_q <= activity;
@@ -165,6 +178,37 @@ module pucch_regs #(
     .gated_clk(gated_clk)
   );
 
+  // configuration beat register
+  assign config_ready = ~in_valid | in_done;
+  assign config_pending = in_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid <= 1'b0;
+    end else if (config_valid && config_ready) begin
+      in_valid <= 1'b1;
+    end else if (in_done) begin
+      in_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (config_valid && config_ready) begin
+      in_data <= config_data;
+      in_first <= config_first;
+      in_last <= config_last;
+    end
+  end
+
+  // the first beat is kept for the whole packet
+  always_ff @(posedge clk) begin
+    if (config_valid && config_ready && config_first) begin
+      first_q <= config_data[62:0];
+      first_ok_q <= config_data[63];
+      fault_q <= fault_first;
+    end
+  end
+
   // descriptor fields of the first beat
   assign prb_last = first_q[51:48];
   assign two_symbols = first_q[47];
@@ -175,40 +219,44 @@ module pucch_regs #(
   assign second_crb = first_q[24:16];
   assign k = first_q[15:12];
 
+  // field check of a descriptor's first beat
   always_comb begin
-    fault = 1'b0;
-    if ((k < 4'd3) || (k > 4'd11)) begin
-      fault = 1'b1;
+    fault_first = 1'b0;
+    if ((config_data[15:12] < 4'd3) || (config_data[15:12] > 4'd11)) begin
+      fault_first = 1'b1;
     end
-    if ({1'b0, first_symbol} + {4'd0, two_symbols} >= 5'd14) begin
-      fault = 1'b1;
+    if ({1'b0, config_data[45:42]} + {4'd0, config_data[47]} >= 5'd14) begin
+      fault_first = 1'b1;
     end
-    if ({1'b0, start_crb} + {6'd0, prb_last} >= 10'd275) begin
-      fault = 1'b1;
+    if ({1'b0, config_data[33:25]} + {6'd0, config_data[51:48]} >= 10'd275) begin
+      fault_first = 1'b1;
     end
-    if (hopping && ({1'b0, second_crb} + {6'd0, prb_last} >= 10'd275)) begin
-      fault = 1'b1;
+    if (config_data[46] && ({1'b0, config_data[24:16]} + {6'd0, config_data[51:48]} >= 10'd275)) begin
+      fault_first = 1'b1;
     end
-    if (slot > 8'd159) begin
-      fault = 1'b1;
+    if (config_data[41:34] > 8'd159) begin
+      fault_first = 1'b1;
     end
-    if (hopping && !two_symbols) begin
-      fault = 1'b1;
+    if (config_data[46] && !config_data[47]) begin
+      fault_first = 1'b1;
     end
   end
 
   // status of the packet at its last beat
   always_comb begin
-    first_word = config_first ? config_data[62:0] : first_q;
-    first_ok = config_first ? config_data[63] : first_ok_q;
+    first_word = first_q;
+    first_ok = first_ok_q;
     kind = first_word[62:60];
     tag = first_word[59:52];
     address = first_word[51:48];
-    later_first = ~config_first & (later_first_q | config_data[63]);
-    two_beats = ~config_first & (beats_q == 2'd1);
+    later_first = ~in_first & (later_first_q | in_data[63]);
+    two_beats = ~in_first & (beats_q == 2'd1);
     descriptor = first_ok & (kind == TYPE_DESCRIPTOR);
-    queue_full = (queue_count == 3'd4) | (overflow != 16'd0);
+    queue_full = (queue_count == 3'd4) | overflow_pending;
     enqueue = descriptor & started & ~queue_full;
+    accept_ok = enqueue & two_beats & ~later_first & (tag != NO_TAG) & ~fault_q;
+    write_ok = first_ok & in_first & (kind == TYPE_WRITE) & (address < 4'd3);
+    start_ok = first_ok & in_first & (kind == TYPE_START);
 
     if (!first_ok) begin
       status = BAD_FIRST;
@@ -223,7 +271,7 @@ module pucch_regs #(
         status = BAD_LENGTH;
       end else if (tag == NO_TAG) begin
         status = RESERVED_TAG;
-      end else if (fault) begin
+      end else if (fault_q) begin
         status = BAD_FIELD;
       end else begin
         status = OK;
@@ -232,22 +280,20 @@ module pucch_regs #(
       status = BAD_FIRST;
     end else if (kind > TYPE_START) begin
       status = BAD_TYPE;
-    end else if (!config_first) begin
+    end else if (!in_first) begin
       status = BAD_LENGTH;
     end else if ((kind == TYPE_WRITE) && (address > 4'd2)) begin
       status = BAD_ADDRESS;
     end else begin
       status = OK;
     end
-
-    accept_ok = enqueue & (status == OK);
   end
 
   // handshakes
   assign context_free = (context_count < CONTEXT_COUNT);
-  assign finishing = config_valid & config_last;
+  assign finishing = in_valid & in_last;
   assign resources = ~accept_ok | (request_ready & context_free);
-  assign config_ready = ~config_last | (ack_ready & resources);
+  assign in_done = in_valid & (~in_last | (ack_ready & resources));
   assign ack_valid = finishing & resources;
   assign done = finishing & ack_ready & resources;
   assign ack_tag = first_ok ? tag : NO_TAG;
@@ -262,25 +308,17 @@ module pucch_regs #(
   assign request_start_crb = start_crb;
   assign request_second_crb = second_crb;
   assign request_prb_count = {1'b0, prb_last} + 5'd1;
-  assign request_dmrs_id = config_data[15:0];
-  assign request_rnti = config_data[47:32];
-  assign request_scrambling_id = config_data[57:48];
+  assign request_dmrs_id = in_data[15:0];
+  assign request_rnti = in_data[47:32];
+  assign request_scrambling_id = in_data[57:48];
 
-  // packet capture
-  always_ff @(posedge gated_clk) begin
-    if (config_valid && config_ready && config_first) begin
-      first_q <= config_data[62:0];
-    end
-  end
-
+  // packet length and bit 63 of later beats
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      first_ok_q <= 1'b0;
       later_first_q <= 1'b0;
       beats_q <= 2'd0;
-    end else if (config_valid && config_ready) begin
-      if (config_first) begin
-        first_ok_q <= config_data[63];
+    end else if (in_done) begin
+      if (in_first) begin
         later_first_q <= 1'b0;
         beats_q <= 2'd1;
       end else begin
@@ -296,32 +334,32 @@ module pucch_regs #(
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       started <= 1'b0;
-      overflow <= 16'd0;
+      overflow <= 8'd0;
       load_shift <= 4'd5;
       load_floor <= 12'd64;
       soft_shift <= 5'd2;
     end else begin
-      if (done && first_ok && (kind == TYPE_START) && (status == OK)) begin
+      if (finishing && ack_ready && start_ok) begin
         started <= 1'b1;
       end
-      if (done && first_ok && (kind == TYPE_WRITE) && (status == OK)) begin
+      if (finishing && ack_ready && write_ok) begin
         case (address)
           4'd0: load_shift <= first_word[3:0];
           4'd1: load_floor <= first_word[11:0];
           default: soft_shift <= first_word[4:0];
         endcase
       end
-      if (done && descriptor && started && queue_full) begin
-        if (overflow != 16'hffff) begin
-          overflow <= overflow + 16'd1;
-        end
-      end else if (overflow_take && (overflow != 16'd0)) begin
-        overflow <= overflow - 16'd1;
+      if (finishing && ack_ready && descriptor && started && queue_full) begin
+        overflow <= overflow_up;
+      end else if (overflow_take && overflow_pending) begin
+        overflow <= overflow_down;
       end
     end
   end
 
-  assign overflow_pending = (overflow != 16'd0);
+  assign overflow_pending = (overflow != 8'd0);
+  assign overflow_up = (overflow == 8'hff) ? overflow : overflow + 8'd1;
+  assign overflow_down = overflow - 8'd1;
 
   // descriptor queue
   always_ff @(posedge gated_clk) begin
@@ -386,13 +424,32 @@ module pucch_regs #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (states_valid) begin
-      context_dmrs0[context_fill] <= states_dmrs0;
-      context_dmrs1[context_fill] <= states_dmrs1;
-      context_scrambling0[context_fill] <= states_scrambling0;
-      context_scrambling1[context_fill] <= states_scrambling1;
+  // each entry has its own gate, so the table needs no write multiplexers
+  for (genvar i = 0; i < CONTEXTS; i++) begin : contexts
+    logic        entry_clk;
+    logic [61:0] dmrs0;
+    logic [61:0] dmrs1;
+    logic [61:0] scrambling0;
+    logic [61:0] scrambling1;
+
+    pucch_icg entry_gate (
+      .clk(clk),
+      .enable(rst | (states_valid & (context_fill == 4'(i)))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      dmrs0 <= states_dmrs0;
+      dmrs1 <= states_dmrs1;
+      scrambling0 <= states_scrambling0;
+      scrambling1 <= states_scrambling1;
     end
+
+    assign context_dmrs0[i] = dmrs0;
+    assign context_dmrs1[i] = dmrs1;
+    assign context_scrambling0[i] = scrambling0;
+    assign context_scrambling1[i] = scrambling1;
   end
 
   assign dmrs_state = dmrs_symbol ? context_dmrs1[dmrs_context] : context_dmrs0[dmrs_context];

@@ -31,6 +31,7 @@ module pucch_rx #(
   logic [63:0]  config_data;
   logic         config_first;
   logic         config_last;
+  logic         config_pending;
   logic         queue_empty;
   logic         queue_placeholder;
   logic [7:0]   queue_tag;
@@ -211,6 +212,7 @@ module pucch_rx #(
     .config_data(config_data),
     .config_first(config_first),
     .config_last(config_last),
+    .config_pending(config_pending),
     .queue_empty(queue_empty),
     .queue_placeholder(queue_placeholder),
     .queue_tag(queue_tag),
@@ -275,6 +277,7 @@ module pucch_rx #(
     .config_data(config_data),
     .config_first(config_first),
     .config_last(config_last),
+    .config_pending(config_pending),
     .queue_empty(queue_empty),
     .queue_placeholder(queue_placeholder),
     .queue_tag(queue_tag),

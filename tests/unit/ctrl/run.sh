@@ -1,21 +1,23 @@
 #!/bin/sh
 # Builds the control-path bench and runs its scenarios against the model.
-# STUBS=dir replaces the units that are not in rtl/ by the modules in dir (headers and a data fold are compared then).
+# STUBS=dir replaces every unit that has a module file in dir. With combine and search replaced, results
+# carry a fold of the bank contents instead of LLRs, and the check expects that.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD:-$root/build/ctrl}
 mkdir -p "$build"
 cd "$root"
 
-units="pucch_seqgen pucch_chest pucch_chol pucch_combine pucch_search"
 files="tb/cells/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv tb/models/fakeram7_128x64.sv"
 mode=""
-for unit in $units; do
-  if [ -n "$STUBS" ]; then
+for unit in pucch_seqgen pucch_chest pucch_chol pucch_combine pucch_search; do
+  if [ -n "$STUBS" ] && [ -f "$STUBS/$unit.sv" ]; then
     files="$files $STUBS/$unit.sv"
-    mode="--stubs"
+    case $unit in
+      pucch_combine|pucch_search) mode="--stubs" ;;
+    esac
   else
-    files="$files rtl/$unit.sv"
+    files="$files $(ls rtl/${unit}_*.sv 2>/dev/null | tr '\n' ' ') rtl/$unit.sv"
   fi
 done
 files="$files $(grep -v '^#' tests/unit/ctrl/ctrl_files.txt | tr '\n' ' ') tests/unit/ctrl/ctrl_tb.sv"
