@@ -436,10 +436,14 @@ def errors():
         case.packet(0, words + [rng.getrandbits(64) for _ in range(extra)])
         case.allocation()
 
-    # later beats of a data packet with tuser high
+    # tuser on later beats is ignored
     desc = case.random_descriptor(2, 1, 0)
     case.descriptor(desc)
     case.data(desc, later_user=1)
+    desc = case.random_descriptor(1, 2, 0)
+    case.packet(1, model.descriptor_beats(desc), later_user=0)
+    case.data(desc)
+    case.packet(0, case.data_words(case.random_descriptor(1, 1, 0))[:1])
 
     # overflow with a full queue, then the data of every descriptor
     queued = [case.random_descriptor(1, 1, 0) for _ in range(6)]
