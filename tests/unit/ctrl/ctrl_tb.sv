@@ -62,6 +62,13 @@ module ctrl_tb;
         $display("ERROR ready or valid high %0d edges into reset", reset_edges);
       end
     end
+    if (!in_reset && !checking_reset) begin
+      if ($isunknown(s_axis_tready) || $isunknown(m_axis_tvalid) || $isunknown(m_axis_tlast)
+          || $isunknown(m_axis_tuser) || (m_axis_tvalid === 1'b1 && $isunknown(m_axis_tdata))) begin
+        $display("ERROR unknown value on a port at cycle %0d: ready %b valid %b last %b user %b", cycle,
+                 s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser);
+      end
+    end
     if (m_axis_tvalid && m_axis_tready && !in_reset) begin
       packet.push_back(m_axis_tdata);
       last_egress <= cycle;
@@ -133,7 +140,6 @@ module ctrl_tb;
     $readmemh(stimulus_path, stimulus);
 
     repeat (3) @(posedge clk);
-    in_reset = 1'b0;
     apply_reset(1'b0);
 
     for (int i = 0; i < MAX_LINES && stimulus[i][68:66] != 3'd7; i++) begin

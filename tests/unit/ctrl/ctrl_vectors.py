@@ -354,7 +354,7 @@ def expected_segments(scenario, compare_llrs):
     return segments
 
 
-def check(scenario, log_path, compare_llrs):
+def check(scenario, log_path, compare_llrs, headers_only):
     segments = expected_segments(scenario, compare_llrs)
     received = []
     errors = []
@@ -377,6 +377,8 @@ def check(scenario, log_path, compare_llrs):
         errors.append("%d reset segments received, %d expected" % (len(received), len(segments)))
 
     def same_result(got, want):
+        if headers_only:
+            return got[0] == want[0] and len(got) == len(want)
         return got == want
 
     results_total = 0
@@ -427,7 +429,8 @@ def check(scenario, log_path, compare_llrs):
     for error in errors[:20]:
         print("ERROR", error)
     print("%d segments, %d results compared%s" % (
-        len(received), results_total, "" if compare_llrs else " against the stub fold"))
+        len(received), results_total,
+        " by header" if headers_only else "" if compare_llrs else " against the stub fold"))
     return not errors
 
 
@@ -439,13 +442,14 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--log")
     parser.add_argument("--stubs", action="store_true")
+    parser.add_argument("--headers-only", action="store_true")
     args = parser.parse_args()
 
     scenario = SCENARIOS[args.scenario](args.seed)
     if args.command == "generate":
         Path(args.out).write_text("\n".join(stimulus_lines(scenario)) + "\n")
         return 0
-    return 0 if check(scenario, args.log, not args.stubs) else 1
+    return 0 if check(scenario, args.log, not args.stubs, args.headers_only) else 1
 
 
 if __name__ == "__main__":
