@@ -111,14 +111,14 @@ module pucch_ingress (
   logic [63:0] beat;
   logic        start_data;
 
-  logic [3:0]  alloc_prb_last;
-  logic        alloc_two_symbols;
-  logic        alloc_hopping;
-  logic [3:0]  alloc_context;
-  logic [2:0]  alloc_slot;
-  logic [3:0]  alloc_load_shift;
-  logic [11:0] alloc_load_floor;
-  logic [4:0]  alloc_soft_shift;
+  logic [3:0]  allocation_prb_last;
+  logic        allocation_two_symbols;
+  logic        allocation_hopping;
+  logic [3:0]  allocation_context;
+  logic [2:0]  allocation_slot;
+  logic [3:0]  allocation_load_shift;
+  logic [11:0] allocation_load_floor;
+  logic [4:0]  allocation_soft_shift;
 
   logic        half;
   logic [3:0]  subcarrier;
@@ -203,7 +203,7 @@ module pucch_ingress (
       4'd7: pilot_number = 2'd2;
       default: pilot_number = 2'd3;
     endcase
-    final_beat = half & (subcarrier == 4'd11) & (prb == alloc_prb_last) & (symbol == alloc_two_symbols);
+    final_beat = half & (subcarrier == 4'd11) & (prb == allocation_prb_last) & (symbol == allocation_two_symbols);
     pilot_blocked = half & is_pilot & pilot_valid & ~pilot_ready;
     step_ok = ~pilot_blocked & (~final_beat | status_space);
     beat = (state == PAD) ? 64'd0 : head_data;
@@ -326,14 +326,14 @@ module pucch_ingress (
   // allocation of the current data packet
   always_ff @(posedge gated_clk) begin
     if (start_data) begin
-      alloc_prb_last <= queue_prb_last;
-      alloc_two_symbols <= queue_two_symbols;
-      alloc_hopping <= queue_hopping;
-      alloc_context <= queue_context;
-      alloc_slot <= slot_index;
-      alloc_load_shift <= queue_load_shift;
-      alloc_load_floor <= queue_load_floor;
-      alloc_soft_shift <= queue_soft_shift;
+      allocation_prb_last <= queue_prb_last;
+      allocation_two_symbols <= queue_two_symbols;
+      allocation_hopping <= queue_hopping;
+      allocation_context <= queue_context;
+      allocation_slot <= slot_index;
+      allocation_load_shift <= queue_load_shift;
+      allocation_load_floor <= queue_load_floor;
+      allocation_soft_shift <= queue_soft_shift;
     end
   end
 
@@ -373,7 +373,7 @@ module pucch_ingress (
         end
         if (subcarrier == 4'd11) begin
           subcarrier <= 4'd0;
-          if (prb == alloc_prb_last) begin
+          if (prb == allocation_prb_last) begin
             prb <= 4'd0;
             symbol <= ~symbol;
           end else begin
@@ -406,17 +406,17 @@ module pucch_ingress (
   always_ff @(posedge gated_clk) begin
     if (half) begin
       write_data <= {beat, low_beat};
-      write_bank <= alloc_slot[2:1];
-      write_addr <= {alloc_slot[0] | data_index[7], data_index[6:0]};
+      write_bank <= allocation_slot[2:1];
+      write_addr <= {allocation_slot[0] | data_index[7], data_index[6:0]};
     end
   end
 
-  assign pilot_context = alloc_context;
-  assign pilot_prb_count = {1'b0, alloc_prb_last} + 5'd1;
-  assign pilot_two_symbols = alloc_two_symbols;
-  assign pilot_hopping = alloc_hopping;
-  assign pilot_load_shift = alloc_load_shift;
-  assign pilot_load_floor = alloc_load_floor;
-  assign pilot_soft_shift = alloc_soft_shift;
+  assign pilot_context = allocation_context;
+  assign pilot_prb_count = {1'b0, allocation_prb_last} + 5'd1;
+  assign pilot_two_symbols = allocation_two_symbols;
+  assign pilot_hopping = allocation_hopping;
+  assign pilot_load_shift = allocation_load_shift;
+  assign pilot_load_floor = allocation_load_floor;
+  assign pilot_soft_shift = allocation_soft_shift;
 
 endmodule
