@@ -48,6 +48,7 @@ module pucch_egress (
   logic [7:0]   result_status;
   logic         result_decoded;
   logic         result_done;
+  logic         result_clk;
 
   // acknowledgement queue
   logic [18:0]  ack_store [0:3];
@@ -119,14 +120,19 @@ module pucch_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (llr_valid && llr_ready) begin
-      result_values <= llr_values;
-      result_k <= llr_k;
-      result_tag <= llr_tag;
-      result_status <= llr_status;
-      result_decoded <= llr_decoded;
-    end
+  pucch_icg result_gate (
+    .clk(clk),
+    .enable(rst | (llr_valid & llr_ready)),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_values <= llr_values;
+    result_k <= llr_k;
+    result_tag <= llr_tag;
+    result_status <= llr_status;
+    result_decoded <= llr_decoded;
   end
 
   // acknowledgement queue

@@ -147,11 +147,23 @@ module pucch_ingress (
     end
   end
 
-  // skid fifo
-  always_ff @(posedge clk) begin
-    if (port_valid) begin
-      fifo_beat[fifo_write] <= port_beat;
+  // skid fifo, one clock gate per entry in place of write multiplexers
+  for (genvar i = 0; i < 3; i++) begin : fifo_entries
+    logic        entry_clk;
+    logic [65:0] entry_beat;
+
+    pucch_icg entry_gate (
+      .clk(clk),
+      .enable(rst | (port_valid & (fifo_write == 2'(i)))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_beat <= port_beat;
     end
+
+    assign fifo_beat[i] = entry_beat;
   end
 
   assign fifo_count_next = fifo_count + {1'b0, port_valid} - {1'b0, take};
@@ -394,7 +406,7 @@ module pucch_ingress (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (step && half && is_pilot) begin
+    if (half && (!pilot_valid || pilot_ready)) begin
       pilot_sample <= {beat, low_beat};
       pilot_prb <= prb;
       pilot_index <= pilot_number;

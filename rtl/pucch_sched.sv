@@ -88,6 +88,7 @@ module pucch_sched (
 
   logic [RECORD_BITS-1:0] record_store [0:7];
   logic [RECORD_BITS-1:0] record_head;
+  logic [RECORD_BITS-1:0] record_entry;
   logic [2:0]  record_write;
   logic [2:0]  record_read;
   logic [3:0]  record_count;
@@ -182,11 +183,25 @@ module pucch_sched (
   assign record_decoded = record_head[30];
   assign record_context = record_head[34:31];
 
-  always_ff @(posedge gated_clk) begin
-    if (entry_push) begin
-      record_store[record_write] <= {entry_context, entry_decoded, entry_slot, entry_hopping, entry_two_symbols,
-                                     entry_prb_count, entry_k, entry_status, entry_tag};
+  assign record_entry = {entry_context, entry_decoded, entry_slot, entry_hopping, entry_two_symbols,
+                         entry_prb_count, entry_k, entry_status, entry_tag};
+
+  for (genvar i = 0; i < 8; i++) begin : records
+    logic                   entry_clk;
+    logic [RECORD_BITS-1:0] entry_record;
+
+    pucch_icg entry_gate (
+      .clk(clk),
+      .enable(rst | (entry_push & (record_write == 3'(i)))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_record <= record_entry;
     end
+
+    assign record_store[i] = entry_record;
   end
 
   always_ff @(posedge gated_clk) begin
