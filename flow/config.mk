@@ -1,0 +1,54 @@
+# kit
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
+LIB_DIR       = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR       = $(PLATFORM_DIR)/lef
+TECH_LEF      = $(LEF_DIR)/asap7_tech_1x_201209.lef
+MACROS        = fakeram_256x128 fakeram7_64x256 fakeram7_128x64
+
+# LVT comes first, so flops, ties and clock buffers are LVT
+VT_TAGS       = L R SL
+VT_NAMES      = LVT RVT SLVT
+cell_libs     = $(foreach vt,$(VT_NAMES),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SLOW_LIBS     = $(call cell_libs,SS)
+FAST_LIBS     = $(call cell_libs,FF)
+MACRO_LIBS    = $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+FLOP_LIB      = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+CELL_LEFS     = $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS    = $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
+
+# synthesis
+# DFFHQx4 has no scan twin, so flops map to DFFHQN and are swapped for SDFH later
+DONT_USE      = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+SYNTH_UNITS   = pucch_ingress pucch_regs pucch_sched pucch_seqgen pucch_chest \
+                pucch_chol pucch_rebuf pucch_combine pucch_search pucch_egress
+SYNTH_DELAY_PS = 620
+TIE_HIGH      = TIEHIx1_ASAP7_75t_L H
+TIE_LOW       = TIELOx1_ASAP7_75t_L L
+PASS_BUFFER   = BUFx2_ASAP7_75t_L A Y
+
+# floorplan
+CORE_UTILIZATION = 46
+DIE_ASPECT    = 1.4
+CORE_MARGIN   = 2.16
+MACRO_HALO    = 2.16
+PIN_CHANNEL   = 20
+EAST_BAND     = 84
+TAP_CELL      = TAPCELL_ASAP7_75t_L
+TAP_DISTANCE  = 25
+
+# power grid
+POWER_PIN_LAYER = M9
+
+# placement
+PLACE_DENSITY = 0.58
+CLOCK_LATENCY_PS = 300
+CLOCK_SKEW_PS = 30
+
+# routing
+SIGNAL_LAYERS = M2-M7
+CLOCK_LAYERS  = M4-M7

@@ -1,0 +1,64 @@
+yosys -import
+
+set top $::env(TOP)
+set out $::env(OUT)
+set reports $::env(REPORTS)
+
+# libraries
+set liberty {}
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -lib $lib
+  lappend liberty -liberty $lib
+}
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty -lib $lib
+}
+set dont_use {}
+foreach pattern $::env(DONT_USE) {
+  lappend dont_use -dont_use $pattern
+}
+
+# design
+set blackboxes {}
+foreach macro $::env(MACROS) {
+  lappend blackboxes --blackboxed-module $macro
+}
+read_slang --top $top --keep-hierarchy --ignore-assertions \
+  -G MASKS_PER_CYCLE=$::env(MASKS_PER_CYCLE) {*}$blackboxes {*}$::env(DESIGN_FILES)
+hierarchy -check -top $top
+
+# one module per unit, so cells can be counted per unit
+foreach unit $::env(SYNTH_UNITS) {
+  setattr -mod -set keep_hierarchy 1 "$unit\$*"
+}
+
+# generic synthesis
+synth -top $top -flatten -noabc
+opt -purge
+
+# flops keep the names of their registers
+splitnets
+yosys rename -wire t:*DFF*
+dfflibmap -liberty $::env(FLOP_LIB) {*}$dont_use
+opt
+setundef -zero
+
+# mapping
+set constraints [open $out/abc.constr w]
+puts $constraints "set_driving_cell [lindex $::env(PASS_BUFFER) 0]"
+puts $constraints "set_load 3.9"
+close $constraints
+abc -D $::env(SYNTH_DELAY_PS) -constr $out/abc.constr {*}$liberty {*}$dont_use
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
+insbuf -buf {*}$::env(PASS_BUFFER)
+check -assert -mapped
+
+# per-unit counts before flattening
+tee -q -o $reports/synth_stat.json stat -json {*}$liberty
+
+setattr -mod -unset keep_hierarchy
+flatten
+opt_clean -purge
+tee -o $reports/synth_stat.txt stat {*}$liberty
+write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v
