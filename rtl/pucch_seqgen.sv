@@ -111,37 +111,43 @@ module pucch_seqgen (
   end
 
   // captured request
+  logic [9:0]  power0;
   logic [9:0]  power1;
   logic [9:0]  power3;
-  logic [11:0] symbol_count;
   logic [15:0] dmrs_id;
   logic [30:0] scrambling_init;
 
   always_ff @(posedge gated_clk) begin
     if (accept) begin
+      power0 <= BASE_POWER + 10'(request_start_crb);
       power1 <= BASE_POWER + 10'(request_hopping ? request_second_crb : request_start_crb);
       power3 <= BASE_POWER + 10'({request_prb_count, 1'b0});
-      symbol_count <= 12'(14 * request_slot) + 12'(request_first_symbol) + 12'd1;
       dmrs_id <= request_dmrs_id;
       scrambling_init <= {request_rnti, 5'b0, request_scrambling_id};
     end
   end
 
-  // dmrs c_init, only the low 14 bits of the product reach the register
+  // dmrs c_init, only the low 14 bits of the product matter; it is formed three bits of
+  // (2 N_ID + 1) a cycle, since the DMRS states are taken after the first scrambling state
   logic [13:0] id_factor;
-  logic [13:0] product_low;
-  logic [6:0]  product_high;
+  logic [13:0] multiplicand;
+  logic [13:0] multiplier;
   logic [13:0] product0;
   logic [13:0] product1;
-
-  assign product0 = product_low + {product_high, 7'b0};
 
   assign id_factor = {dmrs_id[12:0], 1'b1};
 
   always_ff @(posedge gated_clk) begin
-    product_low <= 14'(symbol_count * id_factor[6:0]);
-    product_high <= 7'(symbol_count[6:0] * id_factor[13:7]);
-    if (running && slot == 3'd0 && phase == 2'd2) begin
+    if (accept) begin
+      multiplicand <= 14'(14 * request_slot) + 14'(request_first_symbol) + 14'd1;
+      multiplier <= {request_dmrs_id[12:0], 1'b1};
+      product0 <= '0;
+    end else begin
+      multiplicand <= multiplicand << 3;
+      multiplier <= multiplier >> 3;
+      product0 <= product0 + 14'(multiplicand * multiplier[2:0]);
+    end
+    if (running && slot == 3'd1 && phase == 2'd2) begin
       product1 <= product0 + id_factor;
     end
   end
@@ -155,11 +161,11 @@ module pucch_seqgen (
 
   always_ff @(posedge gated_clk) begin
     if (accept) begin
-      exponent <= BASE_POWER + 10'(request_start_crb);
+      exponent <= BASE_POWER;
     end else if (phase == 2'd2) begin
       case (slot[1:0])
-        2'd0: exponent <= power1;
-        2'd1: exponent <= BASE_POWER;
+        2'd0: exponent <= power0;
+        2'd1: exponent <= power1;
         default: exponent <= power3;
       endcase
     end else begin
@@ -222,8 +228,8 @@ module pucch_seqgen (
       coefficients <= {2'b0, x2_power_next};
       horner_index <= slot[1:0];
       case (slot[1:0])
-        2'd0: x2_init <= {product0, dmrs_id, 1'b0};
-        2'd1: x2_init <= {product1, dmrs_id, 1'b0};
+        2'd1: x2_init <= {product0, dmrs_id, 1'b0};
+        2'd2: x2_init <= {product1, dmrs_id, 1'b0};
         default: x2_init <= scrambling_init;
       endcase
     end else begin
@@ -232,9 +238,9 @@ module pucch_seqgen (
     end
     if (running && horner_last) begin
       case (horner_index)
-        2'd0: x2_dmrs0 <= horner_next;
-        2'd1: x2_dmrs1 <= horner_next;
-        2'd2: x2_scrambling0 <= horner_next;
+        2'd0: x2_scrambling0 <= horner_next;
+        2'd1: x2_dmrs0 <= horner_next;
+        2'd2: x2_dmrs1 <= horner_next;
         default: x2_scrambling1 <= horner_next;
       endcase
     end
@@ -255,9 +261,9 @@ module pucch_seqgen (
   always_ff @(posedge gated_clk) begin
     if (running && phase == 2'd0 && slot != 3'd0) begin
       case (horner_index)
-        2'd0: x1_dmrs0 <= x1_state;
-        2'd1: x1_dmrs1 <= x1_state;
-        2'd2: x1_scrambling0 <= x1_state;
+        2'd0: x1_scrambling0 <= x1_state;
+        2'd1: x1_dmrs0 <= x1_state;
+        2'd2: x1_dmrs1 <= x1_state;
         default: x1_scrambling1 <= x1_state;
       endcase
     end

@@ -80,9 +80,14 @@ def horner_module():
         "",
         "  assign extended[30:0] = init;",
     ]
-    # extended[k] is x2(k) of the sequence that starts from init
+    # extended[k] is x2(k) of the sequence that starts from init, each bit as one XOR of init bits
+    masks = [1 << i for i in range(LENGTH)]
     for k in range(LENGTH, extended_length):
-        terms = [f"extended[{k - LENGTH + tap}]" for tap in X2_TAPS]
+        mask = 0
+        for tap in X2_TAPS:
+            mask ^= masks[k - LENGTH + tap]
+        masks.append(mask)
+        terms = [f"init[{j}]" for j in columns(mask)]
         lines.append(f"  assign extended[{k}] = {xor_of(terms)};")
     lines.append("")
     for i in range(LENGTH):
