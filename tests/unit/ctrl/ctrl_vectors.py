@@ -248,7 +248,19 @@ def scenario_stream(seed):
     return s
 
 
-SCENARIOS = {"smoke": scenario_smoke, "stream": scenario_stream}
+def scenario_mixed(seed):
+    s = Scenario(seed)
+    s.packet(start_packet(s.next_tag()))
+    for _ in range(3):
+        s.allocation((16, 2, 1))
+        for _ in range(10):
+            s.allocation((1, 1, 0))
+        s.allocation((9, 2, 0))
+        s.allocation((16, 1, 0))
+    return s
+
+
+SCENARIOS = {"smoke": scenario_smoke, "stream": scenario_stream, "mixed": scenario_mixed}
 
 
 def stimulus_lines(scenario):
