@@ -91,7 +91,7 @@ module pucch_chest (
     return {x2, x1};
   endfunction
 
-  function automatic logic signed [19:0] saturate20(input logic signed [20:0] value);
+  function automatic logic [19:0] saturate20(input logic signed [20:0] value);
     if (value > 21'sd524287) begin
       return 20'sd524287;
     end
@@ -257,8 +257,8 @@ module pucch_chest (
   logic signed [18:0] job_d0_im [4];
   logic signed [18:0] job_d1_re [4];
   logic signed [18:0] job_d1_im [4];
-  logic signed [19:0] job_sum_re [4];
-  logic signed [19:0] job_sum_im [4];
+  logic signed [20:0] job_sum_re [4];
+  logic signed [20:0] job_sum_im [4];
   logic               job_release;
   logic               estimate_returning;
 
@@ -289,13 +289,13 @@ module pucch_chest (
         job_d0_im[s] <= first_im[s];
         job_d1_re[s] <= 19'(held_re[s]) - 19'(estimate_re[s]);
         job_d1_im[s] <= 19'(held_im[s]) - 19'(estimate_im[s]);
-        job_sum_re[s] <= sum_re[s] + 20'(estimate_re[s]);
-        job_sum_im[s] <= sum_im[s] + 20'(estimate_im[s]);
+        job_sum_re[s] <= 21'(sum_re[s] + 20'(estimate_re[s]));
+        job_sum_im[s] <= 21'(sum_im[s] + 20'(estimate_im[s]));
       end
     end else if (estimate_returning) begin
       for (int s = 0; s < 4; s++) begin
-        job_sum_re[s] <= saturate20(21'(job_sum_re[s]) + 21'(signed'(est_rdata[40 * s +: 20])));
-        job_sum_im[s] <= saturate20(21'(job_sum_im[s]) + 21'(signed'(est_rdata[40 * s + 20 +: 20])));
+        job_sum_re[s] <= job_sum_re[s] + 21'(signed'(est_rdata[40 * s +: 20]));
+        job_sum_im[s] <= job_sum_im[s] + 21'(signed'(est_rdata[40 * s + 20 +: 20]));
       end
     end
   end
@@ -394,8 +394,8 @@ module pucch_chest (
   always_comb begin
     est_wdata = '0;
     for (int s = 0; s < 4; s++) begin
-      est_wdata[40 * s +: 20] = job_sum_re[s];
-      est_wdata[40 * s + 20 +: 20] = job_sum_im[s];
+      est_wdata[40 * s +: 20] = saturate20(job_sum_re[s]);
+      est_wdata[40 * s + 20 +: 20] = saturate20(job_sum_im[s]);
     end
     est_wdata[160] = job.two_symbols & !job.hopping;
     est_wdata[164:161] = job.load_shift;
@@ -537,6 +537,8 @@ module pucch_chest (
   logic               diagonal_last;
   logic [6:0]         diagonal_number;
   logic [2:0]         diagonal_count;
+  logic [2:0]         diagonal_field;
+  tag_t               normalize_tag;
   logic [14:0]        diagonal_mantissa;
   logic [14:0]        mantissa;
   logic [63:0]        write_buffer [4];
@@ -556,12 +558,14 @@ module pucch_chest (
   end
 
   pucch_chest_normalize diagonal_normalize (
+    .clk(gated_clk),
     .value(diagonal[diagonal_count[1:0]]),
     .exponent(exponent),
     .mantissa(diagonal_mantissa)
   );
 
   pucch_chest_normalize lower_normalize (
+    .clk(gated_clk),
     .value(total),
     .exponent(exponent),
     .mantissa(mantissa)
@@ -580,11 +584,11 @@ module pucch_chest (
         saved_exponent[job.prb] <= exponent_next;
       end
     end
-    if (diagonal_count != 3'd0) begin
-      write_buffer[0][15 * (diagonal_count[1:0]) +: 15] <= diagonal_mantissa;
+    if (diagonal_field != 3'd0) begin
+      write_buffer[0][15 * (diagonal_field[1:0]) +: 15] <= diagonal_mantissa;
     end
-    if (sum_tag.valid && sum_tag.quantity >= 4'd4) begin
-      write_buffer[sum_tag.quantity[3:2]][15 * sum_tag.quantity[1:0] +: 15] <= mantissa;
+    if (normalize_tag.valid && normalize_tag.quantity >= 4'd4) begin
+      write_buffer[normalize_tag.quantity[3:2]][15 * normalize_tag.quantity[1:0] +: 15] <= mantissa;
     end
     write_buffer[2][63:60] <= '0;
     write_buffer[3][63:60] <= '0;
@@ -592,6 +596,14 @@ module pucch_chest (
 
   // the diagonal is normalized once the exponent is known, one value a cycle
   always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      diagonal_count <= '0;
+      diagonal_field <= '0;
+      normalize_tag.valid <= 1'b0;
+    end else begin
+      diagonal_field <= diagonal_count;
+      normalize_tag <= sum_tag;
+    end
     if (rst) begin
       diagonal_count <= '0;
     end else if (diagonal_last) begin
@@ -631,26 +643,27 @@ module pucch_chest (
           pending[w] <= 1'b0;
         end
       end
-      if (diagonal_count == 3'd1) begin
+      if (diagonal_field == 3'd1) begin
         pending[0] <= 1'b1;
       end
-      if (sum_tag.valid && sum_tag.quantity >= 4'd4 && sum_tag.quantity[1:0] == 2'd3) begin
-        pending[sum_tag.quantity[3:2]] <= 1'b1;
+      if (normalize_tag.valid && normalize_tag.quantity >= 4'd4 && normalize_tag.quantity[1:0] == 2'd3) begin
+        pending[normalize_tag.quantity[3:2]] <= 1'b1;
       end
     end
-    if (diagonal_count == 3'd1) begin
+    if (diagonal_field == 3'd1) begin
       pending_number[0] <= diagonal_number;
     end
-    if (sum_tag.valid && sum_tag.quantity[1:0] == 2'd3) begin
-      pending_number[sum_tag.quantity[3:2]] <= sum_tag.number;
+    if (normalize_tag.valid && normalize_tag.quantity >= 4'd4 && normalize_tag.quantity[1:0] == 2'd3) begin
+      pending_number[normalize_tag.quantity[3:2]] <= normalize_tag.number;
     end
-    if (sum_tag.valid && sum_tag.quantity == 4'd15) begin
-      pending_close <= sum_tag.close;
+    if (normalize_tag.valid && normalize_tag.quantity == 4'd15) begin
+      pending_close <= normalize_tag.close;
     end
   end
 
   assign busy = (count != 3'd0) || loading || estimate_valid || job_valid || (issue_state != ISSUE_IDLE)
-                || issue_tag.valid || multiply_tag.valid || pair_tag.valid || sum_tag.valid
+                || issue_tag.valid || multiply_tag.valid || pair_tag.valid || sum_tag.valid || normalize_tag.valid
+                || (diagonal_field != 3'd0)
                 || (diagonal_count != 3'd0) || (pending != 4'd0) || hop_take || hop_close || read_return
                 || estimate_returning;
 

@@ -47,7 +47,6 @@ module pucch_combine (
     logic       valid;
     logic [3:0] pair;
     logic       symbol;
-    logic       set;
     logic       first;
     logic       hop_last;
     logic       last;
@@ -65,22 +64,35 @@ module pucch_combine (
     return {x2, x1};
   endfunction
 
-  // rs(z, sigma) and ssat10; a negative sigma shifts left, and ten places saturate any nonzero z
-  function automatic logic signed [9:0] soft_bit(input logic signed [34:0] value, input logic signed [7:0] sigma);
+  // first half of rs(z, sigma): u = 2z >> sigma, or 2z << -sigma for a negative sigma, clamped to
+  // 13 bits, which keeps every value that ssat10 does not saturate
+  function automatic logic signed [12:0] soft_scale(input logic signed [34:0] value, input logic signed [7:0] sigma);
     logic signed [45:0] scaled;
     if (sigma >= 0) begin
       scaled = 46'($signed({value, 1'b0})) >>> ((sigma > 8'sd40) ? 6'd40 : 6'(sigma));
-      scaled = (scaled + 46'sd1) >>> 1;
     end else begin
-      scaled = 46'(value) <<< ((sigma < -8'sd10) ? 6'd10 : 6'(-sigma));
+      scaled = 46'($signed({value, 1'b0})) <<< ((sigma < -8'sd10) ? 6'd10 : 6'(-sigma));
     end
-    if (scaled > 46'sd511) begin
+    if (scaled > 46'sd4095) begin
+      return 13'sd4095;
+    end
+    if (scaled < -46'sd4096) begin
+      return -13'sd4096;
+    end
+    return scaled[12:0];
+  endfunction
+
+  // second half: (u + 1) >> 1 when sigma was not negative, else u >> 1, then ssat10
+  function automatic logic signed [9:0] soft_round(input logic signed [12:0] scaled, input logic round);
+    logic signed [13:0] value;
+    value = (14'(scaled) + (round ? 14'sd1 : 14'sd0)) >>> 1;
+    if (value > 14'sd511) begin
       return 10'sd511;
     end
-    if (scaled < -46'sd511) begin
+    if (value < -14'sd511) begin
       return -10'sd511;
     end
-    return scaled[9:0];
+    return value[9:0];
   endfunction
 
   function automatic logic [11:0] saturate12(input logic signed [13:0] value);
@@ -163,32 +175,30 @@ module pucch_combine (
   // two weight sets: the next PRB-hop's weights are read while the current one is combined
   logic [6:0]         hop_number;
   logic [5:0]         hops_left;
+  logic [5:0]         hops_loaded;
+  logic [5:0]         hops_started;
   logic               solved;
   logic               fetch;
   logic               fetch_return;
-  logic               fill_set;
-  logic               use_set;
-  logic [1:0]         set_valid;
-  logic               set_free;
-  logic               free_set;
+  logic               next_valid;
   logic               record_start;
   logic               read_spacing;
   logic               output_free;
   logic               drained;
-  logic signed [14:0] weight_re [2][4];
-  logic signed [15:0] weight_sum [2][4];
-  logic signed [15:0] weight_difference [2][4];
-  logic signed [7:0]  weight_sigma [2];
+  logic signed [14:0] next_re [4];
+  logic signed [15:0] next_sum [4];
+  logic signed [15:0] next_difference [4];
+  logic signed [7:0]  next_sigma;
   logic [61:0]        running0;
   logic [61:0]        running1;
   tag_t               read_tag;
   tag_t               soft_tag_stage;
 
   assign solved = hop_solved_count != hop_number;
-  assign fetch = (state == COMBINE_READ) && hops_left != 6'd0 && !set_valid[fill_set] && !fetch_return;
+  assign fetch = (state == COMBINE_READ) && hops_left != 6'd0 && !next_valid && !fetch_return;
   assign est_req = fetch && solved;
   assign est_addr = hop_number[5:0];
-  assign bank_req = (state == COMBINE_READ) && set_valid[use_set] && !read_spacing;
+  assign bank_req = (state == COMBINE_READ) && !read_spacing && !(first_hop && hops_loaded == hops_started);
   assign bank_addr = {slot[2:1], word};
   assign output_free = !soft_valid || soft_ready;
 
@@ -201,7 +211,6 @@ module pucch_combine (
       read_spacing <= 1'b0;
       read_tag.valid <= 1'b0;
       fetch_return <= 1'b0;
-      set_valid <= '0;
     end else begin
       hop_consumed <= 1'b0;
       slot_release <= 1'b0;
@@ -209,16 +218,12 @@ module pucch_combine (
       read_tag.valid <= bank_req && bank_gnt;
       fetch_return <= est_req && est_gnt;
       if (fetch_return) begin
-        set_valid[fill_set] <= 1'b1;
-        fill_set <= !fill_set;
+        hops_loaded <= hops_loaded + 6'd1;
         hop_consumed <= 1'b1;
       end
       if (est_req && est_gnt) begin
         hop_number <= hop_number + 7'd1;
         hops_left <= hops_left - 6'd1;
-      end
-      if (set_free) begin
-        set_valid[free_set] <= 1'b0;
       end
       case (state)
         COMBINE_IDLE: begin
@@ -227,8 +232,8 @@ module pucch_combine (
           position <= '0;
           first_hop <= 1'b1;
           record_start <= 1'b1;
-          fill_set <= 1'b0;
-          use_set <= 1'b0;
+          hops_loaded <= '0;
+          hops_started <= '0;
           hops_left <= record_hopping ? {record_prb_count, 1'b0} : 6'(record_prb_count);
           if (accept) begin
             state <= record_decoded ? COMBINE_READ : COMBINE_PASS;
@@ -241,11 +246,13 @@ module pucch_combine (
           if (bank_req && bank_gnt) begin
             read_tag.pair <= data_index[3:0];
             read_tag.symbol <= symbol;
-            read_tag.set <= use_set;
             read_tag.first <= first_hop;
             read_tag.hop_last <= hop_end;
             read_tag.last <= record_end;
             first_hop <= 1'b0;
+            if (first_hop) begin
+              hops_started <= hops_started + 6'd1;
+            end
             position <= position + 3'd1;
             if (position == 3'd7) begin
               if (two_symbols && !hopping) begin
@@ -262,7 +269,6 @@ module pucch_combine (
             end
             if (hop_end) begin
               first_hop <= 1'b1;
-              use_set <= !use_set;
             end
             if (record_end) begin
               slot_release <= 1'b1;
@@ -292,15 +298,16 @@ module pucch_combine (
         logic signed [14:0] imaginary_part;
         real_part = signed'(est_rdata[30 * s +: 15]);
         imaginary_part = signed'(est_rdata[30 * s + 15 +: 15]);
-        weight_re[fill_set][s] <= real_part;
-        weight_sum[fill_set][s] <= 16'(real_part) + 16'(imaginary_part);
-        weight_difference[fill_set][s] <= 16'(real_part) - 16'(imaginary_part);
+        next_re[s] <= real_part;
+        next_sum[s] <= 16'(real_part) + 16'(imaginary_part);
+        next_difference[s] <= 16'(real_part) - 16'(imaginary_part);
       end
-      weight_sigma[fill_set] <= signed'(est_rdata[127:120]);
+      next_sigma <= signed'(est_rdata[127:120]);
     end
   end
 
-  // bank word: y, and yI + yQ of each stream for the Gauss product
+  // bank word: y, and yI + yQ of each stream for the Gauss product; the upper two streams
+  // move down after the first half, so the multipliers always take streams from slots 0 and 1
   logic [127:0]       samples;
   logic signed [16:0] sample_sum [4];
   logic               second_half;
@@ -321,16 +328,56 @@ module pucch_combine (
       end
       sample_tag.pair <= read_tag.pair;
       sample_tag.symbol <= read_tag.symbol;
-      sample_tag.set <= read_tag.set;
       sample_tag.first <= read_tag.first;
       sample_tag.hop_last <= read_tag.hop_last;
       sample_tag.last <= read_tag.last;
+    end else if (sample_tag.valid) begin
+      samples <= samples >> 64;
+      sample_sum[0] <= sample_sum[2];
+      sample_sum[1] <= sample_sum[3];
     end
   end
 
-  // a weight set is free once the last RE of its PRB-hop has been multiplied
-  assign set_free = second_half && sample_tag.hop_last;
-  assign free_set = sample_tag.set;
+  // current weights, turned by two streams after each half; the next set takes over when the
+  // last RE of the current PRB-hop has been multiplied
+  logic signed [14:0] weight_re [4];
+  logic signed [15:0] weight_sum [4];
+  logic signed [15:0] weight_difference [4];
+  logic signed [7:0]  weight_sigma;
+  logic               current_valid;
+  logic               current_done;
+  logic               take_next;
+
+  assign current_done = second_half && sample_tag.hop_last;
+  assign take_next = (!current_valid || current_done) && next_valid;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst || state == COMBINE_IDLE) begin
+      current_valid <= 1'b0;
+      next_valid <= 1'b0;
+    end else begin
+      if (take_next) begin
+        current_valid <= 1'b1;
+      end else if (current_done) begin
+        current_valid <= 1'b0;
+      end
+      if (fetch_return) begin
+        next_valid <= 1'b1;
+      end else if (take_next) begin
+        next_valid <= 1'b0;
+      end
+    end
+    if (take_next) begin
+      weight_re <= next_re;
+      weight_sum <= next_sum;
+      weight_difference <= next_difference;
+      weight_sigma <= next_sigma;
+    end else if (sample_tag.valid || second_half) begin
+      weight_re <= '{weight_re[2], weight_re[3], weight_re[0], weight_re[1]};
+      weight_sum <= '{weight_sum[2], weight_sum[3], weight_sum[0], weight_sum[1]};
+      weight_difference <= '{weight_difference[2], weight_difference[3], weight_difference[0], weight_difference[1]};
+    end
+  end
 
   // two streams a cycle: Re = wr (yr + yi) - yi (wr - wi), Im = wr (yr + yi) - yr (wr + wi)
   logic signed [31:0] product_common [2];
@@ -340,31 +387,29 @@ module pucch_combine (
   tag_t               multiply_tag;
 
   for (genvar j = 0; j < 2; j++) begin : streams
-    logic [1:0]         stream;
     logic signed [15:0] in_phase;
     logic signed [15:0] quadrature;
 
-    assign stream = {second_half, 1'(j)};
-    assign in_phase = signed'(samples[32 * stream +: 16]);
-    assign quadrature = signed'(samples[32 * stream + 16 +: 16]);
+    assign in_phase = signed'(samples[32 * j +: 16]);
+    assign quadrature = signed'(samples[32 * j + 16 +: 16]);
 
     pucch_combine_multiplier #(.A_WIDTH(15), .B_WIDTH(17)) common (
       .clk(gated_clk),
-      .a(weight_re[sample_tag.set][stream]),
-      .b(sample_sum[stream]),
+      .a(weight_re[j]),
+      .b(sample_sum[j]),
       .product(product_common[j])
     );
 
     pucch_combine_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) real_part (
       .clk(gated_clk),
-      .a(weight_difference[sample_tag.set][stream]),
+      .a(weight_difference[j]),
       .b(quadrature),
       .product(product_real[j])
     );
 
     pucch_combine_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) imaginary_part (
       .clk(gated_clk),
-      .a(weight_sum[sample_tag.set][stream]),
+      .a(weight_sum[j]),
       .b(in_phase),
       .product(product_imaginary[j])
     );
@@ -379,7 +424,6 @@ module pucch_combine (
     multiply_half <= second_half;
     multiply_tag.pair <= sample_tag.pair;
     multiply_tag.symbol <= sample_tag.symbol;
-    multiply_tag.set <= sample_tag.set;
     multiply_tag.first <= sample_tag.first;
     multiply_tag.hop_last <= sample_tag.hop_last;
     multiply_tag.last <= sample_tag.last;
@@ -420,24 +464,28 @@ module pucch_combine (
   end
 
   // soft bits and descrambling, one running state per symbol
-  logic signed [7:0] sigma;
-  logic signed [7:0] sigma_active;
-  logic [61:0]       running;
-  logic              scramble_re;
-  logic              scramble_im;
-  logic signed [9:0] soft_re;
-  logic signed [9:0] soft_im;
+  logic signed [7:0]  sigma;
+  logic signed [7:0]  sigma_active;
+  logic [61:0]        running;
+  logic signed [12:0] scaled_re;
+  logic signed [12:0] scaled_im;
+  logic               round;
+  logic               scramble_re;
+  logic               scramble_im;
+  tag_t               scale_tag;
+  logic signed [9:0]  soft_re;
+  logic signed [9:0]  soft_im;
 
-  assign sigma = z_tag.first ? weight_sigma[z_tag.set] : sigma_active;
+  assign sigma = z_tag.first ? weight_sigma : sigma_active;
   assign running = z_tag.symbol ? running1 : running0;
-  assign scramble_re = running[0] ^ running[31];
-  assign scramble_im = running[1] ^ running[32];
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
+      scale_tag.valid <= 1'b0;
       soft_tag_stage.valid <= 1'b0;
     end else begin
-      soft_tag_stage <= z_tag;
+      scale_tag <= z_tag;
+      soft_tag_stage <= scale_tag;
     end
     if (fetch_return && record_start) begin
       running0 <= scrambling_state0;
@@ -451,8 +499,15 @@ module pucch_combine (
     end
     if (z_tag.valid) begin
       sigma_active <= sigma;
-      soft_re <= scramble_re ? -soft_bit(z_re, sigma) : soft_bit(z_re, sigma);
-      soft_im <= scramble_im ? -soft_bit(z_im, sigma) : soft_bit(z_im, sigma);
+      scaled_re <= soft_scale(z_re, sigma);
+      scaled_im <= soft_scale(z_im, sigma);
+      round <= !sigma[7];
+      scramble_re <= running[0] ^ running[31];
+      scramble_im <= running[1] ^ running[32];
+    end
+    if (scale_tag.valid) begin
+      soft_re <= scramble_re ? -soft_round(scaled_re, round) : soft_round(scaled_re, round);
+      soft_im <= scramble_im ? -soft_round(scaled_im, round) : soft_round(scaled_im, round);
     end
   end
 
@@ -464,7 +519,7 @@ module pucch_combine (
   assign sum_even = sums[{soft_tag_stage.pair, 1'b0}];
   assign sum_odd = sums[{soft_tag_stage.pair, 1'b1}];
   assign drained = !(read_tag.valid || sample_tag.valid || second_half || multiply_tag.valid
-                     || half_tag.valid || z_tag.valid || soft_tag_stage.valid);
+                     || half_tag.valid || z_tag.valid || scale_tag.valid || soft_tag_stage.valid);
 
   always_ff @(posedge gated_clk) begin
     if (state == COMBINE_IDLE) begin
