@@ -49,7 +49,6 @@ module pucch_combine (
     logic       symbol;
     logic       first;
     logic       hop_last;
-    logic       last;
   } tag_t;
 
   function automatic logic [61:0] advance2(input logic [61:0] state);
@@ -248,7 +247,6 @@ module pucch_combine (
             read_tag.symbol <= symbol;
             read_tag.first <= first_hop;
             read_tag.hop_last <= hop_end;
-            read_tag.last <= record_end;
             first_hop <= 1'b0;
             if (first_hop) begin
               hops_started <= hops_started + 6'd1;
@@ -330,7 +328,6 @@ module pucch_combine (
       sample_tag.symbol <= read_tag.symbol;
       sample_tag.first <= read_tag.first;
       sample_tag.hop_last <= read_tag.hop_last;
-      sample_tag.last <= read_tag.last;
     end else if (sample_tag.valid) begin
       samples <= samples >> 64;
       sample_sum[0] <= sample_sum[2];
@@ -426,7 +423,6 @@ module pucch_combine (
     multiply_tag.symbol <= sample_tag.symbol;
     multiply_tag.first <= sample_tag.first;
     multiply_tag.hop_last <= sample_tag.hop_last;
-    multiply_tag.last <= sample_tag.last;
   end
 
   // z over four streams, exact
