@@ -42,11 +42,11 @@ pucch_seqgen computes the four start states (DMRS and scrambling, two symbols) f
 Channel estimation
 ------------------
 
-The DMRS REs are subcarriers 3m+1 of each PRB, four per PRB and symbol. The samples of one DMRS RE are y_i (i = 0 to 3, 16-bit I and Q). With the DMRS value c of the RE, the least-squares estimate is ``p_i = y_i · conj(c)``, exactly, in 17 bits.
+The DMRS REs are subcarriers 3m+1 of each PRB, four per PRB and symbol. The samples of one DMRS RE are y_i (i = 0 to 3, 16-bit I and Q). With the DMRS value c of the RE, the least-squares estimate is ``p_i = y_i · conj(c)``, exactly, in 18 bits (it reaches 2^16 when both samples are -32768).
 
-For each PRB and symbol, two differences are formed from the DMRS REs t = 0 to 3: ``d_0 = p(t=0) - p(t=1)`` and ``d_1 = p(t=2) - p(t=3)`` (18 bits). The residual covariance of the PRB and symbol is the exact sum ``R = d_0 d_0^H + d_1 d_1^H``, kept as four real diagonal values R_ii and six complex values R_ik with i > k. This is frequency smoothing over pairs of DMRS REs: the desired signal, which is flat over two adjacent DMRS REs, cancels, and the residual holds noise and interference. The estimate sum is ``S_i = sum over t of p_i(t)`` (19 bits per symbol, 20 bits over two symbols).
+For each PRB and symbol, two differences are formed from the DMRS REs t = 0 to 3: ``d_0 = p(t=0) - p(t=1)`` and ``d_1 = p(t=2) - p(t=3)`` (19 bits). The residual covariance of the PRB and symbol is the exact sum ``R = d_0 d_0^H + d_1 d_1^H``, kept as four real diagonal values R_ii and six complex values R_ik with i > k. This is frequency smoothing over pairs of DMRS REs: the desired signal, which is flat over two adjacent DMRS REs, cancels, and the residual holds noise and interference. The estimate sum is ``S_i = sum over t of p_i(t)`` (20 bits per symbol, 21 bits over two symbols).
 
-The covariance is stored in block floating point. The exponent e_R is the smallest e >= 0 for which ``max_i(R_ii) >> e`` is below 2^13. Each part v of R is stored as ``sat_15(rs(v, e_R))``. In a two-symbol allocation without hopping, the second symbol reads the first symbol's entry, forms ``m << e_R`` for each stored mantissa m, adds its own exact R, and normalizes the sum again. The estimate sum is kept exactly in the estimate ring.
+The covariance is stored in block floating point. The exponent e_R is the smallest e >= 0 for which ``max_i(R_ii) >> e`` is below 2^13. Each part v of R is stored as ``sat_15(rs(v, e_R))``. In a two-symbol allocation without hopping, the second symbol reads the first symbol's entry, forms ``m << e_R`` for each stored mantissa m, adds its own exact R, and normalizes the sum again. The estimate sum is kept in the estimate ring as ``sat_20`` of its exact value. Only a two-symbol sum of +2^19 saturates, and it gives the same h in the Cholesky engine.
 
 Cholesky engine
 ---------------
@@ -66,7 +66,7 @@ The diagonal of L is never formed: the factor uses 1/sqrt(d_j) directly, so the 
 Combining
 ---------
 
-Data RE k of an allocation (k = 0 to 8 nPRB nSymb - 1, symbol by symbol, subcarriers ascending, DMRS REs skipped) is combined with the weights w of its PRB-hop: ``z = sum over i of y_i · conj(w_i)``, exact (33 bits). The soft bits of the two QPSK bits of RE k are ``ssat_10(rs(Re z, sigma))`` for bit 2k and ``ssat_10(rs(Im z, sigma))`` for bit 2k+1, a positive value meaning a likely zero. A soft bit is negated when the scrambling bit c(2k) or c(2k+1) is one. Bit index e is added into value ``e mod 32`` (TS 38.212 section 5.4.3, rate matching for small block lengths), and each of the 32 sums is finally ``ssat_12`` of its exact total. Values that receive no bit (E = 16) are zero.
+Data RE k of an allocation (k = 0 to 8 nPRB nSymb - 1, symbol by symbol, subcarriers ascending, DMRS REs skipped) is combined with the weights w of its PRB-hop: ``z = sum over i of y_i · conj(w_i)``, exact (34 bits). The soft bits of the two QPSK bits of RE k are ``ssat_10(rs(Re z, sigma))`` for bit 2k and ``ssat_10(rs(Im z, sigma))`` for bit 2k+1, a positive value meaning a likely zero. A soft bit is negated when the scrambling bit c(2k) or c(2k+1) is one. Bit index e is added into value ``e mod 32`` (TS 38.212 section 5.4.3, rate matching for small block lengths), and each of the 32 sums is finally ``ssat_12`` of its exact total. Values that receive no bit (E = 16) are zero.
 
 Combining keeps one running scrambling state for each symbol. Within one symbol the PRBs are taken in ascending order, so each state advances by two bits per data RE.
 

@@ -33,7 +33,8 @@ foreach unit $::env(SYNTH_UNITS) {
 }
 
 # generic synthesis
-synth -top $top -flatten -noabc
+# booth multipliers and parallel-prefix carries: the default ripple carry gave 923 ps for a 40-bit add at SS
+synth -top $top -flatten -noabc -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
 # flops keep the names of their registers
