@@ -111,44 +111,77 @@ module pucch_seqgen (
   end
 
   // captured request
-  logic [9:0]  power0;
-  logic [9:0]  power1;
-  logic [9:0]  power3;
+  logic [9:0]  dmrs0_exponent;
+  logic [9:0]  dmrs1_exponent;
+  logic [9:0]  scrambling1_exponent;
+  logic [7:0]  slot_number;
+  logic [3:0]  first_symbol;
   logic [15:0] dmrs_id;
   logic [30:0] scrambling_init;
 
   always_ff @(posedge gated_clk) begin
     if (accept) begin
-      power0 <= BASE_POWER + 10'(request_start_crb);
-      power1 <= BASE_POWER + 10'(request_hopping ? request_second_crb : request_start_crb);
-      power3 <= BASE_POWER + 10'({request_prb_count, 1'b0});
+      dmrs0_exponent <= BASE_POWER + 10'(request_start_crb);
+      dmrs1_exponent <= BASE_POWER + 10'(request_hopping ? request_second_crb : request_start_crb);
+      scrambling1_exponent <= BASE_POWER + 10'({request_prb_count, 1'b0});
+      slot_number <= request_slot;
+      first_symbol <= request_first_symbol;
       dmrs_id <= request_dmrs_id;
       scrambling_init <= {request_rnti, 5'b0, request_scrambling_id};
     end
   end
 
-  // dmrs c_init, only the low 14 bits of the product matter; it is formed three bits of
-  // (2 N_ID + 1) a cycle, since the DMRS states are taken after the first scrambling state
+  // dmrs c_init product, low 14 bits
+  // The product stays in carry-save form, three bits of 2 N_ID + 1 a step, and is resolved where
+  // x2_init loads it. Symbol 1 then adds 2 N_ID + 1 once more.
   logic [13:0] id_factor;
   logic [13:0] multiplicand;
   logic [13:0] multiplier;
-  logic [13:0] product0;
-  logic [13:0] product1;
+  logic [13:0] product_sum;
+  logic [13:0] product_carry;
+  logic [13:0] product;
+  logic [13:0] product_sum_next;
+  logic [13:0] product_carry_next;
+  logic        starting;
+  logic        dmrs0_loaded;
 
   assign id_factor = {dmrs_id[12:0], 1'b1};
+  assign starting = running && slot == 3'd0 && phase == 2'd0;
+  assign dmrs0_loaded = running && slot == 3'd2 && phase == 2'd2;
+  assign product = product_sum + product_carry;
+
+  always_comb begin
+    logic [13:0] row;
+    logic [13:0] sum;
+    logic [13:0] carry;
+    sum = product_sum;
+    carry = product_carry;
+    for (int b = 0; b < 3; b++) begin
+      row = multiplier[b] ? (multiplicand << b) : '0;
+      {sum, carry} = {sum ^ carry ^ row, ((sum & carry) | (sum & row) | (carry & row)) << 1};
+    end
+    product_sum_next = sum;
+    product_carry_next = carry;
+  end
 
   always_ff @(posedge gated_clk) begin
     if (accept) begin
-      multiplicand <= 14'(14 * request_slot) + 14'(request_first_symbol) + 14'd1;
+      multiplicand <= '0;
       multiplier <= {request_dmrs_id[12:0], 1'b1};
-      product0 <= '0;
+      product_sum <= '0;
+      product_carry <= '0;
     end else begin
-      multiplicand <= multiplicand << 3;
-      multiplier <= multiplier >> 3;
-      product0 <= product0 + 14'(multiplicand * multiplier[2:0]);
-    end
-    if (running && slot == 3'd1 && phase == 2'd2) begin
-      product1 <= product0 + id_factor;
+      product_sum <= product_sum_next;
+      product_carry <= product_carry_next;
+      if (starting) begin
+        multiplicand <= {slot_number, 4'b0} - {slot_number, 1'b0} + 14'(first_symbol) + 14'd1;
+      end else if (dmrs0_loaded) begin
+        multiplicand <= id_factor;
+        multiplier <= 14'd1;
+      end else begin
+        multiplicand <= multiplicand << 3;
+        multiplier <= multiplier >> 3;
+      end
     end
   end
 
@@ -164,9 +197,9 @@ module pucch_seqgen (
       exponent <= BASE_POWER;
     end else if (phase == 2'd2) begin
       case (slot[1:0])
-        2'd0: exponent <= power0;
-        2'd1: exponent <= power1;
-        default: exponent <= power3;
+        2'd0: exponent <= scrambling1_exponent;
+        2'd1: exponent <= dmrs0_exponent;
+        default: exponent <= dmrs1_exponent;
       endcase
     end else begin
       exponent <= exponent << 2;
@@ -227,10 +260,10 @@ module pucch_seqgen (
       horner_sum <= '0;
       coefficients <= {2'b0, x2_power_next};
       horner_index <= slot[1:0];
+      // both scrambling states go first to leave the serial product eight cycles
       case (slot[1:0])
-        2'd1: x2_init <= {product0, dmrs_id, 1'b0};
-        2'd2: x2_init <= {product1, dmrs_id, 1'b0};
-        default: x2_init <= scrambling_init;
+        2'd0, 2'd1: x2_init <= scrambling_init;
+        default: x2_init <= {product, dmrs_id, 1'b0};
       endcase
     end else begin
       horner_sum <= horner_next;
@@ -239,9 +272,9 @@ module pucch_seqgen (
     if (running && horner_last) begin
       case (horner_index)
         2'd0: x2_scrambling0 <= horner_next;
-        2'd1: x2_dmrs0 <= horner_next;
-        2'd2: x2_dmrs1 <= horner_next;
-        default: x2_scrambling1 <= horner_next;
+        2'd1: x2_scrambling1 <= horner_next;
+        2'd2: x2_dmrs0 <= horner_next;
+        default: x2_dmrs1 <= horner_next;
       endcase
     end
   end
@@ -262,9 +295,9 @@ module pucch_seqgen (
     if (running && phase == 2'd0 && slot != 3'd0) begin
       case (horner_index)
         2'd0: x1_scrambling0 <= x1_state;
-        2'd1: x1_dmrs0 <= x1_state;
-        2'd2: x1_dmrs1 <= x1_state;
-        default: x1_scrambling1 <= x1_state;
+        2'd1: x1_scrambling1 <= x1_state;
+        2'd2: x1_dmrs0 <= x1_state;
+        default: x1_dmrs1 <= x1_state;
       endcase
     end
   end
