@@ -49,7 +49,12 @@ set constraints [open $out/abc.constr w]
 puts $constraints "set_driving_cell [lindex $::env(PASS_BUFFER) 0]"
 puts $constraints "set_load 3.9"
 close $constraints
-abc -D $::env(SYNTH_DELAY_PS) -constr $out/abc.constr {*}$liberty {*}$dont_use
+# the stock script's dc2 and fraiging turn prefix adders back into ripple chains, so map without them
+set delay $::env(SYNTH_DELAY_PS)
+set script [open $out/abc.script w]
+puts $script "strash\n&get -n\n&st\n&dch\n&nf -D $delay -p\n&put\ntopo\nbuffer -p\nupsize -D $delay\ndnsize -D $delay"
+close $script
+abc -script $out/abc.script -constr $out/abc.constr {*}$liberty {*}$dont_use
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
 insbuf -buf {*}$::env(PASS_BUFFER)
