@@ -80,6 +80,7 @@ module pucch_ingress (
   localparam logic [2:0] DATA = 3'd2;
   localparam logic [2:0] PAD = 3'd3;
   localparam logic [2:0] DISCARD = 3'd4;
+  localparam logic [2:0] PAIR = 3'd5;
 
   localparam logic [7:0] NO_TAG = 8'd255;
   localparam logic [7:0] REJECTED = 8'h10;
@@ -109,7 +110,11 @@ module pucch_ingress (
   logic        head_last;
   logic        head_user;
   logic [63:0] beat;
+  logic        start_packet;
   logic        start_data;
+  logic        drop_packet;
+  logic        first_last;
+  logic [2:0]  write_slot;
 
   logic [3:0]  allocation_prb_last;
   logic        allocation_two_symbols;
@@ -193,7 +198,7 @@ module pucch_ingress (
   assign head_user = fifo_beat[fifo_read][65];
 
   // clock gate
-  assign activity = rst | port_valid | head_valid | (state == PAD) | pilot_valid | write_valid;
+  assign activity = rst | port_valid | head_valid | (state == PAIR) | (state == PAD) | pilot_valid | write_valid;
 
   always_ff @(posedge clk) begin
     enable_q <= activity;
@@ -219,6 +224,7 @@ module pucch_ingress (
     pilot_blocked = half & is_pilot & pilot_valid & ~pilot_ready;
     step_ok = ~pilot_blocked & (~final_beat | status_space);
     beat = (state == PAD) ? 64'd0 : head_data;
+    write_slot = (state == PAIR) ? slot_index : allocation_slot;
   end
 
   // packet framing
@@ -226,7 +232,9 @@ module pucch_ingress (
     state_next = state;
     take = 1'b0;
     step = 1'b0;
+    start_packet = 1'b0;
     start_data = 1'b0;
+    drop_packet = 1'b0;
     config_valid = 1'b0;
     config_first = (state == IDLE);
     config_last = head_last;
@@ -257,14 +265,24 @@ module pucch_ingress (
             take = 1'b1;
             state_next = head_last ? IDLE : CONFIG;
           end
-        end else if (!head_valid || config_pending) begin
-          state_next = IDLE;
+        end else if (head_valid) begin
+          take = 1'b1;
+          start_packet = 1'b1;
+          state_next = PAIR;
+        end
+      end
+
+      // the first beat only holds the low half of RE 0, so pairing waits until the second beat, by
+      // which time a descriptor just ahead has reached the queue
+      PAIR: begin
+        if (config_pending) begin
+          state_next = PAIR;
         end else if (queue_empty) begin
           if (entry_space) begin
             entry_push = 1'b1;
             overflow_take = overflow_pending;
-            take = 1'b1;
-            state_next = head_last ? IDLE : DISCARD;
+            drop_packet = 1'b1;
+            state_next = first_last ? IDLE : DISCARD;
           end
         end else if (queue_placeholder) begin
           entry_tag = queue_tag;
@@ -272,8 +290,8 @@ module pucch_ingress (
           if (entry_space) begin
             entry_push = 1'b1;
             queue_pop = 1'b1;
-            take = 1'b1;
-            state_next = head_last ? IDLE : DISCARD;
+            drop_packet = 1'b1;
+            state_next = first_last ? IDLE : DISCARD;
           end
         end else begin
           entry_tag = queue_tag;
@@ -284,9 +302,16 @@ module pucch_ingress (
             entry_push = 1'b1;
             queue_pop = 1'b1;
             slot_take = 1'b1;
-            take = 1'b1;
             start_data = 1'b1;
-            state_next = head_last ? PAD : DATA;
+            if (first_last) begin
+              state_next = PAD;
+            end else if (head_valid) begin
+              take = 1'b1;
+              step = 1'b1;
+              state_next = head_last ? PAD : DATA;
+            end else begin
+              state_next = DATA;
+            end
           end
         end
       end
@@ -337,6 +362,12 @@ module pucch_ingress (
 
   // allocation of the current data packet
   always_ff @(posedge gated_clk) begin
+    if (start_packet) begin
+      first_last <= head_last;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
     if (start_data) begin
       allocation_prb_last <= queue_prb_last;
       allocation_two_symbols <= queue_two_symbols;
@@ -367,12 +398,14 @@ module pucch_ingress (
         pilot_valid <= 1'b0;
       end
 
-      if (start_data) begin
+      if (start_packet) begin
         half <= 1'b1;
         subcarrier <= 4'd0;
         prb <= 4'd0;
         symbol <= 1'b0;
         data_index <= 8'd0;
+      end else if (drop_packet) begin
+        half <= 1'b0;
       end else if (step && !half) begin
         half <= 1'b1;
       end else if (step) begin
@@ -418,8 +451,8 @@ module pucch_ingress (
   always_ff @(posedge gated_clk) begin
     if (half) begin
       write_data <= {beat, low_beat};
-      write_bank <= allocation_slot[2:1];
-      write_addr <= {allocation_slot[0] | data_index[7], data_index[6:0]};
+      write_bank <= write_slot[2:1];
+      write_addr <= {write_slot[0] | data_index[7], data_index[6:0]};
     end
   end
 

@@ -111,7 +111,7 @@ module pucch_sched (
 
   // clock gate
   always_ff @(posedge clk) begin
-    enable_q <= rst | activity_in | (record_count != 4'd0) | slot_release;
+    enable_q <= rst | activity_in | entry_push | (record_count != 4'd0) | slot_release;
     release_q <= slot_release & ~rst;
   end
 

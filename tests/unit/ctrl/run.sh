@@ -8,7 +8,12 @@ build=${BUILD:-$root/build/ctrl}
 mkdir -p "$build"
 cd "$root"
 
-files="tb/cells/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv tb/models/fakeram7_128x64.sv"
+# GATES=open replaces the clock gate by one that never gates, for a cycle-exact comparison
+gate=tb/cells/ICGx2_ASAP7_75t_L.sv
+if [ "${GATES:-}" = open ]; then
+  gate=tests/unit/ctrl/icg_open.sv
+fi
+files="$gate tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv tb/models/fakeram7_128x64.sv"
 mode=${CHECK:-}
 for unit in pucch_seqgen pucch_chest pucch_chol pucch_combine pucch_search; do
   if [ -n "$STUBS" ] && [ -f "$STUBS/$unit.sv" ]; then
