@@ -41,20 +41,6 @@ module pucch_chest (
   localparam int DELAY = 16;
 
   typedef struct packed {
-    logic [127:0] sample;
-    logic [3:0]   prb;
-    logic [1:0]   index;
-    logic         symbol;
-    logic         first;
-    logic [3:0]   allocation;
-    logic         two_symbols;
-    logic         hopping;
-    logic [3:0]   load_shift;
-    logic [11:0]  load_floor;
-    logic [4:0]   soft_shift;
-  } pilot_t;
-
-  typedef struct packed {
     logic [3:0]  prb;
     logic        symbol;
     logic        two_symbols;
@@ -65,6 +51,21 @@ module pucch_chest (
   } job_t;
 
   typedef struct packed {
+    logic [127:0] sample;
+    logic [1:0]   index;
+    logic         first;
+    logic [3:0]   allocation;
+    job_t         job;
+  } pilot_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] lane;
+    logic [1:0] index;
+    logic       prior;
+  } lane_tag_t;
+
+  typedef struct packed {
     logic       valid;
     logic [3:0] quantity;
     logic [6:0] number;
@@ -73,9 +74,16 @@ module pucch_chest (
     logic [4:0] exponent;
   } tag_t;
 
-  typedef enum logic [1:0] {
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] word;
+    logic [1:0] field;
+    logic [6:0] number;
+    logic       close;
+  } field_tag_t;
+
+  typedef enum logic {
     ISSUE_IDLE,
-    ISSUE_START,
     ISSUE_RUN
   } issue_state_t;
 
@@ -127,221 +135,320 @@ module pucch_chest (
     .gated_clk(gated_clk)
   );
 
-  // raw-pilot delay
+  // raw-pilot delay, oldest entry at the head
   pilot_t           fifo [DEPTH];
+  pilot_t           incoming;
   pilot_t           head;
-  logic [1:0]       write_pointer;
-  logic [1:0]       read_pointer;
+  logic [2:0]       write_slot;
   logic [DELAY-1:0] arrivals;
   logic [2:0]       ripe;
 
-  always_ff @(posedge gated_clk) begin
-    if (push) begin
-      fifo[write_pointer] <= '{
-        sample: pilot_sample,
-        prb: pilot_prb,
-        index: pilot_index,
-        symbol: pilot_symbol,
-        first: pilot_first,
-        allocation: pilot_context,
-        two_symbols: pilot_two_symbols,
-        hopping: pilot_hopping,
-        load_shift: pilot_load_shift,
-        load_floor: pilot_load_floor,
-        soft_shift: pilot_soft_shift
-      };
+  assign incoming = '{
+    sample: pilot_sample,
+    index: pilot_index,
+    first: pilot_first,
+    allocation: pilot_context,
+    job: '{
+      prb: pilot_prb,
+      symbol: pilot_symbol,
+      two_symbols: pilot_two_symbols,
+      hopping: pilot_hopping,
+      load_shift: pilot_load_shift,
+      load_floor: pilot_load_floor,
+      soft_shift: pilot_soft_shift
+    }
+  };
+  assign write_slot = count - 3'(pop);
+  assign head = fifo[0];
+
+  for (genvar e = 0; e < DEPTH; e++) begin : entries
+    logic   entry_write;
+    logic   entry_clk;
+    pilot_t entry;
+
+    assign entry_write = push && write_slot == 3'(e);
+    assign fifo[e] = entry;
+
+    pucch_icg entry_gate (
+      .clk(gated_clk),
+      .enable(rst | entry_write | (pop && e < DEPTH - 1)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= entry_write ? incoming : fifo[e < DEPTH - 1 ? e + 1 : e];
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       count <= '0;
-      write_pointer <= '0;
-      read_pointer <= '0;
       arrivals <= '0;
       ripe <= '0;
     end else begin
       count <= count_next;
       arrivals <= {arrivals[DELAY-2:0], push};
       ripe <= ripe + 3'(arrivals[DELAY-1]) - 3'(pop);
-      if (push) begin
-        write_pointer <= write_pointer + 2'd1;
-      end
-      if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
-      end
     end
   end
 
-  // dmrs sequence of the head pilot
-  logic        job_valid;
+  // one stream of the head pilot a cycle
+  logic        lane_active;
+  logic [1:0]  lane;
   logic        start;
-  logic        loading;
+  logic        lane_valid;
+  logic [1:0]  lane_index;
+  logic        merge_head;
+  logic        prior_read;
+  logic        prior_ready;
+  logic        prior_return;
+  logic        job_valid;
+  logic        job_loaded;
+  logic        job_ending;
+  logic        job_pending;
+  logic        sums_held;
+  logic        estimate_written;
+  job_t        front_job;
   logic [61:0] sequence_state;
-  logic        dmrs_i;
-  logic        dmrs_q;
+  lane_tag_t   pair_tag;
+  lane_tag_t   least_tag;
 
-  assign head = fifo[read_pointer];
   assign dmrs_context = head.allocation;
-  assign dmrs_symbol = head.symbol;
-  assign start = (ripe != 3'd0) && !loading && !(head.index == 2'd3 && job_valid);
-  assign pop = loading;
-  assign dmrs_i = sequence_state[0] ^ sequence_state[31];
-  assign dmrs_q = sequence_state[1] ^ sequence_state[32];
+  assign dmrs_symbol = head.job.symbol;
+  assign merge_head = head.job.two_symbols && !head.job.hopping && head.job.symbol && head.index == 2'd0;
+  assign start = !lane_active && ripe != 3'd0
+                 && !(head.index == 2'd3 && job_valid && !job_ending)
+                 && !(head.index == 2'd0 && sums_held)
+                 && !(merge_head && !prior_ready);
+  assign lane_valid = start | lane_active;
+  assign lane_index = lane_active ? lane : 2'd0;
+  assign pop = lane_valid && lane_index == 2'd3;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      loading <= 1'b0;
+      lane_active <= 1'b0;
+      job_pending <= 1'b0;
     end else begin
-      loading <= start;
+      lane_active <= lane_valid && lane_index != 2'd3;
+      if (start && head.index == 2'd3) begin
+        job_pending <= 1'b1;
+      end else if (job_loaded) begin
+        job_pending <= 1'b0;
+      end
+    end
+    lane <= lane_index + 2'd1;
+    if (start) begin
+      front_job <= head.job;
     end
     if (start && head.first) begin
       sequence_state <= dmrs_state;
-    end else if (loading) begin
+    end else if (pair_tag.valid && pair_tag.lane == 2'd3) begin
       sequence_state <= advance2(sequence_state);
     end
   end
 
-  // least squares, p = y conj(c)
-  logic signed [17:0] least_re [4];
-  logic signed [17:0] least_im [4];
+  // I + Q and Q - I of the stream
+  logic signed [15:0] in_phase;
+  logic signed [15:0] quadrature;
+  logic signed [16:0] pair_sum;
+  logic signed [16:0] pair_difference;
 
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      logic signed [17:0] in_phase;
-      logic signed [17:0] quadrature;
-      in_phase = 18'(signed'(head.sample[32 * s +: 16]));
-      quadrature = 18'(signed'(head.sample[32 * s + 16 +: 16]));
-      least_re[s] = (dmrs_i ? -in_phase : in_phase) + (dmrs_q ? -quadrature : quadrature);
-      least_im[s] = (dmrs_i ? -quadrature : quadrature) + (dmrs_q ? in_phase : -in_phase);
-    end
-  end
-
-  logic               estimate_valid;
-  logic [1:0]         estimate_index;
-  job_t               estimate_job;
-  logic signed [17:0] estimate_re [4];
-  logic signed [17:0] estimate_im [4];
+  assign in_phase = signed'(head.sample[32 * lane_index +: 16]);
+  assign quadrature = signed'(head.sample[32 * lane_index + 16 +: 16]);
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      estimate_valid <= 1'b0;
+      pair_tag.valid <= 1'b0;
     end else begin
-      estimate_valid <= loading;
+      pair_tag.valid <= lane_valid;
     end
-    if (loading) begin
-      estimate_re <= least_re;
-      estimate_im <= least_im;
-      estimate_index <= head.index;
-      estimate_job <= '{
-        prb: head.prb,
-        symbol: head.symbol,
-        two_symbols: head.two_symbols,
-        hopping: head.hopping,
-        load_shift: head.load_shift,
-        load_floor: head.load_floor,
-        soft_shift: head.soft_shift
-      };
-    end
+    pair_sum <= 17'(in_phase) + 17'(quadrature);
+    pair_difference <= 17'(quadrature) - 17'(in_phase);
+    pair_tag.lane <= lane_index;
+    pair_tag.index <= head.index;
+    pair_tag.prior <= merge_head;
   end
 
-  // sums and pair differences of one PRB
+  // least squares p = y conj(c): Re is +-(I + Q) when both DMRS bits agree, else +-(Q - I)
+  logic               dmrs_i;
+  logic               dmrs_q;
+  logic signed [17:0] least_re;
+  logic signed [17:0] least_im;
+
+  assign dmrs_i = sequence_state[0] ^ sequence_state[31];
+  assign dmrs_q = sequence_state[1] ^ sequence_state[32];
+
+  always_ff @(posedge gated_clk) begin
+    logic signed [17:0] real_part;
+    logic signed [17:0] imaginary_part;
+    if (rst) begin
+      least_tag.valid <= 1'b0;
+    end else begin
+      least_tag.valid <= pair_tag.valid;
+    end
+    real_part = 18'(dmrs_i == dmrs_q ? pair_sum : pair_difference);
+    imaginary_part = 18'(dmrs_i == dmrs_q ? pair_difference : pair_sum);
+    least_re <= dmrs_q ? -real_part : real_part;
+    least_im <= dmrs_i ? -imaginary_part : imaginary_part;
+    least_tag.lane <= pair_tag.lane;
+    least_tag.index <= pair_tag.index;
+    least_tag.prior <= pair_tag.prior;
+  end
+
+  // estimate sums and pair differences, one stream a cycle on rotating registers
+  logic signed [20:0] sum_re [4];
+  logic signed [20:0] sum_im [4];
   logic signed [17:0] held_re [4];
   logic signed [17:0] held_im [4];
-  logic signed [19:0] sum_re [4];
-  logic signed [19:0] sum_im [4];
   logic signed [18:0] first_re [4];
   logic signed [18:0] first_im [4];
+  logic signed [20:0] accumulated_re;
+  logic signed [20:0] accumulated_im;
+  logic signed [18:0] difference_re;
+  logic signed [18:0] difference_im;
+  logic               from_sum;
   job_t               job;
   logic signed [18:0] job_d0_re [4];
   logic signed [18:0] job_d0_im [4];
   logic signed [18:0] job_d1_re [4];
   logic signed [18:0] job_d1_im [4];
-  logic signed [20:0] job_sum_re [4];
-  logic signed [20:0] job_sum_im [4];
   logic               job_release;
-  logic               estimate_returning;
 
-  always_ff @(posedge gated_clk) begin
-    if (estimate_valid) begin
-      for (int s = 0; s < 4; s++) begin
-        if (estimate_index == 2'd0) begin
-          sum_re[s] <= 20'(estimate_re[s]);
-          sum_im[s] <= 20'(estimate_im[s]);
-        end else begin
-          sum_re[s] <= sum_re[s] + 20'(estimate_re[s]);
-          sum_im[s] <= sum_im[s] + 20'(estimate_im[s]);
-        end
-        if (!estimate_index[0]) begin
-          held_re[s] <= estimate_re[s];
-          held_im[s] <= estimate_im[s];
-        end
-        if (estimate_index == 2'd1) begin
-          first_re[s] <= 19'(held_re[s]) - 19'(estimate_re[s]);
-          first_im[s] <= 19'(held_im[s]) - 19'(estimate_im[s]);
-        end
+  assign from_sum = least_tag.index != 2'd0 || least_tag.prior;
+  assign job_loaded = least_tag.valid && least_tag.index == 2'd3 && least_tag.lane == 2'd3;
+  assign accumulated_re = (from_sum ? sum_re[0] : 21'sd0) + 21'(least_re);
+  assign accumulated_im = (from_sum ? sum_im[0] : 21'sd0) + 21'(least_im);
+  assign difference_re = 19'(held_re[0]) - 19'(least_re);
+  assign difference_im = 19'(held_im[0]) - 19'(least_im);
+
+  logic sum_clk;
+  logic stream_clk;
+  logic job_clk;
+
+  pucch_icg sum_gate (
+    .clk(gated_clk),
+    .enable(rst | least_tag.valid | prior_return),
+    .test_enable(scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  pucch_icg stream_gate (
+    .clk(gated_clk),
+    .enable(rst | least_tag.valid),
+    .test_enable(scan_en),
+    .gated_clk(stream_clk)
+  );
+
+  pucch_icg job_gate (
+    .clk(gated_clk),
+    .enable(rst | (least_tag.valid && least_tag.index == 2'd3)),
+    .test_enable(scan_en),
+    .gated_clk(job_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (prior_return) begin
+        sum_re[s] <= 21'(signed'(est_rdata[40 * s +: 20]));
+        sum_im[s] <= 21'(signed'(est_rdata[40 * s + 20 +: 20]));
+      end else if (s < 3) begin
+        sum_re[s] <= sum_re[s < 3 ? s + 1 : s];
+        sum_im[s] <= sum_im[s < 3 ? s + 1 : s];
+      end else begin
+        sum_re[s] <= accumulated_re;
+        sum_im[s] <= accumulated_im;
       end
     end
-    if (estimate_valid && estimate_index == 2'd3) begin
-      job <= estimate_job;
-      for (int s = 0; s < 4; s++) begin
-        job_d0_re[s] <= first_re[s];
-        job_d0_im[s] <= first_im[s];
-        job_d1_re[s] <= 19'(held_re[s]) - 19'(estimate_re[s]);
-        job_d1_im[s] <= 19'(held_im[s]) - 19'(estimate_im[s]);
-        job_sum_re[s] <= 21'(sum_re[s] + 20'(estimate_re[s]));
-        job_sum_im[s] <= 21'(sum_im[s] + 20'(estimate_im[s]));
-      end
-    end else if (estimate_returning) begin
-      for (int s = 0; s < 4; s++) begin
-        job_sum_re[s] <= job_sum_re[s] + 21'(signed'(est_rdata[40 * s +: 20]));
-        job_sum_im[s] <= job_sum_im[s] + 21'(signed'(est_rdata[40 * s + 20 +: 20]));
-      end
+  end
+
+  always_ff @(posedge stream_clk) begin
+    for (int s = 0; s < 3; s++) begin
+      held_re[s] <= held_re[s + 1];
+      held_im[s] <= held_im[s + 1];
+      first_re[s] <= first_re[s + 1];
+      first_im[s] <= first_im[s + 1];
+    end
+    held_re[3] <= least_tag.index[0] ? held_re[0] : least_re;
+    held_im[3] <= least_tag.index[0] ? held_im[0] : least_im;
+    first_re[3] <= least_tag.index == 2'd1 ? difference_re : first_re[0];
+    first_im[3] <= least_tag.index == 2'd1 ? difference_im : first_im[0];
+  end
+
+  always_ff @(posedge job_clk) begin
+    for (int s = 0; s < 3; s++) begin
+      job_d0_re[s] <= job_d0_re[s + 1];
+      job_d0_im[s] <= job_d0_im[s + 1];
+      job_d1_re[s] <= job_d1_re[s + 1];
+      job_d1_im[s] <= job_d1_im[s + 1];
+    end
+    job_d0_re[3] <= first_re[0];
+    job_d0_im[3] <= first_im[0];
+    job_d1_re[3] <= difference_re;
+    job_d1_im[3] <= difference_im;
+    if (least_tag.lane == 2'd0) begin
+      job <= front_job;
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       job_valid <= 1'b0;
-    end else if (estimate_valid && estimate_index == 2'd3) begin
+      estimate_written <= 1'b0;
+    end else if (job_loaded) begin
       job_valid <= 1'b1;
-    end else if (job_release) begin
-      job_valid <= 1'b0;
+      estimate_written <= 1'b0;
+    end else begin
+      if (job_release) begin
+        job_valid <= 1'b0;
+      end
+      if (est_req && est_we && est_gnt) begin
+        estimate_written <= 1'b1;
+      end
     end
   end
 
   // job kinds: the second symbol without hopping merges into the entry of the first
   logic job_merge;
-  logic job_close;
   logic job_save;
 
   assign job_save = job.two_symbols & !job.hopping & !job.symbol;
   assign job_merge = job.two_symbols & !job.hopping & job.symbol;
-  assign job_close = !job_save;
 
   // issue of the sixteen covariance quantities
   issue_state_t issue_state;
   logic [3:0]   quantity;
   logic [6:0]   number;
   logic [6:0]   base;
-  logic [6:0]   merge_number;
+  logic [6:0]   prior_number;
   logic [1:0]   word;
+  logic         opening;
+  logic         word_busy;
   logic         read_request;
   logic         issue;
-  logic         estimate_read;
   logic         estimate_write;
-  logic         estimate_written;
   logic [3:0]   pending;
+  logic         diagonal_wait;
+  logic [6:0]   recent_number;
   logic [4:0]   saved_exponent [16];
 
-  assign merge_number = base + 7'(job.prb);
+  // A word buffer is reused only once its previous contents are written. Word 0 takes the
+  // diagonal after the last quantity, so that check is made at quantity 15, and a merge also
+  // waits there before it reads word 0 of an entry that may be the one still being written.
   assign word = quantity[3:2];
-  assign read_request = (issue_state == ISSUE_RUN) && job_merge && quantity[1:0] == 2'd0 && !pending[word];
+  assign opening = quantity[1:0] == 2'd0;
+  assign word_busy = word == 2'd0 ? ((pending[0] || diagonal_wait) && recent_number == number) : pending[word];
+  assign read_request = (issue_state == ISSUE_RUN) && job_merge && opening && !word_busy;
   assign issue = (issue_state == ISSUE_RUN)
-                 && !(quantity[1:0] == 2'd0 && pending[word])
+                 && !(opening && word_busy && (word != 2'd0 || job_merge))
                  && !(read_request && !cov_gnt)
-                 && !(quantity == 4'd15 && !estimate_written);
+                 && !(quantity == 4'd15 && (!estimate_written || pending[0] || diagonal_wait));
   assign job_release = issue && quantity == 4'd15;
+
+  // The last two quantities issue without a stall once the estimate is written, so the next
+  // PRB may start into the job registers two cycles early; it writes them from then on.
+  assign job_ending = (issue_state == ISSUE_RUN) && quantity[3:1] == 3'b111 && estimate_written
+                      && !pending[0] && !diagonal_wait;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -353,17 +460,10 @@ module pucch_chest (
       case (issue_state)
         ISSUE_IDLE: begin
           quantity <= '0;
-          if (job_valid) begin
-            issue_state <= ISSUE_START;
-          end
-        end
-        ISSUE_START: begin
-          if (job_merge) begin
-            if (est_gnt) begin
-              number <= merge_number;
-              issue_state <= ISSUE_RUN;
-            end
-          end else if (hop_space) begin
+          if (job_valid && job_merge) begin
+            number <= base + 7'(job.prb);
+            issue_state <= ISSUE_RUN;
+          end else if (job_valid && hop_space) begin
             hop_take <= 1'b1;
             number <= hop_next;
             if (job_save && job.prb == 4'd0) begin
@@ -376,6 +476,7 @@ module pucch_chest (
           if (issue) begin
             quantity <= quantity + 4'd1;
             if (quantity == 4'd15) begin
+              recent_number <= number;
               issue_state <= ISSUE_IDLE;
             end
           end
@@ -384,18 +485,23 @@ module pucch_chest (
     end
   end
 
-  // estimate entry: read back for a merge, then one write
-  assign estimate_read = (issue_state == ISSUE_START) && job_merge;
-  assign estimate_write = (issue_state == ISSUE_RUN) && !estimate_written && !estimate_returning;
-  assign est_req = estimate_read | estimate_write;
+  // estimate ring: each PRB-hop writes its entry straight from the sum registers, so the next
+  // PRB starts only after that write. A merging PRB first reads back the sums of the first
+  // symbol into the same registers.
+  assign sums_held = job_pending || (job_valid && !estimate_written);
+  assign prior_number = base + 7'(head.job.prb);
+  assign prior_read = ripe != 3'd0 && merge_head && !prior_ready && !lane_active && !pair_tag.valid
+                      && !sums_held;
+  assign estimate_write = job_valid && (issue_state == ISSUE_RUN) && !estimate_written;
+  assign est_req = estimate_write | prior_read;
   assign est_we = estimate_write;
-  assign est_addr = estimate_read ? merge_number[5:0] : number[5:0];
+  assign est_addr = prior_read ? prior_number[5:0] : number[5:0];
 
   always_comb begin
     est_wdata = '0;
     for (int s = 0; s < 4; s++) begin
-      est_wdata[40 * s +: 20] = saturate20(job_sum_re[s]);
-      est_wdata[40 * s + 20 +: 20] = saturate20(job_sum_im[s]);
+      est_wdata[40 * s +: 20] = saturate20(sum_re[s]);
+      est_wdata[40 * s + 20 +: 20] = saturate20(sum_im[s]);
     end
     est_wdata[160] = job.two_symbols & !job.hopping;
     est_wdata[164:161] = job.load_shift;
@@ -405,14 +511,14 @@ module pucch_chest (
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      estimate_returning <= 1'b0;
-      estimate_written <= 1'b0;
+      prior_ready <= 1'b0;
+      prior_return <= 1'b0;
     end else begin
-      estimate_returning <= estimate_read & est_gnt;
-      if (issue_state == ISSUE_START) begin
-        estimate_written <= 1'b0;
-      end else if (estimate_write && est_gnt) begin
-        estimate_written <= 1'b1;
+      prior_return <= prior_read && est_gnt;
+      if (start) begin
+        prior_ready <= 1'b0;
+      end else if (prior_read && est_gnt) begin
+        prior_ready <= 1'b1;
       end
     end
   end
@@ -439,6 +545,14 @@ module pucch_chest (
         imaginary = 1'b0;
       end
     endcase
+    operand_a[0] = imaginary ? job_d0_im[row] : job_d0_re[row];
+    operand_b[0] = job_d0_re[column];
+    operand_a[1] = imaginary ? job_d0_re[row] : job_d0_im[row];
+    operand_b[1] = job_d0_im[column];
+    operand_a[2] = imaginary ? job_d1_im[row] : job_d1_re[row];
+    operand_b[2] = job_d1_re[column];
+    operand_a[3] = imaginary ? job_d1_re[row] : job_d1_im[row];
+    operand_b[3] = job_d1_im[column];
   end
 
   always_ff @(posedge gated_clk) begin
@@ -448,105 +562,77 @@ module pucch_chest (
       issue_tag.valid <= issue;
     end
     if (issue) begin
-      operand_a[0] <= imaginary ? job_d0_im[row] : job_d0_re[row];
-      operand_b[0] <= job_d0_re[column];
-      operand_a[1] <= imaginary ? job_d0_re[row] : job_d0_im[row];
-      operand_b[1] <= job_d0_im[column];
-      operand_a[2] <= imaginary ? job_d1_im[row] : job_d1_re[row];
-      operand_b[2] <= job_d1_re[column];
-      operand_a[3] <= imaginary ? job_d1_re[row] : job_d1_im[row];
-      operand_b[3] <= job_d1_im[column];
       issue_tag.quantity <= quantity;
       issue_tag.number <= number;
       issue_tag.merge <= job_merge;
-      issue_tag.close <= job_close;
+      issue_tag.close <= !job_save;
       issue_tag.exponent <= saved_exponent[job.prb];
     end
   end
 
-  // products, two stages
-  logic signed [37:0] product [4];
-  tag_t               multiply_tag;
-
-  for (genvar m = 0; m < 4; m++) begin : multipliers
-    pucch_chest_multiplier multiplier (
-      .clk(gated_clk),
-      .a(operand_a[m]),
-      .b(operand_b[m]),
-      .product(product[m])
-    );
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (rst) begin
-      multiply_tag.valid <= 1'b0;
-    end else begin
-      multiply_tag <= issue_tag;
-    end
-  end
-
-  logic signed [38:0] pair_sum0;
-  logic signed [38:0] pair_sum1;
-  logic               subtract;
-  tag_t               pair_tag;
-
-  assign subtract = (multiply_tag.quantity >= 4'd4) && multiply_tag.quantity[0];
-
-  always_ff @(posedge gated_clk) begin
-    if (rst) begin
-      pair_tag.valid <= 1'b0;
-    end else begin
-      pair_tag <= multiply_tag;
-    end
-    pair_sum0 <= 39'(product[0]) + (subtract ? -39'(product[1]) : 39'(product[1]));
-    pair_sum1 <= 39'(product[2]) + (subtract ? -39'(product[3]) : 39'(product[3]));
-  end
-
-  // exact quantity, with the stored entry expanded for a merge
-  logic [63:0]        read_word [2];
+  // products in carry-save form, total four cycles after issue
+  logic [63:0]        read_word;
   logic               read_return;
-  logic               read_parity;
+  logic               read_clk;
   logic signed [14:0] stored;
-  logic signed [40:0] expanded;
+  logic        [40:0] addend;
   logic signed [40:0] total;
+  tag_t               product_tag;
+  tag_t               carry_tag;
   tag_t               sum_tag;
 
-  assign stored = signed'(read_word[pair_tag.quantity[2]][15 * pair_tag.quantity[1:0] +: 15]);
-  assign expanded = pair_tag.merge ? (41'(stored) <<< pair_tag.exponent) : '0;
+  // a merge reads each word with the first quantity that needs it; the previous word is no
+  // longer needed when the new one arrives, so one buffer is enough
+  assign stored = signed'(read_word[15 * product_tag.quantity[1:0] +: 15]);
+  assign addend = product_tag.merge ? 41'(41'(stored) <<< product_tag.exponent) : '0;
+
+  pucch_chest_products products (
+    .clk(gated_clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .load(issue),
+    .a(operand_a),
+    .b(operand_b),
+    .subtract(quantity >= 4'd4 && quantity[0]),
+    .addend(addend),
+    .total(total)
+  );
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      read_return <= 1'b0;
+      product_tag.valid <= 1'b0;
+      carry_tag.valid <= 1'b0;
       sum_tag.valid <= 1'b0;
+      read_return <= 1'b0;
     end else begin
+      product_tag <= issue_tag;
+      carry_tag <= product_tag;
+      sum_tag <= carry_tag;
       read_return <= read_request & cov_gnt;
-      sum_tag <= pair_tag;
     end
-    read_parity <= word[0];
-    if (read_return) begin
-      read_word[read_parity] <= cov_rdata;
-    end
-    total <= 41'(pair_sum0) + 41'(pair_sum1) + expanded;
   end
 
-  // block exponent from the diagonal
+  pucch_icg read_gate (
+    .clk(gated_clk),
+    .enable(rst | read_return),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_word <= cov_rdata;
+  end
+
+  // block exponent from the diagonal, which passes a four-deep shift register: in with
+  // quantities 0 to 3, out to the normalizer after quantity 15
   logic signed [40:0] diagonal [4];
   logic [40:0]        diagonal_or;
   logic [4:0]         exponent_next;
   logic [4:0]         exponent;
-  logic               diagonal_last;
-  logic [6:0]         diagonal_number;
   logic [2:0]         diagonal_count;
-  logic [2:0]         diagonal_field;
-  tag_t               normalize_tag;
-  logic [14:0]        diagonal_mantissa;
-  logic [14:0]        mantissa;
-  logic [63:0]        write_buffer [4];
-  logic [6:0]         pending_number [4];
-  logic               pending_close;
+  logic               diagonal_clk;
 
-  assign diagonal_last = sum_tag.valid && sum_tag.quantity == 4'd3;
-  assign diagonal_or = diagonal[0] | diagonal[1] | diagonal[2] | total;
+  assign diagonal_or = diagonal[1] | diagonal[2] | diagonal[3] | total;
 
   always_comb begin
     exponent_next = '0;
@@ -557,69 +643,122 @@ module pucch_chest (
     end
   end
 
-  pucch_chest_normalize diagonal_normalize (
+  pucch_icg diagonal_gate (
     .clk(gated_clk),
-    .value(diagonal[diagonal_count[1:0]]),
-    .exponent(exponent),
-    .mantissa(diagonal_mantissa)
+    .enable(rst | (sum_tag.valid && sum_tag.quantity < 4'd4) | (diagonal_count != 3'd0)),
+    .test_enable(scan_en),
+    .gated_clk(diagonal_clk)
   );
 
-  pucch_chest_normalize lower_normalize (
+  always_ff @(posedge diagonal_clk) begin
+    for (int k = 0; k < 3; k++) begin
+      diagonal[k] <= diagonal[k + 1];
+    end
+    diagonal[3] <= total;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (sum_tag.valid && sum_tag.quantity == 4'd3) begin
+      exponent <= exponent_next;
+      if (!sum_tag.close) begin
+        saved_exponent[job.prb] <= exponent_next;
+      end
+    end
+  end
+
+  // normalization: the off-diagonal quantities as they come, then the diagonal once the
+  // last quantity has passed, so one normalizer serves both
+  logic [6:0]         diagonal_number;
+  logic               diagonal_close;
+  logic signed [40:0] normalize_value;
+  field_tag_t         normalize_tag;
+  logic [14:0]        mantissa;
+
+  assign normalize_value = diagonal_count != 3'd0 ? diagonal[0] : total;
+
+  pucch_chest_normalize normalize (
     .clk(gated_clk),
-    .value(total),
+    .value(normalize_value),
     .exponent(exponent),
     .mantissa(mantissa)
   );
 
   always_ff @(posedge gated_clk) begin
-    if (sum_tag.valid && sum_tag.quantity < 4'd4) begin
-      diagonal[sum_tag.quantity[1:0]] <= total;
-    end
-    if (diagonal_last) begin
-      exponent <= exponent_next;
-      diagonal_number <= sum_tag.number;
-      write_buffer[0][63:60] <= exponent_next[3:0];
-      write_buffer[1][63:60] <= {3'b0, exponent_next[4]};
-      if (job_save) begin
-        saved_exponent[job.prb] <= exponent_next;
-      end
-    end
-    if (diagonal_field != 3'd0) begin
-      write_buffer[0][15 * (diagonal_field[1:0]) +: 15] <= diagonal_mantissa;
-    end
-    if (normalize_tag.valid && normalize_tag.quantity >= 4'd4) begin
-      write_buffer[normalize_tag.quantity[3:2]][15 * normalize_tag.quantity[1:0] +: 15] <= mantissa;
-    end
-    write_buffer[2][63:60] <= '0;
-    write_buffer[3][63:60] <= '0;
-  end
-
-  // the diagonal is normalized once the exponent is known, one value a cycle
-  always_ff @(posedge gated_clk) begin
     if (rst) begin
       diagonal_count <= '0;
-      diagonal_field <= '0;
       normalize_tag.valid <= 1'b0;
     end else begin
-      diagonal_field <= diagonal_count;
-      normalize_tag <= sum_tag;
+      if (sum_tag.valid && sum_tag.quantity == 4'd15) begin
+        diagonal_count <= 3'd4;
+      end else if (diagonal_count != 3'd0) begin
+        diagonal_count <= diagonal_count - 3'd1;
+      end
+      normalize_tag.valid <= diagonal_count != 3'd0 || (sum_tag.valid && sum_tag.quantity >= 4'd4);
     end
-    if (rst) begin
-      diagonal_count <= '0;
-    end else if (diagonal_last) begin
-      diagonal_count <= 3'd4;
-    end else if (diagonal_count != 3'd0) begin
-      diagonal_count <= diagonal_count - 3'd1;
+    if (sum_tag.valid && sum_tag.quantity == 4'd15) begin
+      diagonal_number <= sum_tag.number;
+      diagonal_close <= sum_tag.close;
+    end
+    if (diagonal_count != 3'd0) begin
+      normalize_tag.word <= 2'd0;
+      normalize_tag.field <= 2'(3'd4 - diagonal_count);
+      normalize_tag.number <= diagonal_number;
+      normalize_tag.close <= diagonal_close;
+    end else begin
+      normalize_tag.word <= sum_tag.quantity[3:2];
+      normalize_tag.field <= sum_tag.quantity[1:0];
+      normalize_tag.number <= sum_tag.number;
+      normalize_tag.close <= sum_tag.close;
     end
   end
 
-  // covariance writes, lowest word first, behind the reads
-  logic [1:0] write_word;
-  logic       write_request;
+  // entry words, each filled from the top by four mantissas in a row: words 1 to 3 first,
+  // word 0 with the diagonal last
+  logic [63:0] write_buffer [4];
+  logic [6:0]  pending_number [4];
+  logic        pending_close;
+  logic [1:0]  write_word;
+  logic        write_request;
+  logic        word_done;
 
+  assign word_done = normalize_tag.valid && normalize_tag.field == 2'd3;
+
+  for (genvar w = 0; w < 4; w++) begin : words
+    logic        word_clk;
+    logic [63:0] buffer;
+
+    assign write_buffer[w] = buffer;
+
+    pucch_icg word_gate (
+      .clk(gated_clk),
+      .enable(rst | (normalize_tag.valid && normalize_tag.word == 2'(w))),
+      .test_enable(scan_en),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      buffer[59:0] <= {mantissa, buffer[59:15]};
+      case (w)
+        0: buffer[63:60] <= exponent[3:0];
+        1: buffer[63:60] <= {3'b0, exponent[4]};
+        default: buffer[63:60] <= '0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (word_done) begin
+      pending_number[normalize_tag.word] <= normalize_tag.number;
+      if (normalize_tag.word == 2'd0) begin
+        pending_close <= normalize_tag.close;
+      end
+    end
+  end
+
+  // covariance writes in the order the words complete, behind the reads
   always_comb begin
-    write_word = 2'd3;
-    for (int w = 2; w >= 0; w--) begin
+    write_word = 2'd0;
+    for (int w = 3; w >= 1; w--) begin
       if (pending[w]) begin
         write_word = 2'(w);
       end
@@ -635,36 +774,29 @@ module pucch_chest (
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       pending <= '0;
+      diagonal_wait <= 1'b0;
       hop_close <= 1'b0;
     end else begin
-      hop_close <= write_request && cov_gnt && write_word == 2'd3 && pending_close;
+      hop_close <= write_request && cov_gnt && write_word == 2'd0 && pending_close;
       for (int w = 0; w < 4; w++) begin
         if (write_request && cov_gnt && write_word == 2'(w)) begin
           pending[w] <= 1'b0;
         end
       end
-      if (diagonal_field == 3'd1) begin
-        pending[0] <= 1'b1;
+      if (word_done) begin
+        pending[normalize_tag.word] <= 1'b1;
       end
-      if (normalize_tag.valid && normalize_tag.quantity >= 4'd4 && normalize_tag.quantity[1:0] == 2'd3) begin
-        pending[normalize_tag.quantity[3:2]] <= 1'b1;
+      if (job_release) begin
+        diagonal_wait <= 1'b1;
+      end else if (word_done && normalize_tag.word == 2'd0) begin
+        diagonal_wait <= 1'b0;
       end
-    end
-    if (diagonal_field == 3'd1) begin
-      pending_number[0] <= diagonal_number;
-    end
-    if (normalize_tag.valid && normalize_tag.quantity >= 4'd4 && normalize_tag.quantity[1:0] == 2'd3) begin
-      pending_number[normalize_tag.quantity[3:2]] <= normalize_tag.number;
-    end
-    if (normalize_tag.valid && normalize_tag.quantity == 4'd15) begin
-      pending_close <= normalize_tag.close;
     end
   end
 
-  assign busy = (count != 3'd0) || loading || estimate_valid || job_valid || (issue_state != ISSUE_IDLE)
-                || issue_tag.valid || multiply_tag.valid || pair_tag.valid || sum_tag.valid || normalize_tag.valid
-                || (diagonal_field != 3'd0)
-                || (diagonal_count != 3'd0) || (pending != 4'd0) || hop_take || hop_close || read_return
-                || estimate_returning;
+  assign busy = (count != 3'd0) || lane_active || pair_tag.valid || least_tag.valid || job_valid
+                || (issue_state != ISSUE_IDLE) || issue_tag.valid || product_tag.valid || carry_tag.valid
+                || sum_tag.valid || (diagonal_count != 3'd0) || normalize_tag.valid || (pending != 4'd0)
+                || diagonal_wait || hop_take || hop_close || read_return || prior_return;
 
 endmodule
