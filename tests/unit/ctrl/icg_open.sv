@@ -1,6 +1,6 @@
-// stand-in for the kit clock gate that never stops the clock of a unit, so a run with it must match
-// a run with the real gates cycle for cycle. Gates that serve as write enables of storage entries
-// (entry_gate, result_gate) keep their function.
+// stand-in for the kit clock gate that never stops the unit clocks of the control path (ingress,
+// regs, sched, egress), so a run with it must match a run with the real gates cycle for cycle.
+// Every other gate keeps its function, since some serve as write enables.
 module ICGx2_ASAP7_75t_L (
   input  logic CLK,
   input  logic ENA,
@@ -8,16 +8,19 @@ module ICGx2_ASAP7_75t_L (
   output logic GCLK
 );
 
-  logic enable_latch;
-  bit   functional;
+  logic  enable_latch;
+  bit    open_gate;
+  string path;
+  string unit_gates [4];
 
   initial begin
-    string path;
     path = $sformatf("%m");
-    functional = 1'b0;
-    for (int i = 0; i + 10 <= path.len(); i++) begin
-      if (path.substr(i, i + 9) == "entry_gate" || path.substr(i, i + 10) == "result_gate") begin
-        functional = 1'b1;
+    unit_gates = '{"ingress.gate.gate", "regs.gate.gate", "sched.gate.gate", "egress.gate.gate"};
+    open_gate = 1'b0;
+    foreach (unit_gates[i]) begin
+      if (path.len() >= unit_gates[i].len()
+          && path.substr(path.len() - unit_gates[i].len(), path.len() - 1) == unit_gates[i]) begin
+        open_gate = 1'b1;
       end
     end
   end
@@ -26,6 +29,6 @@ module ICGx2_ASAP7_75t_L (
     if (!CLK) enable_latch = ENA | SE;
   end
 
-  assign GCLK = functional ? (CLK & enable_latch) : CLK;
+  assign GCLK = open_gate ? CLK : (CLK & enable_latch);
 
 endmodule
