@@ -1,0 +1,17 @@
+import os
+
+import pya
+
+options = pya.LoadLayoutOptions()
+options.lefdef_config.macro_resolution_mode = 1
+options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.lef_files = os.environ["IMAGE_LEFS"].split()
+
+view = pya.LayoutView()
+view.load_layout(os.environ["IMAGE_DEF"], options, True)
+view.max_hier()
+for layer in view.each_layer():
+    name = layer.source_name or layer.name or ""
+    layer.visible = not name.startswith(("M8", "M9", "V"))
+view.zoom_fit()
+view.save_image(os.environ["IMAGE_PNG"], 1400, 1000)
