@@ -63,37 +63,6 @@ module pucch_combine (
     return {x2, x1};
   endfunction
 
-  // first half of rs(z, sigma): u = 2z >> sigma, or 2z << -sigma for a negative sigma, clamped to
-  // 13 bits, which keeps every value that ssat10 does not saturate
-  function automatic logic signed [12:0] soft_scale(input logic signed [34:0] value, input logic signed [7:0] sigma);
-    logic signed [45:0] scaled;
-    if (sigma >= 0) begin
-      scaled = 46'($signed({value, 1'b0})) >>> ((sigma > 8'sd40) ? 6'd40 : 6'(sigma));
-    end else begin
-      scaled = 46'($signed({value, 1'b0})) <<< ((sigma < -8'sd10) ? 6'd10 : 6'(-sigma));
-    end
-    if (scaled > 46'sd4095) begin
-      return 13'sd4095;
-    end
-    if (scaled < -46'sd4096) begin
-      return -13'sd4096;
-    end
-    return scaled[12:0];
-  endfunction
-
-  // second half: (u + 1) >> 1 when sigma was not negative, else u >> 1, then ssat10
-  function automatic logic signed [9:0] soft_round(input logic signed [12:0] scaled, input logic round);
-    logic signed [13:0] value;
-    value = (14'(scaled) + (round ? 14'sd1 : 14'sd0)) >>> 1;
-    if (value > 14'sd511) begin
-      return 10'sd511;
-    end
-    if (value < -14'sd511) begin
-      return -10'sd511;
-    end
-    return value[9:0];
-  endfunction
-
   function automatic logic [11:0] saturate12(input logic signed [13:0] value);
     if (value > 14'sd2047) begin
       return 12'd2047;
@@ -184,14 +153,11 @@ module pucch_combine (
   logic               read_spacing;
   logic               output_free;
   logic               drained;
-  logic signed [14:0] next_re [4];
-  logic signed [15:0] next_sum [4];
-  logic signed [15:0] next_difference [4];
+  logic [119:0]       next_weights;
   logic signed [7:0]  next_sigma;
   logic [61:0]        running0;
   logic [61:0]        running1;
   tag_t               read_tag;
-  tag_t               soft_tag_stage;
 
   assign solved = hop_solved_count != hop_number;
   assign fetch = (state == COMBINE_READ) && hops_left != 6'd0 && !next_valid && !fetch_return;
@@ -288,28 +254,39 @@ module pucch_combine (
     end
   end
 
-  // weights, both Gauss sums and sigma, one cycle after the estimate read
-  always_ff @(posedge gated_clk) begin
-    if (fetch_return) begin
-      for (int s = 0; s < 4; s++) begin
-        logic signed [14:0] real_part;
-        logic signed [14:0] imaginary_part;
-        real_part = signed'(est_rdata[30 * s +: 15]);
-        imaginary_part = signed'(est_rdata[30 * s + 15 +: 15]);
-        next_re[s] <= real_part;
-        next_sum[s] <= 16'(real_part) + 16'(imaginary_part);
-        next_difference[s] <= 16'(real_part) - 16'(imaginary_part);
-      end
-      next_sigma <= signed'(est_rdata[127:120]);
-    end
+  // next weights, as read
+  logic next_clk;
+
+  pucch_icg next_gate (
+    .clk(gated_clk),
+    .enable(rst | fetch_return),
+    .test_enable(scan_en),
+    .gated_clk(next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_weights <= est_rdata[119:0];
+    next_sigma <= signed'(est_rdata[127:120]);
   end
 
-  // bank word: y, and yI + yQ of each stream for the Gauss product; the upper two streams
-  // move down after the first half, so the multipliers always take streams from slots 0 and 1
-  logic [127:0]       samples;
-  logic signed [16:0] sample_sum [4];
-  logic               second_half;
-  tag_t               sample_tag;
+  // bank word; the upper two streams move down after the first half, so the products always
+  // take streams from slots 0 and 1
+  logic [127:0] samples;
+  logic         second_half;
+  logic         sample_clk;
+  tag_t         sample_tag;
+
+  pucch_icg sample_gate (
+    .clk(gated_clk),
+    .enable(rst | read_tag.valid | sample_tag.valid),
+    .test_enable(scan_en),
+    .gated_clk(sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    samples[127:64] <= bank_rdata[127:64];
+    samples[63:0] <= read_tag.valid ? bank_rdata[63:0] : samples[127:64];
+  end
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -320,30 +297,23 @@ module pucch_combine (
       second_half <= sample_tag.valid;
     end
     if (read_tag.valid) begin
-      samples <= bank_rdata;
-      for (int s = 0; s < 4; s++) begin
-        sample_sum[s] <= 17'(signed'(bank_rdata[32 * s +: 16])) + 17'(signed'(bank_rdata[32 * s + 16 +: 16]));
-      end
       sample_tag.pair <= read_tag.pair;
       sample_tag.symbol <= read_tag.symbol;
       sample_tag.first <= read_tag.first;
       sample_tag.hop_last <= read_tag.hop_last;
-    end else if (sample_tag.valid) begin
-      samples <= samples >> 64;
-      sample_sum[0] <= sample_sum[2];
-      sample_sum[1] <= sample_sum[3];
     end
   end
 
-  // current weights, turned by two streams after each half; the next set takes over when the
-  // last RE of the current PRB-hop has been multiplied
-  logic signed [14:0] weight_re [4];
-  logic signed [15:0] weight_sum [4];
-  logic signed [15:0] weight_difference [4];
-  logic signed [7:0]  weight_sigma;
-  logic               current_valid;
-  logic               current_done;
-  logic               take_next;
+  // current weights, Booth-encoded when they take over and turned by two streams after each
+  // half; the next set takes over when the last RE of the current PRB-hop has been multiplied
+  logic [7:0]        weight_one [8];
+  logic [7:0]        weight_two [8];
+  logic [7:0]        weight_negative [8];
+  logic signed [7:0] weight_sigma;
+  logic              current_valid;
+  logic              current_done;
+  logic              take_next;
+  logic              weight_clk;
 
   assign current_done = second_half && sample_tag.hop_last;
   assign take_next = (!current_valid || current_done) && next_valid;
@@ -364,188 +334,260 @@ module pucch_combine (
         next_valid <= 1'b0;
       end
     end
+  end
+
+  pucch_icg weight_gate (
+    .clk(gated_clk),
+    .enable(rst | take_next | sample_tag.valid | second_half),
+    .test_enable(scan_en),
+    .gated_clk(weight_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
+    for (int n = 0; n < 8; n++) begin
+      if (take_next) begin
+        logic [16:0] bits;
+        bits = {next_weights[15 * n + 14], next_weights[15 * n +: 15], 1'b0};
+        for (int j = 0; j < 8; j++) begin
+          weight_one[n][j] <= bits[2 * j + 1] ^ bits[2 * j];
+          weight_two[n][j] <= (bits[2 * j + 2] ^ bits[2 * j + 1]) & ~(bits[2 * j + 1] ^ bits[2 * j]);
+          weight_negative[n][j] <= bits[2 * j + 2];
+        end
+      end else begin
+        weight_one[n] <= weight_one[(n + 4) % 8];
+        weight_two[n] <= weight_two[(n + 4) % 8];
+        weight_negative[n] <= weight_negative[(n + 4) % 8];
+      end
+    end
     if (take_next) begin
-      weight_re <= next_re;
-      weight_sum <= next_sum;
-      weight_difference <= next_difference;
       weight_sigma <= next_sigma;
-    end else if (sample_tag.valid || second_half) begin
-      weight_re <= '{weight_re[2], weight_re[3], weight_re[0], weight_re[1]};
-      weight_sum <= '{weight_sum[2], weight_sum[3], weight_sum[0], weight_sum[1]};
-      weight_difference <= '{weight_difference[2], weight_difference[3], weight_difference[0], weight_difference[1]};
     end
   end
 
-  // two streams a cycle: Re = wr (yr + yi) - yi (wr - wi), Im = wr (yr + yi) - yr (wr + wi)
-  logic signed [31:0] product_common [2];
-  logic signed [31:0] product_real [2];
-  logic signed [31:0] product_imaginary [2];
-  logic               multiply_half;
-  tag_t               multiply_tag;
+  // z over four streams, in carry-save form after the second half
+  logic [33:0] real_sum;
+  logic [33:0] real_carry;
+  logic [33:0] imaginary_sum;
+  logic [33:0] imaginary_carry;
+  tag_t        product_tag;
+  logic        product_half;
+  tag_t        total_tag;
 
-  for (genvar j = 0; j < 2; j++) begin : streams
-    logic signed [15:0] in_phase;
-    logic signed [15:0] quadrature;
-
-    assign in_phase = signed'(samples[32 * j +: 16]);
-    assign quadrature = signed'(samples[32 * j + 16 +: 16]);
-
-    pucch_combine_multiplier #(.A_WIDTH(15), .B_WIDTH(17)) common (
-      .clk(gated_clk),
-      .a(weight_re[j]),
-      .b(sample_sum[j]),
-      .product(product_common[j])
-    );
-
-    pucch_combine_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) real_part (
-      .clk(gated_clk),
-      .a(weight_difference[j]),
-      .b(quadrature),
-      .product(product_real[j])
-    );
-
-    pucch_combine_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) imaginary_part (
-      .clk(gated_clk),
-      .a(weight_sum[j]),
-      .b(in_phase),
-      .product(product_imaginary[j])
-    );
-  end
+  pucch_combine_products products (
+    .clk(gated_clk),
+    .samples(samples[63:0]),
+    .one(weight_one[0:3]),
+    .two(weight_two[0:3]),
+    .negative(weight_negative[0:3]),
+    .restart(!product_half),
+    .real_sum(real_sum),
+    .real_carry(real_carry),
+    .imaginary_sum(imaginary_sum),
+    .imaginary_carry(imaginary_carry)
+  );
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      multiply_tag.valid <= 1'b0;
+      product_tag.valid <= 1'b0;
+      product_half <= 1'b0;
+      total_tag.valid <= 1'b0;
     end else begin
-      multiply_tag.valid <= sample_tag.valid || second_half;
+      product_tag.valid <= sample_tag.valid || second_half;
+      product_half <= second_half;
+      total_tag.valid <= product_tag.valid && product_half;
     end
-    multiply_half <= second_half;
-    multiply_tag.pair <= sample_tag.pair;
-    multiply_tag.symbol <= sample_tag.symbol;
-    multiply_tag.first <= sample_tag.first;
-    multiply_tag.hop_last <= sample_tag.hop_last;
+    product_tag.pair <= sample_tag.pair;
+    product_tag.symbol <= sample_tag.symbol;
+    product_tag.first <= sample_tag.first;
+    product_tag.hop_last <= sample_tag.hop_last;
+    total_tag.pair <= product_tag.pair;
+    total_tag.symbol <= product_tag.symbol;
+    total_tag.first <= product_tag.first;
+    total_tag.hop_last <= product_tag.hop_last;
   end
 
-  // z over four streams, exact
-  logic signed [34:0] half_re;
-  logic signed [34:0] half_im;
-  logic               half_second;
-  tag_t               half_tag;
-  logic signed [34:0] first_re;
-  logic signed [34:0] first_im;
-  logic signed [34:0] z_re;
-  logic signed [34:0] z_im;
+  // Re z and then Im z through one carry-propagate adder; the shift of rs(z, sigma) is set up
+  // alongside, as a right shift of 2z << 10 by sigma + 10 in 0 to 50
+  logic [33:0]        held_sum;
+  logic [33:0]        held_carry;
+  logic               held_clk;
+  logic signed [7:0]  sigma;
+  logic signed [7:0]  sigma_active;
+  logic signed [33:0] z;
+  logic [5:0]         z_shift;
+  logic               z_round;
+  logic               z_imaginary;
   tag_t               z_tag;
 
+  assign sigma = total_tag.first ? weight_sigma : sigma_active;
+
+  pucch_icg held_gate (
+    .clk(gated_clk),
+    .enable(rst | total_tag.valid),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_sum <= imaginary_sum;
+    held_carry <= imaginary_carry;
+    sigma_active <= sigma;
+    if (sigma > 8'sd40) begin
+      z_shift <= 6'd50;
+    end else if (sigma < -8'sd10) begin
+      z_shift <= 6'd0;
+    end else begin
+      z_shift <= 6'(sigma + 8'sd10);
+    end
+    z_round <= !sigma[7];
+  end
+
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      half_tag.valid <= 1'b0;
       z_tag.valid <= 1'b0;
+      z_imaginary <= 1'b0;
     end else begin
-      half_tag <= multiply_tag;
-      z_tag <= half_tag;
-      z_tag.valid <= half_tag.valid && half_second;
+      z_tag.valid <= total_tag.valid || (z_tag.valid && !z_imaginary);
+      z_imaginary <= z_tag.valid && !z_imaginary;
     end
-    half_second <= multiply_half;
-    half_re <= 35'(product_common[0]) - 35'(product_real[0]) + 35'(product_common[1]) - 35'(product_real[1]);
-    half_im <= 35'(product_common[0]) - 35'(product_imaginary[0]) + 35'(product_common[1])
-               - 35'(product_imaginary[1]);
-    if (half_tag.valid && !half_second) begin
-      first_re <= half_re;
-      first_im <= half_im;
-    end
-    if (half_tag.valid && half_second) begin
-      z_re <= first_re + half_re;
-      z_im <= first_im + half_im;
+    if (total_tag.valid) begin
+      z <= signed'(real_sum + real_carry);
+      z_tag.pair <= total_tag.pair;
+      z_tag.symbol <= total_tag.symbol;
+      z_tag.first <= total_tag.first;
+      z_tag.hop_last <= total_tag.hop_last;
+    end else begin
+      z <= signed'(held_sum + held_carry);
     end
   end
 
   // soft bits and descrambling, one running state per symbol
-  logic signed [7:0]  sigma;
-  logic signed [7:0]  sigma_active;
+  // The negation is folded into the rounding: -((u + r) >> 1) = (~u + 2 - r) >> 1.
   logic [61:0]        running;
-  logic signed [12:0] scaled_re;
-  logic signed [12:0] scaled_im;
+  logic signed [44:0] shifted;
+  logic signed [12:0] scaled;
   logic               round;
-  logic               scramble_re;
-  logic               scramble_im;
-  tag_t               scale_tag;
-  logic signed [9:0]  soft_re;
-  logic signed [9:0]  soft_im;
+  logic               scramble;
+  logic [4:0]         scale_index;
+  logic               scale_valid;
+  logic signed [13:0] rounded;
+  logic signed [9:0]  soft_bit;
+  logic [4:0]         soft_index;
+  logic               soft_valid_stage;
 
-  assign sigma = z_tag.first ? weight_sigma : sigma_active;
   assign running = z_tag.symbol ? running1 : running0;
+  assign shifted = $signed({z, 11'b0}) >>> z_shift;
+  assign rounded = (scramble ? 14'(~scaled) + (round ? 14'sd1 : 14'sd2)
+                             : 14'(scaled) + (round ? 14'sd1 : 14'sd0)) >>> 1;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      scale_tag.valid <= 1'b0;
-      soft_tag_stage.valid <= 1'b0;
+      scale_valid <= 1'b0;
+      soft_valid_stage <= 1'b0;
     end else begin
-      scale_tag <= z_tag;
-      soft_tag_stage <= scale_tag;
+      scale_valid <= z_tag.valid;
+      soft_valid_stage <= scale_valid;
     end
     if (fetch_return && record_start) begin
       running0 <= scrambling_state0;
       running1 <= scrambling_state1;
-    end else if (z_tag.valid) begin
+    end else if (z_tag.valid && z_imaginary) begin
       if (z_tag.symbol) begin
         running1 <= advance2(running1);
       end else begin
         running0 <= advance2(running0);
       end
     end
-    if (z_tag.valid) begin
-      sigma_active <= sigma;
-      scaled_re <= soft_scale(z_re, sigma);
-      scaled_im <= soft_scale(z_im, sigma);
-      round <= !sigma[7];
-      scramble_re <= running[0] ^ running[31];
-      scramble_im <= running[1] ^ running[32];
+    if (shifted > 45'sd4095) begin
+      scaled <= 13'sd4095;
+    end else if (shifted < -45'sd4096) begin
+      scaled <= -13'sd4096;
+    end else begin
+      scaled <= shifted[12:0];
     end
-    if (scale_tag.valid) begin
-      soft_re <= scramble_re ? -soft_round(scaled_re, round) : soft_round(scaled_re, round);
-      soft_im <= scramble_im ? -soft_round(scaled_im, round) : soft_round(scaled_im, round);
+    round <= z_round;
+    scramble <= z_imaginary ? running[1] ^ running[32] : running[0] ^ running[31];
+    scale_index <= {z_tag.pair, z_imaginary};
+    if (rounded > 14'sd511) begin
+      soft_bit <= 10'sd511;
+    end else if (rounded < -14'sd511) begin
+      soft_bit <= -10'sd511;
+    end else begin
+      soft_bit <= rounded[9:0];
     end
+    soft_index <= scale_index;
   end
 
-  // soft combining by bit index modulo 32
+  // soft combining by bit index modulo 32; a value that has received no bit reads as zero
+  // The running sum is read a cycle ahead, which is safe because an index recurs only sixteen
+  // values later.
   logic signed [13:0] sums [32];
-  logic signed [13:0] sum_even;
-  logic signed [13:0] sum_odd;
+  logic [31:0]        written;
+  logic signed [13:0] sum_current;
+  logic signed [13:0] sum_next;
 
-  assign sum_even = sums[{soft_tag_stage.pair, 1'b0}];
-  assign sum_odd = sums[{soft_tag_stage.pair, 1'b1}];
-  assign drained = !(read_tag.valid || sample_tag.valid || second_half || multiply_tag.valid
-                     || half_tag.valid || z_tag.valid || scale_tag.valid || soft_tag_stage.valid);
+  assign sum_next = sum_current + 14'(soft_bit);
+  assign drained = !(read_tag.valid || sample_tag.valid || second_half || product_tag.valid || total_tag.valid
+                     || z_tag.valid || scale_valid || soft_valid_stage);
 
   always_ff @(posedge gated_clk) begin
     if (state == COMBINE_IDLE) begin
-      for (int n = 0; n < 32; n++) begin
-        sums[n] <= '0;
-      end
-    end else if (soft_tag_stage.valid) begin
-      sums[{soft_tag_stage.pair, 1'b0}] <= sum_even + 14'(soft_re);
-      sums[{soft_tag_stage.pair, 1'b1}] <= sum_odd + 14'(soft_im);
+      written <= '0;
+    end else if (soft_valid_stage) begin
+      written[soft_index] <= 1'b1;
+    end
+    sum_current <= written[scale_index] ? sums[scale_index] : 14'sd0;
+  end
+
+  for (genvar n = 0; n < 32; n++) begin : values
+    logic               value_clk;
+    logic signed [13:0] value;
+
+    assign sums[n] = value;
+
+    pucch_icg value_gate (
+      .clk(gated_clk),
+      .enable(rst | (soft_valid_stage && soft_index == 5'(n))),
+      .test_enable(scan_en),
+      .gated_clk(value_clk)
+    );
+
+    always_ff @(posedge value_clk) begin
+      value <= sum_next;
     end
   end
 
   // hand-over to the search, double buffered
+  logic handover;
+  logic output_clk;
+
+  assign handover = (state == COMBINE_PASS || (state == COMBINE_DRAIN && drained)) && output_free;
+
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       soft_valid <= 1'b0;
-    end else if ((state == COMBINE_PASS || (state == COMBINE_DRAIN && drained)) && output_free) begin
+    end else if (handover) begin
       soft_valid <= 1'b1;
     end else if (soft_ready) begin
       soft_valid <= 1'b0;
     end
-    if ((state == COMBINE_PASS || (state == COMBINE_DRAIN && drained)) && output_free) begin
-      for (int n = 0; n < 32; n++) begin
-        soft_values[12 * n +: 12] <= decoded ? saturate12(sums[n]) : 12'd0;
-      end
-      soft_k <= uci_bits;
-      soft_tag <= tag;
-      soft_status <= status;
-      soft_decoded <= decoded;
+  end
+
+  pucch_icg output_gate (
+    .clk(gated_clk),
+    .enable(rst | handover),
+    .test_enable(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    for (int n = 0; n < 32; n++) begin
+      soft_values[12 * n +: 12] <= (decoded && written[n]) ? saturate12(sums[n]) : 12'd0;
     end
+    soft_k <= uci_bits;
+    soft_tag <= tag;
+    soft_status <= status;
+    soft_decoded <= decoded;
   end
 
   assign busy = (state != COMBINE_IDLE) || !drained || hop_consumed || slot_release || soft_valid;

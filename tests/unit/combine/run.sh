@@ -9,7 +9,7 @@ python3 tests/unit/combine/vectors.py "$build" "$@"
 read records data hops < "$build/counts.txt"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC --top-module combine_tb \
   -Mdir "$build/obj" -o combine_tb \
-  tb/cells/ICGx2_ASAP7_75t_L.sv rtl/pucch_icg.sv rtl/pucch_combine_multiplier.sv rtl/pucch_combine.sv \
+  tb/cells/ICGx2_ASAP7_75t_L.sv rtl/pucch_icg.sv rtl/pucch_combine_products.sv rtl/pucch_combine.sv \
   tests/unit/combine/combine_tb.sv > "$build/verilator.log" 2>&1 || { cat "$build/verilator.log"; exit 1; }
 "$build/obj/combine_tb" +records=$records +hops=$hops | tee "$build/run.log"
 grep -q "^UNIT PASS" "$build/run.log"
