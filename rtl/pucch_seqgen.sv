@@ -174,7 +174,7 @@ module pucch_seqgen (
       product_sum <= product_sum_next;
       product_carry <= product_carry_next;
       if (starting) begin
-        multiplicand <= {slot_number, 4'b0} - {slot_number, 1'b0} + 14'(first_symbol) + 14'd1;
+        multiplicand <= 14'({slot_number, 4'b0}) - 14'({slot_number, 1'b0}) + 14'(first_symbol) + 14'd1;
       end else if (dmrs0_loaded) begin
         multiplicand <= id_factor;
         multiplier <= 14'd1;
@@ -239,12 +239,12 @@ module pucch_seqgen (
   logic [30:0] x2_init;
   logic [30:0] horner_sum;
   logic [30:0] horner_next;
-  logic [1:0]  horner_index;
   logic        horner_last;
   logic [30:0] x2_dmrs0;
   logic [30:0] x2_dmrs1;
   logic [30:0] x2_scrambling0;
   logic [30:0] x2_scrambling1;
+  logic        x2_clk;
 
   assign horner_last = (phase == 2'd2) && (slot != 3'd0);
 
@@ -259,7 +259,6 @@ module pucch_seqgen (
     if (phase == 2'd2) begin
       horner_sum <= '0;
       coefficients <= {2'b0, x2_power_next};
-      horner_index <= slot[1:0];
       // both scrambling states go first to leave the serial product eight cycles
       case (slot[1:0])
         2'd0, 2'd1: x2_init <= scrambling_init;
@@ -269,14 +268,21 @@ module pucch_seqgen (
       horner_sum <= horner_next;
       coefficients <= coefficients << HORNER_STEPS;
     end
-    if (running && horner_last) begin
-      case (horner_index)
-        2'd0: x2_scrambling0 <= horner_next;
-        2'd1: x2_scrambling1 <= horner_next;
-        2'd2: x2_dmrs0 <= horner_next;
-        default: x2_dmrs1 <= horner_next;
-      endcase
-    end
+  end
+
+  // the states arrive in the order scrambling 0 and 1, DMRS 0 and 1, and shift into place
+  pucch_icg x2_gate (
+    .clk(gated_clk),
+    .enable(rst | (running && horner_last)),
+    .test_enable(scan_en),
+    .gated_clk(x2_clk)
+  );
+
+  always_ff @(posedge x2_clk) begin
+    x2_scrambling0 <= x2_scrambling1;
+    x2_scrambling1 <= x2_dmrs0;
+    x2_dmrs0 <= x2_dmrs1;
+    x2_dmrs1 <= horner_next;
   end
 
   // x1 states from the x1 powers
@@ -285,21 +291,25 @@ module pucch_seqgen (
   logic [30:0] x1_dmrs1;
   logic [30:0] x1_scrambling0;
   logic [30:0] x1_scrambling1;
+  logic        x1_clk;
 
   pucch_seqgen_x1 x1_table (
     .power(x1_power),
     .state(x1_state)
   );
 
-  always_ff @(posedge gated_clk) begin
-    if (running && phase == 2'd0 && slot != 3'd0) begin
-      case (horner_index)
-        2'd0: x1_scrambling0 <= x1_state;
-        2'd1: x1_scrambling1 <= x1_state;
-        2'd2: x1_dmrs0 <= x1_state;
-        default: x1_dmrs1 <= x1_state;
-      endcase
-    end
+  pucch_icg x1_gate (
+    .clk(gated_clk),
+    .enable(rst | (running && phase == 2'd0 && slot != 3'd0)),
+    .test_enable(scan_en),
+    .gated_clk(x1_clk)
+  );
+
+  always_ff @(posedge x1_clk) begin
+    x1_scrambling0 <= x1_scrambling1;
+    x1_scrambling1 <= x1_dmrs0;
+    x1_dmrs0 <= x1_dmrs1;
+    x1_dmrs1 <= x1_state;
   end
 
   assign dmrs_state0 = {x2_dmrs0, x1_dmrs0};
