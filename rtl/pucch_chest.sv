@@ -630,6 +630,7 @@ module pucch_chest (
   logic [4:0]         exponent_next;
   logic [4:0]         exponent;
   logic [2:0]         diagonal_count;
+  logic               diagonal_active;
   logic               diagonal_clk;
 
   assign diagonal_or = diagonal[1] | diagonal[2] | diagonal[3] | total;
@@ -674,7 +675,7 @@ module pucch_chest (
   field_tag_t         normalize_tag;
   logic [14:0]        mantissa;
 
-  assign normalize_value = diagonal_count != 3'd0 ? diagonal[0] : total;
+  assign normalize_value = diagonal_active ? diagonal[0] : total;
 
   pucch_chest_normalize normalize (
     .clk(gated_clk),
@@ -686,6 +687,7 @@ module pucch_chest (
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       diagonal_count <= '0;
+      diagonal_active <= 1'b0;
       normalize_tag.valid <= 1'b0;
     end else begin
       if (sum_tag.valid && sum_tag.quantity == 4'd15) begin
@@ -693,6 +695,7 @@ module pucch_chest (
       end else if (diagonal_count != 3'd0) begin
         diagonal_count <= diagonal_count - 3'd1;
       end
+      diagonal_active <= (sum_tag.valid && sum_tag.quantity == 4'd15) || diagonal_count > 3'd1;
       normalize_tag.valid <= diagonal_count != 3'd0 || (sum_tag.valid && sum_tag.quantity >= 4'd4);
     end
     if (sum_tag.valid && sum_tag.quantity == 4'd15) begin
