@@ -62,7 +62,7 @@ module pucch_chest (
     logic       valid;
     logic [1:0] lane;
     logic [1:0] index;
-    logic       prior;
+    logic       accumulate;
   } lane_tag_t;
 
   typedef struct packed {
@@ -196,6 +196,7 @@ module pucch_chest (
   // one stream of the head pilot a cycle
   logic        lane_active;
   logic [1:0]  lane;
+  logic [3:0]  lane_select;
   logic        start;
   logic        lane_valid;
   logic [1:0]  lane_index;
@@ -211,6 +212,8 @@ module pucch_chest (
   logic        estimate_written;
   job_t        front_job;
   logic [61:0] sequence_state;
+  logic        dmrs_i;
+  logic        dmrs_q;
   lane_tag_t   pair_tag;
   lane_tag_t   least_tag;
 
@@ -229,8 +232,10 @@ module pucch_chest (
     if (rst) begin
       lane_active <= 1'b0;
       job_pending <= 1'b0;
+      lane_select <= 4'b0001;
     end else begin
       lane_active <= lane_valid && lane_index != 2'd3;
+      lane_select <= (lane_valid && lane_index != 2'd3) ? 4'(1) << (lane_index + 2'd1) : 4'b0001;
       if (start && head.index == 2'd3) begin
         job_pending <= 1'b1;
       end else if (job_loaded) begin
@@ -243,8 +248,13 @@ module pucch_chest (
     end
     if (start && head.first) begin
       sequence_state <= dmrs_state;
+      dmrs_i <= dmrs_state[0] ^ dmrs_state[31];
+      dmrs_q <= dmrs_state[1] ^ dmrs_state[32];
     end else if (pair_tag.valid && pair_tag.lane == 2'd3) begin
+      // two steps on, the output bits come from bits 2 and 3 of each register
       sequence_state <= advance2(sequence_state);
+      dmrs_i <= sequence_state[2] ^ sequence_state[33];
+      dmrs_q <= sequence_state[3] ^ sequence_state[34];
     end
   end
 
@@ -254,8 +264,16 @@ module pucch_chest (
   logic signed [16:0] pair_sum;
   logic signed [16:0] pair_difference;
 
-  assign in_phase = signed'(head.sample[32 * lane_index +: 16]);
-  assign quadrature = signed'(head.sample[32 * lane_index + 16 +: 16]);
+  // the stream is picked by a one-hot copy of lane_index, registered to spare the decode
+  always_comb begin
+    logic [31:0] stream;
+    stream = '0;
+    for (int k = 0; k < 4; k++) begin
+      stream = stream | ({32{lane_select[k]}} & head.sample[32 * k +: 32]);
+    end
+    in_phase = signed'(stream[15:0]);
+    quadrature = signed'(stream[31:16]);
+  end
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -267,17 +285,12 @@ module pucch_chest (
     pair_difference <= 17'(quadrature) - 17'(in_phase);
     pair_tag.lane <= lane_index;
     pair_tag.index <= head.index;
-    pair_tag.prior <= merge_head;
+    pair_tag.accumulate <= head.index != 2'd0 || merge_head;
   end
 
   // least squares p = y conj(c): Re is +-(I + Q) when both DMRS bits agree, else +-(Q - I)
-  logic               dmrs_i;
-  logic               dmrs_q;
   logic signed [17:0] least_re;
   logic signed [17:0] least_im;
-
-  assign dmrs_i = sequence_state[0] ^ sequence_state[31];
-  assign dmrs_q = sequence_state[1] ^ sequence_state[32];
 
   always_ff @(posedge gated_clk) begin
     logic signed [17:0] real_part;
@@ -293,7 +306,7 @@ module pucch_chest (
     least_im <= dmrs_i ? -imaginary_part : imaginary_part;
     least_tag.lane <= pair_tag.lane;
     least_tag.index <= pair_tag.index;
-    least_tag.prior <= pair_tag.prior;
+    least_tag.accumulate <= pair_tag.accumulate;
   end
 
   // estimate sums and pair differences, one stream a cycle on rotating registers
@@ -307,7 +320,6 @@ module pucch_chest (
   logic signed [20:0] accumulated_im;
   logic signed [18:0] difference_re;
   logic signed [18:0] difference_im;
-  logic               from_sum;
   job_t               job;
   logic signed [18:0] job_d0_re [4];
   logic signed [18:0] job_d0_im [4];
@@ -315,10 +327,9 @@ module pucch_chest (
   logic signed [18:0] job_d1_im [4];
   logic               job_release;
 
-  assign from_sum = least_tag.index != 2'd0 || least_tag.prior;
   assign job_loaded = least_tag.valid && least_tag.index == 2'd3 && least_tag.lane == 2'd3;
-  assign accumulated_re = (from_sum ? sum_re[0] : 21'sd0) + 21'(least_re);
-  assign accumulated_im = (from_sum ? sum_im[0] : 21'sd0) + 21'(least_im);
+  assign accumulated_re = (least_tag.accumulate ? sum_re[0] : 21'sd0) + 21'(least_re);
+  assign accumulated_im = (least_tag.accumulate ? sum_im[0] : 21'sd0) + 21'(least_im);
   assign difference_re = 19'(held_re[0]) - 19'(least_re);
   assign difference_im = 19'(held_im[0]) - 19'(least_im);
 
