@@ -120,6 +120,8 @@ module pucch_rx_tb;
   bit data_packet = 1'b0;
   bit ingress_open = 1'b0;
   int ingress_beats = 0;
+  int ingress_packets = 0;
+  int packet_beat = 0;
   real idle_begin_ns = -1.0;
   real idle_end_ns = -1.0;
   int driver_segment = -1;
@@ -455,10 +457,18 @@ module pucch_rx_tb;
       accepted = s_axis_tready;
       if (!accepted && sync_second && stall_window && data_packet) begin
         stall_cycles++;
+        if (stall_cycles <= SHOWN_MISMATCHES) begin
+          $display("stall at cycle %0d, ingress packet %0d beat %0d", cycle, ingress_packets, packet_beat);
+        end
       end
       @(negedge clk);
     end while (!accepted);
     ingress_beats++;
+    packet_beat++;
+    if (argument[1]) begin
+      ingress_packets++;
+      packet_beat = 0;
+    end
     ingress_open = !argument[1];
   endtask
 
@@ -474,6 +484,7 @@ module pucch_rx_tb;
     reset_wait = 0;
     driver_segment++;
     ingress_open = 1'b0;
+    packet_beat = 0;
     if (reset_trigger != TRIGGER_STREAM) begin
       s_axis_tvalid = 1'b0;
     end
