@@ -55,7 +55,7 @@ def encode(message):
     return [sum(message[j] * int(model.RM_BASIS[n][j]) for j in range(11)) % 2 for n in range(32)]
 
 
-def synthesize(rng, desc, message=None, snr_db=18.0, interference_db=-6.0, level=2500.0):
+def synthesize(rng, desc, message=None, snr_db=18.0, interference_db=-6.0, level=2500.0, flat=False):
     """Samples of one allocation: QPSK data and DMRS through a four-stream channel, one interferer and noise."""
     if message is None:
         message = [rng.randint(0, 1) for _ in range(desc.k)] + [0] * (11 - desc.k)
@@ -74,7 +74,7 @@ def synthesize(rng, desc, message=None, snr_db=18.0, interference_db=-6.0, level
         if l == 0 or desc.hopping:
             gains = [complex(rng.gauss(0, 1), rng.gauss(0, 1)) / math.sqrt(2) for _ in range(4)]
             spoilers = [complex(rng.gauss(0, 1), rng.gauss(0, 1)) / math.sqrt(2) for _ in range(4)]
-            slope = rng.uniform(-0.25, 0.25)
+            slope = 0.0 if flat else rng.uniform(-0.25, 0.25)
         symbol = []
         for subcarrier in range(12 * desc.n_prb):
             prb, position = divmod(subcarrier, 12)
@@ -502,6 +502,23 @@ def registers():
             case.data(desc, symbols=zero_symbols(desc))
     case.allocation(case.random_descriptor(2, 1, 0), level=20000.0)
     case.allocation(case.random_descriptor(2, 2, 1), level=4.0, snr_db=40.0)
+
+    # saturated soft values and LLRs
+    case.write(2, 0x10)
+    case.allocation(case.random_descriptor(16, 2, 0))
+    case.allocation(case.random_descriptor(16, 2, 1), level=9000.0)
+
+    # a singular covariance with no loading, then heavy loading
+    case.write(2, 2)
+    case.write(0, 15)
+    case.write(1, 0)
+    for n_prb, n_symb, hopping in ((2, 1, 0), (1, 2, 0), (2, 2, 1)):
+        case.allocation(case.random_descriptor(n_prb, n_symb, hopping), snr_db=200.0, interference_db=0.0, flat=True)
+    case.write(1, 1)
+    case.allocation(case.random_descriptor(2, 1, 0), snr_db=200.0, interference_db=6.0, flat=True)
+    case.write(0, 0)
+    case.write(1, 4095)
+    case.allocation(case.random_descriptor(2, 2, 0), level=12000.0)
 
     # writes to unknown addresses change nothing
     for address in (3, 9, 15):
