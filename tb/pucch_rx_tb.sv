@@ -82,7 +82,7 @@ module pucch_rx_tb;
   longint cycle = 0;
   int errors = 0;
   bit finished = 1'b0;
-  bit sync_first = 1'b0;
+  bit sync_first = 1'b1;
   bit sync_second = 1'b1;
   bit reset_seen = 1'b0;
   bit armed = 1'b0;
