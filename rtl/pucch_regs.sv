@@ -147,6 +147,8 @@ module pucch_regs #(
   logic        finishing;
   logic        resources;
   logic        done;
+  logic        accepted;
+  logic        request_free;
   logic        fault_first;
   logic        write_ok;
   logic        start_ok;
@@ -292,25 +294,45 @@ module pucch_regs #(
   // handshakes
   assign context_free = (context_count < CONTEXT_COUNT);
   assign finishing = in_valid & in_last;
-  assign resources = ~accept_ok | (request_ready & context_free);
+  assign resources = ~accept_ok | (request_free & context_free);
   assign in_done = in_valid & (~in_last | (ack_ready & resources));
   assign ack_valid = finishing & resources;
   assign done = finishing & ack_ready & resources;
   assign ack_tag = first_ok ? tag : NO_TAG;
   assign ack_status = status;
   assign ack_type = kind;
+  assign accepted = done & accept_ok;
 
-  assign request_valid = finishing & accept_ok & ack_ready & context_free;
-  assign request_slot = slot;
-  assign request_first_symbol = first_symbol;
-  assign request_two_symbols = two_symbols;
-  assign request_hopping = hopping;
-  assign request_start_crb = start_crb;
-  assign request_second_crb = second_crb;
-  assign request_prb_count = {1'b0, prb_last} + 5'd1;
-  assign request_dmrs_id = in_data[15:0];
-  assign request_rnti = in_data[47:32];
-  assign request_scrambling_id = in_data[57:48];
+  // sequence request, held in a register so that seqgen's ready does not reach the ingress stream.
+  // Seqgen takes it at most two cycles after acceptance when idle, and the first pilot reads its
+  // state no earlier than 20 cycles after. A request that waits for a busy seqgen belongs to an
+  // allocation whose data follows at least one other packet of 24 beats.
+  assign request_free = ~request_valid | request_ready;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      request_valid <= 1'b0;
+    end else if (accepted) begin
+      request_valid <= 1'b1;
+    end else if (request_ready) begin
+      request_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (accepted) begin
+      request_slot <= slot;
+      request_first_symbol <= first_symbol;
+      request_two_symbols <= two_symbols;
+      request_hopping <= hopping;
+      request_start_crb <= start_crb;
+      request_second_crb <= second_crb;
+      request_prb_count <= {1'b0, prb_last} + 5'd1;
+      request_dmrs_id <= in_data[15:0];
+      request_rnti <= in_data[47:32];
+      request_scrambling_id <= in_data[57:48];
+    end
+  end
 
   // packet length and bit 63 of later beats
   always_ff @(posedge gated_clk) begin
@@ -413,14 +435,14 @@ module pucch_regs #(
       context_count <= 5'd0;
       requests_pending <= 5'd0;
     end else begin
-      if (request_valid && request_ready) begin
+      if (accepted) begin
         context_next <= (context_next == LAST_CONTEXT) ? 4'd0 : context_next + 4'd1;
       end
       if (states_valid) begin
         context_fill <= (context_fill == LAST_CONTEXT) ? 4'd0 : context_fill + 4'd1;
       end
-      context_count <= context_count + {4'd0, request_valid & request_ready} - {4'd0, release_q};
-      requests_pending <= requests_pending + {4'd0, request_valid & request_ready} - {4'd0, states_valid};
+      context_count <= context_count + {4'd0, accepted} - {4'd0, release_q};
+      requests_pending <= requests_pending + {4'd0, accepted} - {4'd0, states_valid};
     end
   end
 
