@@ -134,9 +134,9 @@ class Case:
             return self.random.randint(1, self.gap_longest)
         return 0
 
-    def beats(self, words, user, gaps=True, later_user=None):
+    def beats(self, words, user, gaps=True, later_user=None, close=True):
         for index, word in enumerate(words):
-            last = index == len(words) - 1
+            last = close and index == len(words) - 1
             flag = user if index == 0 or later_user is None else later_user
             gap = self.gap() if gaps else 0
             self.ops.append((OP_BEAT, (gap << 2) | (int(last) << 1) | flag, word & MASK64))
@@ -192,7 +192,7 @@ class Case:
 
     def cut(self, user, words, at, length, trigger):
         """Sends words[:at], resets, then sends the rest, which the block sees as a packet of its own."""
-        self.beats(words[:at], user)
+        self.beats(words[:at], user, close=False)
         self.reset(length, trigger)
         self.packet(user, words[at:])
 

@@ -122,6 +122,7 @@ module pucch_rx_tb;
   int ingress_beats = 0;
   int ingress_packets = 0;
   int packet_beat = 0;
+  int ingress_cut = 0;
   real idle_begin_ns = -1.0;
   real idle_end_ns = -1.0;
   int driver_segment = -1;
@@ -193,6 +194,15 @@ module pucch_rx_tb;
     $finish;
   endtask
 
+  function automatic bit blank(input string line);
+    for (int index = 0; index < line.len(); index++) begin
+      if (!(line[index] inside {" ", "\t", "\n", "\r"})) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   // case files
   task automatic load_case();
     int file;
@@ -231,6 +241,10 @@ module pucch_rx_tb;
       end
       fields = $sscanf(line, "%h %h %h", op, argument, word);
       if (fields != 3) begin
+        if (!blank(line)) begin
+          finish_run({"bad stimulus line: ", line});
+          return;
+        end
         continue;
       end
       stim_op.push_back(op);
@@ -250,6 +264,10 @@ module pucch_rx_tb;
       end
       fields = $sscanf(line, "%h %h %h %h %h", kind, part, last, need, word);
       if (fields != 5) begin
+        if (!blank(line)) begin
+          finish_run({"bad expected line: ", line});
+          return;
+        end
         continue;
       end
       if (part > final_segment) begin
@@ -377,6 +395,8 @@ module pucch_rx_tb;
       if (reset_trigger != TRIGGER_EGRESS || result_open) begin
         reset_request = 1'b0;
         rst_n = 1'b0;
+        $display("reset at cycle %0d for %0d cycles, egress packet open %0d, ingress packet cut after beat %0d",
+                 cycle, reset_length, packet_open, ingress_cut);
         reset_left = reset_length;
         hold_egress = reset_trigger == TRIGGER_EGRESS;
       end else if (++reset_wait > TRIGGER_LIMIT) begin
@@ -483,6 +503,7 @@ module pucch_rx_tb;
     reset_length = argument & 16'hFFFF;
     reset_wait = 0;
     driver_segment++;
+    ingress_cut = packet_beat;
     ingress_open = 1'b0;
     packet_beat = 0;
     if (reset_trigger != TRIGGER_STREAM) begin
