@@ -115,6 +115,10 @@ Every run starts with ``rst_n`` low for at least eight cycles and sends a start 
      - An idle window of 3,000 cycles after the start packet, then 160 back-to-back one-PRB, one-symbol allocations, each descriptor directly ahead of its data, egress always ready. Figures ``uci_cycles`` (results 16 to 159, limit 32), ``idle_start_ns``, ``idle_end_ns``, ``load_start_ns`` and ``load_end_ns``.
      - R2, R3, S4
      - Rates
+   * - ``test=random``
+     - 260 random steps with a fixed seed: allocations of 1 to 8 PRBs, runs of two to six queued descriptors (overflow included), field faults, writes to any address, short and long packets, orphans, configuration packets of any type and length with misplaced first bits, repeated start packets, and resets with the stream and hold triggers inside data packets followed by writes and data before the start packet. The egress ready pattern changes every 40 steps.
+     - R5, R6, S1, S2
+     - All of the above
 
 Every run also prints ``FIGURE cycles``. The stall limit of ``test=mixed`` follows from the rates: a 26-beat UCI is searched in 32 cycles, so ingress must wait six cycles per one-PRB UCI once the RE slots are full, and one search time is allowed for the large allocation ahead of them.
 

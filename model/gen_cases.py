@@ -651,8 +651,62 @@ def workload():
     case.write_files()
 
 
+def traffic():
+    case = Case("random", 10, gap_chance=0.1, gap_longest=5)
+    rng = case.random
+    case.start()
+    for step in range(260):
+        if step % 40 == 0:
+            case.ready(rng.choice((25, 50, 80, 100)), rng.choice((1, 1, 4, 16)))
+        choice = rng.random()
+        if choice < 0.45:
+            case.allocation(case.random_descriptor(rng.choice((1, 1, 2, 3, 4, 8))))
+        elif choice < 0.55:
+            queued = [case.random_descriptor(rng.randint(1, 2)) for _ in range(rng.randint(2, 6))]
+            for desc in queued:
+                case.descriptor(desc)
+            for desc in queued:
+                case.data(desc)
+        elif choice < 0.62:
+            desc = case.random_descriptor(rng.randint(1, 2), k=rng.choice((0, 1, 2, 12, 15)))
+            case.descriptor(desc)
+            case.data(desc)
+        elif choice < 0.68:
+            case.write(rng.randint(0, 3), rng.getrandbits(16))
+        elif choice < 0.72:
+            desc = case.random_descriptor(rng.randint(1, 3))
+            case.descriptor(desc)
+            words = case.data_words(desc)
+            change = rng.choice((-rng.randint(1, len(words) - 1), rng.randint(1, 20)))
+            words = words[:len(words) + change] if change < 0 else words + [rng.getrandbits(64) for _ in range(change)]
+            case.packet(0, words)
+        elif choice < 0.75:
+            case.data(case.random_descriptor(1, 1, 0))
+        elif choice < 0.78:
+            kind = rng.randint(0, 7)
+            words = [(1 << 63) | (kind << 60) | (case.next_tag() << 52) | rng.getrandbits(52)]
+            words += [rng.getrandbits(63) for _ in range(rng.randint(0, 2))]
+            if rng.random() < 0.3:
+                words[-1] |= 1 << 63
+            case.packet(1, words)
+        elif choice < 0.80:
+            case.start()
+        elif choice < 0.84:
+            desc = case.random_descriptor(rng.randint(2, 4), 1, 0)
+            case.descriptor(desc)
+            trigger = rng.choice((TRIGGER_STREAM, TRIGGER_HOLD))
+            words = case.data_words(desc)
+            case.cut(0, words, rng.randint(1, len(words) - 4), rng.randint(8, 14), trigger)
+            if rng.random() < 0.5:
+                case.write(2, rng.getrandbits(5))
+            if rng.random() < 0.5:
+                case.allocation(case.random_descriptor(1, 1, 0))
+            case.start()
+    case.write_files()
+
+
 RUNS = {"shapes": shapes, "codes": codes, "errors": errors, "registers": registers, "reset": resets,
-        "large": large, "mixed": mixed, "hopping": hopping, "workload": workload}
+        "large": large, "mixed": mixed, "hopping": hopping, "workload": workload, "random": traffic}
 
 
 def main(names):
