@@ -128,7 +128,7 @@ When the queue is full, a descriptor is refused with ``QUEUE_FULL`` and counted 
 
 A data packet that ends early is completed by the block with zero samples up to its length, and then answered with a ``SHORT`` result under its descriptor's tag. ``s_axis_tready`` is low while the block fills the missing beats. A data packet that is longer than its descriptor states is cut at its stated length, the rest is discarded up to its last beat, and it is answered with a ``LONG`` result. In both cases the allocation passes through the whole pipeline, so every memory entry that it took is released in order.
 
-A configuration packet whose first beat has bit 63 clear, or whose later beat has it set, is discarded up to its last beat and answered with ``BAD_FIRST``. The tag of the answer is that of the first beat if bit 63 of the first beat was set, and 255 otherwise. When such a packet started as a descriptor, the descriptor is also queued as a placeholder. A configuration packet of the wrong length is answered with ``BAD_LENGTH``, and a descriptor of the wrong length is queued as a placeholder.
+A configuration packet whose first beat has bit 63 clear is discarded up to its last beat and answered with ``BAD_FIRST`` under tag 255, and nothing is queued. A packet whose first beat has bit 63 set but a later beat has it set too is answered with ``BAD_FIRST`` under the first beat's tag. A configuration packet of the wrong length is answered with ``BAD_LENGTH``. A descriptor whose first beat has bit 63 set is queued as a placeholder when it is refused for a later beat with bit 63, a wrong length, the reserved tag or a bad field. For the other types the order of precedence is ``BAD_FIRST``, ``BAD_TYPE``, ``BAD_LENGTH``, ``BAD_ADDRESS``.
 
 After a reset the block is closed. Until a start packet is accepted, descriptors are answered with ``NOT_STARTED`` and are not queued, and data packets are discarded and answered with ``NO_DESCRIPTOR`` results. Writes are executed. The front end must send the start packet only after it has sent all data that belongs to descriptors sent before the reset. A start packet on an open block changes nothing and is acknowledged.
 
@@ -142,11 +142,11 @@ Bits     Field
 =======  =============================================
 7:0      Tag
 15:8     Status
-18:16    Type of the acknowledged packet
+18:16    Type field (bits 62:60) of the packet's first beat
 63:19    Zero
 =======  =============================================
 
-Every data packet is answered by a result packet with ``m_axis_tuser`` low. Its first beat is a header with the tag in bits 7:0, the status in bits 15:8, and K in bits 19:16 (zero for tag 255), other bits zero. A result with status ``OK`` follows the header with ceil(K/4) beats of LLRs, beat j holding the LLR of UCI bit 4j+i in bits 16i+15:16i. Lanes at or above K are zero. Any other result is the header alone. An LLR is a signed 16-bit value that is positive when the bit is more likely zero.
+Every data packet is answered by a result packet with ``m_axis_tuser`` low. Its first beat is a header with the tag in bits 7:0, the status in bits 15:8, and K in bits 19:16 (zero for ``REJECTED``, ``NO_DESCRIPTOR`` and ``OVERFLOW``), other bits zero. A result with status ``OK`` follows the header with ceil(K/4) beats of LLRs, beat j holding the LLR of UCI bit 4j+i in bits 16i+15:16i. Lanes at or above K are zero. Any other result is the header alone. An LLR is a signed 16-bit value that is positive when the bit is more likely zero.
 
 After every reset the first egress packet is a status packet with ``m_axis_tuser`` high, tag 255, status ``RESET`` and type 0.
 
