@@ -39,7 +39,7 @@ else
 fi
 
 status=0
-runs=${RUNS:-"smoke 1 20 70;smoke 2 0 100;smoke 3 50 30;stream 1 0 100"}
+runs=${RUNS:-"smoke 1 20 70;smoke 2 0 100;smoke 3 50 30;stream 1 0 100;mixed 1 0 100"}
 old_ifs=$IFS
 IFS=';'
 set -- $runs
