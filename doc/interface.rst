@@ -124,7 +124,7 @@ Pairing and errors
 
 A data packet belongs to the oldest queued descriptor that has no data yet. The queue holds four descriptors. A descriptor that is rejected for a bad field, a bad length or the reserved tag still takes a queue entry as a placeholder, so that its data packet is discarded and answered under its tag.
 
-When the queue is full, a descriptor is refused with ``QUEUE_FULL`` and counted as an overflow. While the overflow count is not zero, every later descriptor is refused in the same way and counted. A data packet that finds the queue empty and the overflow count not zero is discarded up to its last beat, answered with an ``OVERFLOW`` result under tag 255, and decrements the count. A data packet that finds the queue empty and no overflow is discarded and answered with a ``NO_DESCRIPTOR`` result under tag 255.
+When the queue is full, a descriptor is refused with ``QUEUE_FULL`` and counted as an overflow. The count saturates at 255. While the overflow count is not zero, every later descriptor is refused in the same way and counted. A data packet that finds the queue empty and the overflow count not zero is discarded up to its last beat, answered with an ``OVERFLOW`` result under tag 255, and decrements the count. A data packet that finds the queue empty and no overflow is discarded and answered with a ``NO_DESCRIPTOR`` result under tag 255.
 
 A data packet that ends early is completed by the block with zero samples up to its length, and then answered with a ``SHORT`` result under its descriptor's tag. ``s_axis_tready`` is low while the block fills the missing beats. A data packet that is longer than its descriptor states is cut at its stated length, the rest is discarded up to its last beat, and it is answered with a ``LONG`` result. In both cases the allocation passes through the whole pipeline, so every memory entry that it took is released in order.
 

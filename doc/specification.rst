@@ -37,7 +37,7 @@ The DMRS of symbol l of the allocation follows TS 38.211 section 6.4.1.3.2 with 
 
 Scrambling follows TS 38.211 section 6.3.2.5.1 with c_init = n_RNTI 2^15 + n_ID, over E = 16 nPRB nSymb bits. Symbol 1 starts at bit 16 nPRB, so its state starts at n = 1600 + 16 nPRB.
 
-pucch_seqgen computes the four start states (DMRS and scrambling, two symbols) from a descriptor by jump-ahead with GF(2) matrix powers. It must deliver them within 16 cycles of the descriptor's acceptance. The states are kept with the descriptor in the queue and in the allocation record, so that combining uses the states of its own allocation however many descriptors have arrived since.
+pucch_seqgen computes the four start states (DMRS and scrambling, two symbols) from a descriptor by jump-ahead with GF(2) matrix powers. It must deliver them within 18 cycles of the descriptor's acceptance. The states are kept in a table of twelve allocation contexts in pucch_regs. A context is taken when a descriptor is queued and released when combining has read the last RE of its allocation, and the queue entry and the allocation record carry its index. Channel estimation and combining look the states up by that index, so each allocation is descrambled with its own states however many descriptors have arrived since. Twelve contexts cover the four queued descriptors and the eight RE slots.
 
 Channel estimation
 ------------------
