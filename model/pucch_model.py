@@ -559,7 +559,7 @@ class Block:
             self.acks.append(ack_word(tag, NOT_STARTED, TYPE_DESCRIPTOR))
             return
         if self.overflow or len(self.queue) == QUEUE_DEPTH:
-            self.overflow += 1
+            self.overflow = min(self.overflow + 1, 255)
             self.acks.append(ack_word(tag, QUEUE_FULL, TYPE_DESCRIPTOR))
             return
         if later_first:
