@@ -115,6 +115,7 @@ module pucch_chest (
   logic       clock_enable;
   logic       gated_clk;
   logic       push;
+  logic       pushed;
   logic       pop;
   logic [2:0] count;
   logic [2:0] count_next;
@@ -125,7 +126,7 @@ module pucch_chest (
 
   always_ff @(posedge clk) begin
     clock_enable <= enable_next;
-    pilot_ready <= !rst & enable_next & (count_next < 3'(DEPTH));
+    pilot_ready <= !rst & (count_next < 3'(DEPTH));
   end
 
   pucch_icg gate (
@@ -136,42 +137,59 @@ module pucch_chest (
   );
 
   // raw-pilot delay, oldest entry at the head
+  // The queue and its count run on the free clock, so that an idle chest takes a DMRS RE while
+  // its gate is still closed. The gated side wakes up on the next edge and sees the arrival as
+  // pushed, which stands for the first stage of the delay.
   pilot_t           fifo [DEPTH];
   pilot_t           incoming;
   pilot_t           head;
   logic [2:0]       write_slot;
-  logic [DELAY-1:0] arrivals;
+  logic [DELAY-2:0] arrivals;
   logic [2:0]       ripe;
 
-  assign incoming = '{
-    sample: pilot_sample,
-    index: pilot_index,
-    first: pilot_first,
-    allocation: pilot_context,
-    job: '{
-      prb: pilot_prb,
-      symbol: pilot_symbol,
-      two_symbols: pilot_two_symbols,
-      hopping: pilot_hopping,
-      load_shift: pilot_load_shift,
-      load_floor: pilot_load_floor,
-      soft_shift: pilot_soft_shift
-    }
-  };
+  always_comb begin
+    incoming.sample = pilot_sample;
+    incoming.index = pilot_index;
+    incoming.first = pilot_first;
+    incoming.allocation = pilot_context;
+    incoming.job.prb = pilot_prb;
+    incoming.job.symbol = pilot_symbol;
+    incoming.job.two_symbols = pilot_two_symbols;
+    incoming.job.hopping = pilot_hopping;
+    incoming.job.load_shift = pilot_load_shift;
+    incoming.job.load_floor = pilot_load_floor;
+    incoming.job.soft_shift = pilot_soft_shift;
+  end
+
   assign write_slot = count - 3'(pop);
   assign head = fifo[0];
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count <= '0;
+      pushed <= 1'b0;
+    end else begin
+      count <= count_next;
+      pushed <= push;
+    end
+  end
+
   for (genvar e = 0; e < DEPTH; e++) begin : entries
     logic   entry_write;
+    logic   entry_enable;
     logic   entry_clk;
     pilot_t entry;
 
     assign entry_write = push && write_slot == 3'(e);
     assign fifo[e] = entry;
 
+    // the enable is a net of its own because Icarus evaluates this genvar compare as unknown
+    // inside a port connection
+    assign entry_enable = rst | entry_write | (pop && e < DEPTH - 1);
+
     pucch_icg entry_gate (
-      .clk(gated_clk),
-      .enable(rst | entry_write | (pop && e < DEPTH - 1)),
+      .clk(clk),
+      .enable(entry_enable),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
@@ -183,13 +201,11 @@ module pucch_chest (
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      count <= '0;
       arrivals <= '0;
       ripe <= '0;
     end else begin
-      count <= count_next;
-      arrivals <= {arrivals[DELAY-2:0], push};
-      ripe <= ripe + 3'(arrivals[DELAY-1]) - 3'(pop);
+      arrivals <= {arrivals[DELAY-3:0], pushed};
+      ripe <= ripe + 3'(arrivals[DELAY-2]) - 3'(pop);
     end
   end
 
@@ -263,13 +279,17 @@ module pucch_chest (
   logic signed [15:0] quadrature;
   logic signed [16:0] pair_sum;
   logic signed [16:0] pair_difference;
+  logic [127:0]       head_sample;
+
+  // Icarus takes no variable part-select of a struct member
+  assign head_sample = head.sample;
 
   // the stream is picked by a one-hot copy of lane_index, registered to spare the decode
   always_comb begin
     logic [31:0] stream;
     stream = '0;
     for (int k = 0; k < 4; k++) begin
-      stream = stream | ({32{lane_select[k]}} & head.sample[32 * k +: 32]);
+      stream = stream | ({32{lane_select[k]}} & head_sample[32 * k +: 32]);
     end
     in_phase = signed'(stream[15:0]);
     quadrature = signed'(stream[31:16]);

@@ -94,7 +94,10 @@ module pucch_chest_products (
     logic [40:0] row [reduced(BOOTH_ROWS, l)];
   end
 
-  assign level[0].row = booth;
+  // arrays are copied element by element, because Icarus assigns no whole unpacked array
+  for (genvar r = 0; r < BOOTH_ROWS; r++) begin : inputs
+    assign level[0].row[r] = booth[r];
+  end
 
   for (genvar l = 1; l <= STAGE1_LEVELS; l++) begin : reduce
     localparam int COUNT = reduced(BOOTH_ROWS, l - 1);
@@ -111,7 +114,9 @@ module pucch_chest_products (
   logic [2:0]  partial_negative;
 
   always_ff @(posedge clk) begin
-    partial <= level[STAGE1_LEVELS].row;
+    for (int r = 0; r < STAGE1_ROWS; r++) begin
+      partial[r] <= level[STAGE1_LEVELS].row[r];
+    end
     partial_negative <= last_negative;
   end
 

@@ -80,13 +80,27 @@ module pucch_combine (
   logic   clock_enable;
   logic   gated_clk;
   logic   accept;
+  logic   record_arrived;
+  logic   idle_next;
+  logic   drained;
+  logic   output_free;
 
   assign accept = record_valid & record_ready;
   assign enable_next = rst | record_valid | busy;
 
+  // ready again from the cycle in which the state returns to idle
+  always_comb begin
+    case (state)
+      COMBINE_IDLE: idle_next = !record_arrived;
+      COMBINE_PASS: idle_next = output_free;
+      COMBINE_DRAIN: idle_next = drained && output_free;
+      default: idle_next = 1'b0;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     clock_enable <= enable_next;
-    record_ready <= !rst & enable_next & (state == COMBINE_IDLE) & !accept;
+    record_ready <= !rst & idle_next & !accept;
   end
 
   pucch_icg gate (
@@ -97,6 +111,8 @@ module pucch_combine (
   );
 
   // record
+  // The record register and its flag run on the free clock, so that an idle combine takes a
+  // record while its gate is still closed. The state machine starts on the next edge.
   logic [7:0] tag;
   logic [7:0] status;
   logic [3:0] uci_bits;
@@ -106,18 +122,32 @@ module pucch_combine (
   logic [2:0] slot;
   logic       decoded;
   logic [3:0] allocation;
+  logic       record_clk;
 
-  always_ff @(posedge gated_clk) begin
-    if (accept) begin
-      tag <= record_tag;
-      status <= record_status;
-      uci_bits <= record_k;
-      prb_count <= record_prb_count;
-      two_symbols <= record_two_symbols;
-      hopping <= record_hopping;
-      slot <= record_slot;
-      decoded <= record_decoded;
-      allocation <= record_context;
+  pucch_icg record_gate (
+    .clk(clk),
+    .enable(rst | accept),
+    .test_enable(scan_en),
+    .gated_clk(record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    tag <= record_tag;
+    status <= record_status;
+    uci_bits <= record_k;
+    prb_count <= record_prb_count;
+    two_symbols <= record_two_symbols;
+    hopping <= record_hopping;
+    slot <= record_slot;
+    decoded <= record_decoded;
+    allocation <= record_context;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_arrived <= 1'b0;
+    end else begin
+      record_arrived <= accept;
     end
   end
 
@@ -151,8 +181,6 @@ module pucch_combine (
   logic               next_valid;
   logic               record_start;
   logic               read_spacing;
-  logic               output_free;
-  logic               drained;
   logic [119:0]       next_weights;
   logic signed [7:0]  next_sigma;
   logic [61:0]        running0;
@@ -199,9 +227,11 @@ module pucch_combine (
           record_start <= 1'b1;
           hops_loaded <= '0;
           hops_started <= '0;
-          hops_left <= record_hopping ? {record_prb_count, 1'b0} : 6'(record_prb_count);
-          if (accept) begin
-            state <= record_decoded ? COMBINE_READ : COMBINE_PASS;
+          hops_left <= hopping ? {prb_count, 1'b0} : 6'(prb_count);
+          if (record_arrived && decoded) begin
+            state <= COMBINE_READ;
+          end else if (record_arrived) begin
+            state <= COMBINE_PASS;
           end
         end
         COMBINE_READ: begin
@@ -376,9 +406,9 @@ module pucch_combine (
   pucch_combine_products products (
     .clk(gated_clk),
     .samples(samples[63:0]),
-    .one(weight_one[0:3]),
-    .two(weight_two[0:3]),
-    .negative(weight_negative[0:3]),
+    .one(weight_one),
+    .two(weight_two),
+    .negative(weight_negative),
     .restart(!product_half),
     .real_sum(real_sum),
     .real_carry(real_carry),
@@ -590,6 +620,7 @@ module pucch_combine (
     soft_decoded <= decoded;
   end
 
-  assign busy = (state != COMBINE_IDLE) || !drained || hop_consumed || slot_release || soft_valid;
+  assign busy = record_arrived || (state != COMBINE_IDLE) || !drained || hop_consumed || slot_release
+                || soft_valid;
 
 endmodule

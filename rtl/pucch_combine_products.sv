@@ -1,9 +1,9 @@
 module pucch_combine_products (
   input  logic        clk,
   input  logic [63:0] samples,
-  input  logic [7:0]  one [4],
-  input  logic [7:0]  two [4],
-  input  logic [7:0]  negative [4],
+  input  logic [7:0]  one [8],
+  input  logic [7:0]  two [8],
+  input  logic [7:0]  negative [8],
   input  logic        restart,
   output logic [33:0] real_sum,
   output logic [33:0] real_carry,
@@ -39,6 +39,8 @@ module pucch_combine_products (
 
   // booth rows: weight m is wr or wi of stream m / 2, and the real tree takes yr wr + yi wi,
   // the imaginary tree yi wr - yr wi
+  // Only weights 0 to 3 are read. Combine turns weights 4 to 7 into their place for the
+  // second half of the RE.
   logic signed [15:0] in_phase [2];
   logic signed [15:0] quadrature [2];
   logic [33:0]        rows [2][TREE_ROWS];
@@ -92,7 +94,10 @@ module pucch_combine_products (
       logic [33:0] row [reduced(TREE_ROWS, l)];
     end
 
-    assign level[0].row = rows[t];
+    // arrays are copied element by element, because Icarus assigns no whole unpacked array
+    for (genvar r = 0; r < TREE_ROWS; r++) begin : inputs
+      assign level[0].row[r] = rows[t][r];
+    end
 
     for (genvar l = 1; l <= STAGE1_LEVELS; l++) begin : reduce
       localparam int COUNT = reduced(TREE_ROWS, l - 1);
@@ -106,7 +111,9 @@ module pucch_combine_products (
     end
 
     always_ff @(posedge clk) begin
-      partial[t] <= level[STAGE1_LEVELS].row;
+      for (int r = 0; r < STAGE1_ROWS; r++) begin
+        partial[t][r] <= level[STAGE1_LEVELS].row[r];
+      end
     end
   end
 

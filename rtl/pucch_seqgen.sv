@@ -70,7 +70,7 @@ module pucch_seqgen (
 
   always_ff @(posedge clk) begin
     clock_enable <= enable_next;
-    request_ready <= !rst & enable_next & !running_next;
+    request_ready <= !rst & !running_next;
   end
 
   pucch_icg gate (
@@ -81,6 +81,10 @@ module pucch_seqgen (
   );
 
   // sequencing: five slots of three cycles
+  // running and the captured request are on the free clock, so that an idle seqgen takes a
+  // request while its gate is still closed. The first cycle of slot 0 needs no gated register
+  // loaded at acceptance, because slot, phase and exponent return to their start values after
+  // every request, so the states still come 16 cycles after acceptance.
   logic [2:0] slot;
   logic [1:0] phase;
   logic       last_cycle;
@@ -88,21 +92,27 @@ module pucch_seqgen (
   assign last_cycle = (slot == 3'd4) && (phase == 2'd2);
   assign running_next = accept | (running & !last_cycle);
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       running <= 1'b0;
+    end else begin
+      running <= running_next;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
       states_valid <= 1'b0;
       slot <= '0;
       phase <= '0;
     end else begin
-      running <= running_next;
       states_valid <= running & last_cycle;
-      if (accept || phase == 2'd2) begin
+      if (phase == 2'd2) begin
         phase <= '0;
       end else if (running) begin
         phase <= phase + 2'd1;
       end
-      if (accept) begin
+      if (last_cycle) begin
         slot <= '0;
       end else if (phase == 2'd2) begin
         slot <= slot + 3'd1;
@@ -118,17 +128,23 @@ module pucch_seqgen (
   logic [3:0]  first_symbol;
   logic [15:0] dmrs_id;
   logic [30:0] scrambling_init;
+  logic        request_clk;
 
-  always_ff @(posedge gated_clk) begin
-    if (accept) begin
-      dmrs0_exponent <= BASE_POWER + 10'(request_start_crb);
-      dmrs1_exponent <= BASE_POWER + 10'(request_hopping ? request_second_crb : request_start_crb);
-      scrambling1_exponent <= BASE_POWER + 10'({request_prb_count, 1'b0});
-      slot_number <= request_slot;
-      first_symbol <= request_first_symbol;
-      dmrs_id <= request_dmrs_id;
-      scrambling_init <= {request_rnti, 5'b0, request_scrambling_id};
-    end
+  pucch_icg request_gate (
+    .clk(clk),
+    .enable(rst | accept),
+    .test_enable(scan_en),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    dmrs0_exponent <= BASE_POWER + 10'(request_start_crb);
+    dmrs1_exponent <= BASE_POWER + 10'(request_hopping ? request_second_crb : request_start_crb);
+    scrambling1_exponent <= BASE_POWER + 10'({request_prb_count, 1'b0});
+    slot_number <= request_slot;
+    first_symbol <= request_first_symbol;
+    dmrs_id <= request_dmrs_id;
+    scrambling_init <= {request_rnti, 5'b0, request_scrambling_id};
   end
 
   // dmrs c_init product, low 14 bits
@@ -165,17 +181,15 @@ module pucch_seqgen (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (accept) begin
-      multiplicand <= '0;
-      multiplier <= {request_dmrs_id[12:0], 1'b1};
+    if (starting) begin
+      multiplicand <= 14'({slot_number, 4'b0}) - 14'({slot_number, 1'b0}) + 14'(first_symbol) + 14'd1;
+      multiplier <= id_factor;
       product_sum <= '0;
       product_carry <= '0;
     end else begin
       product_sum <= product_sum_next;
       product_carry <= product_carry_next;
-      if (starting) begin
-        multiplicand <= 14'({slot_number, 4'b0}) - 14'({slot_number, 1'b0}) + 14'(first_symbol) + 14'd1;
-      end else if (dmrs0_loaded) begin
+      if (dmrs0_loaded) begin
         multiplicand <= id_factor;
         multiplier <= 14'd1;
       end else begin
@@ -193,7 +207,7 @@ module pucch_seqgen (
   logic [30:0] x2_power_next;
 
   always_ff @(posedge gated_clk) begin
-    if (accept) begin
+    if (rst || last_cycle) begin
       exponent <= BASE_POWER;
     end else if (phase == 2'd2) begin
       case (slot[1:0])
@@ -201,7 +215,7 @@ module pucch_seqgen (
         2'd1: exponent <= dmrs0_exponent;
         default: exponent <= dmrs1_exponent;
       endcase
-    end else begin
+    end else if (running) begin
       exponent <= exponent << 2;
     end
   end

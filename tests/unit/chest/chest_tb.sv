@@ -62,6 +62,9 @@ module chest_tb;
   int closed = 0;
   int stalls = 0;
   int full_rate_stalls = 0;
+  int closes_due = 0;
+  int idle_offers = 0;
+  logic idle_wait = 1'b0;
   int last_accept = -100;
   int table_write = -1;
   logic [123:0] table_states;
@@ -131,9 +134,19 @@ module chest_tb;
           full_rate_stalls++;
         end
       end
+      if (idle_wait && !pilot_ready) begin
+        $display("cycle %0d: idle chest not ready", cycle);
+        errors++;
+      end
       if (pilot_valid && pilot_ready) begin
         accepted++;
         last_accept = cycle;
+        if (idle_wait) begin
+          idle_offers++;
+        end
+        if (pilot_index == 2'd3 && !(pilot_two_symbols && !pilot_hopping && !pilot_symbol)) begin
+          closes_due++;
+        end
         if (pilot_sample === pilots[accepted - 1][127:0] && pilots[accepted - 1][292]) begin
           table_write = cycle + 12;
           table_states = pilots[accepted - 1][291:168];
@@ -161,6 +174,16 @@ module chest_tb;
     end
   endtask
 
+  // Waits until every PRB-hop of the pilots sent so far is closed, so the queue is empty, then
+  // keeps the chest idle for a while. From here until the next pilot is taken, pilot_ready
+  // must stay high.
+  task automatic wait_idle();
+    wait (closed == closes_due);
+    @(negedge clk);
+    idle_wait = 1'b1;
+    repeat ($urandom_range(0, 40)) @(negedge clk);
+  endtask
+
   // pilots: the first half of the allocations at the full rate, the rest with gaps and stalls
   initial begin
     int allocations;
@@ -180,7 +203,11 @@ module chest_tb;
       if (word[292]) begin
         allocations++;
         random_phase = allocations > 80;
-        if (random_phase && $urandom_range(0, 9) == 0) repeat ($urandom_range(20, 200)) @(negedge clk);
+        if (allocations == 1 || (random_phase && $urandom_range(0, 7) == 0)) begin
+          wait_idle();
+        end else if (random_phase && $urandom_range(0, 9) == 0) begin
+          repeat ($urandom_range(20, 200)) @(negedge clk);
+        end
         dmrs_table[word[139:136]][0] = {2{$urandom}};
         dmrs_table[word[139:136]][1] = {2{$urandom}};
       end
@@ -202,6 +229,7 @@ module chest_tb;
       pilot_valid = 1'b1;
       do @(negedge clk); while (accepted <= index);
       pilot_valid = 1'b0;
+      idle_wait = 1'b0;
       pilot_sample = 'x;
     end
   end
@@ -209,15 +237,20 @@ module chest_tb;
   initial begin
     wait (closed == entry_count && entry_count > 0);
     repeat (200) @(posedge clk);
-    if (full_rate_stalls > 1) begin
-      $display("%0d stall cycles at the full rate, one is allowed for the wake-up", full_rate_stalls);
+    if (full_rate_stalls > 0) begin
+      $display("%0d stall cycles at the full rate", full_rate_stalls);
+      errors++;
+    end
+    if (idle_offers == 0) begin
+      $display("no pilot was offered to an idle chest");
       errors++;
     end
     if (closed != entry_count || taken != entry_count) begin
       $display("closed %0d, taken %0d, expected %0d", closed, taken, entry_count);
       errors++;
     end
-    $display("chest: %0d pilots, %0d PRB-hops checked, %0d stall cycles", accepted, closed, stalls);
+    $display("chest: %0d pilots, %0d PRB-hops checked, %0d stall cycles, %0d pilots taken while idle",
+             accepted, closed, stalls, idle_offers);
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin

@@ -66,6 +66,8 @@ module combine_tb;
   int consumed = 0;
   int released = 0;
   int solve_at = 0;
+  int idle_offers = 0;
+  logic idle_wait = 1'b0;
   logic random_phase = 1'b0;
 
   // slots in ring order, each record remembers its slots for the release
@@ -133,8 +135,15 @@ module combine_tb;
           released++;
         end
       end
+      if (idle_wait && record_valid && !record_ready) begin
+        $display("cycle %0d: idle combine not ready", cycle);
+        errors++;
+      end
       if (record_valid && record_ready) begin
         accepted++;
+        if (idle_wait) begin
+          idle_offers++;
+        end
       end
     end
   end
@@ -154,6 +163,7 @@ module combine_tb;
     next_slot = 0;
     repeat (10) @(negedge clk);
     rst = 1'b0;
+    @(negedge clk);
     for (int r = 0; r < record_count; r++) begin
       logic [551:0] word;
       int prbs;
@@ -196,9 +206,12 @@ module combine_tb;
       record_decoded = word[27];
       record_slot = 3'(slot);
       record_context = 4'(r % 16);
+      // with every earlier result taken, combine is idle and must take the record at once
+      idle_wait = checked == r;
       record_valid = 1'b1;
       do @(negedge clk); while (accepted <= r);
       record_valid = 1'b0;
+      idle_wait = 1'b0;
       presented++;
     end
   end
@@ -237,8 +250,13 @@ module combine_tb;
         if (rate > slowest) slowest = rate;
       end
     end
+    if (idle_offers == 0) begin
+      $display("no record was offered to an idle combine");
+      errors++;
+    end
     $display("combine: %0d records, %0d PRB-hops checked, at most %0.2f cycles per data RE at the full rate",
              checked, consumed, slowest);
+    $display("combine: %0d records taken while idle", idle_offers);
     if (slowest > 2.5) begin
       $display("slower than planned");
       errors++;

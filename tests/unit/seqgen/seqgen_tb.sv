@@ -32,6 +32,8 @@ module seqgen_tb;
   int accept_cycle [COUNT];
   int cycle = 0;
   int longest = 0;
+  int idle_offers = 0;
+  logic idle_wait = 1'b0;
 
   pucch_seqgen dut (
     .clk(clk),
@@ -61,9 +63,16 @@ module seqgen_tb;
 
   // requests with random gaps, driven on the falling edge
   always @(posedge clk) begin
+    if (!rst && idle_wait && request_valid && !request_ready) begin
+      $display("cycle %0d: idle seqgen not ready", cycle);
+      errors++;
+    end
     if (!rst && request_valid && request_ready) begin
       accept_cycle[accepted] = cycle;
       accepted++;
+      if (idle_wait) begin
+        idle_offers++;
+      end
     end
   end
 
@@ -71,14 +80,18 @@ module seqgen_tb;
     $readmemh("build/dsp/seqgen/vectors.hex", vectors);
     repeat (10) @(negedge clk);
     rst = 1'b0;
+    @(negedge clk);
     for (int index = 0; index < COUNT; index++) begin
       int gap;
       gap = (index % 3 == 0) ? 0 : $urandom_range(0, 20);
       repeat (gap) @(negedge clk);
       load(index);
+      // with every earlier request answered, seqgen is idle and must take this one at once
+      idle_wait = checked == index;
       request_valid = 1'b1;
       do @(negedge clk); while (accepted <= index);
       request_valid = 1'b0;
+      idle_wait = 1'b0;
       request_slot = 'x;
       request_start_crb = 'x;
       request_dmrs_id = 'x;
@@ -109,6 +122,11 @@ module seqgen_tb;
   initial begin
     wait (checked == COUNT);
     repeat (20) @(posedge clk);
+    if (idle_offers == 0) begin
+      $display("no request was offered to an idle seqgen");
+      errors++;
+    end
+    $display("seqgen: %0d requests taken while idle", idle_offers);
     if (errors == 0 && checked == COUNT) begin
       $display("seqgen: %0d requests checked, states at most %0d cycles after acceptance", checked, longest);
       $display("UNIT PASS");
