@@ -61,7 +61,7 @@ For each PRB-hop, with P DMRS REs (4, or 8 for two symbols without hopping) and 
 6. Normalization: e_w is the smallest e >= 0 for which every part of every w_j, shifted right by e, lies in [-2^13, 2^13). The weight mantissas are ``sat_15(rs(w_j, e_w))``.
 7. Combine shift: ``sigma = e_R - e_w + SOFT_SHIFT - log2(Q)``, an 8-bit signed value.
 
-The diagonal of L is never formed: the factor uses 1/sqrt(d_j) directly, so the solution is that of the loaded matrix with each pivot replaced by ``1/(T_j 2^(-22 - s_j/2))^2``, which differs from the pivot by less than 0.5%. The steps within one column are independent of each other, and the engine can order them freely, but each update must use the values of the previous column. The dependent chain of one problem is four table look-ups, four column scalings, three column updates and four back-substitution steps with their updates.
+The diagonal of L is never formed: the factor uses 1/sqrt(d_j) directly, so the solution is that of the loaded matrix with each pivot replaced by ``1/(T_j 2^(-22 - s_j/2))^2``, which differs from the pivot by less than 0.5%. The steps within one column are independent of each other, and the engine can order them freely, but each update must use the values of the previous column. The dependent chain of one problem is four table look-ups, four column scalings, three column updates and four back-substitution steps with their updates. With four-cycle updates and three-cycle scalings and look-ups it takes 63 cycles from the load of a problem to its last weight. The engine starts a problem on a fixed 24-cycle frame and keeps three in flight, so it accepts one PRB-hop every 24 cycles with its five reads and one write. The weight saturation of step 6 cannot act, because e_w keeps every part within 2^13.
 
 Combining
 ---------
