@@ -19,6 +19,7 @@ Operation   Argument                            Meaning
 3  reset    length, trigger                     Pull ``rst_n`` low for the given number of cycles
 4  mark     marker                              Open or close the stall window or the idle window
 5  ready    percent, hold                       Set the egress ready pattern
+6  hold     cycles                              Hold ``m_axis_tready`` low for the given number of cycles
 ==========  ==================================  ==========================================================================
 
 The expected file ``NAME.expect`` lists acknowledgements and result beats in order, each with its reset segment, its ``tlast``, and for result beats the number of acknowledgements of the segment that must have left before the result header (the descriptor's own acknowledgement, and at least the ``RESET`` status).
@@ -30,7 +31,7 @@ Driver and monitor
 
 The clock period comes from ``+period_ns`` (0.941 ns in sign-off). Every input of the design is changed on the falling edge, and every output is sampled there, so that no race with the rising edge is possible. ``s_axis_tready`` and ``m_axis_tvalid`` must come from registers for this to hold, which :doc:`interface` requires.
 
-The driver offers beats with the gaps of the stimulus file and never withdraws a beat. The egress ready pattern is a pseudo-random draw from a fixed LFSR, held for a given number of cycles, and ``m_axis_tready`` is forced high during reset and in the first cycle after it, so that an egress access is offered there.
+The driver offers beats with the gaps of the stimulus file and never withdraws a beat. The egress ready pattern is a pseudo-random draw from a fixed LFSR, held for a given number of cycles, and ``m_axis_tready`` is forced high during reset and in the first cycle after it, so that an egress access is offered there. A hold operation is counted down by the monitor, not by the driver, so the driver can wait on ``s_axis_tready`` while egress is held and the hold still ends.
 
 A reset operation can be triggered in three ways:
 
@@ -59,12 +60,12 @@ Reset segments                 After every reset the first egress packet is the 
 Ports in reset                 ``s_axis_tready`` and ``m_axis_tvalid`` are low in every cycle in which the synchronized reset is asserted
 First cycle after reset        ``s_axis_tready`` is high in the first cycle after the synchronized reset ends
 Completion                     At the end every expected beat of the last segment has been taken, and no further beat follows for 200 cycles
-Ingress stalls                 In a stall window, cycles with ``s_axis_tvalid`` high and ``s_axis_tready`` low inside data packets, outside reset, do not exceed the run's limit
+Ingress stalls                 In a stall window, cycles with ``s_axis_tvalid`` high and ``s_axis_tready`` low inside data packets, outside reset, do not exceed the run's limit. A stall window never opens while egress is held or its ready pattern is below 100%, and neither can be set inside a window
 Cycles per UCI                 Between two given result headers of the last segment, the mean spacing does not exceed the run's limit
 Watchdog                       A run ends with a failure after its watchdog cycles (three times the nominal length plus a margin), and every wait for egress or for a reset has its own limit
 =============================  ==============================================================================================================
 
-A run prints each mismatch with its cycle and the received and expected words, stops after 20, and ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line. A missing case file or a missing ``+test`` fails.
+A run prints each mismatch with its cycle and the received and expected words, stops after 20, and ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line. It also prints its longest ingress stall with the packet and beat where it occurred. A missing case file or a missing ``+test`` fails.
 
 Runs
 ----
@@ -100,9 +101,9 @@ Every run starts with ``rst_n`` low for at least eight cycles and sends a start 
      - R6, R7, S2, S5
      - Reset, closed block
    * - ``test=large``
-     - Six back-to-back 16-PRB, two-symbol hopping allocations, hops alternating between CRB 0 and 259, no gaps, egress always ready. Figure ``large_stall_cycles``, limit 0.
+     - Six back-to-back 16-PRB, two-symbol hopping allocations, hops alternating between CRB 0 and 259, no gaps, egress always ready. Figure ``large_stall_cycles``, limit 0. After the stall window, egress is held for 3,000 cycles while nine orphan packets and four more such allocations arrive. The orphan results fill the path to egress, so combining stops and no estimate entry is released. The estimate ring fills inside the third allocation, and ingress waits at a DMRS RE until egress is released, which the run's longest-stall line shows as a stall of about a thousand cycles inside a data packet.
      - R4, R11
-     - Rates
+     - Rates, shared resources
    * - ``test=mixed``
      - One 16-PRB, two-symbol hopping allocation followed by ten one-PRB, one-symbol allocations, no gaps, egress always ready. Figures ``mixed_stall_cycles`` (limit 92) and ``mixed_uci_cycles`` over results 2 to 10 (limit 32).
      - R9
@@ -140,3 +141,6 @@ Not covered
 - Internal arbitration and memory contents, which are visible only through result values, order and ``s_axis_tready``.
 - Latency of a result, other than through the throughput and stall figures.
 - Timing (R8) and floorplan (R10) items, which are covered by flow runs.
+- A DMRS RE that waits in ingress across the end of a symbol. A full ring stops channel estimation at the first DMRS RE of a PRB, so ingress then waits at the next DMRS RE of the same PRB, and the symbol count cannot move on while a DMRS RE waits. Whether ingress keeps the symbol of a waiting DMRS RE is therefore not seen at the ports.
+- Saturation of covariance mantissas. For one symbol, R is a sum of outer products, so no part of an off-diagonal value exceeds the largest diagonal value, which is below 2^(13+e_R), and no rounded part exceeds 2^13. In the two-symbol merge, each stored first-symbol part is within 2^(e-1) of its exact value, where e is the first symbol's exponent, and the merged exponent is at least e. A rounded part of the merged sum is then at most 2^13 + 1 = 8193 in magnitude, so the ``sat_15`` limits of 16383 and -16384 are never reached.
+- The test enable of the clock gates. ``scan_en`` is held low in every run, so a test enable stuck high only opens a gate in cycles where its unit is idle. Where the gated registers are not read in those cycles, as in the product stage of channel estimation, this changes power alone. The power check measures it over the idle window of ``test=workload``.

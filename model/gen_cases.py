@@ -24,6 +24,7 @@ OP_DRAIN = 2
 OP_RESET = 3
 OP_MARK = 4
 OP_READY = 5
+OP_HOLD = 6
 
 # a stream reset lets the source keep offering beats, so the cut point moves by up to two beats
 TRIGGER_STREAM = 0
@@ -157,6 +158,9 @@ class Case:
 
     def ready(self, percent, hold=1):
         self.ops.append((OP_READY, (hold << 8) | percent, 0))
+
+    def hold(self, cycles):
+        self.ops.append((OP_HOLD, cycles, 0))
 
     # model
 
@@ -601,6 +605,17 @@ def large():
         case.allocation(desc, gaps=False)
     case.mark(MARK_STALL_END)
     case.stall_limit = 0
+
+    # orphan results fill the result path while egress is held, so combining stops and the estimate
+    # ring fills inside the third large allocation, whose ingress then waits at a DMRS RE
+    case.hold(3000)
+    for _ in range(9):
+        case.data(case.random_descriptor(1, 1, 0), gaps=False)
+    for index in range(4):
+        low = index % 2 == 0
+        desc = case.random_descriptor(16, 2, 1, start_crb=0 if low else 259, second_crb=259 if low else 0)
+        case.allocation(desc, gaps=False)
+    case.cycles += 3000
     case.write_files()
 
 

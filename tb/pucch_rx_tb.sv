@@ -8,6 +8,7 @@ module pucch_rx_tb;
   localparam int OP_RESET = 3;
   localparam int OP_MARK = 4;
   localparam int OP_READY = 5;
+  localparam int OP_HOLD = 6;
 
   localparam int TRIGGER_STREAM = 0;
   localparam int TRIGGER_EGRESS = 1;
@@ -92,6 +93,7 @@ module pucch_rx_tb;
   int reset_left = 0;
   int reset_wait = 0;
   bit hold_egress = 1'b0;
+  int egress_hold_left = 0;
   bit first_after_reset = 1'b0;
   int segment = -1;
   int ack_position = 0;
@@ -117,6 +119,9 @@ module pucch_rx_tb;
   bit stall_window = 1'b0;
   bit stall_seen = 1'b0;
   int stall_cycles = 0;
+  int longest_stall = 0;
+  int longest_stall_packet = 0;
+  int longest_stall_beat = 0;
   bit data_packet = 1'b0;
   bit ingress_open = 1'b0;
   int ingress_beats = 0;
@@ -160,6 +165,8 @@ module pucch_rx_tb;
     $display("run %s: %0d cycles, %0d acknowledgements and %0d results in the last segment, %0d ingress beats",
              test_name, cycle, segment_acks, segment_results, ingress_beats);
     $display("FIGURE cycles %0d", cycle);
+    $display("longest ingress stall %0d cycles, at packet %0d beat %0d", longest_stall, longest_stall_packet,
+             longest_stall_beat);
     if (stall_seen) begin
       $display("FIGURE %sstall_cycles %0d", prefix, stall_cycles);
       if (stall_limit != NO_LIMIT && stall_cycles > stall_limit) begin
@@ -357,9 +364,12 @@ module pucch_rx_tb;
       ready_count = ready_hold;
     end
     ready_count--;
+    if (egress_hold_left > 0) begin
+      egress_hold_left--;
+    end
     if (in_reset || first_after_reset) begin
       ready = 1'b1;
-    end else if (hold_egress) begin
+    end else if (hold_egress || egress_hold_left > 0) begin
       ready = 1'b0;
     end else if (reset_request && reset_trigger == TRIGGER_EGRESS) begin
       // take acknowledgements and one result header, then hold the result open for the reset
@@ -461,6 +471,7 @@ module pucch_rx_tb;
   task automatic send_beat(input logic [63:0] data, input int argument);
     int gap;
     bit accepted;
+    int stalled;
     gap = argument >>> 2;
     if (gap > 0) begin
       s_axis_tvalid = 1'b0;
@@ -473,8 +484,17 @@ module pucch_rx_tb;
     s_axis_tuser = argument[0];
     s_axis_tlast = argument[1];
     s_axis_tvalid = 1'b1;
+    stalled = 0;
     do begin
       accepted = s_axis_tready;
+      if (!accepted && sync_second) begin
+        stalled++;
+        if (stalled > longest_stall) begin
+          longest_stall = stalled;
+          longest_stall_packet = ingress_packets;
+          longest_stall_beat = packet_beat;
+        end
+      end
       if (!accepted && sync_second && stall_window && data_packet) begin
         stall_cycles++;
         if (stall_cycles <= SHOWN_MISMATCHES) begin
@@ -554,6 +574,10 @@ module pucch_rx_tb;
         OP_MARK: begin
           case (stim_argument[index])
             MARK_STALL_BEGIN: begin
+              // a throttled egress stalls ingress by design, so it must not count against a stall limit
+              if (ready_percent < 100 || egress_hold_left > 0) begin
+                finish_run("stall window opened while egress is held or below 100% ready");
+              end
               stall_window = 1'b1;
               stall_seen = 1'b1;
             end
@@ -572,9 +596,18 @@ module pucch_rx_tb;
           endcase
         end
         OP_READY: begin
+          if (stall_window && (stim_argument[index] & 8'hFF) < 100) begin
+            finish_run("egress ready below 100% inside a stall window");
+          end
           ready_percent = stim_argument[index] & 8'hFF;
           ready_hold = stim_argument[index] >>> 8;
           ready_count = 0;
+        end
+        OP_HOLD: begin
+          if (stall_window) begin
+            finish_run("egress hold inside a stall window");
+          end
+          egress_hold_left = stim_argument[index];
         end
         default: begin
           finish_run("unknown operation in the stimulus");
