@@ -56,6 +56,7 @@ set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # reset
+set_input_delay {*}$outside 0 [get_ports rst_n]
 # rst_n is asynchronous and enters only the first stage of pucch_rst_sync, so its wire is bounded to one func period
 set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
 # the synchronizer absorbs any metastability on rst_n, so it has no hold check
