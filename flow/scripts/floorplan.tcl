@@ -13,6 +13,22 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -d
 report_tns -digits 1 >> $reports/1_synth_timing.txt
 report_wns -digits 1 >> $reports/1_synth_timing.txt
 
+# longest stage into each unit's flops
+set stages [open $reports/1_synth_stages.txt w]
+puts $stages [format "%-16s%-14s%12s  %s" Unit Instance "Stage ps" Endpoint]
+set units [open $::env(OUT)/1_synth.units]
+while {[gets $units line] >= 0} {
+  lassign $line unit instance
+  set pins [get_pins -quiet $instance.*/D]
+  if {![llength $pins]} continue
+  set path [lindex [find_timing_paths -path_delay max -to $pins -group_path_count 1] 0]
+  set arrival [get_property [lindex [get_property $path points] end] arrival]
+  puts $stages [format "%-16s%-14s%12.1f  %s" $unit $instance $arrival \
+    [get_full_name [get_property $path endpoint]]]
+}
+close $units
+close $stages
+
 source flow/scripts/scan_swap.tcl
 
 # core size from cell and macro area

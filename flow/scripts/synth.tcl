@@ -60,11 +60,28 @@ hilomap -singleton -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
 insbuf -buf {*}$::env(PASS_BUFFER)
 check -assert -mapped
 
-# per-unit counts before flattening
-tee -q -o $reports/synth_stat.json stat -json {*}$liberty
-
+# flatten, with each cell tagged by its unit
+set units [open $out/1_synth.units w]
+foreach unit $::env(SYNTH_UNITS) {
+  foreach module [tee -q -s result.string select -list-mod "$unit\$*"] {
+    puts $units "$unit [lindex [split $module .] end]"
+  }
+  setattr -set unit "\"$unit\"" "$unit\$*/c:*"
+}
+close $units
 setattr -mod -unset keep_hierarchy
 flatten
 opt_clean -purge
+
+# cell counts by unit
+# Mapped cells get their unit's instance as a prefix, so that placement can find a unit's cells by name.
+set units [open $out/1_synth.units]
+while {[gets $units line] >= 0} {
+  lassign $line unit instance
+  tee -q -o $reports/synth_stat_$unit.json stat -json {*}$liberty a:unit=$unit
+  yosys rename -enumerate -pattern "$instance.cell_%" a:unit=$unit
+}
+close $units
+tee -q -o $reports/synth_stat_$top.json stat -json {*}$liberty $top/c:* a:unit %d
 tee -o $reports/synth_stat.txt stat {*}$liberty
 write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v
