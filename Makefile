@@ -23,7 +23,7 @@ export FLOW_HOME PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACROS
 export SLOW_LIBS FAST_LIBS MACRO_LIBS FLOP_LIB DONT_USE
 export SYNTH_UNITS SYNTH_DELAY_PS TIE_HIGH TIE_LOW PASS_BUFFER
 export CORE_UTILIZATION DIE_ASPECT CORE_MARGIN MACRO_HALO PIN_CHANNEL EAST_BAND TAP_CELL TAP_DISTANCE
-export POWER_PIN_LAYER PLACE_DENSITY CLOCK_LATENCY_PS CLOCK_SKEW_PS SIGNAL_LAYERS CLOCK_LAYERS
+export POWER_PIN_LAYER PLACE_DENSITY PLACE_TIMING_DRIVEN CLOCK_LATENCY_PS CLOCK_SKEW_PS SIGNAL_LAYERS CLOCK_LAYERS
 
 .PHONY: all synth floorplan pdn global_place place groute image ci-flow check-floorplan ci clean-flow FORCE
 all: place
@@ -42,7 +42,7 @@ $(STAMPS)/synth: FORCE
 
 $(OUT)/1_synth.v: $(STAMPS)/synth
 	$(YOSYS) -q -l $(LOGS)/1_synth.log -c flow/scripts/synth.tcl
-	python3 flow/scripts/unit_cells.py $(REPORTS)/synth_stat.json $(OUT)/1_synth.units > $(REPORTS)/synth_cells.txt
+	python3 flow/scripts/unit_cells.py $(REPORTS) $(OUT)/1_synth.units $(TOP) > $(REPORTS)/synth_cells.txt
 	cat $(REPORTS)/synth_cells.txt
 
 $(STAMPS)/floorplan: $(OUT)/1_synth.v FORCE
@@ -61,7 +61,7 @@ $(OUT)/3_pdn.odb: $(STAMPS)/pdn
 $(STAMPS)/global_place: $(OUT)/3_pdn.odb FORCE
 	$(call inputs,$< $(SDC) $(OUT)/1_synth.units flow/scripts/libraries.tcl flow/scripts/parasitics.tcl \
 	  flow/scripts/flow_constraints.tcl flow/scripts/padding.tcl flow/scripts/pins.tcl flow/scripts/global_place.tcl,\
-	  $(PLACE_DENSITY) $(CLOCK_LATENCY_PS) $(CLOCK_SKEW_PS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(DONT_USE))
+	  $(PLACE_DENSITY) $(PLACE_TIMING_DRIVEN) $(CLOCK_LATENCY_PS) $(CLOCK_SKEW_PS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(DONT_USE))
 
 $(OUT)/4_1_global_place.odb: $(STAMPS)/global_place
 	$(OPENROAD) -log $(LOGS)/4_1_global_place.log flow/scripts/global_place.tcl
@@ -93,7 +93,7 @@ groute: $(OUT)/5_groute.odb
 image: $(REPORTS)/4_place.png
 
 # checks
-check-floorplan: $(OUT)/4_place.odb
+check-floorplan: $(OUT)/4_1_global_place.odb
 	FLOORPLAN_DB=$(OUT)/2_floorplan.odb PLACED_DB=$< openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 ci-flow: $(OUT)/4_1_global_place.odb

@@ -13,7 +13,15 @@ set density $::env(PLACE_DENSITY)
 global_placement -skip_io -density $density
 source flow/scripts/pins.tcl
 
-# one timing-driven pass, since each rebuffers the whole netlist
-global_placement -timing_driven -routability_driven -timing_driven_net_reweight_overflow 64 -density $density
+# A timing-driven pass rebuffers the whole netlist (about 30 minutes at 150,000 cells), so there is
+# one, and CI leaves it out.
+set timing_driven {}
+if {$::env(PLACE_TIMING_DRIVEN)} {
+  set timing_driven {-timing_driven -timing_driven_net_reweight_overflow 64}
+}
+global_placement {*}$timing_driven -routability_driven -density $density
+
+# timing-driven placement keeps its repair buffers, which need supplies
+global_connect
 
 write_db $::env(OUT)/4_1_global_place.odb

@@ -14,6 +14,7 @@ source flow/scripts/padding.tcl
 # channels turn soft once global placement has spread the cells.
 estimate_parasitics -placement
 repair_design
+global_connect
 foreach blockage [[ord::get_db_block] getBlockages] {
   $blockage setSoft
 }
