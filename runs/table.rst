@@ -1,0 +1,12 @@
+Runs
+====
+
+Timing is at the SS corner with 5% OCV. Until the clock tree is built the clock is ideal, with 300 ps of insertion delay and 88 ps of setup uncertainty. Area is the standard-cell area of the netlist.
+
+===  ===============================  ==============  ========  ========  =======  ========  ===  ========
+Run  Record                           Stage           WNS ps    TNS ns    Hold ps  Overflow  DRC  Area um²
+===  ===============================  ==============  ========  ========  =======  ========  ===  ========
+001  001-first-netlist.rst            synthesis       -22.9     -0.19                               18,259
+002  002-first-placement.rst          global route    -346.4    -124.8    -3.3     0                15,658
+003  003-floorplan-check.rst          checks
+===  ===============================  ==============  ========  ========  =======  ========  ===  ========
