@@ -39,4 +39,4 @@ pucch_combine     653.8  combine.products.partial[1][155]
 
 The worst path ends 22.9 ps short at 941 ps (TNS -187.4 ps) before any wire, scan flop or clock tree is counted, so these stages must be cut in the RTL before placement can meet the clock.
 
-Not checked in this run: a trial at MASKS_PER_CYCLE = 2, which can only add cells to the search.
+A trial at MASKS_PER_CYCLE = 2 (``make synth L=2``, into build/flow/L2) gave pucch_search 64,737 cells against 37,355, and 153,457 cells in all. pucch_chol changed between the two runs, so only the search figures compare. Since L = 1 is already far above the planned 50,000 cells, L = 2 brings the block no nearer to it.

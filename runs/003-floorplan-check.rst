@@ -21,7 +21,7 @@ A row ``check_floorplan.scan_chains`` in signoff/pending turns the chain failure
 CI checks
 ---------
 
-``make ci-flow`` passed in both modes on the same database. Without the timing-driven pass, as .ci/run calls it, the flow from the netlist to the checked global placement took 9.5 minutes on 4 threads (floorplan 0.7, power grid 3.4, global placement 4.0, checks in both modes 1.0, floorplan check 0.4), after 4.6 minutes of synthesis. signoff itself was not run here. Three damaged inputs failed:
+``make ci-flow`` passed in both modes on the same database. Without the timing-driven pass, as .ci/run calls it, the flow from the netlist to the checked global placement took 9.0 minutes on 4 threads (floorplan 0.7, power grid 3.4, global placement 4.0, then the checks), after 4.6 minutes of synthesis. signoff itself was not run here. Three damaged inputs failed:
 
 ===============================================================  ========================================================
 Damage                                                           Output
