@@ -29,7 +29,7 @@ export POWER_PIN_LAYER PLACE_DENSITY PLACE_TIMING_DRIVEN CLOCK_LATENCY_PS CLOCK_
 all: place
 
 # stages
-# A stage reruns when the hash of its inputs changes; the stamp keeps its date otherwise.
+# a stage reruns when the hash of its inputs changes, and its stamp keeps its date otherwise
 define inputs
 	@mkdir -p $(STAMPS) $(REPORTS) $(LOGS)
 	@{ sha256sum $(1); echo '$(2)'; } > $@.new

@@ -17,7 +17,7 @@ foreach line [split $messages \n] {
 
 # unconstrained endpoints and other setup faults
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in shift mode every gated
-# register looks unclocked. That mode's check_setup is left to signoff, which times them.
+# register looks unclocked. That mode's check_setup is left to signoff, which times them
 set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
 if {$mode ne "shift"} {
   sta::redirect_string_begin

@@ -89,7 +89,7 @@ set channel $::env(PIN_CHANNEL)
 set channels {}
 
 # RE banks
-# Pairs face their pin edges across a shared channel, and the pairs stand back to back.
+# pairs face their pin edges across a shared channel, and the pairs stand back to back
 set banks [instances_of fakeram_256x128]
 lassign [size_of [lindex $banks 0]] bank_width bank_height
 set x [expr {$x0 + 0.1 * $core_width}]
@@ -104,7 +104,7 @@ foreach {west east} $banks {
 }
 
 # covariance and estimate memories
-# Both face the centre from the south edge, pushed apart where needed to keep a pin channel.
+# both face the centre from the south edge, pushed apart where needed to keep a pin channel
 set covariance [lindex [instances_of fakeram7_128x64] 0]
 set estimate [lindex [instances_of fakeram7_64x256] 0]
 lassign [size_of $covariance] covariance_width covariance_height
@@ -125,7 +125,7 @@ foreach inst [concat $banks $covariance $estimate] {
 }
 
 # pin channels
-# A partial blockage leaves half of each channel to cells, so the macro pins stay routable.
+# a partial blockage leaves half of each channel to cells, so the macro pins stay routable
 foreach box $channels {
   lassign [lmap value $box {expr {round($value * $dbu)}}] left bottom right top
   set blockage [odb::dbBlockage_create $block $left $bottom $right $top]

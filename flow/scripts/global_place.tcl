@@ -13,8 +13,8 @@ set density $::env(PLACE_DENSITY)
 global_placement -skip_io -density $density
 source flow/scripts/pins.tcl
 
-# A timing-driven pass rebuffers the whole netlist (about 30 minutes at 150,000 cells), so there is
-# one, and CI leaves it out.
+# a timing-driven pass rebuffers the whole netlist (about 30 minutes at 150,000 cells), so there is
+# one, and CI leaves it out
 set timing_driven {}
 if {$::env(PLACE_TIMING_DRIVEN)} {
   set timing_driven {-timing_driven -timing_driven_net_reweight_overflow 64}

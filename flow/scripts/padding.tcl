@@ -1,4 +1,4 @@
-# The search is the congestion centre: one site of padding lowers its local density to about 50%.
+# the search is the congestion centre, and one site of padding lowers its local density to about 50%
 set units [open $::env(OUT)/1_synth.units]
 while {[gets $units line] >= 0} {
   lassign $line unit instance

@@ -8,7 +8,7 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # core grid
-# M8 and M9 carry the current; M5 and M6 are sparse, to leave their tracks to signals
+# M8 and M9 carry the current, while M5 and M6 stay sparse to leave their tracks to signals
 define_pdn_grid -name core -pins $::env(POWER_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -25,7 +25,7 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # memories
-# The M4 supply stripes of each macro are picked up by denser M5 straps over it.
+# the M4 supply stripes of each macro are picked up by denser M5 straps over it
 set memories {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {

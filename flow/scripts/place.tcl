@@ -10,8 +10,8 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 source flow/scripts/padding.tcl
 
 # repair and legalize
-# Detailed placement takes a partial blockage for a hard one and searches for minutes, so the pin
-# channels turn soft once global placement has spread the cells.
+# detailed placement takes a partial blockage for a hard one and searches for minutes, so the pin
+# channels turn soft once global placement has spread the cells
 estimate_parasitics -placement
 repair_design
 global_connect

@@ -31,7 +31,7 @@ set synchronizer [lsort -unique $synchronizer]
 puts "synchronizer flops: [llength $synchronizer] ([join [lmap flop $synchronizer {$flop getName}] {, }])"
 
 # swap DFFHQN for SDFH
-# SI is tied to the flop's own QN until the chains are stitched, which gives the chain's load and hold check.
+# SI is tied to the flop's own QN until the chains are stitched, which gives the chain's load and hold check
 set swapped 0
 foreach inst [$block getInsts] {
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} continue

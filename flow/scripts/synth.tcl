@@ -74,7 +74,7 @@ flatten
 opt_clean -purge
 
 # cell counts by unit
-# Mapped cells get their unit's instance as a prefix, so that placement can find a unit's cells by name.
+# mapped cells get their unit's instance as a prefix, so that placement can find a unit's cells by name
 set units [open $out/1_synth.units]
 while {[gets $units line] >= 0} {
   lassign $line unit instance
