@@ -30,6 +30,22 @@ The worst paths all start at one register of pucch_regs whose name synthesis dro
 
 Each hop between the units costs 90 to 140 ps of wire. The path ends at sched.record_write, sched.records[*].entry_gate, sched.record_count and ingress.pilot_load_floor, so the handshake between pucch_regs, pucch_ingress and pucch_sched needs a register before the floorplan can close it. The next group of failing endpoints lies in pucch_search. Hold misses of 3 to 4 ps are on the s_axis inputs against an ideal clock and belong to the hold repair after the clock tree.
 
+The units settled where the floorplan intends. The table gives the middle 80% of each unit's cells as fractions of the core width (west to east) and height (south to north).
+
+=============  =======  ===========  ===========
+Unit           Cells    x            y
+=============  =======  ===========  ===========
+pucch_ingress    2,360  0.01..0.21   0.67..0.88
+pucch_seqgen     3,028  0.05..0.29   0.47..0.55
+pucch_chest     14,766  0.04..0.29   0.12..0.65
+pucch_regs       9,025  0.17..0.63   0.44..0.73
+pucch_rebuf        738  0.21..0.42   0.59..0.97
+pucch_chol      24,966  0.32..0.81   0.14..0.44
+pucch_combine   13,640  0.63..0.90   0.26..0.49
+pucch_search    35,590  0.64..0.94   0.53..0.91
+pucch_egress     1,489  0.55..0.98   0.86..0.93
+=============  =======  ===========  ===========
+
 Global routing has no overflow. M5 to M7 carry under 7% of the demand, so there is room for the long wires once the clock tree and timing repair are in.
 
 Run time on 4 threads was 43 minutes: synthesis 4.6, floorplan 1, power grid 4, global placement 30, detailed placement 2 and global route 1.7. The one timing-driven pass of global placement rebuffers every net (107,000 driver pins) and takes most of it.
