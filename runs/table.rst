@@ -7,6 +7,7 @@ Timing is at the SS corner with 5% OCV. Until the clock tree is built the clock 
 Run  Record                           Stage           WNS ps    TNS ns    Hold ps  Overflow  DRC  Area um²
 ===  ===============================  ==============  ========  ========  =======  ========  ===  ========
 001  001-first-netlist.rst            synthesis       -22.9     -0.19                               18,259
-002  002-first-placement.rst          global route    -346.4    -124.8    -3.3     0                15,658
-003  003-floorplan-check.rst          checks
+002  002-sizing.rst                   synthesis                                                     20,163
+003  003-first-placement.rst          global route    -346.4    -124.8    -3.3     0                15,658
+004  004-floorplan-check.rst          checks
 ===  ===============================  ==============  ========  ========  =======  ========  ===  ========

@@ -1,4 +1,4 @@
-Run 002: first placement and global route
+Run 003: first placement and global route
 =========================================
 
 The RTL was synthesized again after pucch_chol gained its Booth multipliers, and the flow ran through global routing (``make groute``) with timing-driven global placement. design.json did not yet list rtl/pucch_chol_booth.sv, so the file list was given to make on the command line. The netlist has 114,161 cells and 15,658 um² (pucch_chol 27,138 cells, pucch_search 36,934). With 18,550 scan flops swapped in, the core is 274.3 x 194.7 um (die 278.6 x 199.0 um) at 45.97%.

@@ -1,7 +1,7 @@
-Run 003: the floorplan and CI checks on bad inputs
+Run 004: the floorplan and CI checks on bad inputs
 ==================================================
 
-scripts/check_floorplan.tcl and flow/scripts/ci_checks.tcl were run on the databases of run 002 and then on copies that were damaged on purpose. Each damaged copy failed on the item that was broken.
+scripts/check_floorplan.tcl and flow/scripts/ci_checks.tcl were run on the databases of run 003 and then on copies that were damaged on purpose. Each damaged copy failed on the item that was broken.
 
 Floorplan check
 ---------------
