@@ -102,7 +102,7 @@ ci-flow: $(OUT)/4_1_global_place.odb
 	done
 
 ci:
-	signoff run signoff/pucch_rx.toml --only lock,design,bench
+	signoff run signoff/pucch_rx.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci
 	$(MAKE) ci-flow
 	signoff run signoff/pucch_rx.toml --early $(OUT)/4_1_global_place.odb
 	$(MAKE) check-floorplan
