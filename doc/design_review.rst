@@ -109,7 +109,7 @@ Second review
      - Bit 63 is set only in the first beat of a configuration packet, and a packet that starts without it is discarded with ``BAD_FIRST``.
      - Runs ``test=reset`` and ``test=errors``
    * - S6
-     - The egress output budget was counted from the clock pin, leaving no room for the clock insertion delay.
-     - None
-     - No change. Port budgets count from the mean clock arrival at the block's registers, so the insertion delay is not part of the 518 ps. The skew of the port registers against that mean is held by sign-off.
-     - Placed timing of the m_axis outputs with the budgets referenced to the mean arrival (``runs/``)
+     - The egress output budget was counted from the clock pin, leaving no room for the clock insertion delay, and the reset gate on m_axis_tvalid adds the reset's wire.
+     - Minor
+     - Port budgets count from the mean clock arrival at the block's registers, so the insertion delay is not part of the 518 ps, and the skew of the port registers against that mean is held by sign-off. The reset gate path is the tightest port path (+15.1 ps after placement). A register copy of the synchronized reset beside the egress port is the fix if the clock tree takes that margin.
+     - Port paths after placement (runs/005)
