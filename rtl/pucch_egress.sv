@@ -82,19 +82,26 @@ module pucch_egress (
   logic         push;
   logic         header_pop;
 
-  // output and skid registers
+  // staged beat and output slots
+  logic         stage_valid;
+  logic [65:0]  stage_beat;
+  logic         stage_load;
+  logic [63:0]  slot_data [0:1];
+  logic         slot_last [0:1];
+  logic         slot_user [0:1];
+  logic         slot_fill;
+  logic         slots_full;
+  logic         read_slot;
+  logic         write_slot;
   logic         out_valid;
-  logic [65:0]  out_beat;
-  logic         skid_valid;
-  logic [65:0]  skid_beat;
-  logic         advance_valid;
-  logic [65:0]  advance_beat;
-  logic         stay_valid;
-  logic [65:0]  stay_beat;
-  logic         stay_skid_valid;
+  logic         filled;
+  logic         held;
+  logic         stay_full;
+  logic         shown;
 
   // clock gate
-  assign activity = rst | activity_in | llr_valid | result_valid | (ack_count != 3'd0) | reset_pending | sending;
+  assign activity = rst | activity_in | llr_valid | result_valid | (ack_count != 3'd0) | reset_pending | sending
+                    | stage_valid;
 
   always_ff @(posedge clk) begin
     enable_q <= activity;
@@ -136,7 +143,7 @@ module pucch_egress (
   end
 
   // acknowledgement queue
-  assign ack_ready = (ack_count != 3'd4);
+  assign ack_ready = ~ack_count[2];
   assign ack_head = ack_store[ack_read];
 
   always_ff @(posedge gated_clk) begin
@@ -162,7 +169,7 @@ module pucch_egress (
   end
 
   // final status queue
-  assign status_space = (final_count != 5'd16);
+  assign status_space = ~final_count[4];
   assign final_head = final_store[final_read];
 
   always_ff @(posedge gated_clk) begin
@@ -231,7 +238,7 @@ module pucch_egress (
     end
   end
 
-  assign push = format_valid & ~skid_valid;
+  assign push = format_valid & stage_load;
   assign ack_pop = push & ~reset_pending & ~sending & (ack_count != 3'd0);
   assign header_pop = push & ~reset_pending & ~sending & (ack_count == 3'd0);
   assign final_pop = header_pop & result_decoded;
@@ -255,30 +262,74 @@ module pucch_egress (
     end
   end
 
-  // port registers: m_axis_tready selects between two values prepared from registers
-  always_comb begin
-    advance_valid = (skid_valid | push) & ~rst;
-    advance_beat = skid_valid ? skid_beat : format_beat;
-    stay_valid = (out_valid | skid_valid | push) & ~rst;
-    stay_beat = out_valid ? out_beat : advance_beat;
-    stay_skid_valid = out_valid & (skid_valid | push) & ~rst;
-  end
+  // staged beat
+  // The slots below load only from this register, which keeps the cones that m_axis_tready enters down to a
+  // few flops.
+  assign stage_load = ~stage_valid | ~slots_full;
+  assign slot_fill = stage_valid & ~slots_full;
 
-  always_ff @(posedge clk) begin
-    out_valid <= m_axis_tready ? advance_valid : stay_valid;
-    out_beat <= m_axis_tready ? advance_beat : stay_beat;
-    skid_valid <= m_axis_tready ? 1'b0 : stay_skid_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!skid_valid) begin
-      skid_beat <= format_beat;
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      stage_valid <= 1'b0;
+    end else if (stage_load) begin
+      stage_valid <= format_valid;
     end
   end
 
+  always_ff @(posedge gated_clk) begin
+    if (push) begin
+      stage_beat <= format_beat;
+    end
+  end
+
+  // output slots
+  // Beats alternate between two slots and the port shows the one that read_slot points to, so
+  // m_axis_tready reaches three flags and none of the 66 data bits.
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      write_slot <= 1'b0;
+    end else if (slot_fill) begin
+      write_slot <= ~write_slot;
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : slots
+    // tlast and tuser are reset so that they are known while tvalid is low
+    always_ff @(posedge gated_clk) begin
+      if (rst) begin
+        slot_user[i] <= 1'b0;
+        slot_last[i] <= 1'b0;
+      end else if (slot_fill && (write_slot == 1'(i))) begin
+        slot_user[i] <= stage_beat[65];
+        slot_last[i] <= stage_beat[64];
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      if (slot_fill && (write_slot == 1'(i))) begin
+        slot_data[i] <= stage_beat[63:0];
+      end
+    end
+  end
+
+  // port flags
+  // m_axis_tready enters each flag last, after terms made from flops.
+  always_comb begin
+    filled = (stage_valid | slots_full) & ~rst;
+    held = out_valid & ~rst;
+    stay_full = (slots_full | (out_valid & stage_valid)) & ~rst;
+    shown = read_slot & ~rst;
+  end
+
+  always_ff @(posedge clk) begin
+    out_valid <= filled | (held & ~m_axis_tready);
+    slots_full <= stay_full & ~m_axis_tready;
+    read_slot <= shown ^ (held & m_axis_tready);
+  end
+
   assign m_axis_tvalid = out_valid & ~rst;
-  assign m_axis_tdata = out_beat[63:0];
-  assign m_axis_tlast = out_beat[64];
-  assign m_axis_tuser = out_beat[65];
+  assign m_axis_tdata = read_slot ? slot_data[1] : slot_data[0];
+  assign m_axis_tlast = slot_last[read_slot];
+  assign m_axis_tuser = slot_user[read_slot];
 
 endmodule
