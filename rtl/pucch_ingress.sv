@@ -33,7 +33,8 @@ module pucch_ingress (
   output logic         overflow_take,
 
   output logic         slot_large,
-  input  logic         slot_free,
+  input  logic         slot_free_small,
+  input  logic         slot_free_large,
   input  logic [2:0]   slot_index,
   output logic         slot_take,
 
@@ -105,6 +106,7 @@ module pucch_ingress (
   logic [2:0]  state_next;
   logic        take;
   logic        step;
+  logic        advance;
   logic        head_valid;
   logic [63:0] head_data;
   logic        head_last;
@@ -132,11 +134,29 @@ module pucch_ingress (
   logic [7:0]  data_index;
   logic [63:0] low_beat;
 
-  logic        is_pilot;
+  logic        pilot_position;
+  logic        final_position;
+  logic        pilot_next;
+  logic        final_next;
+  logic        last_subcarrier;
+  logic        last_prb;
   logic [1:0]  pilot_number;
   logic        final_beat;
   logic        pilot_blocked;
   logic        step_ok;
+  logic        slot_free;
+
+  logic        pop;
+  logic        take_overflow;
+  logic        take_slot;
+  logic        push_entry;
+  logic        push_status;
+  logic        status_is_short;
+  logic        status_is_long;
+  logic [7:0]  pair_tag;
+  logic [7:0]  pair_status;
+  logic [3:0]  pair_k;
+  logic        pair_decoded;
 
   // port registers
   assign port_ready = ready_q & ~rst;
@@ -212,16 +232,21 @@ module pucch_ingress (
   );
 
   // position in the allocation
+  // Whether the RE is a pilot or the last one is kept in flops, set one step ahead, so that the step
+  // decision starts from flops.
   always_comb begin
-    is_pilot = (subcarrier == 4'd1) | (subcarrier == 4'd4) | (subcarrier == 4'd7) | (subcarrier == 4'd10);
     case (subcarrier)
       4'd1: pilot_number = 2'd0;
       4'd4: pilot_number = 2'd1;
       4'd7: pilot_number = 2'd2;
       default: pilot_number = 2'd3;
     endcase
-    final_beat = half & (subcarrier == 4'd11) & (prb == allocation_prb_last) & (symbol == allocation_two_symbols);
-    pilot_blocked = half & is_pilot & pilot_valid & ~pilot_ready;
+    last_subcarrier = (subcarrier == 4'd11);
+    last_prb = (prb == allocation_prb_last);
+    pilot_next = (subcarrier == 4'd0) | (subcarrier == 4'd3) | (subcarrier == 4'd6) | (subcarrier == 4'd9);
+    final_next = (subcarrier == 4'd10) & last_prb & (symbol == allocation_two_symbols);
+    final_beat = half & final_position;
+    pilot_blocked = half & pilot_position & pilot_valid & ~pilot_ready;
     step_ok = ~pilot_blocked & (~final_beat | status_space);
     beat = (state == PAD) ? 64'd0 : head_data;
     write_slot = (state == PAIR) ? slot_index : allocation_slot;
@@ -232,6 +257,7 @@ module pucch_ingress (
     state_next = state;
     take = 1'b0;
     step = 1'b0;
+    advance = 1'b0;
     start_packet = 1'b0;
     start_data = 1'b0;
     drop_packet = 1'b0;
@@ -239,23 +265,17 @@ module pucch_ingress (
     config_first = (state == IDLE);
     config_last = head_last;
     config_data = head_data;
-    queue_pop = 1'b0;
-    overflow_take = 1'b0;
-    slot_large = queue_two_symbols & queue_prb_last[3];
-    slot_take = 1'b0;
-    entry_push = 1'b0;
-    entry_tag = NO_TAG;
-    entry_status = overflow_pending ? OVERFLOW : NO_DESCRIPTOR;
-    entry_k = 4'd0;
-    entry_prb_count = {1'b0, queue_prb_last} + 5'd1;
-    entry_two_symbols = queue_two_symbols;
-    entry_hopping = queue_hopping;
-    entry_slot = slot_index;
-    entry_decoded = 1'b0;
-    entry_context = queue_context;
-    status_push = 1'b0;
-    status_short = 1'b0;
-    status_long = 1'b0;
+    pop = 1'b0;
+    take_overflow = 1'b0;
+    take_slot = 1'b0;
+    push_entry = 1'b0;
+    pair_tag = NO_TAG;
+    pair_status = overflow_pending ? OVERFLOW : NO_DESCRIPTOR;
+    pair_k = 4'd0;
+    pair_decoded = 1'b0;
+    push_status = 1'b0;
+    status_is_short = 1'b0;
+    status_is_long = 1'b0;
 
     case (state)
       IDLE: begin
@@ -279,29 +299,29 @@ module pucch_ingress (
           state_next = PAIR;
         end else if (queue_empty) begin
           if (entry_space) begin
-            entry_push = 1'b1;
-            overflow_take = overflow_pending;
+            push_entry = 1'b1;
+            take_overflow = overflow_pending;
             drop_packet = 1'b1;
             state_next = first_last ? IDLE : DISCARD;
           end
         end else if (queue_placeholder) begin
-          entry_tag = queue_tag;
-          entry_status = REJECTED;
+          pair_tag = queue_tag;
+          pair_status = REJECTED;
           if (entry_space) begin
-            entry_push = 1'b1;
-            queue_pop = 1'b1;
+            push_entry = 1'b1;
+            pop = 1'b1;
             drop_packet = 1'b1;
             state_next = first_last ? IDLE : DISCARD;
           end
         end else begin
-          entry_tag = queue_tag;
-          entry_status = 8'h00;
-          entry_k = queue_k;
-          entry_decoded = 1'b1;
+          pair_tag = queue_tag;
+          pair_status = 8'h00;
+          pair_k = queue_k;
+          pair_decoded = 1'b1;
           if (entry_space && slot_free && !pilot_valid) begin
-            entry_push = 1'b1;
-            queue_pop = 1'b1;
-            slot_take = 1'b1;
+            push_entry = 1'b1;
+            pop = 1'b1;
+            take_slot = 1'b1;
             start_data = 1'b1;
             if (first_last) begin
               state_next = PAD;
@@ -330,9 +350,10 @@ module pucch_ingress (
         if (head_valid && step_ok) begin
           take = 1'b1;
           step = 1'b1;
+          advance = 1'b1;
           if (final_beat) begin
-            status_push = 1'b1;
-            status_long = ~head_last;
+            push_status = 1'b1;
+            status_is_long = ~head_last;
             state_next = head_last ? IDLE : DISCARD;
           end else if (head_last) begin
             state_next = PAD;
@@ -343,9 +364,10 @@ module pucch_ingress (
       PAD: begin
         if (step_ok) begin
           step = 1'b1;
+          advance = 1'b1;
           if (final_beat) begin
-            status_push = 1'b1;
-            status_short = 1'b1;
+            push_status = 1'b1;
+            status_is_short = 1'b1;
             state_next = IDLE;
           end
         end
@@ -358,6 +380,49 @@ module pucch_ingress (
         end
       end
     endcase
+  end
+
+  // requests to regs, sched and egress
+  // They are registered, so regs and sched act one cycle after the decision. Ingress decides on the queue
+  // head and the slot flags again at the earliest two cycles later, in the next PAIR.
+  assign slot_large = queue_two_symbols & queue_prb_last[3];
+  assign slot_free = slot_large ? slot_free_large : slot_free_small;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_pop <= 1'b0;
+      overflow_take <= 1'b0;
+      slot_take <= 1'b0;
+      entry_push <= 1'b0;
+      status_push <= 1'b0;
+    end else begin
+      queue_pop <= pop;
+      overflow_take <= take_overflow;
+      slot_take <= take_slot;
+      entry_push <= push_entry;
+      status_push <= push_status;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (state == PAIR) begin
+      entry_tag <= pair_tag;
+      entry_status <= pair_status;
+      entry_k <= pair_k;
+      entry_prb_count <= {1'b0, queue_prb_last} + 5'd1;
+      entry_two_symbols <= queue_two_symbols;
+      entry_hopping <= queue_hopping;
+      entry_slot <= slot_index;
+      entry_decoded <= pair_decoded;
+      entry_context <= queue_context;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (push_status) begin
+      status_short <= status_is_short;
+      status_long <= status_is_long;
+    end
   end
 
   // allocation of the current data packet
@@ -389,6 +454,8 @@ module pucch_ingress (
       prb <= 4'd0;
       symbol <= 1'b0;
       data_index <= 8'd0;
+      pilot_position <= 1'b0;
+      final_position <= 1'b0;
       pilot_valid <= 1'b0;
       write_valid <= 1'b0;
     end else begin
@@ -401,32 +468,46 @@ module pucch_ingress (
       if (start_packet) begin
         half <= 1'b1;
         subcarrier <= 4'd0;
-        prb <= 4'd0;
-        symbol <= 1'b0;
-        data_index <= 8'd0;
+        pilot_position <= 1'b0;
+        final_position <= 1'b0;
       end else if (drop_packet) begin
         half <= 1'b0;
       end else if (step && !half) begin
         half <= 1'b1;
       end else if (step) begin
         half <= 1'b0;
-        if (is_pilot) begin
+        pilot_position <= pilot_next;
+        final_position <= final_next;
+        if (pilot_position) begin
           pilot_valid <= 1'b1;
         end else begin
           write_valid <= 1'b1;
-          data_index <= data_index + 8'd1;
         end
-        if (subcarrier == 4'd11) begin
+        if (last_subcarrier) begin
           subcarrier <= 4'd0;
-          if (prb == allocation_prb_last) begin
-            prb <= 4'd0;
-            symbol <= ~symbol;
-          end else begin
-            prb <= prb + 4'd1;
-          end
         end else begin
           subcarrier <= subcarrier + 4'd1;
         end
+      end
+
+      // the step in PAIR is at subcarrier 0, so prb and symbol move only on steps in DATA and PAD
+      if (start_packet) begin
+        prb <= 4'd0;
+        symbol <= 1'b0;
+      end else if (advance && half && last_subcarrier) begin
+        if (last_prb) begin
+          prb <= 4'd0;
+          symbol <= ~symbol;
+        end else begin
+          prb <= prb + 4'd1;
+        end
+      end
+
+      // data REs are counted from the bank writes, which come at least two cycles apart
+      if (start_packet) begin
+        data_index <= 8'd0;
+      end else if (write_valid) begin
+        data_index <= data_index + 8'd1;
       end
     end
   end

@@ -80,6 +80,7 @@ module pucch_regs #(
 
   localparam logic [3:0] LAST_CONTEXT = 4'(CONTEXTS - 1);
   localparam logic [4:0] CONTEXT_COUNT = 5'(CONTEXTS);
+  localparam int QUEUE_BITS = 44;
 
   logic        enable_q;
   logic        gated_clk;
@@ -92,33 +93,40 @@ module pucch_regs #(
   logic [11:0] load_floor;
   logic [4:0]  soft_shift;
 
-  // configuration beat register
+  // configuration beat register and its skid entry
   logic        in_valid;
   logic [63:0] in_data;
   logic        in_first;
   logic        in_last;
   logic        in_done;
+  logic        in_free;
+  logic        in_load;
+  logic        next_valid;
+  logic        in_valid_next;
+  logic        next_valid_next;
+  logic [63:0] next_data;
+  logic        next_first;
+  logic        next_last;
+  logic        accept;
+  logic [63:0] load_data;
+  logic        load_first;
+  logic        load_last;
 
   // packet in progress
   logic [62:0] first_q;
   logic        fault_q;
   logic        first_ok_q;
+  logic        descriptor_q;
+  logic        reserved_q;
   logic        later_first_q;
   logic [1:0]  beats_q;
 
-  // descriptor queue
-  logic        entry_placeholder [0:3];
-  logic [7:0]  entry_tag [0:3];
-  logic [3:0]  entry_context [0:3];
-  logic [3:0]  entry_prb_last [0:3];
-  logic        entry_two_symbols [0:3];
-  logic        entry_hopping [0:3];
-  logic [3:0]  entry_k [0:3];
-  logic [3:0]  entry_load_shift [0:3];
-  logic [11:0] entry_load_floor [0:3];
-  logic [4:0]  entry_soft_shift [0:3];
-  logic [1:0]  queue_head;
-  logic [1:0]  queue_tail;
+  // descriptor queue, head in entry 0
+  logic [QUEUE_BITS-1:0] queue_entry [0:3];
+  logic [QUEUE_BITS-1:0] queue_new;
+  logic [QUEUE_BITS-1:0] queue_head;
+  logic        queue_push;
+  logic [1:0]  queue_position;
   logic [2:0]  queue_count;
 
   // allocation contexts
@@ -149,7 +157,7 @@ module pucch_regs #(
   logic        done;
   logic        accepted;
   logic        request_free;
-  logic        fault_first;
+  logic        fault;
   logic        write_ok;
   logic        start_ok;
   logic [7:0]  overflow_up;
@@ -181,33 +189,55 @@ module pucch_regs #(
   );
 
   // configuration beat register
-  assign config_ready = ~in_valid | in_done;
-  assign config_pending = in_valid;
+  // A skid entry ahead of it lets config_ready come straight from a flop, so the ingress framing does not
+  // wait on the acceptance checks below. config_ready and config_pending have flops of their own, apart
+  // from the widely loaded next_valid.
+  assign accept = config_valid & ~next_valid;
+  assign in_free = ~in_valid | in_done;
+  assign in_load = in_free & (next_valid | accept);
+  assign load_data = next_valid ? next_data : config_data;
+  assign load_first = next_valid ? next_first : config_first;
+  assign load_last = next_valid ? next_last : config_last;
+  assign in_valid_next = in_free ? (next_valid | accept) : 1'b1;
+  assign next_valid_next = ~in_free & (next_valid | accept);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_valid <= 1'b0;
-    end else if (config_valid && config_ready) begin
-      in_valid <= 1'b1;
-    end else if (in_done) begin
-      in_valid <= 1'b0;
+      next_valid <= 1'b0;
+      config_ready <= 1'b1;
+      config_pending <= 1'b0;
+    end else begin
+      in_valid <= in_valid_next;
+      next_valid <= next_valid_next;
+      config_ready <= ~next_valid_next;
+      config_pending <= in_valid_next | next_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (config_valid && config_ready) begin
-      in_data <= config_data;
-      in_first <= config_first;
-      in_last <= config_last;
+    if (accept && !in_free) begin
+      next_data <= config_data;
+      next_first <= config_first;
+      next_last <= config_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_load) begin
+      in_data <= load_data;
+      in_first <= load_first;
+      in_last <= load_last;
     end
   end
 
   // the first beat is kept for the whole packet
   always_ff @(posedge clk) begin
-    if (config_valid && config_ready && config_first) begin
-      first_q <= config_data[62:0];
-      first_ok_q <= config_data[63];
-      fault_q <= fault_first;
+    if (in_load && load_first) begin
+      first_q <= load_data[62:0];
+      first_ok_q <= load_data[63];
+      descriptor_q <= load_data[63] & (load_data[62:60] == TYPE_DESCRIPTOR);
+      reserved_q <= (load_data[59:52] == NO_TAG);
     end
   end
 
@@ -222,26 +252,32 @@ module pucch_regs #(
   assign k = first_q[15:12];
 
   // field check of a descriptor's first beat
+  // The check is registered a cycle after the first beat, which is in time because only a packet with a
+  // second beat can be accepted.
   always_comb begin
-    fault_first = 1'b0;
-    if ((config_data[15:12] < 4'd3) || (config_data[15:12] > 4'd11)) begin
-      fault_first = 1'b1;
+    fault = 1'b0;
+    if ((k < 4'd3) || (k > 4'd11)) begin
+      fault = 1'b1;
     end
-    if ({1'b0, config_data[45:42]} + {4'd0, config_data[47]} >= 5'd14) begin
-      fault_first = 1'b1;
+    if ({1'b0, first_symbol} + {4'd0, two_symbols} >= 5'd14) begin
+      fault = 1'b1;
     end
-    if ({1'b0, config_data[33:25]} + {6'd0, config_data[51:48]} >= 10'd275) begin
-      fault_first = 1'b1;
+    if ({1'b0, start_crb} + {6'd0, prb_last} >= 10'd275) begin
+      fault = 1'b1;
     end
-    if (config_data[46] && ({1'b0, config_data[24:16]} + {6'd0, config_data[51:48]} >= 10'd275)) begin
-      fault_first = 1'b1;
+    if (hopping && ({1'b0, second_crb} + {6'd0, prb_last} >= 10'd275)) begin
+      fault = 1'b1;
     end
-    if (config_data[41:34] > 8'd159) begin
-      fault_first = 1'b1;
+    if (slot > 8'd159) begin
+      fault = 1'b1;
     end
-    if (config_data[46] && !config_data[47]) begin
-      fault_first = 1'b1;
+    if (hopping && !two_symbols) begin
+      fault = 1'b1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    fault_q <= fault;
   end
 
   // status of the packet at its last beat
@@ -253,10 +289,10 @@ module pucch_regs #(
     address = first_word[51:48];
     later_first = ~in_first & (later_first_q | in_data[63]);
     two_beats = ~in_first & (beats_q == 2'd1);
-    descriptor = first_ok & (kind == TYPE_DESCRIPTOR);
-    queue_full = (queue_count == 3'd4) | overflow_pending;
+    descriptor = descriptor_q;
+    queue_full = queue_count[2] | overflow_pending;
     enqueue = descriptor & started & ~queue_full;
-    accept_ok = enqueue & two_beats & ~later_first & (tag != NO_TAG) & ~fault_q;
+    accept_ok = enqueue & two_beats & ~later_first & ~reserved_q & ~fault_q;
     write_ok = first_ok & in_first & (kind == TYPE_WRITE) & (address < 4'd3);
     start_ok = first_ok & in_first & (kind == TYPE_START);
 
@@ -271,7 +307,7 @@ module pucch_regs #(
         status = BAD_FIRST;
       end else if (!two_beats) begin
         status = BAD_LENGTH;
-      end else if (tag == NO_TAG) begin
+      end else if (reserved_q) begin
         status = RESERVED_TAG;
       end else if (fault_q) begin
         status = BAD_FIELD;
@@ -357,6 +393,7 @@ module pucch_regs #(
     if (rst) begin
       started <= 1'b0;
       overflow <= 8'd0;
+      overflow_pending <= 1'b0;
       load_shift <= 4'd5;
       load_floor <= 12'd64;
       soft_shift <= 5'd2;
@@ -373,59 +410,56 @@ module pucch_regs #(
       end
       if (finishing && ack_ready && descriptor && started && queue_full) begin
         overflow <= overflow_up;
+        overflow_pending <= 1'b1;
       end else if (overflow_take && overflow_pending) begin
         overflow <= overflow_down;
+        overflow_pending <= (overflow != 8'd1);
       end
     end
   end
 
-  assign overflow_pending = (overflow != 8'd0);
   assign overflow_up = (overflow == 8'hff) ? overflow : overflow + 8'd1;
   assign overflow_down = overflow - 8'd1;
 
   // descriptor queue
+  // The queue shifts towards entry 0 on a pop, so the head fields that ingress and sched decide on come
+  // straight from flops.
+  assign queue_push = done & enqueue;
+  assign queue_position = queue_pop ? 2'(queue_count - 3'd1) : queue_count[1:0];
+  assign queue_new = {status != OK, tag, context_next, prb_last, two_symbols, hopping, k,
+                      load_shift, load_floor, soft_shift};
+
   always_ff @(posedge gated_clk) begin
-    if (done && enqueue) begin
-      entry_placeholder[queue_tail] <= (status != OK);
-      entry_tag[queue_tail] <= tag;
-      entry_context[queue_tail] <= context_next;
-      entry_prb_last[queue_tail] <= prb_last;
-      entry_two_symbols[queue_tail] <= two_symbols;
-      entry_hopping[queue_tail] <= hopping;
-      entry_k[queue_tail] <= k;
-      entry_load_shift[queue_tail] <= load_shift;
-      entry_load_floor[queue_tail] <= load_floor;
-      entry_soft_shift[queue_tail] <= soft_shift;
+    for (int i = 0; i < 4; i++) begin
+      if (queue_push && (queue_position == 2'(i))) begin
+        queue_entry[i] <= queue_new;
+      end else if (queue_pop && (i < 3)) begin
+        queue_entry[i] <= queue_entry[(i + 1) % 4];
+      end
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      queue_head <= 2'd0;
-      queue_tail <= 2'd0;
       queue_count <= 3'd0;
+      queue_empty <= 1'b1;
     end else begin
-      if (done && enqueue) begin
-        queue_tail <= queue_tail + 2'd1;
-      end
-      if (queue_pop) begin
-        queue_head <= queue_head + 2'd1;
-      end
-      queue_count <= queue_count + {2'd0, done & enqueue} - {2'd0, queue_pop};
+      queue_count <= queue_count + {2'd0, queue_push} - {2'd0, queue_pop};
+      queue_empty <= ~queue_push & (queue_empty | (queue_pop & (queue_count == 3'd1)));
     end
   end
 
-  assign queue_empty = (queue_count == 3'd0);
-  assign queue_placeholder = entry_placeholder[queue_head];
-  assign queue_tag = entry_tag[queue_head];
-  assign queue_context = entry_context[queue_head];
-  assign queue_prb_last = entry_prb_last[queue_head];
-  assign queue_two_symbols = entry_two_symbols[queue_head];
-  assign queue_hopping = entry_hopping[queue_head];
-  assign queue_k = entry_k[queue_head];
-  assign queue_load_shift = entry_load_shift[queue_head];
-  assign queue_load_floor = entry_load_floor[queue_head];
-  assign queue_soft_shift = entry_soft_shift[queue_head];
+  assign queue_head = queue_entry[0];
+  assign queue_placeholder = queue_head[43];
+  assign queue_tag = queue_head[42:35];
+  assign queue_context = queue_head[34:31];
+  assign queue_prb_last = queue_head[30:27];
+  assign queue_two_symbols = queue_head[26];
+  assign queue_hopping = queue_head[25];
+  assign queue_k = queue_head[24:21];
+  assign queue_load_shift = queue_head[20:17];
+  assign queue_load_floor = queue_head[16:5];
+  assign queue_soft_shift = queue_head[4:0];
 
   // allocation contexts, taken at acceptance and returned when combine frees the slot
   always_ff @(posedge gated_clk) begin

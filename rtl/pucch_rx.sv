@@ -54,7 +54,8 @@ module pucch_rx #(
 
   // slots and records
   logic         slot_large;
-  logic         slot_free;
+  logic         slot_free_small;
+  logic         slot_free_large;
   logic [2:0]   slot_index;
   logic         slot_take;
   logic         entry_push;
@@ -228,7 +229,8 @@ module pucch_rx #(
     .overflow_pending(overflow_pending),
     .overflow_take(overflow_take),
     .slot_large(slot_large),
-    .slot_free(slot_free),
+    .slot_free_small(slot_free_small),
+    .slot_free_large(slot_free_large),
     .slot_index(slot_index),
     .slot_take(slot_take),
     .entry_space(entry_space),
@@ -352,7 +354,8 @@ module pucch_rx #(
     .scan_en(scan_en),
     .activity_in(ingress_activity),
     .slot_large(slot_large),
-    .slot_free(slot_free),
+    .slot_free_small(slot_free_small),
+    .slot_free_large(slot_free_large),
     .slot_index(slot_index),
     .slot_take(slot_take),
     .entry_push(entry_push),

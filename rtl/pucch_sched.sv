@@ -5,7 +5,8 @@ module pucch_sched (
   input  logic         activity_in,
 
   input  logic         slot_large,
-  output logic         slot_free,
+  output logic         slot_free_small,
+  output logic         slot_free_large,
   output logic [2:0]   slot_index,
   input  logic         slot_take,
 
@@ -81,6 +82,7 @@ module pucch_sched (
   logic [7:0]  slot_clear;
   logic [2:0]  slot_pointer;
   logic [2:0]  slot_pair;
+  logic [2:0]  even_slot;
   logic [3:0]  taken_slot [0:7];
   logic [2:0]  taken_write;
   logic [2:0]  taken_read;
@@ -123,9 +125,24 @@ module pucch_sched (
   );
 
   // re slots in ring order, a large allocation starts on an even slot
-  assign slot_pair = {slot_pointer[2:1] + {1'b0, slot_pointer[0]}, 1'b0};
+  // The even slot and both free flags are registered and trail slot_busy and slot_pointer by a cycle. Ingress
+  // takes a slot at most once per data packet, and the next packet pairs many cycles later.
+  assign even_slot = {slot_pointer[2:1] + {1'b0, slot_pointer[0]}, 1'b0};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_pair <= 3'd0;
+      slot_free_small <= 1'b0;
+      slot_free_large <= 1'b0;
+    end else begin
+      slot_pair <= even_slot;
+      slot_free_small <= ~slot_busy[slot_pointer];
+      slot_free_large <= ~slot_busy[even_slot] & ~slot_busy[even_slot | 3'd1];
+    end
+  end
+
+  // slot_take comes a cycle after ingress decided, and the queue head, so slot_large, is unchanged until then
   assign slot_index = slot_large ? slot_pair : slot_pointer;
-  assign slot_free = slot_large ? ~slot_busy[slot_pair] & ~slot_busy[slot_pair | 3'd1] : ~slot_busy[slot_pointer];
   assign released = taken_slot[taken_read];
 
   always_comb begin
@@ -170,7 +187,7 @@ module pucch_sched (
   end
 
   // allocation records in data-packet order
-  assign entry_space = (record_count != 4'd8);
+  assign entry_space = ~record_count[3];
   assign record_valid = (record_count != 4'd0);
   assign record_head = record_store[record_read];
   assign record_tag = record_head[7:0];
