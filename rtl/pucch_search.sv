@@ -22,8 +22,9 @@ module pucch_search #(
 
   localparam int LANES = MASKS_PER_CYCLE;
   localparam int CYCLES = (32 + LANES - 1) / LANES;
-  // token stages: masks enter at 1, lane results are held at 5, lanes merge at 6
-  localparam int RUNNING = LANES > 1 ? 6 : 5;
+  // token stages: masks enter at 1, the last butterfly is at 4, lane results are held at 9
+  // and lanes merge at 10
+  localparam int RUNNING = LANES > 1 ? 10 : 9;
   localparam int FINAL = RUNNING + 1;
 
   typedef struct packed {
@@ -164,14 +165,18 @@ module pucch_search #(
     end
   end
 
-  assign tree_token = token[2];
-  assign merge_token = token[5];
+  assign tree_token = token[4];
+  assign merge_token = token[9];
   assign running_token = token[RUNNING];
   assign before_final_token = token[FINAL - 1];
   assign final_token = token[FINAL];
 
   // lanes
-  logic [LANES-1:0][31:0][15:0]      partial;
+  logic [LANES-1:0][15:0][16:0]      sum;
+  logic [LANES-1:0][15:0][16:0]      difference;
+  logic [LANES-1:0][15:0]            upper_negative;
+  logic [LANES-1:0][15:0]            lower_negative;
+  logic [LANES-1:0]                  swapped;
   logic [LANES-1:0][16:0]            lane_highest;
   logic [LANES-1:0][16:0]            lane_lowest;
   logic [LANES-1:0][15:0]            lane_even;
@@ -184,13 +189,21 @@ module pucch_search #(
       .clk(gated_clk),
       .next_mask(lane_mask[lane]),
       .soft_values(current_soft),
-      .partial(partial[lane])
+      .sum(sum[lane]),
+      .difference(difference[lane]),
+      .upper_negative(upper_negative[lane]),
+      .lower_negative(lower_negative[lane]),
+      .swapped(swapped[lane])
     );
 
     pucch_search_tree tree (
       .clk(gated_clk),
       .k(tree_token.k),
-      .partial(partial[lane]),
+      .sum(sum[lane]),
+      .difference(difference[lane]),
+      .upper_negative(upper_negative[lane]),
+      .lower_negative(lower_negative[lane]),
+      .swapped(swapped[lane]),
       .highest(lane_highest[lane]),
       .lowest(lane_lowest[lane]),
       .even_largest(lane_even[lane]),
@@ -347,24 +360,18 @@ module pucch_search #(
     end
   end
 
-  // LLRs. highest holds max C + 2^16 and lowest holds max(-C) + 2^16 - 1. A magnitude
-  // maximum is rounded up to the parity of the soft sum, which highest shows, before halving.
+  // LLRs. highest holds max C + 2^16 and lowest holds max(-C) + 2^16 - 1. A maximum that may
+  // be one below its metric is rounded up to the parity of the soft sum, which highest shows,
+  // before halving.
   logic              parity;
-  logic [16:0]       spread;
-  logic [15:0]       maximum_zero;
-  logic [15:0]       maximum_one;
   logic [10:0][15:0] llr;
   result_t           result;
 
   always_comb begin
     parity = running_highest[0];
-    spread = running_highest + ~running_lowest;
-    llr[0] = spread[16:1];
+    llr[0] = half_difference(running_highest, running_lowest, parity);
     for (int j = 1; j <= 10; j++) begin
-      maximum_zero = running[j][0];
-      maximum_one = running[j][1];
-      llr[j] = {1'b0, maximum_zero[15:1]} + {1'b1, ~maximum_one[15:1]}
-               + 16'(maximum_zero[0] && !parity) + 16'(!(maximum_one[0] && !parity));
+      llr[j] = half_difference({1'b0, running[j][0]}, {1'b0, running[j][1]}, parity);
     end
     for (int j = 0; j <= 10; j++) begin
       if (!final_token.decoded || 4'(j) >= final_token.k) begin
@@ -377,6 +384,13 @@ module pucch_search #(
     result.status = final_token.status;
     result.decoded = final_token.decoded;
   end
+
+  function automatic logic [15:0] half_difference(input logic [16:0] zero, input logic [16:0] one,
+                                                  input logic parity);
+    logic [1:0] rounding;
+    rounding = 2'(zero[0] && !parity) + 2'(!(one[0] && !parity));
+    return zero[16:1] + ~one[16:1] + 16'(rounding);
+  endfunction
 
   // result register, its valid flag on the free clock
   logic    write;

@@ -2,7 +2,7 @@
 # pucch_search unit test at one and two masks a cycle
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/search
+build=${BUILD:-$root/build/search}
 vectors=$build/vectors
 mkdir -p "$build"
 

@@ -3,7 +3,7 @@
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 lanes=${1:-1}
-out=$root/build/search/synth_$lanes
+out=${BUILD:-$root/build/search}/synth_$lanes
 library=$FLOW_HOME/platforms/asap7/lib/NLDM
 mkdir -p "$out"
 export TMPDIR=/tmp

@@ -11,10 +11,14 @@ set_output_delay 0 -clock clk [all_outputs]
 
 # worst path into each group of registers
 foreach {stage pattern} {
-  butterflies_1_2 *fht.second_held*
-  butterflies_3_4 *fht.partial*
-  butterfly_5_level_2 *tree.*_second_held*
-  levels_3_4 *tree.*_fourth_held*
+  butterfly_1 *fht.first*
+  butterfly_2 *fht.second*
+  butterfly_3 *fht.third*
+  butterfly_4 *fht.fourth*
+  butterfly_5 {*fht.sum* *fht.difference*}
+  level_1 *tree.*_second*
+  level_2 *tree.*_third*
+  level_3 *tree.*_fourth*
   lane_results held_*
   candidates candidate_*
   running_maxima *running*
