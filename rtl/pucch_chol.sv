@@ -123,8 +123,18 @@ module pucch_chol (
   logic [1:0]         scale_coarse;
   logic signed [23:0] scale_re;
   logic signed [23:0] scale_im;
-  logic signed [16:0] update_x_re_next;
-  logic signed [16:0] update_x_im_next;
+  logic [8:0]         fetched_one_re;
+  logic [8:0]         fetched_two_re;
+  logic [8:0]         fetched_negative_re;
+  logic [8:0]         fetched_one_im;
+  logic [8:0]         fetched_two_im;
+  logic [8:0]         fetched_negative_im;
+  logic [8:0]         scale_one_re;
+  logic [8:0]         scale_two_re;
+  logic [8:0]         scale_negative_re;
+  logic [8:0]         scale_one_im;
+  logic [8:0]         scale_two_im;
+  logic [8:0]         scale_negative_im;
   logic [8:0]         update_one_re_next;
   logic [8:0]         update_two_re_next;
   logic [8:0]         update_negative_re_next;
@@ -148,12 +158,17 @@ module pucch_chol (
   logic [1:0]         rsqrt_coarse;
   logic [1:0]         rsqrt_fine;
 
+  logic [22:0]        weight_magnitude;
+  logic               gather;
+  logic               gather_first;
   logic [22:0]        weight_bits;
   logic [3:0]         weight_exponent;
+  logic [10:0]        weight_shift;
   logic [255:0]       output_buffer;
   logic               output_full;
   logic               store_request;
   logic               store_granted;
+  logic               stored;
   logic [6:0]         solved_count;
 
   // clock gate
@@ -324,11 +339,10 @@ module pucch_chol (
     end
   end
 
-  // operands come from the registers or straight from the unit that produces them in this cycle,
-  // and multipliers are registered as booth digits
+  // Operands come from the registers or straight from the unit that produces them in this cycle,
+  // and multipliers are registered as booth digits. A multiplier taken from the scale unit is
+  // always a column of L, a narrow result, whose digits the scale unit codes itself.
   assign scale_table_next = scale_t_from_rsqrt ? rsqrt_table : scale_selected_table[15:0];
-  assign update_x_re_next = update_x_from_scale ? scale_re[16:0] : update_selected_x_re;
-  assign update_x_im_next = update_x_from_scale ? scale_im[16:0] : update_selected_x_im;
 
   pucch_chol_booth table_digits (
     .value({1'b0, scale_table_next}),
@@ -338,18 +352,25 @@ module pucch_chol (
   );
 
   pucch_chol_booth x_re_digits (
-    .value(update_x_re_next),
-    .one(update_one_re_next),
-    .two(update_two_re_next),
-    .negative(update_negative_re_next)
+    .value(update_selected_x_re),
+    .one(fetched_one_re),
+    .two(fetched_two_re),
+    .negative(fetched_negative_re)
   );
 
   pucch_chol_booth x_im_digits (
-    .value(update_x_im_next),
-    .one(update_one_im_next),
-    .two(update_two_im_next),
-    .negative(update_negative_im_next)
+    .value(update_selected_x_im),
+    .one(fetched_one_im),
+    .two(fetched_two_im),
+    .negative(fetched_negative_im)
   );
+
+  assign update_one_re_next = update_x_from_scale ? scale_one_re : fetched_one_re;
+  assign update_two_re_next = update_x_from_scale ? scale_two_re : fetched_two_re;
+  assign update_negative_re_next = update_x_from_scale ? scale_negative_re : fetched_negative_re;
+  assign update_one_im_next = update_x_from_scale ? scale_one_im : fetched_one_im;
+  assign update_two_im_next = update_x_from_scale ? scale_two_im : fetched_two_im;
+  assign update_negative_im_next = update_x_from_scale ? scale_negative_im : fetched_negative_im;
 
   // the value is shifted by the fine part of the column shift on its way in
   assign scale_chosen_re = scale_x_from_update ? update_re : scale_selected_re;
@@ -397,7 +418,13 @@ module pucch_chol (
     .coarse(scale_coarse),
     .narrow(scale_narrow),
     .result_re(scale_re),
-    .result_im(scale_im)
+    .result_im(scale_im),
+    .narrow_one_re(scale_one_re),
+    .narrow_two_re(scale_two_re),
+    .narrow_negative_re(scale_negative_re),
+    .narrow_one_im(scale_one_im),
+    .narrow_two_im(scale_two_im),
+    .narrow_negative_im(scale_negative_im)
   );
 
   pucch_chol_update update_unit (
@@ -464,28 +491,35 @@ module pucch_chol (
     end
   end
 
-  // weight exponent over W3 to W0
+  // Weight exponent over W3 to W0. The magnitude bits of a scale result are gathered a cycle
+  // after it appears, and the exponent is also kept one-hot for the normalization.
   always_ff @(posedge gated_clk) begin
-    if (weight_gather) begin
-      weight_bits <= (weight_first ? 23'd0 : weight_bits) | magnitude(scale_re) | magnitude(scale_im);
+    weight_magnitude <= magnitude(scale_re) | magnitude(scale_im);
+    gather <= weight_gather;
+    gather_first <= weight_first;
+    if (gather) begin
+      weight_bits <= (gather_first ? 23'd0 : weight_bits) | weight_magnitude;
     end
     weight_exponent <= exponent_of(weight_bits);
+    weight_shift <= 11'd1 << exponent_of(weight_bits);
   end
 
   // weights, combine shift and estimate into the output buffer
   always_ff @(posedge gated_clk) begin
     if (finish && valid[LAST]) begin
       for (int i = 0; i < 4; i++) begin
-        output_buffer[30 * i +: 15] <= normalize(word_re[LAST][RHS + i], weight_exponent);
-        output_buffer[30 * i + 15 +: 15] <= normalize(word_im[LAST][RHS + i], weight_exponent);
+        output_buffer[30 * i +: 15] <= normalize(word_re[LAST][RHS + i], weight_shift);
+        output_buffer[30 * i + 15 +: 15] <= normalize(word_im[LAST][RHS + i], weight_shift);
       end
       output_buffer[127:120] <= 8'({3'd0, exponent[LAST]}) - 8'({4'd0, weight_exponent}) + 8'($signed(soft_shift[LAST])) - (four_pairs[LAST] ? 8'd2 : 8'd1);
       output_buffer[255:128] <= channel[LAST];
     end
   end
 
-  // estimate ring write ahead of the next read
-  assign store_request = output_full && enable && !rst;
+  // Estimate ring write ahead of the next read. The grant arrives late, so it is registered before
+  // the counters see it. No write is asked for in the cycle after a grant, which still shows the
+  // buffer full, or in a cycle that refills the buffer.
+  assign store_request = output_full && !stored && !(finish && valid[LAST]) && enable && !rst;
   assign store_granted = store_request && est_gnt;
   assign est_req = store_request || read_request;
   assign est_we = store_request;
@@ -497,23 +531,25 @@ module pucch_chol (
   // Channel estimation takes at most two estimate accesses in 24 cycles, which leaves ample time
   always_ff @(posedge gated_clk) begin
     if (!rst && finish && valid[LAST]) begin
-      assert (!output_full || store_granted) else $error("weights of a PRB-hop overwritten before their write");
+      assert (!output_full || stored) else $error("weights of a PRB-hop overwritten before their write");
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
+      stored <= 1'b0;
       output_full <= 1'b0;
       solved_count <= 7'd0;
       hop_solved <= 1'b0;
     end else begin
-      hop_solved <= store_granted;
-      if (store_granted) begin
+      stored <= store_granted;
+      hop_solved <= stored;
+      if (stored) begin
         solved_count <= solved_count + 7'd1;
       end
       if (finish && valid[LAST]) begin
         output_full <= 1'b1;
-      end else if (store_granted) begin
+      end else if (stored) begin
         output_full <= 1'b0;
       end
     end
@@ -578,12 +614,17 @@ module pucch_chol (
   endfunction
 
   // the exponent leaves every part below 2^13 before rounding, so the mantissa never saturates
-  function automatic logic [14:0] normalize(input logic signed [23:0] value, input logic [3:0] shift);
-    logic signed [24:0] halved;
-    logic signed [24:0] rounded;
-    halved = $signed({value, 1'b0}) >>> shift;
-    rounded = (halved + 25'sd1) >>> 1;
-    return rounded[14:0];
+  function automatic logic [14:0] normalize(input logic signed [23:0] value, input logic [10:0] shift);
+    logic [15:0] halved;
+    logic [15:0] rounded;
+    halved = '0;
+    for (int e = 0; e <= 10; e++) begin
+      if (shift[e]) begin
+        halved |= 16'($signed({value, 1'b0}) >>> e);
+      end
+    end
+    rounded = halved + 16'd1;
+    return rounded[15:1];
   endfunction
 
 endmodule

@@ -6,36 +6,42 @@ module pucch_chol_rsqrt (
   output logic [1:0]  fine
 );
 
-  logic [22:0] clamped;
+  logic [22:0] positive;
+  logic [12:1] above;
+  logic [7:0]  index;
   logic [3:0]  pair;
-  logic [22:0] clamped_stage;
+  logic [7:0]  index_stage;
   logic [3:0]  pair_stage;
-  logic [29:0] aligned;
   logic [15:0] table_entry;
   logic [3:0]  left;
 
   // values below one are taken as one
-  assign clamped = (value[23] || value == 24'd0) ? 23'd1 : value[22:0];
+  assign positive = value[23] ? 23'd0 : value[22:0];
 
-  // pair of the leading one, counted so that the index lands in 64 to 255
+  // Pair of the leading one, counted so that the index lands in 64 to 255. The eight bits
+  // below and at the leading pair are picked by a one-hot select, and pair 0 always gives 128.
   always_comb begin
+    above[12] = 1'b0;
+    for (int m = 1; m < 12; m++) begin
+      above[m] = |(positive >> (2 * m - 1));
+    end
+    index = above[1] ? 8'd0 : 8'd128;
     pair = 4'd0;
     for (int m = 1; m < 12; m++) begin
-      if (|(clamped >> (2 * m - 1))) begin
-        pair = 4'(m);
+      if (above[m] && !above[m + 1]) begin
+        index |= 8'({positive, 7'd0} >> (2 * m));
+        pair |= 4'(m);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    clamped_stage <= clamped;
+    index_stage <= index;
     pair_stage <= pair;
   end
 
-  assign aligned = {clamped_stage, 7'd0} >> (2 * pair_stage);
-
   pucch_chol_rsqrt_table rsqrt_table (
-    .index(aligned[7:0]),
+    .index(index_stage),
     .value(table_entry)
   );
 

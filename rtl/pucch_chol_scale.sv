@@ -8,7 +8,13 @@ module pucch_chol_scale (
   input  logic [1:0]         coarse,
   input  logic               narrow,
   output logic signed [23:0] result_re,
-  output logic signed [23:0] result_im
+  output logic signed [23:0] result_im,
+  output logic [8:0]         narrow_one_re,
+  output logic [8:0]         narrow_two_re,
+  output logic [8:0]         narrow_negative_re,
+  output logic [8:0]         narrow_one_im,
+  output logic [8:0]         narrow_two_im,
+  output logic [8:0]         narrow_negative_im
 );
 
   localparam int WIDTH = 44;
@@ -63,6 +69,80 @@ module pucch_chol_scale (
   assign result_re = select_saturate(sum_re, drop_b, narrow_b);
   assign result_im = select_saturate(sum_im, drop_b, narrow_b);
 
+  // Booth digits of a narrow result for the update unit. Each choice of the shift is coded
+  // beside its overflow test, so the digits do not wait for the saturated value.
+  logic [2:0][16:0] window_re;
+  logic [2:0][16:0] window_im;
+  logic [2:0]       over_re;
+  logic [2:0]       over_im;
+  logic [3:0][8:0]  one_re;
+  logic [3:0][8:0]  two_re;
+  logic [3:0][8:0]  negative_re;
+  logic [3:0][8:0]  one_im;
+  logic [3:0][8:0]  two_im;
+  logic [3:0][8:0]  negative_im;
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      window_re[c] = 17'(sum_re >>> (22 - 4 * c));
+      window_im[c] = 17'(sum_im >>> (22 - 4 * c));
+      over_re[c] = narrow_overflow(sum_re, c);
+      over_im[c] = narrow_overflow(sum_im, c);
+    end
+  end
+
+  for (genvar c = 0; c < 3; c++) begin : choices
+    pucch_chol_booth re_digits (
+      .value(window_re[c]),
+      .one(one_re[c]),
+      .two(two_re[c]),
+      .negative(negative_re[c])
+    );
+
+    pucch_chol_booth im_digits (
+      .value(window_im[c]),
+      .one(one_im[c]),
+      .two(two_im[c]),
+      .negative(negative_im[c])
+    );
+  end
+
+  // the saturated values are -65536 and 65535
+  pucch_chol_booth re_saturated (
+    .value(sum_re[43] ? 17'h10000 : 17'h0ffff),
+    .one(one_re[3]),
+    .two(two_re[3]),
+    .negative(negative_re[3])
+  );
+
+  pucch_chol_booth im_saturated (
+    .value(sum_im[43] ? 17'h10000 : 17'h0ffff),
+    .one(one_im[3]),
+    .two(two_im[3]),
+    .negative(negative_im[3])
+  );
+
+  always_comb begin
+    narrow_one_re = '0;
+    narrow_two_re = '0;
+    narrow_negative_re = '0;
+    narrow_one_im = '0;
+    narrow_two_im = '0;
+    narrow_negative_im = '0;
+    for (int c = 0; c < 4; c++) begin
+      if (c < 3 ? drop_b[c] && !(|(drop_b & over_re)) : |(drop_b & over_re)) begin
+        narrow_one_re |= one_re[c];
+        narrow_two_re |= two_re[c];
+        narrow_negative_re |= negative_re[c];
+      end
+      if (c < 3 ? drop_b[c] && !(|(drop_b & over_im)) : |(drop_b & over_im)) begin
+        narrow_one_im |= one_im[c];
+        narrow_two_im |= two_im[c];
+        narrow_negative_im |= negative_im[c];
+      end
+    end
+  end
+
   // digit times the value at 4^k with its sign bit inverted, while the row's -2^27 and the +1 of a
   // negative digit are added in other rows
   function automatic row_t place(input logic one_value, input logic two_values, input logic negative_digit,
@@ -114,6 +194,12 @@ module pucch_chol_scale (
 
   function automatic logic [2 * WIDTH - 1:0] compress(input row_t a, input row_t b, input row_t c);
     return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
+  endfunction
+
+  function automatic logic narrow_overflow(input logic signed [43:0] sum, input int c);
+    logic signed [29:0] choice;
+    choice = 30'(sum >>> (22 - 4 * c));
+    return choice[29:16] != {14{choice[29]}};
   endfunction
 
   function automatic logic signed [23:0] select_saturate(input logic signed [43:0] sum, input logic [2:0] drop,

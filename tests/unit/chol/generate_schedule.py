@@ -140,10 +140,11 @@ def check(ops):
         if len(slots) != len(set(slots)):
             errors.append(f"{unit} slots collide")
 
-    # the weight bits are gathered as W3 to W0 are written, and their exponent is registered once
-    # more before the finish reads it, all before the next problem's W3 restarts them
+    # the weight bits of W3 to W0 are gathered in the cycle after each is written, and their
+    # exponent is registered once more before the finish reads it, all before the next
+    # problem's W3 restarts them
     finish = available["W0"] + 2
-    if available["W0"] - 1 > finish - 2 or finish - 2 >= available["W3"] - 1 + PERIOD:
+    if available["W0"] > finish - 2 or available["W3"] + PERIOD < finish - 1:
         errors.append("weight exponent not held for the finish")
     for j in range(4):
         if visible(f"G{j}", finish) != f"W{j}":

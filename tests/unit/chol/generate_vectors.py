@@ -101,12 +101,24 @@ def arbitrary_covariance(rng, extreme):
     return mantissa, rng.randint(0, 31)
 
 
+def loading_edge(rng):
+    """a trace at, or one away from, the point where the shifted trace passes the floor"""
+    shift = rng.randint(0, 3)
+    floor = rng.choice([0, 4095, rng.randint(0, 4095)])
+    trace = max(0, ((floor + 1) << shift) + rng.choice([-1, 0, 0, 1]))
+    mantissa = {("d", i): trace // 4 + (1 if i < trace % 4 else 0) for i in range(4)}
+    for i in range(4):
+        for k in range(i):
+            mantissa[("o", i, k)] = (rng.randint(-64, 64), rng.randint(-64, 64))
+    return mantissa, rng.randint(0, 31), shift, floor
+
+
 def problem(rng, index):
     four_pairs = rng.randint(0, 1)
     pairs = 4 if four_pairs else 2
     registers = [rng.randint(0, 15), rng.randint(0, 4095), rng.randint(0, 31)]
     sums = random_vector(rng, 20 if four_pairs else 19)
-    kind = ["random", "interferer", "rank", "zero", "arbitrary", "extreme", "corner"][index % 7]
+    kind = ["random", "interferer", "rank", "zero", "arbitrary", "extreme", "corner", "loading"][index % 8]
     if kind == "zero":
         mantissa, exponent = model.normalize_covariance(model.outer_sum([[(0, 0)] * 4]))
         exponent = rng.randint(0, 31)
@@ -119,6 +131,8 @@ def problem(rng, index):
         mantissa, exponent = realistic_covariance(rng, rng.choice(["random", "interferer", "rank"]), pairs)
         registers = [rng.choice([0, 15]), rng.choice([0, 4095]), rng.choice([0, 15, 16, 31])]
         exponent = rng.choice([0, exponent, 31])
+    elif kind == "loading":
+        mantissa, exponent, registers[0], registers[1] = loading_edge(rng)
     else:
         mantissa, exponent = realistic_covariance(rng, kind, pairs)
     filler = rng.getrandbits(74)

@@ -73,11 +73,11 @@ module pucch_chol_tb;
   int           errors = 0;
   longint       close_time [MAXIMUM];
   longint       solve_time [MAXIMUM];
+  longint       write_time [MAXIMUM];
   longint       latency_low;
   longint       latency_high;
   longint       latency_sum;
   int           latency_count;
-  logic         last_write;
 
   assign cov_gnt = cov_req && !other_cov;
   assign est_gnt = est_req && !other_est;
@@ -155,9 +155,8 @@ module pucch_chol_tb;
 
   // every weight entry is checked when it is written
   always @(posedge clk) begin
-    last_write <= 1'b0;
     if (!rst && est_req && est_gnt && est_we) begin
-      last_write <= 1'b1;
+      write_time[written] = cycle;
       if (written >= closed) begin
         $display("BENCH FAIL cycle %0d: write with no PRB-hop to solve", cycle);
         errors++;
@@ -170,8 +169,9 @@ module pucch_chol_tb;
       est_ring[est_addr] <= est_wdata;
       written++;
     end
+    // hop_solved follows its write by one or two cycles
     if (!rst && hop_solved) begin
-      if (!last_write) begin
+      if (solved >= written || cycle - write_time[solved] > 2) begin
         $display("BENCH FAIL cycle %0d: hop_solved without a write", cycle);
         errors++;
       end

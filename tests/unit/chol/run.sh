@@ -2,7 +2,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/chol
+build=${BUILD:-$root/build/chol}
 cd "$root"
 mkdir -p "$build"
 
