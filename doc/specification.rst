@@ -155,7 +155,7 @@ clk is the only functional clock, and shift mode runs it at 10 ns. Each unit has
 
 rst_n passes the two-stage synchronizer pucch_rst_sync, which is the only register with an asynchronous input and is not in a scan chain. Every other register resets synchronously, so every register has a scan equivalent. While the synchronized reset is asserted, one gate at each port holds s_axis_tready and m_axis_tvalid low.
 
-A stage budget at the slow corner leaves about 718 ps of logic after routing: 941 ps less 28 ps of uncertainty, about 50 ps of OCV, about 115 ps for the scan flip-flop and 30 ps of skew. Synthesis should see no stage over about 620 ps. Every multiplier of 12 bits or more has two stages. The FHT has two butterfly stages a cycle, and the max trees two compare-select levels a cycle. The running-maximum loop holds a single compare-select between registers.
+A stage budget at the slow corner leaves about 718 ps of logic after routing: 941 ps less 28 ps of uncertainty, about 50 ps of OCV, about 115 ps for the scan flip-flop and 30 ps of skew. Synthesis should see no stage over about 620 ps. Every multiplier of 12 bits or more has two stages. The FHT has one butterfly stage a cycle, and the max trees one compare-select level a cycle, because two of either measured over 700 ps at the slow corner. The running-maximum loop holds a single compare-select between registers.
 
 Sizing
 ------

@@ -26,7 +26,8 @@ MACRO_LEFS    = $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
 DONT_USE      = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 SYNTH_UNITS   = pucch_ingress pucch_regs pucch_sched pucch_seqgen pucch_chest \
                 pucch_chol pucch_rebuf pucch_combine pucch_search pucch_egress
-SYNTH_DELAY_PS = 620
+# ABC's delay model leaves out clock-to-Q and the derate, and at 620 its stages measured about 720 ps in STA
+SYNTH_DELAY_PS = 500
 TIE_HIGH      = TIEHIx1_ASAP7_75t_L H
 TIE_LOW       = TIELOx1_ASAP7_75t_L L
 PASS_BUFFER   = BUFx2_ASAP7_75t_L A Y
