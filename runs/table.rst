@@ -11,4 +11,5 @@ Run  Record                           Stage           WNS ps    TNS ns    Hold p
 003  003-first-placement.rst          global route    -346.4    -124.8    -3.3     0                15,658
 004  004-floorplan-check.rst          checks
 005  005-port-timing.rst              placement       +15.1                                       15,658
+006  006-registered-handshakes.rst    synthesis                                                   16,768
 ===  ===============================  ==============  ========  ========  =======  ========  ===  ========
