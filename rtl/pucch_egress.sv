@@ -82,22 +82,18 @@ module pucch_egress (
   logic         push;
   logic         header_pop;
 
-  // staged beat and output slots
+  // staged beat, skid entry and port registers
   logic         stage_valid;
   logic [65:0]  stage_beat;
   logic         stage_load;
-  logic [63:0]  slot_data [0:1];
-  logic         slot_last [0:1];
-  logic         slot_user [0:1];
-  logic         slot_fill;
-  logic         slots_full;
-  logic         read_slot;
-  logic         write_slot;
+  logic         skid_valid;
+  logic [65:0]  skid_beat;
   logic         out_valid;
+  logic [65:0]  out_beat;
+  logic         out_clk;
   logic         filled;
   logic         held;
-  logic         stay_full;
-  logic         shown;
+  logic         stay_skid;
 
   // clock gate
   assign activity = rst | activity_in | llr_valid | result_valid | (ack_count != 3'd0) | reset_pending | sending
@@ -263,10 +259,9 @@ module pucch_egress (
   end
 
   // staged beat
-  // The slots below load only from this register, which keeps the cones that m_axis_tready enters down to a
-  // few flops.
-  assign stage_load = ~stage_valid | ~slots_full;
-  assign slot_fill = stage_valid & ~slots_full;
+  // The port registers load only from this register and the skid entry, which keeps the cones that
+  // m_axis_tready enters down to a few flops.
+  assign stage_load = ~stage_valid | ~skid_valid;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -282,54 +277,40 @@ module pucch_egress (
     end
   end
 
-  // output slots
-  // Beats alternate between two slots and the port shows the one that read_slot points to, so
-  // m_axis_tready reaches three flags and none of the 66 data bits.
   always_ff @(posedge gated_clk) begin
-    if (rst) begin
-      write_slot <= 1'b0;
-    end else if (slot_fill) begin
-      write_slot <= ~write_slot;
+    if (!skid_valid) begin
+      skid_beat <= stage_beat;
     end
   end
 
-  for (genvar i = 0; i < 2; i++) begin : slots
-    // tlast and tuser are reset so that they are known while tvalid is low
-    always_ff @(posedge gated_clk) begin
-      if (rst) begin
-        slot_user[i] <= 1'b0;
-        slot_last[i] <= 1'b0;
-      end else if (slot_fill && (write_slot == 1'(i))) begin
-        slot_user[i] <= stage_beat[65];
-        slot_last[i] <= stage_beat[64];
-      end
-    end
+  // port registers
+  // The output beat has a clock gate of its own, open while the beat is taken or the register is empty.
+  // m_axis_tready so reaches that enable and two flags, and none of the 66 data flops.
+  pucch_icg out_gate (
+    .clk(clk),
+    .enable(rst | m_axis_tready | ~out_valid),
+    .test_enable(scan_en),
+    .gated_clk(out_clk)
+  );
 
-    always_ff @(posedge gated_clk) begin
-      if (slot_fill && (write_slot == 1'(i))) begin
-        slot_data[i] <= stage_beat[63:0];
-      end
-    end
+  always_ff @(posedge out_clk) begin
+    out_beat <= skid_valid ? skid_beat : stage_beat;
   end
 
-  // port flags
-  // m_axis_tready enters each flag last, after terms made from flops.
   always_comb begin
-    filled = (stage_valid | slots_full) & ~rst;
+    filled = (skid_valid | stage_valid) & ~rst;
     held = out_valid & ~rst;
-    stay_full = (slots_full | (out_valid & stage_valid)) & ~rst;
-    shown = read_slot & ~rst;
+    stay_skid = out_valid & (skid_valid | stage_valid) & ~rst;
   end
 
   always_ff @(posedge clk) begin
     out_valid <= filled | (held & ~m_axis_tready);
-    slots_full <= stay_full & ~m_axis_tready;
-    read_slot <= shown ^ (held & m_axis_tready);
+    skid_valid <= stay_skid & ~m_axis_tready;
   end
 
   assign m_axis_tvalid = out_valid & ~rst;
-  assign m_axis_tdata = read_slot ? slot_data[1] : slot_data[0];
-  assign m_axis_tlast = slot_last[read_slot];
-  assign m_axis_tuser = slot_user[read_slot];
+  assign m_axis_tdata = out_beat[63:0];
+  assign m_axis_tlast = out_beat[64];
+  assign m_axis_tuser = out_beat[65];
 
 endmodule
