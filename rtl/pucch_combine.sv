@@ -210,11 +210,11 @@ module pucch_combine (
       read_spacing <= bank_req && bank_gnt;
       read_tag.valid <= bank_req && bank_gnt;
       fetch_return <= est_req && est_gnt;
+      // The counters step when the weights return, a cycle after the grant, to keep est_gnt off
+      // their inputs. Fetch is held off in that cycle, so no request sees the old number.
       if (fetch_return) begin
         hops_loaded <= hops_loaded + 6'd1;
         hop_consumed <= 1'b1;
-      end
-      if (est_req && est_gnt) begin
         hop_number <= hop_number + 7'd1;
         hops_left <= hops_left - 6'd1;
       end
@@ -339,6 +339,8 @@ module pucch_combine (
   logic [7:0]        weight_one [8];
   logic [7:0]        weight_two [8];
   logic [7:0]        weight_negative [8];
+  logic [3:0]        real_negatives;
+  logic [3:0]        imaginary_negatives;
   logic signed [7:0] weight_sigma;
   logic              current_valid;
   logic              current_done;
@@ -394,6 +396,21 @@ module pucch_combine (
     end
   end
 
+  // negative weight parts for the Booth correction
+  always_ff @(posedge weight_clk) begin
+    if (take_next) begin
+      logic [1:0] real_pairs [4];
+      logic [1:0] imaginary_pairs [4];
+      for (int n = 0; n < 4; n++) begin
+        real_pairs[n] = 2'(next_weights[30 * n + 14]) + 2'(next_weights[30 * n + 29]);
+        imaginary_pairs[n] = 2'(next_weights[30 * n + 14]) + 2'(!next_weights[30 * n + 29]);
+      end
+      real_negatives <= (4'(real_pairs[0]) + 4'(real_pairs[1])) + (4'(real_pairs[2]) + 4'(real_pairs[3]));
+      imaginary_negatives <= (4'(imaginary_pairs[0]) + 4'(imaginary_pairs[1]))
+                             + (4'(imaginary_pairs[2]) + 4'(imaginary_pairs[3]));
+    end
+  end
+
   // z over four streams, in carry-save form after the second half
   logic [33:0] real_sum;
   logic [33:0] real_carry;
@@ -409,6 +426,8 @@ module pucch_combine (
     .one(weight_one),
     .two(weight_two),
     .negative(weight_negative),
+    .real_negatives(real_negatives),
+    .imaginary_negatives(imaginary_negatives),
     .restart(!product_half),
     .real_sum(real_sum),
     .real_carry(real_carry),
@@ -438,6 +457,8 @@ module pucch_combine (
 
   // Re z and then Im z through one carry-propagate adder; the shift of rs(z, sigma) is set up
   // alongside, as a right shift of 2z << 10 by sigma + 10 in 0 to 50
+  // z_limit marks the bits of z from position sigma + 11 up. A bit there that differs from the
+  // sign saturates the result, so the clamp does not wait for the shifter.
   logic [33:0]        held_sum;
   logic [33:0]        held_carry;
   logic               held_clk;
@@ -445,6 +466,7 @@ module pucch_combine (
   logic signed [7:0]  sigma_active;
   logic signed [33:0] z;
   logic [5:0]         z_shift;
+  logic [32:0]        z_limit;
   logic               z_round;
   logic               z_imaginary;
   tag_t               z_tag;
@@ -468,6 +490,10 @@ module pucch_combine (
       z_shift <= 6'd0;
     end else begin
       z_shift <= 6'(sigma + 8'sd10);
+    end
+    z_limit[0] <= 1'b0;
+    for (int b = 1; b <= 32; b++) begin
+      z_limit[b] <= sigma <= 8'(b - 11);
     end
     z_round <= !sigma[7];
   end
@@ -495,6 +521,7 @@ module pucch_combine (
   // The negation is folded into the rounding: -((u + r) >> 1) = (~u + 2 - r) >> 1.
   logic [61:0]        running;
   logic signed [44:0] shifted;
+  logic               saturated;
   logic signed [12:0] scaled;
   logic               round;
   logic               scramble;
@@ -507,6 +534,7 @@ module pucch_combine (
 
   assign running = z_tag.symbol ? running1 : running0;
   assign shifted = $signed({z, 11'b0}) >>> z_shift;
+  assign saturated = |((z[32:0] ^ {33{z[33]}}) & z_limit);
   assign rounded = (scramble ? 14'(~scaled) + (round ? 14'sd1 : 14'sd2)
                              : 14'(scaled) + (round ? 14'sd1 : 14'sd0)) >>> 1;
 
@@ -528,9 +556,9 @@ module pucch_combine (
         running0 <= advance2(running0);
       end
     end
-    if (shifted > 45'sd4095) begin
+    if (saturated && !z[33]) begin
       scaled <= 13'sd4095;
-    end else if (shifted < -45'sd4096) begin
+    end else if (saturated) begin
       scaled <= -13'sd4096;
     end else begin
       scaled <= shifted[12:0];
@@ -549,24 +577,33 @@ module pucch_combine (
   end
 
   // soft combining by bit index modulo 32; a value that has received no bit reads as zero
-  // The running sum is read a cycle ahead, which is safe because an index recurs only sixteen
-  // values later.
+  // The running sum is read a cycle ahead and the new sum is written a cycle behind, through
+  // a register that spares the adder the fanout to all 32 values. Both are safe because an
+  // index recurs only sixteen values later.
   logic signed [13:0] sums [32];
   logic [31:0]        written;
   logic signed [13:0] sum_current;
-  logic signed [13:0] sum_next;
+  logic signed [13:0] sum_result;
+  logic [4:0]         result_index;
+  logic               result_valid;
 
-  assign sum_next = sum_current + 14'(soft_bit);
   assign drained = !(read_tag.valid || sample_tag.valid || second_half || product_tag.valid || total_tag.valid
-                     || z_tag.valid || scale_valid || soft_valid_stage);
+                     || z_tag.valid || scale_valid || soft_valid_stage || result_valid);
 
   always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= soft_valid_stage;
+    end
     if (state == COMBINE_IDLE) begin
       written <= '0;
     end else if (soft_valid_stage) begin
       written[soft_index] <= 1'b1;
     end
     sum_current <= written[scale_index] ? sums[scale_index] : 14'sd0;
+    sum_result <= sum_current + 14'(soft_bit);
+    result_index <= soft_index;
   end
 
   for (genvar n = 0; n < 32; n++) begin : values
@@ -577,13 +614,13 @@ module pucch_combine (
 
     pucch_icg value_gate (
       .clk(gated_clk),
-      .enable(rst | (soft_valid_stage && soft_index == 5'(n))),
+      .enable(rst | (result_valid && result_index == 5'(n))),
       .test_enable(scan_en),
       .gated_clk(value_clk)
     );
 
     always_ff @(posedge value_clk) begin
-      value <= sum_next;
+      value <= sum_result;
     end
   end
 

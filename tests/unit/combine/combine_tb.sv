@@ -151,13 +151,17 @@ module combine_tb;
   // records in order, their data written into free slots first
   initial begin
     int next_slot;
+    string folder;
     if (!$value$plusargs("records=%d", record_count) || !$value$plusargs("hops=%d", hop_count)) begin
       $display("UNIT FAIL: counts missing");
       $finish;
     end
-    $readmemh("build/dsp/combine/records.hex", records);
-    $readmemh("build/dsp/combine/data.hex", data);
-    $readmemh("build/dsp/combine/hops.hex", hops);
+    if (!$value$plusargs("vectors=%s", folder)) begin
+      folder = "build/dsp/combine";
+    end
+    $readmemh({folder, "/records.hex"}, records);
+    $readmemh({folder, "/data.hex"}, data);
+    $readmemh({folder, "/hops.hex"}, hops);
     for (int s = 0; s < 8; s++) slot_busy[s] = 1'b0;
     for (int r = 0; r < MAX_RECORDS; r++) first_read[r] = -1;
     next_slot = 0;
