@@ -62,7 +62,6 @@ module pucch_chest (
     logic       valid;
     logic [1:0] lane;
     logic [1:0] index;
-    logic       accumulate;
   } lane_tag_t;
 
   typedef struct packed {
@@ -117,6 +116,7 @@ module pucch_chest (
   logic       push;
   logic       pushed;
   logic       pop;
+  logic       turn;
   logic [2:0] count;
   logic [2:0] count_next;
 
@@ -174,18 +174,28 @@ module pucch_chest (
     end
   end
 
+  // The head entry turns its sample by one stream after each of the first three lanes, so the
+  // stream always sits in bits 31:0 and needs no select.
   for (genvar e = 0; e < DEPTH; e++) begin : entries
     logic   entry_write;
+    logic   entry_turn;
     logic   entry_enable;
     logic   entry_clk;
     pilot_t entry;
+    pilot_t turned;
 
     assign entry_write = push && write_slot == 3'(e);
+    assign entry_turn = e == 0 && turn;
     assign fifo[e] = entry;
+
+    always_comb begin
+      turned = entry;
+      turned.sample = {entry.sample[31:0], entry.sample[127:32]};
+    end
 
     // the enable is a net of its own because Icarus evaluates this genvar compare as unknown
     // inside a port connection
-    assign entry_enable = rst | entry_write | (pop && e < DEPTH - 1);
+    assign entry_enable = rst | entry_write | (pop && e < DEPTH - 1) | entry_turn;
 
     pucch_icg entry_gate (
       .clk(clk),
@@ -195,7 +205,13 @@ module pucch_chest (
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= entry_write ? incoming : fifo[e < DEPTH - 1 ? e + 1 : e];
+      if (entry_write) begin
+        entry <= incoming;
+      end else if (pop || e != 0) begin
+        entry <= fifo[e < DEPTH - 1 ? e + 1 : e];
+      end else begin
+        entry <= turned;
+      end
     end
   end
 
@@ -212,7 +228,6 @@ module pucch_chest (
   // one stream of the head pilot a cycle
   logic        lane_active;
   logic [1:0]  lane;
-  logic [3:0]  lane_select;
   logic        start;
   logic        lane_valid;
   logic [1:0]  lane_index;
@@ -231,6 +246,7 @@ module pucch_chest (
   logic        dmrs_i;
   logic        dmrs_q;
   lane_tag_t   pair_tag;
+  logic        pair_accumulate;
   lane_tag_t   least_tag;
 
   assign dmrs_context = head.allocation;
@@ -243,15 +259,14 @@ module pucch_chest (
   assign lane_valid = start | lane_active;
   assign lane_index = lane_active ? lane : 2'd0;
   assign pop = lane_valid && lane_index == 2'd3;
+  assign turn = lane_valid && lane_index != 2'd3;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       lane_active <= 1'b0;
       job_pending <= 1'b0;
-      lane_select <= 4'b0001;
     end else begin
       lane_active <= lane_valid && lane_index != 2'd3;
-      lane_select <= (lane_valid && lane_index != 2'd3) ? 4'(1) << (lane_index + 2'd1) : 4'b0001;
       if (start && head.index == 2'd3) begin
         job_pending <= 1'b1;
       end else if (job_loaded) begin
@@ -274,26 +289,16 @@ module pucch_chest (
     end
   end
 
-  // I + Q and Q - I of the stream
+  // I + Q and Q - I of the stream, and their negatives
   logic signed [15:0] in_phase;
   logic signed [15:0] quadrature;
   logic signed [16:0] pair_sum;
   logic signed [16:0] pair_difference;
-  logic [127:0]       head_sample;
+  logic signed [17:0] negated_sum;
+  logic signed [16:0] negated_difference;
 
-  // Icarus takes no variable part-select of a struct member
-  assign head_sample = head.sample;
-
-  // the stream is picked by a one-hot copy of lane_index, registered to spare the decode
-  always_comb begin
-    logic [31:0] stream;
-    stream = '0;
-    for (int k = 0; k < 4; k++) begin
-      stream = stream | ({32{lane_select[k]}} & head_sample[32 * k +: 32]);
-    end
-    in_phase = signed'(stream[15:0]);
-    quadrature = signed'(stream[31:16]);
-  end
+  assign in_phase = signed'(head.sample[15:0]);
+  assign quadrature = signed'(head.sample[31:16]);
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -303,30 +308,54 @@ module pucch_chest (
     end
     pair_sum <= 17'(in_phase) + 17'(quadrature);
     pair_difference <= 17'(quadrature) - 17'(in_phase);
+    negated_sum <= 18'(~in_phase) + 18'(~quadrature) + 18'sd2;
+    negated_difference <= 17'(in_phase) - 17'(quadrature);
     pair_tag.lane <= lane_index;
     pair_tag.index <= head.index;
-    pair_tag.accumulate <= head.index != 2'd0 || merge_head;
+    pair_accumulate <= head.index != 2'd0 || merge_head;
   end
 
-  // least squares p = y conj(c): Re is +-(I + Q) when both DMRS bits agree, else +-(Q - I)
+  // least squares p = y conj(c), and -p for the pair difference
+  // Re p is +-(I + Q) when both DMRS bits agree, else +-(Q - I).
   logic signed [17:0] least_re;
   logic signed [17:0] least_im;
+  logic signed [17:0] negated_re;
+  logic signed [17:0] negated_im;
 
   always_ff @(posedge gated_clk) begin
-    logic signed [17:0] real_part;
-    logic signed [17:0] imaginary_part;
     if (rst) begin
       least_tag.valid <= 1'b0;
     end else begin
       least_tag.valid <= pair_tag.valid;
     end
-    real_part = 18'(dmrs_i == dmrs_q ? pair_sum : pair_difference);
-    imaginary_part = 18'(dmrs_i == dmrs_q ? pair_difference : pair_sum);
-    least_re <= dmrs_q ? -real_part : real_part;
-    least_im <= dmrs_i ? -imaginary_part : imaginary_part;
+    case ({dmrs_i, dmrs_q})
+      2'b00: begin
+        least_re <= 18'(pair_sum);
+        least_im <= 18'(pair_difference);
+        negated_re <= negated_sum;
+        negated_im <= 18'(negated_difference);
+      end
+      2'b01: begin
+        least_re <= 18'(negated_difference);
+        least_im <= 18'(pair_sum);
+        negated_re <= 18'(pair_difference);
+        negated_im <= negated_sum;
+      end
+      2'b10: begin
+        least_re <= 18'(pair_difference);
+        least_im <= negated_sum;
+        negated_re <= 18'(negated_difference);
+        negated_im <= 18'(pair_sum);
+      end
+      default: begin
+        least_re <= negated_sum;
+        least_im <= 18'(negated_difference);
+        negated_re <= 18'(pair_sum);
+        negated_im <= 18'(pair_difference);
+      end
+    endcase
     least_tag.lane <= pair_tag.lane;
     least_tag.index <= pair_tag.index;
-    least_tag.accumulate <= pair_tag.accumulate;
   end
 
   // estimate sums and pair differences, one stream a cycle on rotating registers
@@ -348,18 +377,23 @@ module pucch_chest (
   logic               job_release;
 
   assign job_loaded = least_tag.valid && least_tag.index == 2'd3 && least_tag.lane == 2'd3;
-  assign accumulated_re = (least_tag.accumulate ? sum_re[0] : 21'sd0) + 21'(least_re);
-  assign accumulated_im = (least_tag.accumulate ? sum_im[0] : 21'sd0) + 21'(least_im);
-  assign difference_re = 19'(held_re[0]) - 19'(least_re);
-  assign difference_im = 19'(held_im[0]) - 19'(least_im);
+  assign accumulated_re = sum_re[0] + 21'(least_re);
+  assign accumulated_im = sum_im[0] + 21'(least_im);
+  assign difference_re = 19'(held_re[0]) + 19'(negated_re);
+  assign difference_im = 19'(held_im[0]) + 19'(negated_im);
 
+  logic sum_clear;
   logic sum_clk;
   logic stream_clk;
   logic job_clk;
 
+  // The head of the sum ring is cleared while the first pilot of a PRB is one stage ahead of the
+  // adder, which then needs no mask for it.
+  assign sum_clear = pair_tag.valid && !pair_accumulate;
+
   pucch_icg sum_gate (
     .clk(gated_clk),
-    .enable(rst | least_tag.valid | prior_return),
+    .enable(rst | least_tag.valid | prior_return | sum_clear),
     .test_enable(scan_en),
     .gated_clk(sum_clk)
   );
@@ -383,10 +417,13 @@ module pucch_chest (
       if (prior_return) begin
         sum_re[s] <= 21'(signed'(est_rdata[40 * s +: 20]));
         sum_im[s] <= 21'(signed'(est_rdata[40 * s + 20 +: 20]));
-      end else if (s < 3) begin
+      end else if (s == 0 && (sum_clear || !least_tag.valid)) begin
+        sum_re[s] <= '0;
+        sum_im[s] <= '0;
+      end else if (least_tag.valid && s < 3) begin
         sum_re[s] <= sum_re[s < 3 ? s + 1 : s];
         sum_im[s] <= sum_im[s < 3 ? s + 1 : s];
-      end else begin
+      end else if (least_tag.valid) begin
         sum_re[s] <= accumulated_re;
         sum_im[s] <= accumulated_im;
       end
@@ -461,18 +498,35 @@ module pucch_chest (
   logic [3:0]   pending;
   logic         diagonal_wait;
   logic [6:0]   recent_number;
+  logic         same_number;
+  logic         space;
+  logic         word_read;
+  logic         read_ahead;
+  logic         read_first;
+  logic [6:0]   merge_number;
+  logic         merge_same;
   logic [4:0]   saved_exponent [16];
 
   // A word buffer is reused only once its previous contents are written. Word 0 takes the
   // diagonal after the last quantity, so that check is made at quantity 15, and a merge also
   // waits there before it reads word 0 of an entry that may be the one still being written.
+  // same_number is kept equal to recent_number == number.
+  // cov_gnt answers cov_req in the same cycle, so the issue must not wait on it. A merge reads
+  // each word a cycle ahead (word 0 in IDLE, the others with the last quantity of the word
+  // before) and issues the first quantity of the word once word_read is set. A read that could
+  // not go ahead is made at that first quantity instead.
   assign word = quantity[3:2];
   assign opening = quantity[1:0] == 2'd0;
-  assign word_busy = word == 2'd0 ? ((pending[0] || diagonal_wait) && recent_number == number) : pending[word];
-  assign read_request = (issue_state == ISSUE_RUN) && job_merge && opening && !word_busy;
+  assign word_busy = word == 2'd0 ? ((pending[0] || diagonal_wait) && same_number) : pending[word];
+  assign read_first = (issue_state == ISSUE_IDLE) && job_valid && job_merge
+                      && !((pending[0] || diagonal_wait) && merge_same);
+  assign read_ahead = (issue_state == ISSUE_RUN) && job_merge && quantity[1:0] == 2'd3 && quantity != 4'd15
+                      && !pending[word + 2'd1];
+  assign read_request = !word_read && (read_first || read_ahead
+                                       || ((issue_state == ISSUE_RUN) && job_merge && opening && !word_busy));
   assign issue = (issue_state == ISSUE_RUN)
                  && !(opening && word_busy && (word != 2'd0 || job_merge))
-                 && !(read_request && !cov_gnt)
+                 && !(opening && job_merge && !word_read)
                  && !(quantity == 4'd15 && (!estimate_written || pending[0] || diagonal_wait));
   assign job_release = issue && quantity == 4'd15;
 
@@ -481,22 +535,42 @@ module pucch_chest (
   assign job_ending = (issue_state == ISSUE_RUN) && quantity[3:1] == 3'b111 && estimate_written
                       && !pending[0] && !diagonal_wait;
 
+  // merge entry number and its compare, a cycle early
+  // The job and base are steady for several cycles before a merge job is valid, and the compare
+  // takes recent_number as a release in the same cycle leaves it.
+  always_ff @(posedge gated_clk) begin
+    merge_number <= base + 7'(job.prb);
+    merge_same <= (job_release ? number : recent_number) == base + 7'(job.prb);
+  end
+
+  // hop_space is taken a cycle late. Space shrinks only through a take of chest itself, and the
+  // next take comes a PRB later.
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       issue_state <= ISSUE_IDLE;
       quantity <= '0;
       hop_take <= 1'b0;
+      space <= 1'b0;
+      word_read <= 1'b0;
     end else begin
       hop_take <= 1'b0;
+      space <= hop_space;
+      if (read_request && cov_gnt) begin
+        word_read <= 1'b1;
+      end else if (issue && opening) begin
+        word_read <= 1'b0;
+      end
       case (issue_state)
         ISSUE_IDLE: begin
           quantity <= '0;
           if (job_valid && job_merge) begin
-            number <= base + 7'(job.prb);
+            number <= merge_number;
+            same_number <= merge_same;
             issue_state <= ISSUE_RUN;
-          end else if (job_valid && hop_space) begin
+          end else if (job_valid && space) begin
             hop_take <= 1'b1;
             number <= hop_next;
+            same_number <= recent_number == hop_next;
             if (job_save && job.prb == 4'd0) begin
               base <= hop_next;
             end
@@ -508,6 +582,7 @@ module pucch_chest (
             quantity <= quantity + 4'd1;
             if (quantity == 4'd15) begin
               recent_number <= number;
+              same_number <= 1'b1;
               issue_state <= ISSUE_IDLE;
             end
           end
@@ -606,16 +681,30 @@ module pucch_chest (
   logic               read_return;
   logic               read_clk;
   logic signed [14:0] stored;
+  logic               stored_clk;
   logic        [40:0] addend;
   logic signed [40:0] total;
   tag_t               product_tag;
   tag_t               carry_tag;
   tag_t               sum_tag;
 
-  // a merge reads each word with the first quantity that needs it; the previous word is no
-  // longer needed when the new one arrives, so one buffer is enough
-  assign stored = signed'(read_word[15 * product_tag.quantity[1:0] +: 15]);
-  assign addend = product_tag.merge ? 41'(41'(stored) <<< product_tag.exponent) : '0;
+  // merge addend
+  // The stored field is taken in the stage after issue, so that read_word can take the next word
+  // a cycle ahead of its first quantity with one buffer.
+  pucch_icg stored_gate (
+    .clk(gated_clk),
+    .enable(rst | (issue_tag.valid && issue_tag.merge)),
+    .test_enable(scan_en),
+    .gated_clk(stored_clk)
+  );
+
+  always_ff @(posedge stored_clk) begin
+    stored <= signed'(read_word[15 * issue_tag.quantity[1:0] +: 15]);
+  end
+
+  always_ff @(posedge gated_clk) begin
+    addend <= product_tag.merge ? 41'(41'(stored) <<< product_tag.exponent) : '0;
+  end
 
   pucch_chest_products products (
     .clk(gated_clk),
@@ -660,18 +749,38 @@ module pucch_chest (
   logic [40:0]        diagonal_or;
   logic [4:0]         exponent_next;
   logic [4:0]         exponent;
+  logic [40:0]        limit_next;
+  logic [40:0]        limit;
   logic [2:0]         diagonal_count;
   logic               diagonal_active;
   logic               diagonal_clk;
 
   assign diagonal_or = diagonal[1] | diagonal[2] | diagonal[3] | total;
 
+  // exponent and limit from the leading one
+  // limit marks the bits at or above exponent + 15, which are those with bit b - 2 above the
+  // leading one.
+  logic [41:13] above;
+  logic [40:13] leading;
+
   always_comb begin
-    exponent_next = '0;
+    above[41] = 1'b0;
     for (int b = 13; b <= 40; b++) begin
-      if (diagonal_or[b]) begin
-        exponent_next = 5'(b - 12);
+      above[b] = |(diagonal_or >> b);
+    end
+    for (int b = 13; b <= 40; b++) begin
+      leading[b] = above[b] & !above[b + 1];
+    end
+    for (int k = 0; k < 5; k++) begin
+      logic [40:13] terms;
+      for (int b = 13; b <= 40; b++) begin
+        terms[b] = leading[b] & ((b - 12) >> k) % 2 == 1;
       end
+      exponent_next[k] = |terms;
+    end
+    limit_next = '0;
+    for (int b = 15; b <= 40; b++) begin
+      limit_next[b] = !above[b - 2];
     end
   end
 
@@ -689,12 +798,21 @@ module pucch_chest (
     diagonal[3] <= total;
   end
 
+  // exponent of the first symbol for the merge, copied a cycle later
+  logic exponent_save;
+
   always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      exponent_save <= 1'b0;
+    end else begin
+      exponent_save <= sum_tag.valid && sum_tag.quantity == 4'd3 && !sum_tag.close;
+    end
     if (sum_tag.valid && sum_tag.quantity == 4'd3) begin
       exponent <= exponent_next;
-      if (!sum_tag.close) begin
-        saved_exponent[job.prb] <= exponent_next;
-      end
+      limit <= limit_next;
+    end
+    if (exponent_save) begin
+      saved_exponent[job.prb] <= exponent;
     end
   end
 
@@ -712,6 +830,7 @@ module pucch_chest (
     .clk(gated_clk),
     .value(normalize_value),
     .exponent(exponent),
+    .limit(limit),
     .mantissa(mantissa)
   );
 
@@ -799,10 +918,18 @@ module pucch_chest (
     end
   end
 
+  // the read address: the merge entry in IDLE, else the current word or, ahead, the next one
+  logic [6:0] read_number;
+  logic [1:0] read_word_index;
+
+  assign read_number = (issue_state == ISSUE_IDLE) ? merge_number : number;
+  assign read_word_index = (issue_state == ISSUE_IDLE) ? 2'd0 : word + 2'(!opening);
+
   assign write_request = (pending != 4'd0) && !read_request;
   assign cov_req = read_request | write_request;
   assign cov_we = !read_request;
-  assign cov_addr = read_request ? {number[4:0], word} : {pending_number[write_word][4:0], write_word};
+  assign cov_addr = read_request ? {read_number[4:0], read_word_index}
+                                 : {pending_number[write_word][4:0], write_word};
   assign cov_wdata = write_buffer[write_word];
 
   always_ff @(posedge gated_clk) begin

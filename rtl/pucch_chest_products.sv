@@ -16,24 +16,27 @@ module pucch_chest_products (
   // counted into bits 20:18 of the correction row, which are zero in BIAS.
   localparam int DIGITS = 10;
   localparam int BOOTH_ROWS = 4 * DIGITS;
-  localparam int STAGE1_LEVELS = 4;
-  localparam int STAGE1_ROWS = 8;
+  localparam int STAGE1_ROWS = 10;
   localparam longint SIGN_WEIGHTS = ((64'd1 << 20) - 64'd1) / 3 << 21;
   localparam logic [40:0] BIAS = 41'(-SIGN_WEIGHTS);
-
-  function automatic int reduced(input int count, input int levels);
-    int rows;
-    rows = count;
-    for (int l = 0; l < levels; l++) begin
-      rows = rows - rows / 3;
-    end
-    return rows;
-  endfunction
 
   function automatic logic [81:0] compress(input logic [40:0] x, input logic [40:0] y, input logic [40:0] z);
     logic [40:0] majority;
     majority = (x & y) | (x & z) | (y & z);
     return {majority[39:0], 1'b0, x ^ y ^ z};
+  endfunction
+
+  // 4:2 compressor, the lateral carry from three inputs only
+  function automatic logic [81:0] compress4(input logic [40:0] w, input logic [40:0] x, input logic [40:0] y,
+                                            input logic [40:0] z);
+    logic [40:0] partial;
+    logic [40:0] lateral;
+    logic [40:0] majority;
+    partial = w ^ x ^ y;
+    majority = (w & x) | (w & y) | (x & y);
+    lateral = {majority[39:0], 1'b0};
+    majority = (partial & z) | (partial & lateral) | (z & lateral);
+    return {majority[39:0], 1'b0, partial ^ (z ^ lateral)};
   endfunction
 
   // operands, with the multipliers booth-encoded
@@ -89,67 +92,51 @@ module pucch_chest_products (
     end
   end
 
-  // first stage: forty rows to eight
-  for (genvar l = 0; l <= STAGE1_LEVELS; l++) begin : level
-    logic [40:0] row [reduced(BOOTH_ROWS, l)];
-  end
-
-  // arrays are copied element by element, because Icarus assigns no whole unpacked array
-  for (genvar r = 0; r < BOOTH_ROWS; r++) begin : inputs
-    assign level[0].row[r] = booth[r];
-  end
-
-  for (genvar l = 1; l <= STAGE1_LEVELS; l++) begin : reduce
-    localparam int COUNT = reduced(BOOTH_ROWS, l - 1);
-    for (genvar g = 0; g < COUNT / 3; g++) begin : adder
-      assign {level[l].row[2 * g + 1], level[l].row[2 * g]}
-        = compress(level[l - 1].row[3 * g], level[l - 1].row[3 * g + 1], level[l - 1].row[3 * g + 2]);
-    end
-    for (genvar r = 0; r < COUNT % 3; r++) begin : pass
-      assign level[l].row[2 * (COUNT / 3) + r] = level[l - 1].row[3 * (COUNT / 3) + r];
-    end
-  end
-
+  // first stage: forty rows to ten
+  logic [40:0] middle [BOOTH_ROWS / 2];
   logic [40:0] partial [STAGE1_ROWS];
   logic [2:0]  partial_negative;
 
+  for (genvar g = 0; g < BOOTH_ROWS / 4; g++) begin : first
+    assign {middle[2 * g + 1], middle[2 * g]}
+      = compress4(booth[4 * g], booth[4 * g + 1], booth[4 * g + 2], booth[4 * g + 3]);
+  end
+
   always_ff @(posedge clk) begin
-    for (int r = 0; r < STAGE1_ROWS; r++) begin
-      partial[r] <= level[STAGE1_LEVELS].row[r];
+    for (int g = 0; g < STAGE1_ROWS / 2; g++) begin
+      {partial[2 * g + 1], partial[2 * g]}
+        <= compress4(middle[4 * g], middle[4 * g + 1], middle[4 * g + 2], middle[4 * g + 3]);
     end
     partial_negative <= last_negative;
   end
 
-  // second stage: eight rows, the correction and the addend to sum and carry
-  // The addend comes through a shifter and joins at the last level.
+  // second stage: ten rows and the correction to sum and carry
   logic [81:0] first0;
   logic [81:0] first1;
   logic [81:0] first2;
-  logic [81:0] second0;
-  logic [81:0] second1;
+  logic [81:0] second;
   logic [81:0] third;
-  logic [81:0] fourth;
-  logic [81:0] fifth;
   logic [40:0] sum;
   logic [40:0] carry;
 
-  assign first0 = compress(partial[0], partial[1], partial[2]);
-  assign first1 = compress(partial[3], partial[4], partial[5]);
-  assign first2 = compress(partial[6], partial[7], BIAS | (41'(partial_negative) << 18));
-  assign second0 = compress(first0[40:0], first0[81:41], first1[40:0]);
-  assign second1 = compress(first1[81:41], first2[40:0], first2[81:41]);
-  assign third = compress(second0[40:0], second0[81:41], second1[40:0]);
-  assign fourth = compress(third[40:0], third[81:41], second1[81:41]);
-  assign fifth = compress(fourth[40:0], fourth[81:41], addend);
+  assign first0 = compress4(partial[0], partial[1], partial[2], partial[3]);
+  assign first1 = compress4(partial[4], partial[5], partial[6], partial[7]);
+  assign first2 = compress(partial[8], partial[9], BIAS | (41'(partial_negative) << 18));
+  assign second = compress4(first0[40:0], first0[81:41], first1[40:0], first1[81:41]);
+  assign third = compress4(first2[40:0], first2[81:41], second[40:0], second[81:41]);
 
   always_ff @(posedge clk) begin
-    sum <= fifth[40:0];
-    carry <= fifth[81:41];
+    sum <= third[40:0];
+    carry <= third[81:41];
   end
 
-  // carry propagation
+  // the addend, a cycle behind the operands, and carry propagation
+  logic [81:0] merged;
+
+  assign merged = compress(sum, carry, addend);
+
   always_ff @(posedge clk) begin
-    total <= signed'(sum + carry);
+    total <= signed'(merged[40:0] + merged[81:41]);
   end
 
 endmodule

@@ -4,6 +4,7 @@ module chest_tb;
 
   localparam int MAX_PILOTS = 16384;
   localparam int MAX_ENTRIES = 4096;
+  localparam int MAX_NORMALIZATIONS = 32768;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -187,8 +188,12 @@ module chest_tb;
   // pilots: the first half of the allocations at the full rate, the rest with gaps and stalls
   initial begin
     int allocations;
-    $readmemh("build/dsp/chest/pilots.hex", pilots);
-    $readmemh("build/dsp/chest/entries.hex", entries);
+    string folder;
+    if (!$value$plusargs("vectors=%s", folder)) begin
+      folder = "build/dsp/chest";
+    end
+    $readmemh({folder, "/pilots.hex"}, pilots);
+    $readmemh({folder, "/entries.hex"}, entries);
     if (!$value$plusargs("pilots=%d", pilot_count) || !$value$plusargs("entries=%d", entry_count)) begin
       $display("UNIT FAIL: counts missing");
       $finish;
@@ -234,8 +239,55 @@ module chest_tb;
     end
   end
 
+  // normalizer alone, near the limits of sat_15
+  logic [60:0]        normalizations [MAX_NORMALIZATIONS];
+  int                 normalization_count;
+  logic               normalized = 1'b0;
+  logic signed [40:0] normalize_value;
+  logic [4:0]         normalize_exponent;
+  logic [40:0]        normalize_limit;
+  logic [14:0]        normalize_mantissa;
+
+  pucch_chest_normalize normalize_check (
+    .clk(clk),
+    .value(normalize_value),
+    .exponent(normalize_exponent),
+    .limit(normalize_limit),
+    .mantissa(normalize_mantissa)
+  );
+
+  initial begin
+    string folder;
+    if (!$value$plusargs("vectors=%s", folder)) begin
+      folder = "build/dsp/chest";
+    end
+    if (!$value$plusargs("normalizations=%d", normalization_count)) begin
+      $display("UNIT FAIL: normalization count missing");
+      $finish;
+    end
+    $readmemh({folder, "/normalize.hex"}, normalizations);
+    for (int n = 0; n < normalization_count; n++) begin
+      @(negedge clk);
+      normalize_value = normalizations[n][40:0];
+      normalize_exponent = normalizations[n][45:41];
+      for (int b = 0; b < 41; b++) begin
+        normalize_limit[b] = b >= int'(normalize_exponent) + 15;
+      end
+      @(negedge clk);
+      if (normalize_mantissa !== normalizations[n][60:46]) begin
+        if (errors < 10) begin
+          $display("normalize %0d: value %0d exponent %0d gives %h, expected %h", n, normalize_value,
+                   normalize_exponent, normalize_mantissa, normalizations[n][60:46]);
+        end
+        errors++;
+      end
+    end
+    normalized = 1'b1;
+  end
+
   initial begin
     wait (closed == entry_count && entry_count > 0);
+    wait (normalized);
     repeat (200) @(posedge clk);
     if (full_rate_stalls > 0) begin
       $display("%0d stall cycles at the full rate", full_rate_stalls);
@@ -249,8 +301,8 @@ module chest_tb;
       $display("closed %0d, taken %0d, expected %0d", closed, taken, entry_count);
       errors++;
     end
-    $display("chest: %0d pilots, %0d PRB-hops checked, %0d stall cycles, %0d pilots taken while idle",
-             accepted, closed, stalls, idle_offers);
+    $display("chest: %0d pilots, %0d PRB-hops checked, %0d stall cycles, %0d pilots taken while idle, %0d normalizations",
+             accepted, closed, stalls, idle_offers, normalization_count);
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes chest unit test vectors: the DMRS REs of random allocations and, in PRB-hop number
-order, the expected covariance and estimate entries."""
+order, the expected covariance and estimate entries. A separate set drives the normalizer alone
+near its saturation limits, which covariance values never reach."""
 
 import argparse
 import pathlib
@@ -92,6 +93,25 @@ def expected_entries(desc, registers, symbols):
     return entries
 
 
+def normalizations(rng, count):
+    """(value, exponent, mantissa) with values around the limits of sat_15 and of the shifter."""
+    cases = []
+    for index in range(count):
+        exponent = index % 29
+        kind = rng.randrange(4)
+        if kind == 0:
+            value = rng.randrange(-(1 << 40), 1 << 40)
+        elif kind == 1:
+            value = rng.randrange(-(1 << 40), 1 << 40) >> rng.randrange(41)
+        else:
+            edge = 1 << (exponent + rng.choice([13, 14, 15]))
+            value = rng.choice([edge, -edge]) + rng.randrange(-3, 4) * (1 << max(exponent - 1, 0))
+            value += rng.randrange(-2, 3)
+        value = max(min(value, (1 << 40) - 1), -(1 << 40))
+        cases.append((value, exponent, model.saturate(model.round_shift(value, exponent), 15)))
+    return cases
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder")
@@ -123,9 +143,12 @@ def main():
                     word |= int(l == 0 and p == 0 and t == 0) << 292
                     pilots.append(word)
         entries += expected_entries(desc, registers, symbols)
+    checks = normalizations(rng, 20000)
     if args.corrupt:
         words, estimate = entries[len(entries) // 2]
         entries[len(entries) // 2] = (words, estimate ^ (1 << 7))
+        value, exponent, mantissa = checks[len(checks) // 2]
+        checks[len(checks) // 2] = (value, exponent, mantissa ^ 1)
     folder = pathlib.Path(args.folder)
     (folder / "pilots.hex").write_text("".join(f"{w:076x}\n" for w in pilots))
     lines = []
@@ -133,7 +156,9 @@ def main():
         value = sum(w << (64 * n) for n, w in enumerate(words)) | estimate << 256
         lines.append(f"{value:128x}\n".replace(" ", "0"))
     (folder / "entries.hex").write_text("".join(lines))
-    (folder / "counts.txt").write_text(f"{len(pilots)} {len(entries)}\n")
+    (folder / "normalize.hex").write_text(
+        "".join(f"{field(m, 15) << 46 | e << 41 | field(v, 41):016x}\n" for v, e, m in checks))
+    (folder / "counts.txt").write_text(f"{len(pilots)} {len(entries)} {len(checks)}\n")
 
 
 if __name__ == "__main__":
