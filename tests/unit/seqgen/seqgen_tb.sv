@@ -77,7 +77,11 @@ module seqgen_tb;
   end
 
   initial begin
-    $readmemh("build/dsp/seqgen/vectors.hex", vectors);
+    string folder;
+    if (!$value$plusargs("vectors=%s", folder)) begin
+      folder = "build/dsp/seqgen";
+    end
+    $readmemh({folder, "/vectors.hex"}, vectors);
     repeat (10) @(negedge clk);
     rst = 1'b0;
     @(negedge clk);
