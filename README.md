@@ -8,20 +8,20 @@ The block is **not signed off**. It has been taken through placement and global 
 
 ## Targets and results
 
-Figures come from the runs named: runs 002 to 005 on commit 2ef6f05, run 006 and the bench on commit 661fa7e. Timing is at SS, 0.63 V, 100 C with 5% OCV and an ideal clock of 300 ps insertion delay, since no clock tree is built yet.
+Figures come from the runs named: runs 002 to 005 on commit 2ef6f05, run 006 and the bench on commit 9905e58. Timing is at SS, 0.63 V, 100 C with 5% OCV and an ideal clock of 300 ps insertion delay, since no clock tree is built yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock at SS, setup | 941 ps, WNS at least 0 | WNS -344 ps, TNS -56.7 ns after placement | runs/003 |
-| Longest stage in synthesis | about 620 ps (718 ps after routing) | 640.6 ps (was 833.8) | runs/006 |
+| Longest stage in synthesis | about 620 ps (718 ps after routing) | 605.4 ps (was 833.8) | runs/006 |
 | Hold at FF | WNS at least 0 | not measured (no clock tree) | |
 | Sustained one-PRB traffic (bench_uci_cycles) | at most 32 cycles per UCI | 32.00 | bench run workload |
 | Ingress stall during 16-PRB hopping traffic | 0 cycles | 0 | bench run large |
-| Cells | about 50,000 planned, 150,000 logic cells allowed | 119,640 (112,357 logic) | runs/006 |
+| Cells | about 50,000 planned, 150,000 logic cells allowed | 120,115 (112,729 logic) | runs/006 |
 | Outline | 1.4:1, 46% starting utilization | 278.6 x 199.0 um die, 46.0% | runs/003 |
 | Global-route overflow | 0 | 0 | runs/003 |
 | Signal layers | M1 to M7 | M1 to M7 | runs/003 |
-| SLVT share | at most 35% of cells | 8.6% in synthesis | runs/006 |
+| SLVT share | at most 35% of cells | 7.7% in synthesis | runs/006 |
 | Scan | eight chains within 5% | not stitched | runs/004 |
 | Static IR drop | 2% per rail | not measured | |
 | Idle power | at most 15% of full load at TT | not measured | |
@@ -31,7 +31,7 @@ Figures come from the runs named: runs 002 to 005 on commit 2ef6f05, run 006 and
 Closed: the specification and interface, the bit-exact model, the full RTL at L = 1 with every unit of the plan, the top-level bench (ten runs, all passing, bit-exact against the model), mutants and coverage on the RTL, the constraints of both modes, and the flow through floorplan, power grid, placement and global routing. `signoff run --only lock,design,bench,mutants` passes, and `signoff run --early` passes sdc, constrained, exceptions and taps on the placed database.
 
 Open, with the misses in `signoff/pending`:
-- Setup at SS missed by 344 ps after placement (run 003), on control handshakes without a register and on Cholesky and search stages. Those were re-pipelined (run 006, longest stage now 640.6 ps in pucch_combine), and the placement has to be repeated to measure the result.
+- Setup at SS missed by 344 ps after placement (run 003), on control handshakes without a register and on Cholesky and search stages. Those were re-pipelined (run 006, longest stage now 605.4 ps in pucch_egress), and the placement has to be repeated to measure the result.
 - Scan stitching, clock tree, timing and hold repair, detailed routing, GDS, IR drop, power and the whole sign-off run have not been done.
 - The design is about 2.4 times the planned 50,000 cells, which the sizing record explains.
 - Three mutants survive: two that no port-level test can reach, and one that changes power only (doc/verification.rst).
