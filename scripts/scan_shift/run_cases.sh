@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# Runs the scan shift check on the netlists of tests/cases/scan and compares each verdict with the expected one.
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+build=${BUILD:-build/own/scan/cases}
+failed=0
+
+expect() {
+  local name=$1 netlist=$2 verdict=$3 reason=$4
+  local log="$build/$name.log"
+  mkdir -p "$build"
+  python3 scripts/scan_shift/scan_shift.py "$netlist" --build "$build/$name" > "$log" 2>&1
+  local code=$?
+  local line wanted=0
+  line=$(grep -E '^SCAN SHIFT (PASS|FAIL)' "$log" | tail -1)
+  [ "$verdict" = PASS ] || wanted=1
+  if [[ "$line" == "SCAN SHIFT $verdict"* && "$line" == *"$reason"* && $code -eq $wanted ]]; then
+    printf 'ok        %-16s %s\n' "$name" "$line"
+  else
+    printf 'WRONG     %-16s expected %s (%s), got exit %d: %s\n' "$name" "$verdict" "$reason" "$code" "$line"
+    failed=$((failed + 1))
+  fi
+}
+
+expect stitched        tests/cases/scan/stitched.v        PASS ""
+expect broken_link     tests/cases/scan/broken_link.v     FAIL "chain 5 broken after flop_5_0"
+expect unequal_lengths tests/cases/scan/unequal_lengths.v FAIL "chain lengths 2 to 4 differ by 100.0%"
+expect stuck_clock     tests/cases/scan/stuck_clock.v     FAIL "chain 4 does not return scan_in"
+expect missing         tests/cases/scan/missing.v         FAIL "no netlist"
+if [ -f build/flow/1_synth.v ]; then
+  expect unstitched    build/flow/1_synth.v               FAIL "the netlist has no scan flops"
+fi
+
+[ $failed -eq 0 ] && echo "scan cases pass" || echo "scan cases: $failed wrong"
+[ $failed -eq 0 ]
