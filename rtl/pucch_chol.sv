@@ -40,11 +40,16 @@ module pucch_chol (
 
   logic [4:0]         slot;
   logic [4:0]         slot_next;
+  logic               first_slot;
+  logic               last_slot;
   logic               load;
   logic               running;
   logic               boundary;
   logic [AGES-1:0]    valid;
+  logic [AGES-1:0]    valid_next;
   logic [AGES-1:0]    write_valid;
+  logic               running_next;
+  logic               boundary_next;
 
   logic [3*WORDS-1:0] scale_fetch_next;
   logic [11:0]        scale_table_fetch_next;
@@ -211,39 +216,46 @@ module pucch_chol (
 
   // a problem is loaded in the first cycle of a 24-cycle frame and moves one age on at the end
   // of each frame
-  assign load = staged && slot == 5'd0;
-  assign running = |valid;
-  assign boundary = running && slot == 5'(PERIOD - 1);
-  assign write_valid = boundary ? {valid[AGES-2:0], 1'b0} : valid;
+  assign load = staged && first_slot;
 
   always_comb begin
     if (rst) begin
       slot_next = 5'd0;
-    end else if (load || (running && slot != 5'(PERIOD - 1))) begin
+    end else if (load || (running && !last_slot)) begin
       slot_next = slot + 5'd1;
     end else begin
       slot_next = 5'd0;
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    slot <= slot_next;
+  always_comb begin
+    valid_next = valid;
+    if (boundary) begin
+      valid_next = {valid[AGES-2:0], 1'b0};
+    end
+    if (load) begin
+      valid_next[0] = 1'b1;
+    end
+    if (finish) begin
+      valid_next[LAST] = 1'b0;
+    end
+    if (rst) begin
+      valid_next = '0;
+    end
   end
 
+  assign running_next = |valid_next;
+  assign boundary_next = running_next && slot_next == 5'(PERIOD - 1);
+
+  // the frame state selects every word register, so it comes straight from flops
   always_ff @(posedge gated_clk) begin
-    if (rst) begin
-      valid <= '0;
-    end else begin
-      if (boundary) begin
-        valid <= {valid[AGES-2:0], 1'b0};
-      end
-      if (load) begin
-        valid[0] <= 1'b1;
-      end
-      if (finish) begin
-        valid[LAST] <= 1'b0;
-      end
-    end
+    slot <= slot_next;
+    first_slot <= slot_next == 5'd0;
+    last_slot <= slot_next == 5'(PERIOD - 1);
+    valid <= valid_next;
+    running <= running_next;
+    boundary <= boundary_next;
+    write_valid <= boundary_next ? {valid_next[AGES-2:0], 1'b0} : valid_next;
   end
 
   // controls of the coming slot, registered
