@@ -24,8 +24,10 @@ export SLOW_LIBS FAST_LIBS MACRO_LIBS FLOP_LIB DONT_USE
 export SYNTH_UNITS SYNTH_DELAY_PS TIE_HIGH TIE_LOW PASS_BUFFER
 export CORE_UTILIZATION DIE_ASPECT CORE_MARGIN MACRO_HALO PIN_CHANNEL EAST_BAND TAP_CELL TAP_DISTANCE
 export POWER_PIN_LAYER PLACE_DENSITY PLACE_TIMING_DRIVEN CLOCK_LATENCY_PS CLOCK_SKEW_PS SIGNAL_LAYERS CLOCK_LAYERS
+export SCAN_CHAINS SCAN_BAND CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
+export SETUP_MARGIN_PS HOLD_MARGIN_PS MAX_UTILIZATION ROUTE_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS PHYSICAL_CELLS
 
-.PHONY: all synth floorplan pdn global_place place groute image ci-flow check-floorplan ci clean-flow FORCE
+.PHONY: all synth floorplan pdn global_place place cts scan repair groute route final views image ci-flow check-floorplan check-final ci signoff clean-flow FORCE
 all: place
 
 # stages
@@ -74,11 +76,55 @@ $(STAMPS)/place: $(OUT)/4_1_global_place.odb FORCE
 $(OUT)/4_place.odb: $(STAMPS)/place
 	$(OPENROAD) -log $(LOGS)/4_place.log flow/scripts/place.tcl
 
-$(STAMPS)/groute: $(OUT)/4_place.odb FORCE
-	$(call inputs,$< $(SDC) flow/scripts/libraries.tcl flow/scripts/parasitics.tcl flow/scripts/flow_constraints.tcl flow/scripts/groute.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+$(STAMPS)/cts: $(OUT)/4_place.odb FORCE
+	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/cts.tcl,\
+	  $(FAST_LIBS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
+	  $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(DONT_USE))
+
+$(OUT)/4_cts.odb: $(STAMPS)/cts
+	$(OPENROAD) -log $(LOGS)/4_cts.log flow/scripts/cts.tcl
+
+$(STAMPS)/scan: $(OUT)/4_cts.odb FORCE
+	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/scan.tcl,\
+	  $(SCAN_CHAINS) $(SCAN_BAND) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(DONT_USE))
+
+$(OUT)/4_scan.odb: $(STAMPS)/scan
+	$(OPENROAD) -log $(LOGS)/4_scan.log flow/scripts/scan.tcl
+
+$(STAMPS)/repair: $(OUT)/4_scan.odb FORCE
+	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/repair.tcl,\
+	  $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(MAX_UTILIZATION) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(DONT_USE))
+
+$(OUT)/4_repair.odb: $(STAMPS)/repair
+	$(OPENROAD) -log $(LOGS)/4_repair.log flow/scripts/repair.tcl
+
+$(STAMPS)/groute: $(OUT)/4_repair.odb FORCE
+	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/groute.tcl,\
+	  $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENT) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(MAX_UTILIZATION) $(DONT_USE))
 
 $(OUT)/5_groute.odb: $(STAMPS)/groute
 	$(OPENROAD) -log $(LOGS)/5_groute.log flow/scripts/groute.tcl
+
+$(STAMPS)/route: $(OUT)/5_groute.odb FORCE
+	$(call inputs,$< flow/scripts/corners.tcl flow/scripts/route.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ITERATIONS))
+
+$(OUT)/5_route.odb: $(STAMPS)/route
+	$(OPENROAD) -log $(LOGS)/5_route.log flow/scripts/route.tcl
+
+$(STAMPS)/final: $(OUT)/5_route.odb FORCE
+	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/final.tcl flow/scripts/stream.py,\
+	  $(FILL_CELLS) $(PHYSICAL_CELLS) $(CELL_GDS) $(KLAYOUT_TECH))
+
+$(OUT)/6_final.odb: $(STAMPS)/final
+	$(OPENROAD) -log $(LOGS)/6_final.log flow/scripts/final.tcl
+	KLAYOUT_TECH=$(KLAYOUT_TECH) STREAM_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" STREAM_DEF=$(OUT)/6_final.def \
+	  STREAM_GDS="$(CELL_GDS)" STREAM_ABSTRACT='^fakeram' STREAM_GDS_OUT=$(OUT)/6_final.gds \
+	  $(PYTHON_EXE) flow/scripts/stream.py 2>&1 | tee $(LOGS)/6_stream.log
+
+$(OUT)/views/$(TOP).lef: $(OUT)/6_final.odb flow/scripts/views.tcl
+	VIEW_CORNER=slow $(OPENROAD) -log $(LOGS)/6_views_slow.log flow/scripts/views.tcl
+	VIEW_CORNER=fast $(OPENROAD) -log $(LOGS)/6_views_fast.log flow/scripts/views.tcl
+	cp $(SDC) $(OUT)/6_final.v $(OUT)/6_final.spef $(OUT)/6_final.gds $(OUT)/views/
 
 $(REPORTS)/4_place.png: $(OUT)/4_place.odb flow/scripts/image.py
 	IMAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" IMAGE_DEF=$(OUT)/4_place.def IMAGE_PNG=$@ \
@@ -89,7 +135,13 @@ floorplan: $(OUT)/2_floorplan.odb
 pdn: $(OUT)/3_pdn.odb
 global_place: $(OUT)/4_1_global_place.odb
 place: $(OUT)/4_place.odb
+cts: $(OUT)/4_cts.odb
+scan: $(OUT)/4_scan.odb
+repair: $(OUT)/4_repair.odb
 groute: $(OUT)/5_groute.odb
+route: $(OUT)/5_route.odb
+final: $(OUT)/6_final.odb
+views: $(OUT)/views/$(TOP).lef
 image: $(REPORTS)/4_place.png
 
 # checks
@@ -102,10 +154,22 @@ ci-flow: $(OUT)/4_1_global_place.odb
 	done
 
 ci:
-	signoff run signoff/pucch_rx.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci
+	signoff run signoff/pucch_rx.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci
 	$(MAKE) ci-flow
 	signoff run signoff/pucch_rx.toml --early $(OUT)/4_1_global_place.odb
 	$(MAKE) check-floorplan
+
+check-final: $(OUT)/6_final.odb
+	FLOORPLAN_DB=$(OUT)/2_floorplan.odb PLACED_DB=$< openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  | tee $(REPORTS)/check_final.txt
+
+# full sign-off
+# every check runs even when an earlier one fails, and the target fails if any of them did
+signoff: $(OUT)/views/$(TOP).lef
+	status=0; \
+	signoff run signoff/pucch_rx.toml -j $(THREADS) --record || status=1; \
+	$(MAKE) check-final || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(OUT)

@@ -229,12 +229,39 @@ verdict [expr {"M8" in $mesh && "M9" in $mesh}] supply_mesh "supply wires on [jo
 
 # signal layers
 set routed 0
+set layers {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    incr routed
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  incr routed
+  foreach shape [$wire getShapes] {
+    if {![$shape isVia]} {
+      dict incr layers [[$shape getTechLayer] getName]
+    }
   }
 }
-verdict [expr {$routed == 0}] routing_wires "$routed routed signal nets; before routing the layers are held by the settings above"
+if {$routed} {
+  set used [lsort -dictionary [dict keys $layers]]
+  set above [lmap layer $used {expr {[regexp {^M([89])$} $layer] ? $layer : [continue]}}]
+  verdict [expr {![llength $above]}] routing_layers "$routed routed nets on [join $used {, }], top signal layer M7"
+} else {
+  verdict 1 routing_layers "no routed nets yet, so the layers are held by the settings above"
+}
+
+# threshold voltage mix
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} continue
+  if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+verdict [expr {$cells && $slvt <= 0.35 * $cells}] slvt_share [format "%d of %d cells SLVT (%.1f%%), at most 35%%" $slvt $cells [expr {$cells ? 100.0 * $slvt / $cells : 0}]]
 
 # scan flops
 proc driver {net} {
@@ -277,6 +304,33 @@ verdict [expr {[llength $scan_flops] && ![llength $plain_flops]}] scan_flops \
   "[llength $scan_flops] scan flops, [llength $plain_flops] flops outside the reset synchronizer without scan[expr {[llength $plain_flops] ? ": [lrange $plain_flops 0 4]" : ""}]"
 
 # scan chains
+# a chain link may pass through repair buffers and inverters, and shares its net with functional loads
+proc chain_successor {net} {
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        return [list flop $inst]
+      }
+      if {[regexp {^(BUF|INV)} $master] && [$iterm isInputSignal]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return {}
+}
 set lengths {}
 set broken {}
 for {set index 0} {$index < 8} {incr index} {
@@ -284,26 +338,17 @@ for {set index 0} {$index < 8} {incr index} {
   set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
   set length 0
   set ended 0
-  while {$net ne "NULL" && $length <= [llength $scan_flops]} {
-    if {[lsearch -glob [lmap port [$net getBTerms] {$port getName}] scan_out*] >= 0} {
-      set ended 1
+  while {$length <= [llength $scan_flops]} {
+    lassign [chain_successor $net] kind object
+    if {$kind eq "port"} {
+      set ended [expr {$object eq "scan_out\[$index\]"}]
+      break
+    } elseif {$kind eq "flop"} {
+      incr length
+      set net [[$object findITerm QN] getNet]
+    } else {
       break
     }
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master] && $pin eq "SI"} {
-        incr length
-        set next [[$inst findITerm QN] getNet]
-        break
-      }
-      if {[regexp {^(BUF|INV)} $master] && [$iterm isInputSignal]} {
-        set next [[$inst findITerm Y] getNet]
-      }
-    }
-    set net $next
   }
   if {$ended} {
     lappend lengths $length

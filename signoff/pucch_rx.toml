@@ -78,3 +78,8 @@ driver = "BUFx4_ASAP7_75t_L"
 [[timing.port]]
 name = "rst_n"
 driver = "BUFx4_ASAP7_75t_L"
+
+# power and IR drop are judged over the sustained workload, the block's full load
+[power]
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"

@@ -1,22 +1,47 @@
-source flow/scripts/libraries.tcl
-read_db $::env(OUT)/4_place.odb
+source flow/scripts/corners.tcl
+read_db $::env(OUT)/4_repair.odb
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source flow/scripts/parasitics.tcl
-source flow/scripts/flow_constraints.tcl
+unset_case_analysis [get_ports scan_en]
 set reports $::env(REPORTS)
+set_dont_use $::env(DONT_USE)
 
 # global route
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
+pin_access
 global_route -allow_congestion -congestion_report_file $reports/5_congestion.rpt -verbose
 
-# timing on routed estimates
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $reports/5_groute_before_repair.txt
+report_worst_slack -min -digits 1 >> $reports/5_groute_before_repair.txt
+report_tns -digits 1 >> $reports/5_groute_before_repair.txt
+
+# repair on routed estimates
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_congestion_timing.rpt
+check_placement -verbose
+global_connect
+
+# reports
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/5_groute_timing.txt
-report_tns -digits 1 > $reports/5_groute.txt
-report_wns -digits 1 >> $reports/5_groute.txt
-report_worst_slack -max -digits 1 >> $reports/5_groute.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $reports/5_groute_timing.txt
+report_worst_slack -max -digits 1 > $reports/5_groute.txt
 report_worst_slack -min -digits 1 >> $reports/5_groute.txt
+report_tns -digits 1 >> $reports/5_groute.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/5_groute.txt
+report_design_area >> $reports/5_groute.txt
 puts [exec cat $reports/5_groute.txt]
 
 write_db $::env(OUT)/5_groute.odb

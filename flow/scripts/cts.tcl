@@ -1,0 +1,88 @@
+source flow/scripts/corners.tcl
+read_db $::env(OUT)/4_place.odb
+read_sdc $::env(SDC)
+source flow/scripts/parasitics.tcl
+set reports $::env(REPORTS)
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set block [ord::get_db_block]
+
+# memory clock pins
+# the tree builder would give the six macros a tree of their own and clock them well ahead of the
+# flops, so their pins leave the clock net here and join the register tree once it is built
+set clock_net [[$block findBTerm clk] getNet]
+set memory_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend memory_pins $iterm
+  }
+}
+foreach iterm $memory_pins {
+  $iterm disconnect
+}
+puts "memory clock pins taken off the clock net: [llength $memory_pins]"
+
+# tree
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -balance_levels -repair_clock_nets
+
+# each memory takes the leaf net whose driver stands nearest its clock pin
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set flops 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[string match SDFH* [$master getName]] || [string match DFF* [$master getName]]} {
+      incr flops
+    }
+  }
+  if {$driver ne "" && $flops && [string match BUF* [[$driver getMaster] getName]]} {
+    lappend leaves [list $net $driver]
+  }
+}
+foreach iterm $memory_pins {
+  set inst [$iterm getInst]
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net driver
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no register leaf net found for [$inst getName]"
+  }
+  $iterm connect $best
+  puts [format "memory %s clocked from %s, %.1f um from its driver" [$inst getName] [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# constraints with the tree built
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source flow/scripts/parasitics.tcl
+unset_case_analysis [get_ports scan_en]
+
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $reports/4_cts_clock.txt
+report_clock_latency -digits 1 >> $reports/4_cts_clock.txt
+
+# clock nets and the memory pins that joined them
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_db $::env(OUT)/4_cts.odb

@@ -1,0 +1,164 @@
+source flow/scripts/corners.tcl
+read_db $::env(OUT)/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source flow/scripts/parasitics.tcl
+unset_case_analysis [get_ports scan_en]
+set reports $::env(REPORTS)
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chains $::env(SCAN_CHAINS)
+
+# scan flops and their clock leaves
+set flops {}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    set leaf [[$inst findITerm CLK] getNet]
+    lappend flops [list $x $y $inst $leaf]
+    dict lappend leaves $leaf [list $x $y]
+  }
+}
+set total [llength $flops]
+set centre {}
+foreach leaf [dict keys $leaves] {
+  set points [dict get $leaves $leaf]
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  dict set centre $leaf [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+# chains by location and clock leaf
+# Flops that share a leaf of the tree share its whole path, so a shift between them sees neither
+# skew nor the 5% derate on separate branches. Each leaf's flops therefore stay together in a chain,
+# and the leaves are ordered by their centres. The core is cut into as many vertical stripes as
+# chains, each with an equal share of the flops, and a chain climbs the west half of its stripe
+# and comes back down the east half, so that it starts and ends near its pins on the south edge.
+set band [expr {round($::env(SCAN_BAND) * $dbu)}]
+proc leaf_order {flops centre band descending} {
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop x y inst leaf
+    lassign [dict get $centre $leaf] leaf_x leaf_y
+    set row [expr {$leaf_y / $band}]
+    set along [expr {$row % 2 ? -$leaf_x : $leaf_x}]
+    set inner [expr {(($y / $band) % 2) ? -$x : $x}]
+    lappend keyed [list $row $along [$leaf getName] [expr {$y / $band}] $inner $flop]
+  }
+  set order [expr {$descending ? "-decreasing" : "-increasing"}]
+  set keyed [lsort -integer -index 4 $keyed]
+  set keyed [lsort -integer -index 3 $order $keyed]
+  set keyed [lsort -index 2 $keyed]
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $order $keyed]
+  return [lmap entry $keyed {lindex $entry end}]
+}
+proc by_leaf_x {flops centre} {
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop x y inst leaf
+    lappend keyed [list [lindex [dict get $centre $leaf] 0] [$leaf getName] $flop]
+  }
+  set keyed [lsort -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  return [lmap entry $keyed {lindex $entry end}]
+}
+
+set by_x [by_leaf_x $flops $centre]
+set orders {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [expr {$chain * $total / $chains}]
+  set last [expr {($chain + 1) * $total / $chains - 1}]
+  set stripe [lrange $by_x $first $last]
+  set half [expr {[llength $stripe] / 2}]
+  set up [leaf_order [lrange $stripe 0 [expr {$half - 1}]] $centre $band 0]
+  set down [leaf_order [lrange $stripe $half end] $centre $band 1]
+  lappend orders [lmap flop [concat $up $down] {lindex $flop 2}]
+}
+
+# stitching
+# SDFH has only QN, so each flop passes on the inverse of what it holds
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+set removed {}
+set lengths {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set order [lindex $orders $chain]
+  set previous [port_net $block scan_in\[$chain\]]
+  foreach inst $order {
+    set input [$inst findITerm SI]
+    $input disconnect
+    $input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+
+  # the port was tied low until the chain reached it
+  set output [$block findBTerm scan_out\[$chain\]]
+  set tied [$output getNet]
+  $output disconnect
+  if {$tied ne "NULL"} {
+    foreach iterm [$tied getITerms] {
+      set inst [$iterm getInst]
+      if {[string match TIE* [[$inst getMaster] getName]] && [llength [$tied getITerms]] == 1} {
+        lappend removed [$inst getName]
+        odb::dbInst_destroy $inst
+      }
+    }
+    if {![llength [$tied getITerms]] && ![llength [$tied getBTerms]]} {
+      odb::dbNet_destroy $tied
+    }
+  }
+  $output connect $previous
+  lappend lengths [llength $order]
+}
+puts "scan chains: $chains, lengths [join $lengths {, }], tie cells removed: [llength $removed]"
+
+# drivers for the new port loads
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+
+set report [open $reports/4_scan.txt w]
+puts $report "scan flops $total in $chains chains"
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set order [lindex $orders $chain]
+  set length 0.0
+  set previous ""
+  set changes 0
+  set previous_leaf ""
+  foreach inst $order {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+      incr changes
+    }
+    set previous_leaf $leaf
+    lassign [$inst getLocation] x y
+    if {$previous ne ""} {
+      set length [expr {$length + abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
+    }
+    set previous [list $x $y]
+  }
+  puts $report [format "chain %d: %d flops, %.0f um of flop-to-flop distance, %d changes of clock leaf" \
+    $chain [llength $order] [expr {$length / $dbu}] $changes]
+}
+close $report
+puts [exec cat $reports/4_scan.txt]
+
+write_db $::env(OUT)/4_scan.odb
