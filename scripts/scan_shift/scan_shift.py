@@ -23,6 +23,7 @@ class Failure(Exception):
 def connectivity(design, library):
     loads = {}
     drivers = {}
+    conflicts = []
     for instance in design.instances:
         cell = library.get(instance.cell)
         if cell is None:
@@ -35,8 +36,10 @@ def connectivity(design, library):
             if direction == "input":
                 loads.setdefault(net, []).append((instance, pin))
             elif direction == "output":
+                if net in drivers or net.startswith("1'b"):
+                    conflicts.append(net)
                 drivers[net] = (instance, pin)
-    return loads, drivers
+    return loads, drivers, conflicts
 
 
 def single_bit(instance, pin):
@@ -92,11 +95,14 @@ def source(design, library, drivers, net):
 
 
 def trace(design, library):
-    loads, drivers = connectivity(design, library)
+    loads, drivers, conflicts = connectivity(design, library)
     scan_in = [design.find(bit) for bit in indexed_bits(design, "scan_in")]
     scan_out_bits = indexed_bits(design, "scan_out")
     port_nets = {design.find(bit): index for index, bit in enumerate(scan_out_bits)}
     problems = []
+    if conflicts:
+        plural = "s" if len(conflicts) > 1 else ""
+        problems.append(f"more than one driver on {len(conflicts)} net{plural} (first {conflicts[0]})")
     if len(scan_in) != CHAINS or len(scan_out_bits) != CHAINS:
         problems.append(f"scan_in has {len(scan_in)} and scan_out {len(scan_out_bits)} bits, not {CHAINS}")
 
@@ -247,11 +253,12 @@ def simulate(design, chains, arguments, log):
         handle.flush()
         if cells.run(command, handle, arguments.timeout):
             raise Failure(f"verilator failed, see {build}/build.log")
+        verilated = time.time()
         make = ["make", "-s", "-C", objects, "-f", "Vscan_shift_tb.mk", f"-j{arguments.jobs}",
-                "OPT_FAST=-O1", "OPT_GLOBAL=-O1", "OPT_SLOW=-O0"]
+                "OPT_FAST=-O0", "OPT_GLOBAL=-O0", "OPT_SLOW=-O0"]
         if cells.run(make, handle, arguments.timeout):
             raise Failure(f"C++ build failed, see {build}/build.log")
-    log(f"build {time.time() - start:.0f} s")
+    log(f"verilator {verilated - start:.0f} s, C++ build {time.time() - verilated:.0f} s")
 
     start = time.time()
     with open(os.path.join(build, "run.log"), "w") as handle:
