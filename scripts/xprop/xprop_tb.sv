@@ -45,7 +45,6 @@ module xprop_tb;
 
   always #5 clk = ~clk;
 
-  int edges = 0;
   int phase = 0;
   int edges_since_fall = 0;
   int edges_since_rise = -1;
@@ -58,7 +57,6 @@ module xprop_tb;
   int checked_cycles = 0;
 
   always @(posedge clk) begin
-    edges++;
     edges_since_fall++;
     if (edges_since_rise >= 0) begin
       edges_since_rise++;
@@ -97,7 +95,7 @@ module xprop_tb;
       note_unknown(3, $isunknown(m_axis_tuser));
       note_unknown(4, $isunknown(scan_out));
     end
-    if (checking && edges_since_fall >= EFFECT_EDGES && (edges_since_rise < 0 || edges_since_rise < 2)) begin
+    if (checking && edges_since_fall >= EFFECT_EDGES && edges_since_rise < 2) begin
       if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) begin
         blocked_count++;
         if (blocked_count <= 20) begin
