@@ -76,8 +76,13 @@ source flow/scripts/parasitics.tcl
 unset_case_analysis [get_ports scan_en]
 
 estimate_parasitics -placement
-report_clock_skew -digits 1 > $reports/4_cts_clock.txt
-report_clock_latency -digits 1 >> $reports/4_cts_clock.txt
+sta::redirect_file_begin $reports/4_cts_clock.txt
+foreach corner {slow fast} {
+  puts "clock at the $corner corner"
+  report_clock_skew -scenes $corner -digits 1
+  report_clock_latency -scenes $corner -digits 1
+}
+sta::redirect_file_end
 
 # clock nets and the memory pins that joined them
 repair_design

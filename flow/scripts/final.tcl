@@ -25,18 +25,23 @@ read_spef -corner fast $out/6_final.spef
 foreach mode {func shift} {
   set ::SIGNOFF_MODE $mode
   read_sdc $::env(SDC)
+  report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -digits 1 \
+    > $reports/6_final_${mode}_setup.txt
+  report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -digits 1 \
+    > $reports/6_final_${mode}_hold.txt
+  report_checks -path_delay min -scenes slow -group_path_count 2 -format full_clock_expanded -digits 1 \
+    >> $reports/6_final_${mode}_hold.txt
   set report $reports/6_final_$mode.txt
-  report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/6_final_${mode}_setup.txt
-  report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/6_final_${mode}_hold.txt
-  report_checks -path_delay min -corner slow -group_path_count 2 -format full_clock_expanded -digits 1 >> $reports/6_final_${mode}_hold.txt
   sta::redirect_file_begin $report
+  puts "mode $mode"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -max -digits 1
+  report_tns -min -digits 1
   foreach corner {slow fast} {
-    puts "$mode $corner"
-    report_worst_slack -max -corner $corner -digits 1
-    report_worst_slack -min -corner $corner -digits 1
-    report_tns -digits 1
+    puts "clock at the $corner corner"
+    report_clock_skew -scenes $corner -digits 1
   }
-  report_clock_skew -digits 1
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   sta::redirect_file_end
   puts [exec cat $report]
