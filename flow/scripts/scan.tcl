@@ -107,26 +107,37 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [[$inst findITerm QN] getNet]
   }
 
-  # the port was tied low until the chain reached it
+  # the port was tied low through a buffer until the chain reached it. The old net keeps the port's
+  # name, so it goes with its drivers, or the written netlist would drive the port twice
   set output [$block findBTerm scan_out\[$chain\]]
   set tied [$output getNet]
   $output disconnect
-  if {$tied ne "NULL"} {
+  while {$tied ne "NULL" && ![llength [$tied getBTerms]]} {
+    set driver ""
+    set loads 0
     foreach iterm [$tied getITerms] {
-      set inst [$iterm getInst]
-      if {[string match TIE* [[$inst getMaster] getName]] && [llength [$tied getITerms]] == 1} {
-        lappend removed [$inst getName]
-        odb::dbInst_destroy $inst
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
       }
     }
-    if {![llength [$tied getITerms]] && ![llength [$tied getBTerms]]} {
-      odb::dbNet_destroy $tied
+    if {$loads || $driver eq "" || ![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} break
+    set upstream "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set upstream [$iterm getNet]
+      }
     }
+    lappend removed [$driver getName]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $tied
+    set tied $upstream
   }
   $output connect $previous
   lappend lengths [llength $order]
 }
-puts "scan chains: $chains, lengths [join $lengths {, }], tie cells removed: [llength $removed]"
+puts "scan chains: $chains, lengths [join $lengths {, }], constant drivers removed: [llength $removed]"
 
 # drivers for the new port loads
 estimate_parasitics -placement
