@@ -25,7 +25,7 @@ export SYNTH_UNITS SYNTH_DELAY_PS TIE_HIGH TIE_LOW PASS_BUFFER
 export CORE_UTILIZATION DIE_ASPECT CORE_MARGIN MACRO_HALO PIN_CHANNEL EAST_BAND TAP_CELL TAP_DISTANCE
 export POWER_PIN_LAYER PLACE_DENSITY PLACE_TIMING_DRIVEN CLOCK_LATENCY_PS CLOCK_SKEW_PS SIGNAL_LAYERS CLOCK_LAYERS
 export SCAN_CHAINS SCAN_BAND CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
-export SETUP_MARGIN_PS HOLD_MARGIN_PS MAX_UTILIZATION ROUTE_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS PHYSICAL_CELLS
+export SETUP_MARGIN_PS HOLD_MARGIN_PS MAX_UTILIZATION SLEW_MARGIN_PCT ROUTE_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS PHYSICAL_CELLS
 
 .PHONY: all synth floorplan pdn global_place place cts scan repair groute route final views image ci-flow check-floorplan check-final ci signoff clean-flow FORCE
 all: place
@@ -93,14 +93,15 @@ $(OUT)/4_scan.odb: $(STAMPS)/scan
 
 $(STAMPS)/repair: $(OUT)/4_scan.odb FORCE
 	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/repair.tcl,\
-	  $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(MAX_UTILIZATION) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(DONT_USE))
+	  $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(MAX_UTILIZATION) $(SLEW_MARGIN_PCT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(DONT_USE))
 
 $(OUT)/4_repair.odb: $(STAMPS)/repair
 	$(OPENROAD) -log $(LOGS)/4_repair.log flow/scripts/repair.tcl
 
 $(STAMPS)/groute: $(OUT)/4_repair.odb FORCE
 	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/groute.tcl,\
-	  $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENT) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(MAX_UTILIZATION) $(DONT_USE))
+	  $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENT) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(MAX_UTILIZATION) \
+	  $(SLEW_MARGIN_PCT) $(DONT_USE))
 
 $(OUT)/5_groute.odb: $(STAMPS)/groute
 	$(OPENROAD) -log $(LOGS)/5_groute.log flow/scripts/groute.tcl

@@ -18,9 +18,14 @@ report_worst_slack -min -digits 1 >> $reports/4_repair_before.txt
 report_tns -digits 1 >> $reports/4_repair_before.txt
 
 # repair at both corners
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+
+# without a margin repair_design left about a hundred loads up to 17% over the slew limit, so it
+# runs again with one once the hold buffers are in
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
 detailed_placement
 check_placement -verbose
 global_connect
