@@ -342,8 +342,10 @@ module pucch_regs #(
   // sequence request, held in a register so that seqgen's ready does not reach the ingress stream.
   // Seqgen takes it at most two cycles after acceptance when idle, and the first pilot reads its
   // state no earlier than 20 cycles after. A request that waits for a busy seqgen belongs to an
-  // allocation whose data follows at least one other packet of 24 beats.
-  assign request_free = ~request_valid | request_ready;
+  // allocation whose data follows at least one other packet of 24 beats. The register counts as
+  // free only once it is empty, because seqgen's ready crosses the die into the input register's
+  // load enable otherwise.
+  assign request_free = ~request_valid;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
