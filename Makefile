@@ -27,7 +27,7 @@ export POWER_PIN_LAYER PLACE_DENSITY PLACE_TIMING_DRIVEN CLOCK_LATENCY_PS CLOCK_
 export SCAN_CHAINS SCAN_BAND CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 export SETUP_MARGIN_PS HOLD_MARGIN_PS MAX_UTILIZATION SLEW_MARGIN_PCT ROUTE_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS PHYSICAL_CELLS
 
-.PHONY: all synth floorplan pdn global_place place cts scan repair groute route final views image ci-flow check-floorplan check-final ci signoff clean-flow FORCE
+.PHONY: all synth floorplan pdn global_place place cts scan repair groute route final views image ci-flow check-floorplan check-final scan-shift xprop power own-cases ci signoff clean-flow FORCE
 all: place
 
 # stages
@@ -164,12 +164,32 @@ check-final: $(OUT)/6_final.odb
 	FLOORPLAN_DB=$(OUT)/2_floorplan.odb PLACED_DB=$< openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
 	  | tee $(REPORTS)/check_final.txt
 
+# own checks of what signoff does not measure
+OWN = build/own
+scan-shift: $(OUT)/6_final.odb
+	python3 scripts/scan_shift/scan_shift.py $(OUT)/6_final.v --build $(OWN)/scan/final | tee $(REPORTS)/scan_shift.txt
+
+xprop: $(OUT)/1_synth.v
+	python3 scripts/xprop/xprop.py $< --build $(OWN)/xprop/synth | tee $(REPORTS)/xprop.txt
+
+power: $(OUT)/6_final.odb
+	scripts/power/power.sh --netlist $(OUT)/6_final.v --spef $(OUT)/6_final.spef --out $(OWN)/power --threads $(THREADS) \
+	  | tee $(REPORTS)/power.txt
+
+# each own check against its failing inputs
+own-cases:
+	scripts/scan_shift/run_cases.sh
+	scripts/xprop/run_cases.sh
+	scripts/power/negative.sh
+
 # full sign-off
 # every check runs even when an earlier one fails, and the target fails if any of them did
 signoff: $(OUT)/views/$(TOP).lef
 	status=0; \
 	signoff run signoff/pucch_rx.toml -j $(THREADS) --record || status=1; \
-	$(MAKE) check-final || status=1; \
+	for check in check-final scan-shift xprop power own-cases; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
 	exit $$status
 
 clean-flow:
