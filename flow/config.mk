@@ -54,6 +54,7 @@ CLOCK_SKEW_PS = 30
 # scan
 SCAN_CHAINS   = 8
 SCAN_BAND     = 2.16
+SCAN_OUT_GATE = AND2x2_ASAP7_75t_L
 
 # clock tree and repair
 CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L

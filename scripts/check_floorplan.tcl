@@ -305,6 +305,21 @@ verdict [expr {[llength $scan_flops] && ![llength $plain_flops]}] scan_flops \
 
 # scan chains
 # a chain link may pass through repair buffers and inverters, and shares its net with functional loads
+proc from_scan_enable {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} {
+        return 1
+      }
+    }
+    set driver [driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
 proc chain_successor {net} {
   set pending [list $net]
   set seen {}
@@ -326,6 +341,13 @@ proc chain_successor {net} {
       }
       if {[regexp {^(BUF|INV)} $master] && [$iterm isInputSignal]} {
         lappend pending [[$inst findITerm Y] getNet]
+      }
+      # scan_out passes an AND gate that scan_en opens
+      if {[string match AND2* $master] && [$iterm isInputSignal]} {
+        set other [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]
+        if {[from_scan_enable [[$inst findITerm $other] getNet]]} {
+          lappend pending [[$inst findITerm Y] getNet]
+        }
       }
     }
   }

@@ -134,7 +134,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     odb::dbNet_destroy $tied
     set tied $upstream
   }
-  $output connect $previous
+
+  # scan_out stays low in functional mode, where the last flop of a chain may hold no reset value
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)] scan_out_gate_$chain]
+  lassign [[lindex $order end] getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+  set gated [odb::dbNet_create $block scan_out\[$chain\]]
+  [$gate findITerm Y] connect $gated
+  $output connect $gated
   lappend lengths [llength $order]
 }
 puts "scan chains: $chains, lengths [join $lengths {, }], constant drivers removed: [llength $removed]"

@@ -1,5 +1,6 @@
 import glob
 import gzip
+import hashlib
 import json
 import os
 import re
@@ -72,13 +73,15 @@ def scan_liberty(path, cells):
 
 
 def library(build):
-    # pin directions, functions and kinds of every cell, cached by the list of files
+    # pin directions, functions and kinds of every cell, cached by the list of files and this
+    # file's own content, since the kinds it derives may change
     files = liberty_files()
+    key = files + [hashlib.sha256(open(__file__, "rb").read()).hexdigest()]
     cache = os.path.join(build, "liberty_cells.json")
     if os.path.exists(cache):
         with open(cache) as handle:
             data = json.load(handle)
-        if data.get("files") == files:
+        if data.get("files") == key:
             return data["cells"]
     cells = {}
     for path in files:
@@ -98,11 +101,16 @@ def library(build):
                 cell["kind"] = "buffer"
             elif function in (f"!{inputs[0]}", f"{inputs[0]}'", f"!({inputs[0]})"):
                 cell["kind"] = "inverter"
+        elif len(inputs) == 2 and len(outputs) == 1:
+            function = (cell["pins"][outputs[0]]["function"] or "").replace(" ", "").strip("()")
+            if function in (f"{inputs[0]}*{inputs[1]}", f"{inputs[1]}*{inputs[0]}",
+                            f"{inputs[0]}&{inputs[1]}", f"{inputs[1]}&{inputs[0]}"):
+                cell["kind"] = "and"
         cell["inputs"] = inputs
         cell["outputs"] = outputs
     os.makedirs(build, exist_ok=True)
     with open(cache + ".new", "w") as handle:
-        json.dump({"files": files, "cells": cells}, handle)
+        json.dump({"files": key, "cells": cells}, handle)
     os.replace(cache + ".new", cache)
     return cells
 

@@ -28,6 +28,8 @@ expect broken_link     tests/cases/scan/broken_link.v     FAIL "chain 5 broken a
 expect unequal_lengths tests/cases/scan/unequal_lengths.v FAIL "chain lengths 2 to 4 differ by 100.0%"
 expect stuck_clock     tests/cases/scan/stuck_clock.v     FAIL "chain 4 does not return scan_in"
 expect double_driver   tests/cases/scan/double_driver.v   FAIL "more than one driver on 1 net (first scan_out[2])"
+expect gated_ends      tests/cases/scan/gated_ends.v      PASS ""
+expect wrong_gate      tests/cases/scan/wrong_gate.v      FAIL "chain 6 broken after flop_6_2"
 expect missing         tests/cases/scan/missing.v         FAIL "no netlist"
 if [ -f build/flow/1_synth.v ]; then
   expect unstitched    build/flow/1_synth.v               FAIL "the netlist has no scan flops"

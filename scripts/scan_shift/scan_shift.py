@@ -54,8 +54,10 @@ def indexed_bits(design, port):
     return sorted(bits, key=lambda bit: int(re.search(r"\[(\d+)\]$", bit).group(1)) if bit.endswith("]") else 0)
 
 
-def endpoints(design, library, loads, start, port_nets):
-    # scan inputs and chain ends reached from a net through buffers and inverters
+def endpoints(design, library, loads, drivers, start, port_nets):
+    # scan inputs and chain ends reached from a net through buffers and inverters, and through the
+    # AND gates that hold each scan_out low unless scan_en is high
+    scan_enable = design.find("scan_en")
     found = []
     pending = [(design.find(start), 0)]
     seen = set()
@@ -74,6 +76,13 @@ def endpoints(design, library, loads, start, port_nets):
                 output = single_bit(instance, library[instance.cell]["outputs"][0])
                 if output is not None:
                     pending.append((design.find(output), inversions + (kind == "inverter")))
+            elif kind == "and":
+                other = [single_bit(instance, name) for name in library[instance.cell]["inputs"] if name != pin]
+                output = single_bit(instance, library[instance.cell]["outputs"][0])
+                if other[0] is not None and output is not None:
+                    origin, inverted = source(design, library, drivers, other[0])
+                    if origin == scan_enable and inverted % 2 == 0:
+                        pending.append((design.find(output), inversions))
     return found
 
 
@@ -165,7 +174,7 @@ def trace(design, library):
         net = start
         status = None
         while status is None:
-            found = endpoints(design, library, loads, net, port_nets)
+            found = endpoints(design, library, loads, drivers, net, port_nets)
             if not found:
                 where = f"after {members[-1].name}" if members else "at scan_in"
                 status = f"broken {where}"

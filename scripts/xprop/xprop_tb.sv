@@ -91,6 +91,11 @@ module xprop_tb;
       checked_cycles++;
       note_unknown(0, $isunknown(s_axis_tready));
       note_unknown(1, $isunknown(m_axis_tvalid));
+    end
+
+    // tlast and tuser count only with tvalid, so they are held to known values once the
+    // synchronized reset has ended, as is scan_out
+    if (checking && edges_since_rise >= 2) begin
       note_unknown(2, $isunknown(m_axis_tlast));
       note_unknown(3, $isunknown(m_axis_tuser));
       note_unknown(4, $isunknown(scan_out));
