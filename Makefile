@@ -77,7 +77,7 @@ $(OUT)/4_place.odb: $(STAMPS)/place
 	$(OPENROAD) -log $(LOGS)/4_place.log flow/scripts/place.tcl
 
 $(STAMPS)/cts: $(OUT)/4_place.odb FORCE
-	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/cts.tcl,\
+	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/propagated.tcl flow/scripts/cts.tcl,\
 	  $(FAST_LIBS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
 	  $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(DONT_USE))
 
@@ -85,21 +85,21 @@ $(OUT)/4_cts.odb: $(STAMPS)/cts
 	$(OPENROAD) -log $(LOGS)/4_cts.log flow/scripts/cts.tcl
 
 $(STAMPS)/scan: $(OUT)/4_cts.odb FORCE
-	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/scan.tcl,\
+	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/propagated.tcl flow/scripts/scan.tcl,\
 	  $(SCAN_CHAINS) $(SCAN_BAND) $(SCAN_OUT_GATE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(DONT_USE))
 
 $(OUT)/4_scan.odb: $(STAMPS)/scan
 	$(OPENROAD) -log $(LOGS)/4_scan.log flow/scripts/scan.tcl
 
 $(STAMPS)/repair: $(OUT)/4_scan.odb FORCE
-	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/repair.tcl,\
+	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/propagated.tcl flow/scripts/stage_report.tcl flow/scripts/repair.tcl,\
 	  $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(MAX_UTILIZATION) $(SLEW_MARGIN_PCT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(DONT_USE))
 
 $(OUT)/4_repair.odb: $(STAMPS)/repair
 	$(OPENROAD) -log $(LOGS)/4_repair.log flow/scripts/repair.tcl
 
 $(STAMPS)/groute: $(OUT)/4_repair.odb FORCE
-	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/groute.tcl,\
+	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/propagated.tcl flow/scripts/stage_report.tcl flow/scripts/groute.tcl,\
 	  $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENT) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(MAX_UTILIZATION) \
 	  $(SLEW_MARGIN_PCT) $(DONT_USE))
 

@@ -69,11 +69,7 @@ foreach iterm $memory_pins {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
-# constraints with the tree built
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-source flow/scripts/parasitics.tcl
-unset_case_analysis [get_ports scan_en]
+source flow/scripts/propagated.tcl
 
 estimate_parasitics -placement
 sta::redirect_file_begin $reports/4_cts_clock.txt

@@ -1,9 +1,7 @@
 source flow/scripts/corners.tcl
 read_db $::env(OUT)/4_repair.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-source flow/scripts/parasitics.tcl
-unset_case_analysis [get_ports scan_en]
+source flow/scripts/propagated.tcl
+source flow/scripts/stage_report.tcl
 set reports $::env(REPORTS)
 set_dont_use $::env(DONT_USE)
 
@@ -36,14 +34,7 @@ global_connect
 
 # reports
 estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/5_groute_timing.txt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $reports/5_groute_timing.txt
-report_worst_slack -max -digits 1 > $reports/5_groute.txt
-report_worst_slack -min -digits 1 >> $reports/5_groute.txt
-report_tns -digits 1 >> $reports/5_groute.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/5_groute.txt
-report_design_area >> $reports/5_groute.txt
-puts [exec cat $reports/5_groute.txt]
+stage_report 5_groute
 
 write_db $::env(OUT)/5_groute.odb
 write_guides $::env(OUT)/5_groute.guide

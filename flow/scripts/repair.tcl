@@ -1,13 +1,7 @@
 source flow/scripts/corners.tcl
 read_db $::env(OUT)/4_scan.odb
-
-# constraints with the tree built
-# the SDC is read again so that port budgets follow the real arrival at the port registers, and the
-# flow frees scan_en so that shift paths get hold repair
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-source flow/scripts/parasitics.tcl
-unset_case_analysis [get_ports scan_en]
+source flow/scripts/propagated.tcl
+source flow/scripts/stage_report.tcl
 set reports $::env(REPORTS)
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
@@ -32,13 +26,6 @@ global_connect
 
 # reports
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/4_repair_timing.txt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $reports/4_repair_timing.txt
-report_worst_slack -max -digits 1 > $reports/4_repair.txt
-report_worst_slack -min -digits 1 >> $reports/4_repair.txt
-report_tns -digits 1 >> $reports/4_repair.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/4_repair.txt
-report_design_area >> $reports/4_repair.txt
-puts [exec cat $reports/4_repair.txt]
+stage_report 4_repair
 
 write_db $::env(OUT)/4_repair.odb

@@ -1,9 +1,6 @@
 source flow/scripts/corners.tcl
 read_db $::env(OUT)/4_cts.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-source flow/scripts/parasitics.tcl
-unset_case_analysis [get_ports scan_en]
+source flow/scripts/propagated.tcl
 set reports $::env(REPORTS)
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
