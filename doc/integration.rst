@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-pucch_rx is delivered as one hardened block with its routed database, netlist, LEF, Liberty views at the slow and fast corners, SPEF and SDC. The accelerator places four copies, one per cell group, and feeds each with four beam-space streams.
+pucch_rx is delivered as one hardened block with its routed database, netlist, LEF, Liberty views at the slow and fast corners, SPEF and SDC. ``make views`` writes them into build/flow/views: pucch_rx.lef, pucch_rx_slow.lib, pucch_rx_fast.lib, pucch_rx.sdc, 6_final.v, 6_final.spef and 6_final.gds. Each Liberty view is written in a session that loads only its own corner, with no driving cell on the inputs, so that the integrating level adds its own. The accelerator places four copies, one per cell group, and feeds each with four beam-space streams.
 
 Placement and pins
 ------------------
@@ -16,7 +16,7 @@ Clock and reset
 Test
 ----
 
-Scan uses eight chains on ``scan_in`` and ``scan_out`` with ``scan_en`` as the shift enable, at 10 ns. ``scan_en`` must be held low in functional mode. The reset synchronizer is outside the chains.
+Scan uses eight chains on ``scan_in`` and ``scan_out`` with ``scan_en`` as the shift enable, at 10 ns. ``scan_en`` must be held low in functional mode, where ``scan_out`` is held low. The reset synchronizer is outside the chains. Each chain holds 2,696 or 2,697 flops and inverts at every flop, so a chain of odd length returns its input inverted.
 
 Power
 -----

@@ -148,12 +148,35 @@ chest, chol, combine        PRB-hop counters in sched: taken and closed (chest),
 
 Records that are not decoded (``REJECTED``, ``NO_DESCRIPTOR``, ``OVERFLOW``) pass through combine and search without work, so that results keep data-packet order. ``SHORT`` and ``LONG`` allocations are decoded in full, and egress sends only their header.
 
+Floorplan
+---------
+
+The block is a rectangle of 1.4:1 whose core starts at 46% utilization. Synthesis with the scan flops swapped in gives 18,447 um² of standard cells, and the six macros take 7,535 um², so the core must hold 56,484 um². With a core margin of 2.16 um on every side, the die is 286.524 x 204.660 um (58,640 um²) and the core 282.204 x 200.340 um. This outline is fixed from RTL freeze on.
+
+=====================  =====================  ================  ===============================================
+Instance group         Macro                  Size (um)         Position
+=====================  =====================  ================  ===============================================
+RE banks 0 to 3        fakeram_256x128        16.72 x 84.00     North edge, from 10% of the core width eastwards
+Estimate memory        fakeram7_64x256        33.25 x 46.80     South edge, centred at 40% of the core width
+Covariance memory      fakeram7_128x64        16.72 x 21.60     South edge, centred at 25% of the core width
+=====================  =====================  ================  ===============================================
+
+Every macro has its pins on one edge. The banks stand in two pairs whose pin edges face each other across a 20 um channel, and the pairs stand back to back. The two south memories are mirrored so that their pins face the centre. A partial blockage keeps the cell density in each pin channel at 50%, and a halo of 2.16 um keeps rows and taps off every macro. The ingress and the rings sit west of the centre, the Cholesky engine and combining in the middle, and the search and egress in the east, where cells of the search are padded by one site to keep the densest part of the block routable.
+
+Ingress pins are on the west edge and egress pins on the east edge, on M4 and M6. Clock, reset and scan pins are on the south edge on M5 and M7, clear of the two south memories. Signals route on M2 to M7, and the clock on M4 to M7.
+
+The power grid has M1 and M2 rails on every row, M5 and M6 straps at a pitch of 10.8 um, and a mesh of 1.6 um straps at a pitch of 21.6 um on M8 and M9, where the block pins are. The vias between M5 and M8 and between M8 and M9 use explicit cut pitches, since the default arrays break the cut spacing rules. Each macro's M4 supply stripes are picked up by M5 straps at a pitch of 2.16 um.
+
 Clock, reset and test
 ---------------------
 
 clk is the only functional clock, and shift mode runs it at 10 ns. Each unit has its own clock gate (``pucch_icg``) at the root of its subtree, and the gate's enable comes from a register beside it, computed one cycle ahead from the unit's own state and the valid signals of its inputs. The synchronized reset is ORed into every enable, so gated registers see every reset edge. The input registers of each unit's handshake stay on the ungated clock. The test enable of every gate is scan_en.
 
-rst_n passes the two-stage synchronizer pucch_rst_sync, which is the only register with an asynchronous input and is not in a scan chain. Every other register resets synchronously, so every register has a scan equivalent. While the synchronized reset is asserted, one gate at each port holds s_axis_tready and m_axis_tvalid low.
+The tree is built from a BUFx16f root with BUFx12 buffers, in clusters of up to 20 sinks within 50 um, with the wires estimated on M5. The six macro clock pins are taken off the clock net before the tree is built, and each is connected afterwards to the register leaf whose driver stands nearest to its pin, so that the macros are clocked with their neighbouring flops and not on a tree of their own.
+
+rst_n passes the two-stage synchronizer pucch_rst_sync, which is the only register with an asynchronous input and is not in a scan chain. No other register has an asynchronous reset, so every other register has a scan equivalent. While the synchronized reset is asserted, one gate at each port holds s_axis_tready and m_axis_tvalid low.
+
+Scan uses eight chains of equal length, stitched after the clock tree. The flops of one clock leaf stay together in a chain, because a shift between flops of different branches sees their skew and the 5% derate on each branch. The leaves are ordered by location: the core is cut into eight vertical stripes with equal numbers of flops, and each chain climbs the west half of its stripe and comes back down the east half, so that it starts and ends near its pins on the south edge. Each chain leaves through an AND gate with scan_en, which holds scan_out low in functional mode. Every flop except the two of the synchronizer is a scan flop (SDFH, which has only an inverted output, so a chain inverts at each stage).
 
 A stage budget at the slow corner leaves about 718 ps of logic after routing: 941 ps less 28 ps of uncertainty, about 50 ps of OCV, about 115 ps for the scan flip-flop and 30 ps of skew. Synthesis should see no stage over about 620 ps. Every multiplier of 12 bits or more has two stages. The FHT has one butterfly stage a cycle, and the max trees one compare-select level a cycle, because two of either measured over 700 ps at the slow corner. The running-maximum loop holds a single compare-select between registers.
 

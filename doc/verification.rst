@@ -130,6 +130,31 @@ Running
 
 ``make cases`` runs the generator, and ``make sim`` (``tb/run.sh``) builds the bench with Verilator from ``rtl/*.sv``, ``tb/models/*.sv`` and ``tb/cells/*.sv`` and runs every case, or the cases named as arguments, with logs in ``build/tb/``. The build uses the options of sign-off (``--timing``, ``-O1``, unique initial values). In sign-off each plusargs entry above is one run, with ``+period_ns=0.941`` added.
 
+Checks outside the bench
+------------------------
+
+The following checks cover what sign-off does not measure. Each prints one verdict line, fails when it cannot run, and has failing inputs that ``make own-cases`` runs against it.
+
+=======================  ===========================  =================================================================  ===================================
+Check                    Command                      Rule                                                               Failing inputs
+=======================  ===========================  =================================================================  ===================================
+Floorplan targets        ``make check-floorplan``,    Starting utilization 46%, outline 1.4:1, macro positions and       A pin moved to the wrong edge
+                         ``make check-final``         orientation, keep-outs, pin edges and layers, supply pins on M9,
+                                                      routed layers up to M7, SLVT share at most 35%, eight scan chains
+                                                      within 5% of each other
+Scan shift               ``make scan-shift``          Eight chains traced from ``scan_in`` to ``scan_out`` through         tests/cases/scan
+                                                      buffers, inverters and the scan_en gate, then shifted in
+                                                      Verilator with ``scan_en`` high, each returning its input delayed
+                                                      by its length with the chain's inversion
+Four-state reset         ``make xprop``               Icarus on the synthesized netlist: ``s_axis_tready`` and            tests/cases/xprop
+                                                      ``m_axis_tvalid`` known and low from the second edge after
+                                                      ``rst_n`` falls, every control output known once the
+                                                      synchronized reset ends, one RESET status packet per reset
+Idle power               ``make power``               Standard-cell power at TT of the final netlist with extracted        tests/cases/power
+                                                      parasitics, over the idle and the sustained windows of
+                                                      ``test=workload``; idle at most 15% of full load
+=======================  ===========================  =================================================================  ===================================
+
 Not covered
 -----------
 
