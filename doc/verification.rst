@@ -89,7 +89,7 @@ Every run starts with ``rst_n`` low for at least eight cycles and sends a start 
      - R1
      - Result packets
    * - ``test=errors``
-     - Closed block (descriptor, data, write, start twice), a rejected descriptor between good ones, every field fault, a second hop that is ignored without hopping, the reserved tag, descriptors of one and three beats, a later beat with bit 63, several faults at once, configuration packets without bit 63 (one of them a descriptor, which must not be queued), reserved types, unknown addresses, writes and starts of two beats, an orphan packet, short packets of one and two symbols (from one beat long to 150 beats short), long packets (1 and 30 extra beats), later data beats with ``tuser`` high, and queue overflow, both with a full queue and with the count held while the queue drains.
+     - Closed block (descriptor, data, write, start twice), a rejected descriptor between good ones, every field fault, a second hop that is ignored without hopping, the reserved tag, descriptors of one and three beats, a later beat with bit 63, several faults at once, configuration packets without bit 63 (one of them a descriptor, which must not be queued), reserved types, unknown addresses, writes and starts of two beats, an orphan packet, short packets of one and two symbols (from one beat long to 150 beats short), long packets (1 and 30 extra beats), later data beats with ``tuser`` high, and queue overflow, both with a full queue and with the count held while the queue drains. At the end, egress runs at 5% while twenty one-PRB allocations with short, long and whole packets arrive, four more descriptors are queued, and egress is held for 3,000 cycles while their data wait for RE slots. This fills the RE slots and the result path, so 15 decoded results wait for their headers at once.
      - R5, S1, S3, S5
      - Pairing and errors, status priority
    * - ``test=registers``
@@ -168,4 +168,5 @@ Not covered
 - Timing (R8) and floorplan (R10) items, which are covered by flow runs.
 - A DMRS RE that waits in ingress across the end of a symbol. A full ring stops channel estimation at the first DMRS RE of a PRB, so ingress then waits at the next DMRS RE of the same PRB, and the symbol count cannot move on while a DMRS RE waits. Whether ingress keeps the symbol of a waiting DMRS RE is therefore not seen at the ports.
 - Saturation of covariance mantissas. For one symbol, R is a sum of outer products, so no part of an off-diagonal value exceeds the largest diagonal value, which is below 2^(13+e_R), and no rounded part exceeds 2^13. In the two-symbol merge, each stored first-symbol part is within 2^(e-1) of its exact value, where e is the first symbol's exponent, and the merged exponent is at least e. A rounded part of the merged sum is then at most 2^13 + 1 = 8193 in magnitude, so the ``sat_15`` limits of 16383 and -16384 are never reached.
+- The full flag of the egress final-status queue, which has 16 entries. A decoded allocation's status is queued at its last RE and leaves with its result header. In between, the allocation holds an RE slot (eight of them) or sits in combining (one draining, one output register), in the search (input register, two UCIs in the pipeline, result register) or in the egress result register. At most 15 statuses are therefore pending, the flag never clears, and a mutant that holds it high survives. The last stretch of ``test=errors`` keeps 15 statuses pending for most of its hold, and a status queue that loses an entry at that depth fails it.
 - The test enable of the clock gates. ``scan_en`` is held low in every run, so a test enable stuck high only opens a gate in cycles where its unit is idle. Where the gated registers are not read in those cycles, as in the product stage of channel estimation, this changes power alone. The power check measures it over the idle window of ``test=workload``.

@@ -470,6 +470,33 @@ def errors():
         case.data(desc)
     case.data(bad_first)
     case.allocation(queued[6])
+
+    # short, long and whole packets behind a held egress
+    # a slow egress lets acknowledgements leave ahead of results, so ingress fills every RE slot first. The
+    # last four descriptors are queued before the hold, because one that waits for acknowledgement space
+    # also stops the pairing of data.
+    def ragged(desc, index):
+        words = case.data_words(desc)
+        if index % 3 == 1:
+            return words[:len(words) - rng.randint(1, 20)]
+        if index % 3 == 2:
+            return words + [rng.getrandbits(64) for _ in range(rng.randint(1, 4))]
+        return words
+
+    case.drain()
+    case.ready(5)
+    for index in range(20):
+        desc = case.random_descriptor(1, 1, 0)
+        case.descriptor(desc)
+        case.packet(0, ragged(desc, index), gaps=False)
+    queued = [case.random_descriptor(1, 1, 0) for _ in range(4)]
+    for desc in queued:
+        case.descriptor(desc)
+    case.hold(3000)
+    case.cycles += 3000
+    for index, desc in enumerate(queued, 20):
+        case.packet(0, ragged(desc, index), gaps=False)
+    case.ready(100)
     case.write_files()
 
 
