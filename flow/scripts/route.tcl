@@ -7,9 +7,7 @@ if {![grt::have_routes]} {
 
 # detailed route
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-lassign [split $::env(SIGNAL_LAYERS) -] bottom top
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $reports/5_route_drc.rpt -verbose 1
+detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $reports/5_route_drc.rpt -verbose 1
 
 # the kit has no antenna rules, so this only confirms that nothing is found
 check_antennas -report_file $reports/5_route_antennas.txt
