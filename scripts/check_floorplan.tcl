@@ -235,10 +235,10 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   incr routed
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia]} {
-      dict incr layers [[$shape getTechLayer] getName]
-    }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    dict incr layers [[$decoder getLayer] getName]
   }
 }
 if {$routed} {
@@ -379,7 +379,7 @@ for {set index 0} {$index < 8} {incr index} {
   }
 }
 if {[llength $broken]} {
-  verdict 0 scan_chains "not yet stitched: [llength $broken] of 8 chains do not run from scan_in to scan_out ([join $broken {, }])"
+  verdict 0 scan_chains "[llength $broken] of 8 chains do not run from scan_in to scan_out ([join $broken {, }])"
 } else {
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest [tcl::mathfunc::max {*}$lengths]

@@ -1,0 +1,44 @@
+# writes a copy of a database with one fault that the floorplan check must report
+read_db $::env(DAMAGE_IN)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set fault $::env(DAMAGE)
+
+if {$fault eq "slvt"} {
+  # two cells in five move to their SLVT twin
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(\w+)_ASAP7_75t_[LR]$} $name -> base]} continue
+    if {[incr count] % 5 > 1} continue
+    set twin [$db findMaster ${base}_ASAP7_75t_SL]
+    if {$twin ne "NULL"} {
+      $inst swapMaster $twin
+    }
+  }
+} elseif {$fault eq "chain"} {
+  # the fifth flop of chain 3 loses its scan input
+  set net [[$block findBTerm scan_in\[3\]] getNet]
+  for {set step 0} {$step < 5} {incr step} {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set flop [$iterm getInst]
+      }
+    }
+    set net [[$flop findITerm QN] getNet]
+  }
+  [$flop findITerm SI] disconnect
+} elseif {$fault eq "layer"} {
+  # one signal net gets a wire on M8
+  set net [[$block findBTerm scan_in\[0\]] getNet]
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  $encoder newPath [[$db getTech] findLayer M8] ROUTED
+  $encoder addPoint 20000 20000
+  $encoder addPoint 40000 20000
+  $encoder end
+} else {
+  error "unknown fault $fault"
+}
+write_db $::env(DAMAGE_OUT)
