@@ -4,37 +4,39 @@ pucch_rx is a four-stream NR PUCCH format 2 receiver with interference-rejection
 
 ![placed block](runs/images/003-placement.png)
 
-The block is **not signed off**. It has been taken through placement and global routing. The placed design of run 003 missed the clock by 344 ps, and the RTL has since been re-pipelined at the causes (run 006), which has not yet been placed with timing-driven placement.
+The block is **not signed off**. The RTL is frozen (commit 5554947). The first full pass, run 009 from a clean clone of commit e6937e3, has placed, clocked, stitched, repaired and globally routed the frozen RTL with every setup and hold path met on routing estimates; its detailed routing, GDS and whole sign-off run have not finished, so the layout picture is still the placement of run 003.
 
 ## Targets and results
 
-Figures come from the runs named: runs 002 to 005 on commit 2ef6f05, run 006 and the bench on commit 9905e58. Timing is at SS, 0.63 V, 100 C with 5% OCV and an ideal clock of 300 ps insertion delay, since no clock tree is built yet.
+Figures come from the runs named. Timing is at SS, 0.63 V, 100 C with 5% OCV and 28 ps of setup uncertainty, on global-routing parasitics (run 009), and hold is at the slow and fast corners together.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock at SS, setup | 941 ps, WNS at least 0 | WNS -344 ps, TNS -56.7 ns after placement | runs/003 |
-| Longest stage in synthesis | about 620 ps (718 ps after routing) | 605.4 ps (was 833.8) | runs/006 |
-| Hold at FF | WNS at least 0 | not measured (no clock tree) | |
+| Clock at SS, setup | 941 ps, WNS at least 0 | WNS +4.0 ps, TNS 0 after global routing; -117.6 ps after placement with the ideal clock | runs/009, runs/008 |
+| Hold, SS and FF | WNS at least 0 | +9.2 ps after global routing (10 ps margin in repair) | runs/009 |
 | Sustained one-PRB traffic (bench_uci_cycles) | at most 32 cycles per UCI | 32.00 | bench run workload |
-| Ingress stall during 16-PRB hopping traffic | 0 cycles | 0 | bench run large |
-| Cells | about 50,000 planned, 150,000 logic cells allowed | 120,115 (112,729 logic) | runs/006 |
-| Outline | 1.4:1, 46% starting utilization | 278.6 x 199.0 um die, 46.0% | runs/003 |
-| Global-route overflow | 0 | 0 | runs/003 |
-| Signal layers | M1 to M7 | M1 to M7 | runs/003 |
-| SLVT share | at most 35% of cells | 7.7% in synthesis | runs/006 |
-| Scan | eight chains within 5% | not stitched | runs/004 |
+| Ingress stall during 16-PRB hopping traffic | 0 cycles | 0 | bench runs large and hopping |
+| Cells | about 50,000 planned, at most 150,000 by the locked size | 119,998 (112,627 logic) in synthesis | runs/008 |
+| Outline | 1.4:1, 46% starting utilization | die 286.524 x 204.660 um, 45.96% | runs/008 |
+| Global-route overflow | 0 | 0 | runs/009 |
+| Signal layers | M1 to M7 | M2 to M7 by setting | runs/009 |
+| SLVT share | at most 35% of cells | 7.3% in synthesis | runs/008 |
+| Scan | eight chains within 5% | 8 chains of 2,696 and 2,697 flops | runs/009 |
 | Static IR drop | 2% per rail | not measured | |
-| Idle power | at most 15% of full load at TT | not measured | |
+| Idle power | at most 15% of full load at TT | not measured on the final netlist | |
 
 ## Status
 
-Closed: the specification and interface, the bit-exact model, the full RTL at L = 1 with every unit of the plan, the top-level bench (ten runs, all passing, bit-exact against the model), mutants and coverage on the RTL, the constraints of both modes, and the flow through floorplan, power grid, placement and global routing. `signoff run --only lock,design,bench,mutants` passes, and `signoff run --early` passes sdc, constrained, exceptions and taps on the placed database.
+RTL freeze: the RTL is frozen at commit 5554947, whose files under rtl/ are the design. The outline that the 1.4:1 ratio and 46% starting utilization give for it is a die of 286.524 x 204.660 um (58,640 um²) with a core of 282.204 x 200.340 um (56,536 um²). A later RTL change needs a reason from a report, a review or a failing test.
 
-Open, with the misses in `signoff/pending`:
-- Setup at SS missed by 344 ps after placement (run 003), on control handshakes without a register and on Cholesky and search stages. Those were re-pipelined (run 006, longest stage now 605.4 ps in pucch_egress), and the placement has to be repeated to measure the result.
-- Scan stitching, clock tree, timing and hold repair, detailed routing, GDS, IR drop, power and the whole sign-off run have not been done.
-- The design is about 2.4 times the planned 50,000 cells, which the sizing record explains.
-- Three mutants survive: two that no port-level test can reach, and one that changes power only (doc/verification.rst).
+Closed: the specification and interface, the bit-exact model, the full RTL at L = 1, the top-level bench (ten runs, bit-exact against the model), mutants and coverage on the RTL (both in CI), the constraints of both modes, and the flow from synthesis through floorplan, power grid, placement, clock tree, scan stitching, repair at both corners and global routing. The own checks (floorplan and scan targets, scan shift, four-state reset, idle power) are written and seen to fail on their bad inputs.
+
+Open:
+- Detailed routing, fill, GDS, the timing views and the whole sign-off run of run 009.
+- The reset gate on m_axis_tvalid (design review S6) is the only setup path over the placement estimate (-117.6 ps, run 008). After the tree and repair it meets timing with 9.8 ps to spare on routing estimates. Fixing the synchronizer beside the pin before global placement is written but not yet measured.
+- The clock tree has about 120 ps of skew among the registers at SS and an insertion delay of 500 to 640 ps, against the plan's 30 ps and 300 ps. The tree builder balances gated and ungated branches with delay buffers, and hold repair added 6,925 buffers.
+- The design is about 2.4 times the planned 50,000 cells (runs/002).
+- Five drawn mutants survive, which the bars allow: the final-status full flag, which no port sequence can reach (at most 15 of 16 entries fill), the covariance mantissa saturation, which cannot occur, a clock-gate test enable that changes power only, the enable of the pilot symbol register, and the saturation of the channel estimate in the Cholesky loader, which no test reaches yet. The first three are worked out in doc/verification.rst.
 
 ## Layout
 
@@ -43,21 +45,24 @@ doc/            specification, interface, integration notes, design review, veri
 rtl/            SystemVerilog, one module per file
 tb/             top-level testbench, models of the SRAM macros and the kit clock gate for simulation
 model/          bit-exact reference model and the case generator
-tests/cases/    generated bench inputs and expected outputs
+tests/cases/    generated bench inputs, and small netlists and scripts that the own checks must fail on
 tests/unit/     unit benches
 flow/           constraints and the Yosys and OpenROAD scripts, one per stage
-scripts/        floorplan and scan target check
+scripts/        floorplan and scan target check, scan shift, four-state reset and power checks
 signoff/        sign-off configuration, locked limits and pending items
 runs/           run table and run records
 ```
 
 ## Use
 
-The project needs GNU make, Python 3, Yosys with read_slang, OpenROAD with OpenSTA, Verilator 5, KLayout, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the `signoff` command, which is the project's sign-off.
+The project needs GNU make, Python 3, Yosys with read_slang, OpenROAD with OpenSTA, Verilator 5, Icarus Verilog, KLayout with its Python module, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the `signoff` command, which is the project's sign-off.
 
 | Command | Does |
 |---|---|
-| `make ci` | The test command: sign-off of lock, design, bench and mutants, the flow through global placement with its checks, early sign-off on the placed database, and the floorplan check |
+| `make ci` | The test command: sign-off of lock, design, bench, mutants and coverage, the flow through global placement with its checks, early sign-off on the placed database, and the floorplan check |
+| `make views` | Every stage from synthesis to the routed database, GDS and the hand-off views in build/flow/views |
+| `make signoff` | `make views`, then the whole sign-off with `--record`, and the own checks (check-final, scan-shift, xprop, power, own-cases) |
 | `make cases` | Regenerates tests/cases from the model |
 | `make sim` | Builds the bench with Verilator and runs every case |
-| `make place`, `make groute` | Synthesis, floorplan, power grid, placement and global routing into build/flow |
+
+Stages: synth, floorplan, pdn, global_place, place, cts, scan, repair, groute, route, final, views. Each saves its database in build/flow and reruns only when the content of its inputs changes.
