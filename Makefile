@@ -27,7 +27,7 @@ export POWER_PIN_LAYER PLACE_DENSITY PLACE_TIMING_DRIVEN CLOCK_LATENCY_PS CLOCK_
 export SCAN_CHAINS SCAN_BAND SCAN_OUT_GATE CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 export SETUP_MARGIN_PS HOLD_MARGIN_PS MAX_UTILIZATION SLEW_MARGIN_PCT ROUTE_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS PHYSICAL_CELLS
 
-.PHONY: all synth floorplan pdn global_place place cts scan repair groute route final views image ci-flow check-floorplan check-final scan-shift xprop power own-cases ci signoff clean-flow FORCE
+.PHONY: all synth floorplan pdn global_place place cts scan repair groute route final views image final-image ci-flow check-floorplan check-final scan-shift xprop power own-cases ci signoff clean-flow FORCE
 all: place
 
 # stages
@@ -131,6 +131,10 @@ $(REPORTS)/4_place.png: $(OUT)/4_place.odb flow/scripts/image.py
 	IMAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" IMAGE_DEF=$(OUT)/4_place.def IMAGE_PNG=$@ \
 	  klayout -zz -r flow/scripts/image.py
 
+$(REPORTS)/6_final.png: $(OUT)/6_final.odb flow/scripts/image.py
+	IMAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" IMAGE_DEF=$(OUT)/6_final.def IMAGE_PNG=$@ \
+	  klayout -zz -r flow/scripts/image.py
+
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
 pdn: $(OUT)/3_pdn.odb
@@ -144,10 +148,11 @@ route: $(OUT)/5_route.odb
 final: $(OUT)/6_final.odb
 views: $(OUT)/views/$(TOP).lef
 image: $(REPORTS)/4_place.png
+final-image: $(REPORTS)/6_final.png
 
 # checks
 check-floorplan: $(OUT)/4_1_global_place.odb
-	FLOORPLAN_DB=$(OUT)/2_floorplan.odb PLACED_DB=$< openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	FLOORPLAN_DB=$(OUT)/2_floorplan.odb PLACED_DB=$< SCAN_STITCHED=0 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 ci-flow: $(OUT)/4_1_global_place.odb
 	for mode in func shift; do \
@@ -178,6 +183,7 @@ power: $(OUT)/6_final.odb
 
 # each own check against its failing inputs
 own-cases:
+	FLOORPLAN_DB=$(OUT)/2_floorplan.odb PLACED_DB=$(OUT)/6_final.odb tests/cases/floorplan/run.sh
 	scripts/scan_shift/run_cases.sh
 	scripts/xprop/run_cases.sh
 	scripts/power/negative.sh

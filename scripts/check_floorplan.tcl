@@ -378,7 +378,9 @@ for {set index 0} {$index < 8} {incr index} {
     lappend broken scan_in\[$index\]
   }
 }
-if {[llength $broken]} {
+if {[info exists ::env(SCAN_STITCHED)] && !$::env(SCAN_STITCHED)} {
+  puts "SKIP scan_chains: the chains are stitched after the clock tree, so make check-final judges them"
+} elseif {[llength $broken]} {
   verdict 0 scan_chains "[llength $broken] of 8 chains do not run from scan_in to scan_out ([join $broken {, }])"
 } else {
   set shortest [tcl::mathfunc::min {*}$lengths]
