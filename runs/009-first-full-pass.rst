@@ -32,4 +32,13 @@ The one setup miss after repair is the reset gate on m_axis_tvalid (-20.3 ps), w
 Detailed routing
 ----------------
 
-Detailed routing ran with 12 threads and used about 47 GB, the whole memory of the machine, while nothing else ran. Its result, the GDS and the sign-off run are not in this record yet.
+Detailed routing ran with 12 threads and took about 45 GB, the whole memory of the machine, so nothing else could run beside it. It did not converge within the session, and it was stopped during its second iteration:
+
+=========  =============  ===========  =============
+Iteration  Elapsed        Memory       Violations
+=========  =============  ===========  =============
+0          43 min 52 s    43 GB        35,001
+1          33 min at 60%  44 to 47 GB  18,320 at 60%
+=========  =============  ===========  =============
+
+At that rate each iteration takes about 50 minutes, so the routed database, the GDS, the timing views and the whole sign-off run are not part of this run. Global routing found no overflow and used 36% of M2, so the violations are local. The number of vias from M1 (392,000) and M2 (831,000) points at pin access on M1 and M2 in the dense cells. The picture of the database after global routing (runs/images/009-global-route.png) shows why: global placement packs the cells at its target density of 0.58 into about four fifths of the core, and leaves the north-west corner, the south-east corner and a band along the west edge empty. The next run spreads the cells over the whole core with a lower target density, and routes with fewer threads to bound the memory.

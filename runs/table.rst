@@ -1,17 +1,20 @@
 Runs
-====
+===  ====================================  ============  ======  ======  =======  ========  ======  ========
 
 Timing is at the SS corner with 5% OCV. Until the clock tree is built the clock is ideal, with 300 ps of insertion delay and 88 ps of setup uncertainty. After the tree it is propagated, with 28 ps of setup uncertainty. Area is the standard-cell area of the netlist, or of the database where the stage is later than placement.
 
-===  ====================================  ============  ======  ======  =======  ========  ===  ========
-Run  Record                                Stage         WNS ps  TNS ns  Hold ps  Overflow  DRC  Area um²
-===  ====================================  ============  ======  ======  =======  ========  ===  ========
-001  001-first-netlist.rst                 synthesis     -22.9   -0.19                           18,259
-002  002-sizing.rst                        synthesis                                             20,163
-003  003-first-placement.rst               global route  -346.4  -124.8  -3.3     0              15,658
+===  ====================================  ============  ======  ======  =======  ========  ======  ========
+Run  Record                                Stage         WNS ps  TNS ns  Hold ps  Overflow  DRC     Area um²
+===  ====================================  ============  ======  ======  =======  ========  ======  ========
+001  001-first-netlist.rst                 synthesis     -22.9   -0.19                              18,259
+002  002-sizing.rst                        synthesis                                                20,163
+003  003-first-placement.rst               global route  -346.4  -124.8  -3.3     0                 15,658
 004  004-floorplan-check.rst               checks
-005  005-port-timing.rst                   placement     +15.1                                   15,658
-006  006-registered-handshakes.rst         synthesis                                             16,768
-007  007-placement-after-repipelining.rst  placement     -65.3   -5.3    -1.4                    16,889
-008  008-placement-of-the-frozen-rtl.rst   placement     -117.6  -0.34   -6.7                    16,874
-===  ====================================  ============  ======  ======  =======  ========  ===  ========
+005  005-port-timing.rst                   placement     +15.1                                      15,658
+006  006-registered-handshakes.rst         synthesis                                                16,768
+007  007-placement-after-repipelining.rst  placement     -65.3   -5.3    -1.4                       16,889
+008  008-placement-of-the-frozen-rtl.rst   placement     -117.6  -0.34   -6.7                       16,874
+009  009-first-full-pass.rst               global route  +4.0    0.0     +9.2     0         35,001  19,562
+===  ====================================  ============  ======  ======  =======  ========  ======  ========
+
+Run 009 stopped in detailed routing: the DRC figure is the router's count after its first iteration, and the area is that of the database after global routing, without the macros.

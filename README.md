@@ -2,9 +2,9 @@
 
 pucch_rx is a four-stream NR PUCCH format 2 receiver with interference-rejection combining, hardened as one flat ASAP7 block at 941 ps (1.0625 GHz). It takes beam-space resource elements on a 64-bit AXI4-Stream input, estimates the channel and the residual interference covariance on the DMRS, solves per-PRB IRC weights with one shared Cholesky engine, combines the data resource elements, and decodes 3 to 11 UCI bits by a search over every codeword of the (32,K) Reed-Muller code. LLRs and acknowledgements leave on a 64-bit AXI4-Stream output. Six SRAM macros hold the received samples, the per-PRB estimates and weights, and the covariance sums.
 
-![placed block](runs/images/003-placement.png)
+![block after global routing](runs/images/009-global-route.png)
 
-The block is **not signed off**. The RTL is frozen (commit 5554947). The first full pass, run 009 from a clean clone of commit e6937e3, has placed, clocked, stitched, repaired and globally routed the frozen RTL with every setup and hold path met on routing estimates; its detailed routing, GDS and whole sign-off run have not finished, so the layout picture is still the placement of run 003.
+The block is **not signed off**. The RTL is frozen (commit 5554947). The first full pass, run 009 from a clean clone of commit e6937e3, placed, clocked, stitched, repaired and globally routed the frozen RTL with every setup and hold path met on routing estimates, and the picture above is its database after global routing. Its detailed routing did not converge within the session (35,001 violations after the first iteration, 45 GB of memory), so there is no routed database, GDS or whole sign-off run yet.
 
 ## Targets and results
 
@@ -32,7 +32,7 @@ RTL freeze: the RTL is frozen at commit 5554947, whose files under rtl/ are the 
 Closed: the specification and interface, the bit-exact model, the full RTL at L = 1, the top-level bench (ten runs, bit-exact against the model), mutants and coverage on the RTL (both in CI), the constraints of both modes, and the flow from synthesis through floorplan, power grid, placement, clock tree, scan stitching, repair at both corners and global routing. The own checks (floorplan and scan targets, scan shift, four-state reset, idle power) are written and seen to fail on their bad inputs.
 
 Open:
-- Detailed routing, fill, GDS, the timing views and the whole sign-off run of run 009.
+- Detailed routing: 35,001 violations after the first iteration and 18,320 at 60% of the second, about 50 minutes an iteration with 12 threads and the whole 47 GB of memory (run 009). Global placement packs the cells into four fifths of the core at its 0.58 target density, which the next run changes. Fill, GDS, the timing views, IR drop, power on the final netlist and the whole sign-off run follow from a routed database.
 - The reset gate on m_axis_tvalid (design review S6) is the only setup path over the placement estimate (-117.6 ps, run 008). After the tree and repair it meets timing with 9.8 ps to spare on routing estimates. Fixing the synchronizer beside the pin before global placement is written but not yet measured.
 - The clock tree has about 120 ps of skew among the registers at SS and an insertion delay of 500 to 640 ps, against the plan's 30 ps and 300 ps. The tree builder balances gated and ungated branches with delay buffers, and hold repair added 6,925 buffers.
 - The design is about 2.4 times the planned 50,000 cells (runs/002).
