@@ -6,6 +6,10 @@ cd "$(dirname "$0")/../.."
 build=${BUILD:-build/own/scan/cases}
 failed=0
 
+# the failing netlists are the stitched case with one fault each
+variants=$build/netlists
+python3 tests/cases/scan/variants.py tests/cases/scan/stitched.v "$variants" || exit 1
+
 expect() {
   local name=$1 netlist=$2 verdict=$3 reason=$4
   local log="$build/$name.log"
@@ -24,12 +28,12 @@ expect() {
 }
 
 expect stitched        tests/cases/scan/stitched.v        PASS ""
-expect broken_link     tests/cases/scan/broken_link.v     FAIL "chain 5 broken after flop_5_0"
-expect unequal_lengths tests/cases/scan/unequal_lengths.v FAIL "chain lengths 2 to 4 differ by 100.0%"
-expect stuck_clock     tests/cases/scan/stuck_clock.v     FAIL "chain 4 does not return scan_in"
-expect double_driver   tests/cases/scan/double_driver.v   FAIL "more than one driver on 1 net (first scan_out[2])"
-expect gated_ends      tests/cases/scan/gated_ends.v      PASS ""
-expect wrong_gate      tests/cases/scan/wrong_gate.v      FAIL "chain 6 broken after flop_6_2"
+expect broken_link     $variants/broken_link.v     FAIL "chain 5 broken after flop_5_0"
+expect unequal_lengths $variants/unequal_lengths.v FAIL "chain lengths 2 to 4 differ by 100.0%"
+expect stuck_clock     $variants/stuck_clock.v     FAIL "chain 4 does not return scan_in"
+expect double_driver   $variants/double_driver.v   FAIL "more than one driver on 1 net (first scan_out[2])"
+expect gated_ends      $variants/gated_ends.v      PASS ""
+expect wrong_gate      $variants/wrong_gate.v      FAIL "chain 6 broken after flop_6_2"
 expect missing         tests/cases/scan/missing.v         FAIL "no netlist"
 if [ -f build/flow/1_synth.v ]; then
   expect unstitched    build/flow/1_synth.v               FAIL "the netlist has no scan flops"
