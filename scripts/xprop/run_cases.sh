@@ -1,16 +1,21 @@
 #!/usr/bin/env bash
-# Runs the four-state reset check on the netlists of tests/cases/xprop and compares each verdict with the expected one.
+# runs the four-state reset check on the reset case and its faulty variants, and compares each verdict with the expected one
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 build=${BUILD:-build/own/xprop/cases}
 failed=0
 
+# the failing netlists are the reset case with one fault each
+netlists=$build/netlists
+python3 tests/cases/xprop/variants.py tests/cases/xprop/reset.v "$netlists" || exit 1
+cp tests/cases/xprop/reset.v "$netlists/reset.v"
+
 expect() {
   local name=$1 verdict=$2 reason=$3
   local log="$build/$name.log"
   mkdir -p "$build"
-  python3 scripts/xprop/xprop.py "tests/cases/xprop/$name.v" --build "$build/$name" > "$log" 2>&1
+  python3 scripts/xprop/xprop.py "$netlists/$name.v" --build "$build/$name" > "$log" 2>&1
   local code=$?
   local line wanted=0
   line=$(grep -E '^XPROP (PASS|FAIL)' "$log" | tail -1)
