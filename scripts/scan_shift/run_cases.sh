@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs the scan shift check on the netlists of tests/cases/scan and compares each verdict with the expected one.
+# runs the scan shift check on the stitched case and its faulty variants, and compares each verdict with the expected one
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
