@@ -15,6 +15,7 @@ Run  Record                                Stage         WNS ps  TNS ns  Hold ps
 007  007-placement-after-repipelining.rst  placement     -65.3   -5.3    -1.4                       16,889
 008  008-placement-of-the-frozen-rtl.rst   placement     -117.6  -0.34   -6.7                       16,874
 009  009-first-full-pass.rst               global route  +4.0    0.0     +9.2     0         35,001  19,562
+010  010-synchronizer-beside-the-port.rst  placement     -78.2   -0.67   -2.6
 ===  ====================================  ============  ======  ======  =======  ========  ======  ========
 
 Run 009 stopped in detailed routing: the DRC figure is the router's count after its first iteration, and the area is that of the database after global routing, without the macros.
