@@ -8,7 +8,7 @@ The block is **not signed off**. The RTL is frozen (commit 5554947). The first f
 
 ## Targets and results
 
-Figures come from the runs named. Timing is at SS, 0.63 V, 100 C with 5% OCV and 28 ps of setup uncertainty, on global-routing parasitics (run 009), and hold is at the slow and fast corners together.
+Figures come from the runs named, and the bench, mutant and coverage figures from the CI rehearsal of commit 2bc5b3f, whose RTL is the frozen one. Timing is at SS, 0.63 V, 100 C with 5% OCV and 28 ps of setup uncertainty, on global-routing parasitics (run 009), and hold is at the slow and fast corners together.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -35,6 +35,7 @@ Open:
 - Detailed routing: 35,001 violations after the first iteration and 18,320 at 60% of the second, about 50 minutes an iteration with 12 threads and the whole 47 GB of memory (run 009). Global placement packs the cells into four fifths of the core at its 0.58 target density, which the next run changes. Fill, GDS, the timing views, IR drop, power on the final netlist and the whole sign-off run follow from a routed database.
 - The reset gate on m_axis_tvalid (design review S6) is the only setup path over the placement estimate (-117.6 ps, run 008), which keeps the trial-netlist goal of a placed WNS within about 5% of the period open. After the tree and repair it meets timing with 9.8 ps to spare on routing estimates (run 009). Fixing the synchronizer beside the pin before global placement gave -78.2 ps and cost the reset paths of channel estimation 30 ps, so it was not adopted (run 010). The port gates need a driver of their own at the root of the reset tree.
 - The clock tree has about 120 ps of skew among the registers at SS and an insertion delay of 500 to 640 ps, against the plan's 30 ps and 300 ps. The tree builder balances gated and ungated branches with delay buffers, and hold repair added 6,925 buffers.
+- The own checks have run only on a trial database: scan shift passed on all eight chains and the four-state simulation passed on the stitched netlist of run 007's RTL, and the power check ran only on the synthesized netlist without parasitics. None has run on a final database.
 - The design is about 2.4 times the planned 50,000 cells (runs/002).
 - Five drawn mutants survive, which the bars allow: the final-status full flag, which no port sequence can reach (at most 15 of 16 entries fill), the covariance mantissa saturation, which cannot occur, a clock-gate test enable that changes power only, the enable of the pilot symbol register, and the saturation of the channel estimate in the Cholesky loader, which no test reaches yet. The first three are worked out in doc/verification.rst.
 
