@@ -13,6 +13,6 @@ chest.product_tag[1]         met             -30.5
 Total negative slack         -344.7          -668.7
 ===========================  ==============  ==============
 
-The gate now follows two tree buffers instead of four, but the second stage still drives the whole reset tree, so its clock-to-output is 107.5 ps and the gate is not at the root of the tree. The reset paths to channel estimation, at the far end from the east edge, lost about 30 ps. The attempt therefore did not close S6 at placement, and it was not adopted. In run 009, without it, repair after the tree brought the gate to +9.8 ps on routing estimates.
+The gate now follows two tree buffers instead of four, but the second stage still drives the whole reset tree, so its clock-to-output is 107.5 ps and the gate is not at the root of the tree. The reset paths to channel estimation, at the far end from the east edge, lost about 30 ps. After the tree the worst path became the reset into the enable of the clock gate of chest.sum_gate (-257.1 ps against -137.7 ps for the worst path of run 009 at that point), because the gate's clock pin is early and the reset now crosses the whole die to reach it; repair had brought it to -15.4 ps when the run was stopped. The attempt therefore did not close S6, and it was not adopted. In run 009, without it, repair after the tree brought the gate to +9.8 ps on routing estimates.
 
 The fix that remains is to give the port gates their own driver at the root of the reset tree, for example a buffer on the second stage's output that feeds only the gates of s_axis_tready and m_axis_tvalid and stands beside the egress pins, together with the synchronizer at the east end of the south edge.
