@@ -46,7 +46,9 @@ TAP_DISTANCE  = 25
 POWER_PIN_LAYER = M9
 
 # placement
-PLACE_DENSITY = 0.58
+# at 0.58 the cells filled about four fifths of the core and detailed routing did not converge (run 009);
+# at 0.44 they fill the whole core (run 011)
+PLACE_DENSITY = 0.44
 PLACE_TIMING_DRIVEN = 1
 CLOCK_LATENCY_PS = 300
 CLOCK_SKEW_PS = 30
@@ -69,8 +71,12 @@ SLEW_MARGIN_PCT = 10
 # routing
 SIGNAL_LAYERS = M2-M7
 CLOCK_LAYERS  = M4-M7
-ROUTE_ADJUSTMENT = 0.25
+# half of each layer's tracks are kept from global routing for pin access and detours in detailed routing
+ROUTE_ADJUSTMENT = 0.5
 ROUTE_ITERATIONS = 64
+# the ECO on extracted parasitics repairs to these margins
+ECO_SETUP_MARGIN_PS = 0
+ECO_HOLD_MARGIN_PS = 5
 
 # finishing
 FILL_CELLS    = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

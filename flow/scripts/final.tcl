@@ -1,5 +1,5 @@
 source flow/scripts/corners.tcl
-read_db $::env(OUT)/5_route.odb
+read_db $::env(OUT)/5_eco.odb
 set reports $::env(REPORTS)
 set out $::env(OUT)
 

@@ -148,4 +148,7 @@ puts $report [format "cells %.1f um2, macros %.1f um2, utilization %.2f%%" $cell
 close $report
 puts [exec cat $reports/2_floorplan.txt]
 
+# the port gates' own reset driver, after the core is sized from the synthesized cells
+source flow/scripts/port_reset.tcl
+
 write_db $::env(OUT)/2_floorplan.odb
