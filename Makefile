@@ -25,9 +25,9 @@ export SYNTH_UNITS SYNTH_DELAY_PS TIE_HIGH TIE_LOW PASS_BUFFER
 export CORE_UTILIZATION DIE_ASPECT CORE_MARGIN MACRO_HALO PIN_CHANNEL EAST_BAND TAP_CELL TAP_DISTANCE
 export POWER_PIN_LAYER PLACE_DENSITY PLACE_TIMING_DRIVEN CLOCK_LATENCY_PS CLOCK_SKEW_PS SIGNAL_LAYERS CLOCK_LAYERS
 export SCAN_CHAINS SCAN_BAND SCAN_OUT_GATE CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
-export SETUP_MARGIN_PS HOLD_MARGIN_PS MAX_UTILIZATION SLEW_MARGIN_PCT ROUTE_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS PHYSICAL_CELLS
+export SETUP_MARGIN_PS HOLD_MARGIN_PS MAX_UTILIZATION SLEW_MARGIN_PCT ROUTE_ADJUSTMENT ROUTE_ITERATIONS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS FILL_CELLS PHYSICAL_CELLS
 
-.PHONY: all synth floorplan pdn global_place place cts scan repair groute route final views image final-image ci-flow check-floorplan check-final scan-shift xprop power own-cases ci signoff clean-flow FORCE
+.PHONY: all synth floorplan pdn global_place place cts scan repair groute route eco final views image final-image ci-flow check-floorplan check-final scan-shift xprop power own-cases ci signoff clean-flow FORCE
 all: place
 
 # stages
@@ -48,7 +48,7 @@ $(OUT)/1_synth.v: $(STAMPS)/synth
 	cat $(REPORTS)/synth_cells.txt
 
 $(STAMPS)/floorplan: $(OUT)/1_synth.v FORCE
-	$(call inputs,$< $(SDC) flow/scripts/libraries.tcl flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/pins.tcl,\
+	$(call inputs,$< $(SDC) flow/scripts/libraries.tcl flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/port_reset.tcl flow/scripts/pins.tcl,\
 	  $(shell openroad -version) $(CORE_UTILIZATION) $(DIE_ASPECT) $(CORE_MARGIN) $(MACRO_HALO) $(PIN_CHANNEL) $(TAP_DISTANCE))
 
 $(OUT)/2_floorplan.odb: $(STAMPS)/floorplan
@@ -112,7 +112,15 @@ $(STAMPS)/route: $(OUT)/5_groute.odb FORCE
 $(OUT)/5_route.odb: $(STAMPS)/route
 	$(OPENROAD) -log $(LOGS)/5_route.log flow/scripts/route.tcl
 
-$(STAMPS)/final: $(OUT)/5_route.odb FORCE
+$(STAMPS)/eco: $(OUT)/5_route.odb FORCE
+	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/propagated.tcl flow/scripts/eco.tcl,\
+	  $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(MAX_UTILIZATION) $(SLEW_MARGIN_PCT) \
+	  $(ROUTE_ITERATIONS) $(DONT_USE))
+
+$(OUT)/5_eco.odb: $(STAMPS)/eco
+	$(OPENROAD) -log $(LOGS)/5_eco.log flow/scripts/eco.tcl
+
+$(STAMPS)/final: $(OUT)/5_eco.odb FORCE
 	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/final.tcl flow/scripts/stream.py,\
 	  $(FILL_CELLS) $(PHYSICAL_CELLS) $(CELL_GDS) $(KLAYOUT_TECH))
 
@@ -145,6 +153,7 @@ scan: $(OUT)/4_scan.odb
 repair: $(OUT)/4_repair.odb
 groute: $(OUT)/5_groute.odb
 route: $(OUT)/5_route.odb
+eco: $(OUT)/5_eco.odb
 final: $(OUT)/6_final.odb
 views: $(OUT)/views/$(TOP).lef
 image: $(REPORTS)/4_place.png
@@ -190,12 +199,15 @@ own-cases:
 
 # full sign-off
 # every check runs even when an earlier one fails, and the target fails if any of them did
+# the sign-off run goes on in the background while the own checks run, and its log is printed at the end
 signoff: $(OUT)/views/$(TOP).lef
 	status=0; \
-	signoff run signoff/pucch_rx.toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/pucch_rx.toml -j $(THREADS) --record > $(LOGS)/signoff.log 2>&1 & run=$$!; \
 	for check in check-final scan-shift xprop power own-cases; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
+	wait $$run || status=1; \
+	cat $(LOGS)/signoff.log; \
 	exit $$status
 
 clean-flow:

@@ -47,8 +47,9 @@ POWER_PIN_LAYER = M9
 
 # placement
 # at 0.58 the cells filled about four fifths of the core and detailed routing did not converge (run 009);
-# at 0.44 they fill the whole core (run 011)
-PLACE_DENSITY = 0.44
+# at 0.44 they fill the whole core, but hold repair on routing estimates ran for over half an hour, and
+# 0.50 reached global routing with setup and hold met (run 011)
+PLACE_DENSITY = 0.50
 PLACE_TIMING_DRIVEN = 1
 CLOCK_LATENCY_PS = 300
 CLOCK_SKEW_PS = 30
