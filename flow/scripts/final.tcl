@@ -13,6 +13,7 @@ write_def $out/6_final.def
 write_verilog -remove_cells $::env(PHYSICAL_CELLS) $out/6_final.v
 
 # extraction
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/6_final.spef
 
