@@ -78,6 +78,10 @@ ROUTE_ITERATIONS = 64
 # the ECO on extracted parasitics repairs to these margins
 ECO_SETUP_MARGIN_PS = 0
 ECO_HOLD_MARGIN_PS = 5
+# the repair stopped with RSZ-0074 in run 011: a fresh session on the routed database has no global
+# routes for repair_timing to estimate the changed nets from, so repair is off until eco_repair.tcl
+# routes globally first, and the extracted misses stand in the sign-off run
+ECO_REPAIR = 0
 
 # finishing
 FILL_CELLS    = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

@@ -35,7 +35,11 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format full_cloc
 
 set hold_margin [expr {$::env(ECO_HOLD_MARGIN_PS) * 1e-12}]
 set setup_margin [expr {$::env(ECO_SETUP_MARGIN_PS) * 1e-12}]
-if {$setup >= $setup_margin && $hold >= $hold_margin} {
+if {!$::env(ECO_REPAIR)} {
+  puts $report "repair is off (ECO_REPAIR = 0): the routed database passes through as it is"
+  close $report
+  file copy -force $out/5_route.odb $out/5_eco.odb
+} elseif {$setup >= $setup_margin && $hold >= $hold_margin} {
   puts $report "no repair needed"
   close $report
   file copy -force $out/5_route.odb $out/5_eco.odb
