@@ -84,8 +84,9 @@ ECO_HOLD_MARGIN_PS = 5
 ECO_REPAIR = 0
 
 # finishing
-FILL_CELLS    = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-PHYSICAL_CELLS = TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# each threshold flavour needs fill of its own (DPL-0050 with LVT fill alone, run 011)
+FILL_CELLS    = $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+PHYSICAL_CELLS = TAPCELL_ASAP7_75t_L $(FILL_CELLS)
 KLAYOUT_TECH  = $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS      = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
