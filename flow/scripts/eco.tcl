@@ -39,10 +39,12 @@ if {!$::env(ECO_REPAIR)} {
   puts $report "repair is off (ECO_REPAIR = 0): the routed database passes through as it is"
   close $report
   file copy -force $out/5_route.odb $out/5_eco.odb
+  file mtime $out/5_eco.odb [clock seconds]
 } elseif {$setup >= $setup_margin && $hold >= $hold_margin} {
   puts $report "no repair needed"
   close $report
   file copy -force $out/5_route.odb $out/5_eco.odb
+  file mtime $out/5_eco.odb [clock seconds]
 } else {
   puts $report "repair in eco_repair.tcl"
   close $report
