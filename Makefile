@@ -140,7 +140,7 @@ $(REPORTS)/4_place.png: $(OUT)/4_place.odb flow/scripts/image.py
 	  klayout -zz -r flow/scripts/image.py
 
 $(REPORTS)/6_final.png: $(OUT)/6_final.odb flow/scripts/image.py
-	IMAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" IMAGE_DEF=$(OUT)/6_final.def IMAGE_PNG=$@ \
+	IMAGE_SHOW="M2 M3 M4 M5 M6 M7" IMAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" IMAGE_DEF=$(OUT)/6_final.def IMAGE_PNG=$@ \
 	  klayout -zz -r flow/scripts/image.py
 
 synth: $(OUT)/1_synth.v

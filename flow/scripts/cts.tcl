@@ -27,24 +27,41 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
 
-# each memory takes the leaf net whose driver stands nearest its clock pin
+# each memory takes the leaf net whose driver stands nearest its clock pin, among the leaves of the
+# ungated tree: the memories sit on clk itself, and a leaf behind a unit's clock gate would clock them
+# only while that unit is enabled (run 011 hung all six on gated leaves, and the final netlist failed
+# every bench run in gate simulation)
 set leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
+set ungated [list $clock_net]
+set seen [dict create [$clock_net getName] 1]
+while {[llength $ungated]} {
+  set net [lindex $ungated 0]
+  set ungated [lrange $ungated 1 end]
   set driver ""
   set flops 0
   foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
     if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[string match SDFH* [$master getName]] || [string match DFF* [$master getName]]} {
+      set driver $inst
+    } elseif {[string match SDFH* $master] || [string match DFF* $master]} {
       incr flops
+    } elseif {[regexp {^(BUF|INV)} $master] && [$iterm isInputSignal]} {
+      # the tree's buffers lead on; clock gates and every other cell end the search
+      foreach output [$inst getITerms] {
+        set next [$output getNet]
+        if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $seen [$next getName]]} {
+          dict set seen [$next getName] 1
+          lappend ungated $next
+        }
+      }
     }
   }
   if {$driver ne "" && $flops && [string match BUF* [[$driver getMaster] getName]]} {
     lappend leaves [list $net $driver]
   }
 }
+puts "leaves of the ungated tree: [llength $leaves]"
 foreach iterm $memory_pins {
   set inst [$iterm getInst]
   set pin_box [$iterm getBBox]
