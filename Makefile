@@ -113,7 +113,7 @@ $(OUT)/5_route.odb: $(STAMPS)/route
 	$(OPENROAD) -log $(LOGS)/5_route.log flow/scripts/route.tcl
 
 $(STAMPS)/eco: $(OUT)/5_route.odb FORCE
-	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/propagated.tcl flow/scripts/eco.tcl flow/scripts/eco_repair.tcl,\
+	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/propagated.tcl flow/scripts/routed_session.tcl flow/scripts/eco.tcl flow/scripts/eco_repair.tcl,\
 	  $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ECO_REPAIR) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(MAX_UTILIZATION) $(SLEW_MARGIN_PCT) \
 	  $(ROUTE_ITERATIONS) $(DONT_USE))
 

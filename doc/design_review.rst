@@ -111,5 +111,5 @@ Second review
    * - S6
      - The egress output budget was counted from the clock pin, leaving no room for the clock insertion delay, and the reset gate on m_axis_tvalid adds the reset's wire.
      - Minor
-     - Port budgets count from the mean clock arrival at the block's registers, so the insertion delay is not part of the 518 ps, and the skew of the port registers against that mean is held by sign-off. The reset gate path is the tightest port path. On the frozen RTL it missed by 117.6 ps after placement and met with 9.8 ps after the tree and repair on routing estimates. Fixing the synchronizer beside the pin was not enough (-78.2 ps). Open: the port gates need a driver of their own at the root of the reset tree.
-     - Port paths after placement (runs/005, runs/008), after repair (runs/009), synchronizer placement (runs/010)
+     - Port budgets count from the mean clock arrival at the block's registers, so the insertion delay is not part of the 518 ps, and the skew of the port registers against that mean is held by sign-off. The reset gate path was the tightest port path: on the frozen RTL it missed by 117.6 ps after placement, and fixing the synchronizer beside the pin was not enough (-78.2 ps). Fixed in the flow: the synchronizer's second stage now drives one buffer for the gates of m_axis_tvalid and s_axis_tready and one for the rest of the reset net, so the gates sit at the root of the reset tree; after placement m_axis_tvalid meets with 1.9 to 23.4 ps and s_axis_tready with 51.2 to 142.3 ps over three placements.
+     - Port paths after placement (runs/005, runs/008), after repair (runs/009), synchronizer placement (runs/010), own reset driver (runs/011)

@@ -174,7 +174,7 @@ clk is the only functional clock, and shift mode runs it at 10 ns. Each unit has
 
 The tree is built from a BUFx16f root with BUFx12 buffers, in clusters of up to 20 sinks within 50 um, with the wires estimated on M5. The six macro clock pins are taken off the clock net before the tree is built, and each is connected afterwards to the register leaf whose driver stands nearest to its pin, so that the macros are clocked with their neighbouring flops and not on a tree of their own.
 
-rst_n passes the two-stage synchronizer pucch_rst_sync, which is the only register with an asynchronous input and is not in a scan chain. No other register has an asynchronous reset, so every other register has a scan equivalent. While the synchronized reset is asserted, one gate at each port holds s_axis_tready and m_axis_tvalid low.
+rst_n passes the two-stage synchronizer pucch_rst_sync, which is the only register with an asynchronous input and is not in a scan chain. No other register has an asynchronous reset, so every other register has a scan equivalent. While the synchronized reset is asserted, one gate at each port holds s_axis_tready and m_axis_tvalid low. The second stage of the synchronizer drives two buffers only: one for the reset inputs of those two port gates and one for the rest of the design, so the port gates sit at the root of the reset tree that repair builds, not at its leaves.
 
 Scan uses eight chains of equal length, stitched after the clock tree. The flops of one clock leaf stay together in a chain, because a shift between flops of different branches sees their skew and the 5% derate on each branch. The leaves are ordered by location: the core is cut into eight vertical stripes with equal numbers of flops, and each chain climbs the west half of its stripe and comes back down the east half, so that it starts and ends near its pins on the south edge. Each chain leaves through an AND gate with scan_en, which holds scan_out low in functional mode. Every flop except the two of the synchronizer is a scan flop (SDFH, which has only an inverted output, so a chain inverts at each stage).
 

@@ -155,6 +155,8 @@ Idle power               ``make power``               Standard-cell power at TT 
                                                       ``test=workload``; idle at most 15% of full load
 =======================  ===========================  =================================================================  ===================================
 
+On the final database of run 011 (``make signoff`` from a clean clone of commit c55defb): the floorplan targets passed 23 of 23, scan shift passed on all eight chains, and the four-state reset simulation passed on the synthesized netlist. The power check failed, since ``test=workload`` mismatches on that final netlist (the memories were clocked from gated leaves), so it reported no power. In ``make own-cases`` two failing inputs of the floorplan check did not fail as expected on the routed database: the chain damage exits without its expected line, and the layer damage script crashes OpenROAD on the routed database. Both are open.
+
 Not covered
 -----------
 

@@ -16,6 +16,7 @@ Run  Record                                Stage         WNS ps  TNS ns  Hold ps
 008  008-placement-of-the-frozen-rtl.rst   placement     -117.6  -0.34   -6.7                       16,874
 009  009-first-full-pass.rst               global route  +4.0    0.0     +9.2     0         35,001  19,562
 010  010-synchronizer-beside-the-port.rst  placement     -78.2   -0.67   -2.6
+011  011-spread-placement-and-routing.rst  final         -4.2    -0.005  -11.7    0         0       19,801
 ===  ====================================  ============  ======  ======  =======  ========  ======  ========
 
-Run 009 stopped in detailed routing: the DRC figure is the router's count after its first iteration, and the area is that of the database after global routing, without the macros.
+Run 009 stopped in detailed routing: the DRC figure is the router's count after its first iteration, and the area is that of the database after global routing, without the macros. Run 011 is variant B (density 0.50); its figures are on parasitics extracted from the routed wires, hold at the fast corner, the DRC figure is the router's count at the end of detailed routing, and the area is that of the routed database without the macros.

@@ -3,14 +3,7 @@
 # either corner, eco_repair.tcl repairs in a session of its own on the routed database and those
 # parasitics. Where nothing misses, the routed database passes through as it is: extraction drops the
 # router's patches, so a database that has been extracted is never written.
-source flow/scripts/corners.tcl
-read_db $::env(OUT)/5_route.odb
-source flow/scripts/propagated.tcl
-set reports $::env(REPORTS)
-set out $::env(OUT)
-set_dont_use $::env(DONT_USE)
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set block [ord::get_db_block]
+source flow/scripts/routed_session.tcl
 
 proc extracted {spef} {
   define_process_corner -ext_model_index 0 X

@@ -3,14 +3,7 @@
 # every added, resized or moved cell lose their wires, and global and detailed routing run again
 # incrementally. The database is written before any new extraction, which would drop the router's
 # patches; final.tcl extracts and reports the result.
-source flow/scripts/corners.tcl
-read_db $::env(OUT)/5_route.odb
-source flow/scripts/propagated.tcl
-set reports $::env(REPORTS)
-set out $::env(OUT)
-set_dont_use $::env(DONT_USE)
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set block [ord::get_db_block]
+source flow/scripts/routed_session.tcl
 read_spef -corner slow $out/5_eco_before.spef
 read_spef -corner fast $out/5_eco_before.spef
 
