@@ -86,7 +86,7 @@ $(OUT)/4_cts.odb: $(STAMPS)/cts
 
 $(STAMPS)/scan: $(OUT)/4_cts.odb FORCE
 	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/propagated.tcl flow/scripts/scan.tcl,\
-	  $(SCAN_CHAINS) $(SCAN_BAND) $(SCAN_OUT_GATE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(DONT_USE))
+	  $(SCAN_CHAINS) $(SCAN_BAND) $(SCAN_OUT_GATE) $(PASS_BUFFER) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(DONT_USE))
 
 $(OUT)/4_scan.odb: $(STAMPS)/scan
 	$(OPENROAD) -log $(LOGS)/4_scan.log flow/scripts/scan.tcl

@@ -64,10 +64,13 @@ CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 CTS_BUFFERS   = BUFx12_ASAP7_75t_L
 CTS_CLUSTER_SIZE = 20
 CTS_CLUSTER_DIAMETER = 50
-SETUP_MARGIN_PS = 5
-HOLD_MARGIN_PS = 10
+# run 011 lost 10 ps of setup and 22 ps of hold at FF from global routing to the extracted wires
+# (-4.2 and -11.7 ps against margins of 5 and 10), and routed wires took 24 loads of buffered nets in
+# pucch_chol 27 ps over the 320 ps slew limit with a 10% slew margin
+SETUP_MARGIN_PS = 15
+HOLD_MARGIN_PS = 20
 MAX_UTILIZATION = 70
-SLEW_MARGIN_PCT = 10
+SLEW_MARGIN_PCT = 25
 
 # routing
 SIGNAL_LAYERS = M2-M7

@@ -113,7 +113,7 @@ module pucch_regs #(
   logic        load_last;
 
   // packet in progress
-  logic [62:0] first_q;
+  logic [62:0] first_hold;
   logic        fault_q;
   logic        first_ok_q;
   logic        descriptor_q;
@@ -232,9 +232,19 @@ module pucch_regs #(
   end
 
   // the first beat is kept for the whole packet
+  // While the first beat sits in the input register, it is read from there; the copy follows it each cycle
+  // and keeps it once later beats arrive. Its load enable is the in_first flop, so the 63 copy flops do not
+  // wait on the handshake that decides in_load (placement report of run 011: -91.7 ps through in_load).
+  always_ff @(posedge clk) begin
+    if (in_first) begin
+      first_hold <= in_data[62:0];
+    end
+  end
+
+  assign first_word = in_first ? in_data[62:0] : first_hold;
+
   always_ff @(posedge clk) begin
     if (in_load && load_first) begin
-      first_q <= load_data[62:0];
       first_ok_q <= load_data[63];
       descriptor_q <= load_data[63] & (load_data[62:60] == TYPE_DESCRIPTOR);
       reserved_q <= (load_data[59:52] == NO_TAG);
@@ -242,14 +252,14 @@ module pucch_regs #(
   end
 
   // descriptor fields of the first beat
-  assign prb_last = first_q[51:48];
-  assign two_symbols = first_q[47];
-  assign hopping = first_q[46];
-  assign first_symbol = first_q[45:42];
-  assign slot = first_q[41:34];
-  assign start_crb = first_q[33:25];
-  assign second_crb = first_q[24:16];
-  assign k = first_q[15:12];
+  assign prb_last = first_word[51:48];
+  assign two_symbols = first_word[47];
+  assign hopping = first_word[46];
+  assign first_symbol = first_word[45:42];
+  assign slot = first_word[41:34];
+  assign start_crb = first_word[33:25];
+  assign second_crb = first_word[24:16];
+  assign k = first_word[15:12];
 
   // field check of a descriptor's first beat
   // The check is registered a cycle after the first beat, which is in time because only a packet with a
@@ -282,7 +292,6 @@ module pucch_regs #(
 
   // status of the packet at its last beat
   always_comb begin
-    first_word = first_q;
     first_ok = first_ok_q;
     kind = first_word[62:60];
     tag = first_word[59:52];

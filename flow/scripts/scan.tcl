@@ -139,11 +139,35 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $gate setPlacementStatus PLACED
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
-  set gated [odb::dbNet_create $block scan_out\[$chain\]]
+  # a buffer drives the port, so the gate sees one known load (run 011: no buffer at scan_out)
+  set gated [odb::dbNet_create $block scan_out_gated_$chain]
   [$gate findITerm Y] connect $gated
-  $output connect $gated
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(PASS_BUFFER) 0]] scan_out_buffer_$chain]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm [lindex $::env(PASS_BUFFER) 1]] connect $gated
+  set port [odb::dbNet_create $block scan_out\[$chain\]]
+  [$buffer findITerm [lindex $::env(PASS_BUFFER) 2]] connect $port
+  $output connect $port
   lappend lengths [llength $order]
 }
+
+# rst_n enters through a buffer of its own ahead of the synchronizer's first stage (run 011: no buffer at
+# rst_n). The port keeps its net, whose loads move to the buffer's output.
+set reset_port [[$block findBTerm rst_n] getNet]
+set reset_loads [$reset_port getITerms]
+set reset_buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(PASS_BUFFER) 0]] reset_sync.input_buffer]
+lassign [[[lindex $reset_loads 0] getInst] getLocation] x y
+$reset_buffer setLocation $x $y
+$reset_buffer setPlacementStatus PLACED
+set reset_buffered [odb::dbNet_create $block reset_sync.rst_n_buffered]
+foreach iterm $reset_loads {
+  $iterm disconnect
+  $iterm connect $reset_buffered
+}
+[$reset_buffer findITerm [lindex $::env(PASS_BUFFER) 1]] connect $reset_port
+[$reset_buffer findITerm [lindex $::env(PASS_BUFFER) 2]] connect $reset_buffered
+puts "rst_n: [llength $reset_loads] loads behind reset_sync.input_buffer"
 puts "scan chains: $chains, lengths [join $lengths {, }], constant drivers removed: [llength $removed]"
 
 # drivers for the new port loads

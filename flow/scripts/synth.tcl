@@ -32,6 +32,14 @@ foreach unit $::env(SYNTH_UNITS) {
   setattr -mod -set keep_hierarchy 1 "$unit\$*"
 }
 
+# memories become registers before generic synthesis, and are not widened first, so that each flop keeps
+# the name of its RTL register (a widened memory such as fht.fourth left 793 netlist and 984 RTL registers
+# without a partner in the sign-off run of run 011)
+yosys proc
+opt_clean
+memory -nowiden -nomap
+memory_map
+
 # generic synthesis
 # booth multipliers and parallel-prefix carries: the default ripple carry gave 923 ps for a 40-bit add at SS
 synth -top $top -flatten -noabc -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v

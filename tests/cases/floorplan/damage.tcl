@@ -18,19 +18,44 @@ if {$fault eq "slvt"} {
   }
 } elseif {$fault eq "chain"} {
   # the fifth flop of chain 3 loses its scan input
-  set net [[$block findBTerm scan_in\[3\]] getNet]
-  for {set step 0} {$step < 5} {incr step} {
+  # the chain is followed through buffers, which repair puts on the port and between flops
+  proc next_flop {net} {
     foreach iterm [$net getITerms] {
       if {[[$iterm getMTerm] getName] eq "SI"} {
-        set flop [$iterm getInst]
+        return [$iterm getInst]
       }
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal]} {
+            set flop [next_flop [$output getNet]]
+            if {$flop ne ""} {
+              return $flop
+            }
+          }
+        }
+      }
+    }
+    return ""
+  }
+  set net [[$block findBTerm scan_in\[3\]] getNet]
+  for {set step 0} {$step < 5} {incr step} {
+    set flop [next_flop $net]
+    if {$flop eq ""} {
+      error "chain 3 ends after $step flops"
     }
     set net [[$flop findITerm QN] getNet]
   }
   [$flop findITerm SI] disconnect
 } elseif {$fault eq "layer"} {
   # one signal net gets a wire on M8
+  # a routed net loses its wire first: a second wire on one net crashes OpenROAD
   set net [[$block findBTerm scan_in\[0\]] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
   set wire [odb::dbWire_create $net]
   set encoder [odb::dbWireEncoder]
   $encoder begin $wire
