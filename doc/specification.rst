@@ -165,7 +165,7 @@ Every macro has its pins on one edge. The banks stand in two pairs whose pin edg
 
 Ingress pins are on the west edge and egress pins on the east edge, on M4 and M6. Clock, reset and scan pins are on the south edge on M5 and M7, clear of the two south memories. Signals route on M2 to M7, and the clock on M4 to M7.
 
-The power grid has M1 and M2 rails on every row, M5 and M6 straps at a pitch of 10.8 um, and a mesh of 1.6 um straps at a pitch of 21.6 um on M8 and M9, where the block pins are. The vias between M5 and M8 and between M8 and M9 use explicit cut pitches, since the default arrays break the cut spacing rules. Each macro's M4 supply stripes are picked up by M5 straps at a pitch of 2.16 um.
+The power grid has M1 and M2 rails on every row, M5 and M6 straps at a pitch of 10.8 um, M7 straps of 0.544 um at a pitch of 21.6 um, and a mesh of 1.6 um straps at a pitch of 21.6 um on M8 and M9, where the block pins are. Current climbs from M6 to M8 through the M7 straps, since via stacks from M5 straight to M8 leave M6 pads taller than the 0.64 um that M6 allows and M7 pads too small to enclose their cuts. The vias from M6 to M7, M7 to M8 and M8 to M9 use explicit cut pitches, since the default arrays break the cut spacing rules. Each macro's M4 supply stripes are picked up by M5 straps at a pitch of 2.16 um.
 
 Clock, reset and test
 ---------------------
@@ -174,7 +174,7 @@ clk is the only functional clock, and shift mode runs it at 10 ns. Each unit has
 
 The tree is built from a BUFx16f root with BUFx12 buffers, in clusters of up to 20 sinks within 50 um, with the wires estimated on M5. The six macro clock pins are taken off the clock net before the tree is built, and each is connected afterwards to the register leaf whose driver stands nearest to its pin, so that the macros are clocked with their neighbouring flops and not on a tree of their own.
 
-rst_n passes the two-stage synchronizer pucch_rst_sync, which is the only register with an asynchronous input and is not in a scan chain. No other register has an asynchronous reset, so every other register has a scan equivalent. While the synchronized reset is asserted, one gate at each port holds s_axis_tready and m_axis_tvalid low. The second stage of the synchronizer drives two buffers only: one for the reset inputs of those two port gates and one for the rest of the design, so the port gates sit at the root of the reset tree that repair builds, not at its leaves.
+rst_n passes the two-stage synchronizer pucch_rst_sync, which is the only register with an asynchronous input and is not in a scan chain. No other register has an asynchronous reset, so every other register has a scan equivalent. While the synchronized reset is asserted, one gate at each port holds s_axis_tready and m_axis_tvalid low. The second stage of the synchronizer drives two buffers only: one for the reset inputs of those two port gates and one for the rest of the design, so the port gates sit at the root of the reset tree that repair builds, not at its leaves. rst_n itself enters through a buffer ahead of the first stage, and each scan_out port is driven by a buffer behind the AND gate that holds it low outside shift, so that every port that switches has a buffer.
 
 Scan uses eight chains of equal length, stitched after the clock tree. The flops of one clock leaf stay together in a chain, because a shift between flops of different branches sees their skew and the 5% derate on each branch. The leaves are ordered by location: the core is cut into eight vertical stripes with equal numbers of flops, and each chain climbs the west half of its stripe and comes back down the east half, so that it starts and ends near its pins on the south edge. Each chain leaves through an AND gate with scan_en, which holds scan_out low in functional mode. Every flop except the two of the synchronizer is a scan flop (SDFH, which has only an inverted output, so a chain inverts at each stage).
 
