@@ -283,8 +283,13 @@ proc from_reset {net block depth} {
   if {$inst eq ""} {
     return 0
   }
+  # buffers and inverters, which repair puts between the synchronizer's stages, do not count as a level
+  set step 1
+  if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    set step 0
+  }
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [from_reset [$iterm getNet] $block [expr {$depth + 1}]]} {
+    if {[$iterm isInputSignal] && [from_reset [$iterm getNet] $block [expr {$depth + $step}]]} {
       return 1
     }
   }

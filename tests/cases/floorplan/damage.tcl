@@ -63,6 +63,21 @@ if {$fault eq "slvt"} {
   $encoder addPoint 20000 20000
   $encoder addPoint 40000 20000
   $encoder end
+} elseif {$fault eq "plain"} {
+  # a plain flop with no scan input joins the design beside the synchronizer, fed from a scan flop
+  set source ""
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      set source $inst
+      break
+    }
+  }
+  set flop [odb::dbInst_create $block [$db findMaster DFFHQNx1_ASAP7_75t_L] damage_plain_flop]
+  lassign [$source getLocation] x y
+  $flop setLocation $x $y
+  $flop setPlacementStatus PLACED
+  [$flop findITerm D] connect [[$source findITerm QN] getNet]
+  [$flop findITerm CLK] connect [[$source findITerm CLK] getNet]
 } else {
   error "unknown fault $fault"
 }

@@ -35,6 +35,7 @@ expect() {
 expect slvt slvt_share
 expect chain scan_chains
 expect layer routing_layers
+expect plain scan_flops
 if [ $failed -ne 0 ]; then
   echo "floorplan cases: $failed wrong"
   exit 1
