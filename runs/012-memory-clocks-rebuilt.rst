@@ -103,7 +103,7 @@ Run by ``make signoff`` beside the sign-off run (make's log in the clone):
 Whole sign-off run
 ------------------
 
-``signoff run signoff/pucch_rx.toml -j 12 --record`` started at 21:29 on the views stage's outputs. runs/012-signoff.txt holds the lines of the checks that had finished when this record was written, about 86 minutes into the run, with ir, routing, macros, goals, levels, faults and record still to report, so the run's verdict and its runs/signoff.csv are not part of this record. Against run 011:
+``signoff run signoff/pucch_rx.toml -j 12 --record`` started at 21:29 on the views stage's outputs. runs/012-signoff.txt holds the lines of the checks that had finished when this record was written, about 100 minutes into the run, with routing, macros, goals, levels, faults and record still to report, so the run's verdict and its runs/signoff.csv are not part of this record. Against run 011:
 
 - gatesim passes all 20 items on the synthesized and final netlists, and equiv passes, now that the memories hang on ungated leaves. Their only failures are the pending rows of run 011, which no longer fail.
 - drc passes the deck on 122 windows: the M7 straps cleared M6.W.2 and V7.M7.EN.1. lvs passes its 7 items.
@@ -114,3 +114,4 @@ Whole sign-off run
 - design, size, structure, bench, coverage, mutants (the same five survivors), crossings, grid, parasitics and corners pass; lock passes, since the clone sees the lock folder.
 - clocks: 18 of 21,588 clock pins exceed the 60 ps clock slew limit at TT, up to 129.3 ps at regs.next_valid/CLK (clknet_leaf_14_clk_regs), in both modes; the other eight items pass. Not yet analysed.
 - sdc, constrained, exceptions and placement pass.
+- ir: static drop 3.11% on VDD (21.8 mV at sched.covariance.macro) and 2.66% on VSS (18.6 mV at clkbuf_leaf_14_clk_regs), against 2%, with each rail fed over its 13 pin shapes on M9.
