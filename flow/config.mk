@@ -79,13 +79,10 @@ CLOCK_LAYERS  = M4-M7
 # half of each layer's tracks are kept from global routing for pin access and detours in detailed routing
 ROUTE_ADJUSTMENT = 0.5
 ROUTE_ITERATIONS = 64
-# the ECO on extracted parasitics repairs to these margins
-ECO_SETUP_MARGIN_PS = 0
+# the ECO on extracted parasitics repairs hold to this margin
+# routed wires took about 30 ps of hold from paths that global routing left at +9.8 ps (run 012)
 ECO_HOLD_MARGIN_PS = 5
-# the repair stopped with RSZ-0074 in run 011: a fresh session on the routed database has no global
-# routes for repair_timing to estimate the changed nets from, so repair is off until eco_repair.tcl
-# routes globally first, and the extracted misses stand in the sign-off run
-ECO_REPAIR = 0
+ECO_REPAIR = 1
 
 # finishing
 # each threshold flavour needs fill of its own (DPL-0050 with LVT fill alone, run 011)

@@ -27,10 +27,11 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
 
-# each memory takes the leaf net whose driver stands nearest its clock pin, among the leaves of the
-# ungated tree: the memories sit on clk itself, and a leaf behind a unit's clock gate would clock them
-# only while that unit is enabled (run 011 hung all six on gated leaves, and the final netlist failed
-# every bench run in gate simulation)
+# each memory gets a buffer of its own beside the leaf buffer that stands nearest its clock pin, fed
+# from the same net. Run 012 hung each memory's 25 fF pin on that leaf net itself, and 18 flops on those
+# leaves saw a clock slew of up to 129 ps at TT. Only the ungated tree is searched, because a leaf
+# behind a unit's clock gate would clock a memory only while that unit is enabled (run 011 hung all six
+# on gated leaves, and the final netlist failed every bench run in gate simulation).
 set leaves {}
 set ungated [list $clock_net]
 set seen [dict create [$clock_net getName] 1]
@@ -46,7 +47,7 @@ while {[llength $ungated]} {
       set driver $inst
     } elseif {[string match SDFH* $master] || [string match DFF* $master]} {
       incr flops
-    } elseif {[regexp {^(BUF|INV)} $master] && [$iterm isInputSignal]} {
+    } elseif {[string match BUF* $master] && [$iterm isInputSignal]} {
       # the tree's buffers lead on; clock gates and every other cell end the search
       foreach output [$inst getITerms] {
         set next [$output getNet]
@@ -62,6 +63,9 @@ while {[llength $ungated]} {
   }
 }
 puts "leaves of the ungated tree: [llength $leaves]"
+
+set buffer_master [[ord::get_db] findMaster $::env(CTS_BUFFERS)]
+set index 0
 foreach iterm $memory_pins {
   set inst [$iterm getInst]
   set pin_box [$iterm getBBox]
@@ -74,15 +78,29 @@ foreach iterm $memory_pins {
     lassign [$driver getLocation] driver_x driver_y
     set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $driver
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "no register leaf net found for [$inst getName]"
+    error "no register leaf found for [$inst getName]"
   }
-  $iterm connect $best
-  puts [format "memory %s clocked from %s, %.1f um from its driver" [$inst getName] [$best getName] \
+  set parent [[$best findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_$index]
+  set memory_net [odb::dbNet_create $block clknet_memory_$index]
+  $memory_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $memory_net
+  $iterm connect $memory_net
+  # placed beside the leaf buffer, so that the net ahead of it gains no wire and the memory is clocked
+  # at that leaf's latency, and legalized below
+  lassign [$best getLocation] buffer_x buffer_y
+  $buffer setLocation $buffer_x $buffer_y
+  $buffer setPlacementStatus PLACED
+  incr index
+  puts [format "memory %s clocked by %s from %s, beside the leaf buffer %s (%.1f um from the pin)" \
+    [$inst getName] [$buffer getName] [$parent getName] [$best getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 

@@ -1,8 +1,8 @@
 # ECO on the routed database
-# Timing is read on parasitics extracted from the routed wires. Where setup or hold misses its margin at
-# either corner, eco_repair.tcl repairs in a session of its own on the routed database and those
-# parasitics. Where nothing misses, the routed database passes through as it is: extraction drops the
-# router's patches, so a database that has been extracted is never written.
+# Timing is read on parasitics extracted from the routed wires. Where hold misses its margin at either
+# corner, eco_repair.tcl repairs in a session of its own on the routed database and those parasitics.
+# Where nothing misses, the routed database passes through as it is: extraction drops the router's
+# patches, so a database that has been extracted is never written.
 source flow/scripts/routed_session.tcl
 
 proc extracted {spef} {
@@ -27,13 +27,12 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format full_cloc
   >> $reports/5_eco_before_timing.txt
 
 set hold_margin [expr {$::env(ECO_HOLD_MARGIN_PS) * 1e-12}]
-set setup_margin [expr {$::env(ECO_SETUP_MARGIN_PS) * 1e-12}]
 if {!$::env(ECO_REPAIR)} {
   puts $report "repair is off (ECO_REPAIR = 0): the routed database passes through as it is"
   close $report
   file copy -force $out/5_route.odb $out/5_eco.odb
   file mtime $out/5_eco.odb [clock seconds]
-} elseif {$setup >= $setup_margin && $hold >= $hold_margin} {
+} elseif {$hold >= $hold_margin} {
   puts $report "no repair needed"
   close $report
   file copy -force $out/5_route.odb $out/5_eco.odb

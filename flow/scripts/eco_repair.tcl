@@ -16,15 +16,14 @@ proc snapshot {block} {
   return $cells
 }
 
-set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 set before [snapshot $block]
 global_route -start_incremental
+# hold only: setup repair after the hold buffers stopped with RSZ-0074 in run 011, on a net whose
+# global route reached 1 of its 43 pins, while hold repair itself ran through (99 buffers). Hold repair
+# keeps setup slack as it inserts, and a setup miss that the routed wires leave stays in the reports.
 if {$hold < $::env(ECO_HOLD_MARGIN_PS) * 1e-12} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
-}
-if {$setup < $::env(ECO_SETUP_MARGIN_PS) * 1e-12} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
 }
 detailed_placement
 check_placement -verbose
