@@ -1,5 +1,5 @@
 Runs
-===  ====================================  ============  ======  ======  =======  ========  ======  ========
+====
 
 Timing is at the SS corner with 5% OCV. Until the clock tree is built the clock is ideal, with 300 ps of insertion delay and 88 ps of setup uncertainty. After the tree it is propagated, with 28 ps of setup uncertainty. Area is the standard-cell area of the netlist, or of the database where the stage is later than placement.
 
@@ -17,7 +17,9 @@ Run  Record                                Stage         WNS ps  TNS ns  Hold ps
 009  009-first-full-pass.rst               global route  +4.0    0.0     +9.2     0         35,001  19,562
 010  010-synchronizer-beside-the-port.rst  placement     -78.2   -0.67   -2.6
 011  011-spread-placement-and-routing.rst  final         -4.2    -0.005  -11.7    0         0       19,801
-012  012-memory-clocks-rebuilt.rst       final         +14.5   0.0     -20.9    0         0       20,181
+012  012-memory-clocks-rebuilt.rst         final         +14.5   0.0     -20.9    0         0       20,181
+014  014-control-copies-placement.rst      placement     -166.4  -11.55  +5.8                       16,912
+015  015-rtl-register-names.rst            synthesis                                                16,849
 ===  ====================================  ============  ======  ======  =======  ========  ======  ========
 
 Run 009 stopped in detailed routing: the DRC figure is the router's count after its first iteration, and the area is that of the database after global routing, without the macros. Run 011 is variant B (density 0.50). The figures of runs 011 and 012 are on parasitics extracted from the routed wires, hold at the fast corner, the DRC figure is the router's count at the end of detailed routing, and the area is that of the routed database without the macros.
