@@ -4,7 +4,7 @@ pucch_rx is a four-stream NR PUCCH format 2 receiver with interference-rejection
 
 ![routed block, signal layers M2 to M7](runs/images/012-routed.png)
 
-The block is **not signed off**. Run 012 rebuilt every stage from synthesis in a clean clone with `make signoff THREADS=12` (commit 21fa299, and dbd6c4d from the repair stage on): a routed database with no router violations, fill, GDS and timing views, and the whole sign-off run on it. The picture shows the routed signal layers of that database. When this README was written the sign-off run had judged 28 checks (three of them N/A) and was still running, with routing, macros, goals, levels, faults and record to follow, so it has no verdict line here and runs/signoff.csv is not yet written. Of the judged checks, hold slack, clock-pin slew at TT, static IR drop and the rtl register comparison fail; the other failures are pending rows of run 011 whose faults this run cleared.
+The block is **not signed off**. Run 012 rebuilt every stage from synthesis in a clean clone with `make signoff` (commit 21fa299, and dbd6c4d from the repair stage on): a routed database with no router violations, fill, GDS and timing views. Its whole sign-off run, by `make signoff` in the same clone at a7b428a with every stage up to date, ended **SIGNOFF OPEN**: 24 checks pass, 6 are not applicable, and rtl, ir, slack and clocks fail only on items listed in signoff/pending (runs/012-signoff.txt, figures in runs/signoff.csv). The own checks of that run all pass. The picture shows the routed signal layers of that database.
 
 ## Targets and results
 
@@ -42,13 +42,13 @@ RTL freeze: the RTL was frozen at commit 5554947. One change has been made since
 Closed: the specification and interface, the bit-exact model, the full RTL at L = 1, the top-level bench (ten runs, bit-exact against the model), mutants and coverage on the RTL (both in CI), the constraints of both modes, and the flow from synthesis to a routed database without router violations, fill, GDS and timing views. Run 012 cleared the faults of run 011: the memories hang on ungated leaves, so gate simulation of the final netlist passes every run and equiv passes; the register names of the memories pair with the RTL; drc passes after the power grid's M7 straps; electrical passes, with port buffers on rst_n and scan_out and no slew miss; setup passes at every corner; lvs, power, grid, crossings, sdc, constrained, exceptions and placement pass. The own checks ran on the final database: the floorplan and scan targets (23 of 23, after a fix of the check, below), scan shift through all eight chains, and the four-state reset simulation; the own power check passes at 4.9% of full load, and every damaged input of the own checks fails as it must.
 
 Open, every sign-off miss found being listed in signoff/pending:
-- The whole sign-off run of run 012 had not ended when this was written: routing, macros, goals, levels, faults and record were not yet judged, so there is no verdict and no runs/signoff.csv. The pending rows of run 011 for gatesim, equiv, rtl macros, drc, setup, slew, port buffers, power and IR failed in this run as rows under which nothing fails, and are removed from signoff/pending.
-- Hold: -20.9 ps at FF (213 endpoints, combine.soft_values into search.waiting_soft, and into rebuf.banks[0]'s data), -7.2 ps at TT and -6.3 ps at SS. Global routing left +9.8 ps; the routed wires took about 30 ps. The ECO stage's repair is still off: it needs a global route in its own session before an incremental repair (RSZ-0074 in run 011), and was not developed in this session.
-- rtl: 835 of 22,485 registers' next states differ from the RTL and 353 RTL registers have no netlist partner, mostly in pucch_chol's word and diagonal registers; not yet analysed.
+- Sign-off of run 012: SIGNOFF OPEN, with rtl, ir, slack (hold) and clocks (slew at TT) open and every other check passed or not applicable (levels, faults, record, frozen, rebuilt, antenna).
+- Hold: -20.9 ps at FF (213 endpoints, combine.soft_values into search.waiting_soft, and into rebuf.banks[0]'s data), -7.2 ps at TT and -6.3 ps at SS. Global routing left +9.8 ps; the routed wires took about 30 ps. The ECO stage now repairs hold on the routed database (from commit 9747d99, in run 013, under way).
+- rtl: 835 of 22,485 registers' next states differ from the RTL and 353 RTL registers have no netlist partner, mostly in pucch_chol's word and diagonal registers. The causes are found (unread register bits, schedule flops that synthesis merged, constant carry bits, recoded state machines), and RTL fixes on the branch rtl-registers pass the rtl check on a floorplan database (runs/015); no routed build has them yet.
 - The placed WNS goal of the trial netlist: -136.8 ps after placement in run 012 (chol.first_slot into the word registers, search.current_decoded into search.current_status), -91.7 ps in run 011 (regs.first_q, fixed in the RTL since). High-fanout controls that placement leaves as synthesis sized them miss by different amounts from one placement to the next; met after the tree and repair.
 - Clock skew 237.7 ps among the sinks at SS, insertion 445.7 to 683.4 ps, against the plan's 30 and 300 ps. The memories are now the latest sinks: 887 memory inputs missed hold before repair.
-- IR drop: 3.11% on VDD (21.8 mV at sched.covariance.macro) and 2.66% on VSS (18.6 mV at a clock leaf buffer), static, against 2%. The grid's M7 to M9 straps at a pitch of 21.6 um have not been sized for the drop.
-- Clock slew: 18 of 21,588 clock pins over the 60 ps limit at TT, up to 129.3 ps (regs.next_valid), in both modes; the check's other eight items pass. Not yet analysed.
+- IR drop: 3.11% on VDD (21.8 mV at sched.covariance.macro) and 2.66% on VSS (18.6 mV at a clock leaf buffer), static, against 2%. A trial regrid of run 012's routed database with the grid now in pdn.tcl gave 1.72% on VDD; run 013 is built with it.
+- Clock slew: 18 of 21,588 clock pins over the 60 ps limit at TT, up to 129.3 ps (regs.next_valid), in both modes; the check's other eight items pass. The flops over the limit sat on leaves that also carried a memory clock pin (25 fF); each memory now has a buffer of its own (run 013).
 - `make signoff` of run 012 failed its own check-final once (scan_flops on the synchronizer's second stage, a fault of the check's trace through repair buffers); the check is fixed and passes 23 of 23 on the same database, but make's log of that run shows the failure.
 - The design is about 2.4 times the planned 50,000 cells (runs/002).
 - Five drawn mutants survive, which the bars allow; the first three are worked out in doc/verification.rst.
