@@ -82,8 +82,8 @@ ROUTE_ITERATIONS = 64
 # the ECO on extracted parasitics repairs hold to this margin
 # routed wires took about 30 ps of hold from paths that global routing left at +9.8 ps (run 012)
 ECO_HOLD_MARGIN_PS = 5
-# the ECO's detailed route reworks the whole block, as long as the first routing iteration (36 min on
-# 12 threads in run 012), so it is off until a run has time for it; run 016 tried it on run 012
+# the ECO's detailed route reworks the whole block like a first routing iteration (36 min on 12 threads
+# in run 012), and on run 012's database it ran out of memory at 39 GB (run 016), so it is off
 ECO_REPAIR = 0
 
 # finishing
