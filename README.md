@@ -44,7 +44,7 @@ Closed: the specification and interface, the bit-exact model, the full RTL at L 
 Open, every sign-off miss found being listed in signoff/pending:
 - Sign-off of run 012: SIGNOFF OPEN, with rtl, ir, slack (hold) and clocks (slew at TT) open and every other check passed or not applicable (levels, faults, record, frozen, rebuilt, antenna).
 - Hold: -20.9 ps at FF (213 endpoints, combine.soft_values into search.waiting_soft, and into rebuf.banks[0]'s data), -7.2 ps at TT and -6.3 ps at SS. Global routing left +9.8 ps; the routed wires took about 30 ps. The ECO stage now repairs hold on the routed database (from commit 9747d99, in run 013, under way).
-- rtl: 835 of 22,485 registers' next states differ from the RTL and 353 RTL registers have no netlist partner, mostly in pucch_chol's word and diagonal registers. The causes are found (unread register bits, schedule flops that synthesis merged, constant carry bits, recoded state machines), and RTL fixes on the branch rtl-registers pass the rtl check on a floorplan database (runs/015); no routed build has them yet.
+- rtl: 835 of 22,485 registers' next states differ from the RTL and 353 RTL registers have no netlist partner, mostly in pucch_chol's word and diagonal registers. The causes are found (unread register bits, schedule flops that synthesis merged, constant carry bits, recoded state machines), and RTL fixes kept as runs/015-rtl-register-names.patch pass the rtl check on a floorplan database (runs/015); no routed build has them yet.
 - The placed WNS goal of the trial netlist: -136.8 ps after placement in run 012 (chol.first_slot into the word registers, search.current_decoded into search.current_status), -91.7 ps in run 011 (regs.first_q, fixed in the RTL since). High-fanout controls that placement leaves as synthesis sized them miss by different amounts from one placement to the next; met after the tree and repair.
 - Clock skew 237.7 ps among the sinks at SS, insertion 445.7 to 683.4 ps, against the plan's 30 and 300 ps. The memories are now the latest sinks: 887 memory inputs missed hold before repair.
 - IR drop: 3.11% on VDD (21.8 mV at sched.covariance.macro) and 2.66% on VSS (18.6 mV at a clock leaf buffer), static, against 2%. A trial regrid of run 012's routed database with the grid now in pdn.tcl gave 1.72% on VDD; run 013 is built with it.
