@@ -18,9 +18,10 @@ Run  Record                                Stage         WNS ps  TNS ns  Hold ps
 010  010-synchronizer-beside-the-port.rst  placement     -78.2   -0.67   -2.6
 011  011-spread-placement-and-routing.rst  final         -4.2    -0.005  -11.7    0         0       19,801
 012  012-memory-clocks-rebuilt.rst         final         +14.5   0.0     -20.9    0         0       20,181
+013  013-grid-and-memory-clocks.rst        final         +17.9   0.0     -12.7    0         0       20,219
 014  014-control-copies-placement.rst      placement     -166.4  -11.55  +5.8                       16,912
 015  015-rtl-register-names.rst            synthesis                                                16,849
 016  016-eco-on-run-012.rst                ECO           +14.5   0.0     +5.0
 ===  ====================================  ============  ======  ======  =======  ========  ======  ========
 
-Run 009 stopped in detailed routing: the DRC figure is the router's count after its first iteration, and the area is that of the database after global routing, without the macros. Run 011 is variant B (density 0.50). The figures of run 016 are those of its hold repair on run 012's extracted wires, before a detailed route that did not finish. The figures of runs 011 and 012 are on parasitics extracted from the routed wires, hold at the fast corner, the DRC figure is the router's count at the end of detailed routing, and the area is that of the routed database without the macros.
+Run 009 stopped in detailed routing: the DRC figure is the router's count after its first iteration, and the area is that of the database after global routing, without the macros. Run 011 is variant B (density 0.50). The figures of run 016 are those of its hold repair on run 012's extracted wires, before a detailed route that did not finish. The figures of runs 011 to 013 are on parasitics extracted from the routed wires, hold at the fast corner, the DRC figure is the router's count at the end of detailed routing, and the area is that of the routed database without the macros.

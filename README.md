@@ -6,6 +6,8 @@ pucch_rx is a four-stream NR PUCCH format 2 receiver with interference-rejection
 
 The block is **not signed off**. Run 012 rebuilt every stage from synthesis in a clean clone with `make signoff` (commit 21fa299, and dbd6c4d from the repair stage on): a routed database with no router violations, fill, GDS and timing views. Its whole sign-off run, by `make signoff` in the same clone at a7b428a with every stage up to date, ended **SIGNOFF OPEN**: 24 checks pass, 6 are not applicable, and rtl, ir, slack and clocks fail only on items listed in signoff/pending (runs/012-signoff.txt, figures in runs/signoff.csv). The own checks of that run all pass. The picture shows the routed signal layers of that database.
 
+Run 013 (commit 9747d99, and 58dc28b from detailed routing on) rebuilt the block from the power grid on, with wider M5 and M6 straps, M7 and M8 at twice the density, and a clock buffer of its own for each memory. It routed with no violations, and the flow's extraction gives setup +17.9 ps at SS and hold -12.7 ps at FF (TNS -203.0 ps, against -947.3 ps in run 012). A sign-off run of ir, clocks and slack alone on run 013 had not ended when this was written, and no whole sign-off has run on it, so signoff/pending still holds run 012's misses.
+
 ## Targets and results
 
 Figures come from run 012 (runs/012-memory-clocks-rebuilt.rst) and its whole sign-off run (excerpt in runs/012-signoff.txt), built from commits 21fa299 and dbd6c4d. Timing is at SS, 0.63 V, 100 C with 5% OCV and 28 ps of setup uncertainty, hold at FF, both on parasitics extracted from the routed wires by the flow (OpenRCX) unless the sign-off run is named.
@@ -43,13 +45,12 @@ Closed: the specification and interface, the bit-exact model, the full RTL at L 
 
 Open, every sign-off miss found being listed in signoff/pending:
 - Sign-off of run 012: SIGNOFF OPEN, with rtl, ir, slack (hold) and clocks (slew at TT) open and every other check passed or not applicable (levels, faults, record, frozen, rebuilt, antenna).
-- Hold: -20.9 ps at FF (213 endpoints, combine.soft_values into search.waiting_soft, and into rebuf.banks[0]'s data), -7.2 ps at TT and -6.3 ps at SS. Global routing left +9.8 ps; the routed wires took about 30 ps. The ECO stage now repairs hold on the routed database (from commit 9747d99, in run 013, under way).
+- Hold: -20.9 ps at FF (213 endpoints, combine.soft_values into search.waiting_soft, and into rebuf.banks[0]'s data), -7.2 ps at TT and -6.3 ps at SS. Global routing left +9.8 ps; the routed wires took about 30 ps. The ECO stage's hold repair brought run 012's extracted hold to +5.0 ps with 182 buffers, but its detailed route reworks the whole block and ran out of memory beside other runs (runs/016), so `ECO_REPAIR` is 0 and the stage passes the routed database through.
 - rtl: 835 of 22,485 registers' next states differ from the RTL and 353 RTL registers have no netlist partner, mostly in pucch_chol's word and diagonal registers. The causes are found (unread register bits, schedule flops that synthesis merged, constant carry bits, recoded state machines), and RTL fixes kept as runs/015-rtl-register-names.patch pass the rtl check on a floorplan database (runs/015); no routed build has them yet.
-- The placed WNS goal of the trial netlist: -136.8 ps after placement in run 012 (chol.first_slot into the word registers, search.current_decoded into search.current_status), -91.7 ps in run 011 (regs.first_q, fixed in the RTL since). High-fanout controls that placement leaves as synthesis sized them miss by different amounts from one placement to the next; met after the tree and repair.
+- The placed WNS goal of the trial netlist: -136.8 ps after placement in runs 012 and 013 (chol.first_slot into the word registers, search.current_decoded into search.current_status), -91.7 ps in run 011 (regs.first_q, fixed in the RTL since). Copies of the chol and search controls, kept apart in synthesis, fixed those paths but placed at -166.4 ps, with regs.in_first and regs.queue_count now worst (runs/014, kept as a patch). High-fanout controls that placement leaves as synthesis sized them miss by different amounts from one placement to the next; met after the tree and repair.
 - Clock skew 237.7 ps among the sinks at SS, insertion 445.7 to 683.4 ps, against the plan's 30 and 300 ps. The memories are now the latest sinks: 887 memory inputs missed hold before repair.
 - IR drop: 3.11% on VDD (21.8 mV at sched.covariance.macro) and 2.66% on VSS (18.6 mV at a clock leaf buffer), static, against 2%. A trial regrid of run 012's routed database with the grid now in pdn.tcl gave 1.72% on VDD; run 013 is built with it.
 - Clock slew: 18 of 21,588 clock pins over the 60 ps limit at TT, up to 129.3 ps (regs.next_valid), in both modes; the check's other eight items pass. The flops over the limit sat on leaves that also carried a memory clock pin (25 fF); each memory now has a buffer of its own (run 013).
-- `make signoff` of run 012 failed its own check-final once (scan_flops on the synchronizer's second stage, a fault of the check's trace through repair buffers); the check is fixed and passes 23 of 23 on the same database, but make's log of that run shows the failure.
 - The design is about 2.4 times the planned 50,000 cells (runs/002).
 - Five drawn mutants survive, which the bars allow; the first three are worked out in doc/verification.rst.
 
