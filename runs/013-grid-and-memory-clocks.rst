@@ -60,4 +60,4 @@ The worst setup path runs from combine.scrambling_context[0] to combine.running1
 
 The routed signal layers are in runs/images/013-routed.png.
 
-Not run: the whole sign-off. A sign-off run of ir, clocks and slack alone was started on the final database.
+Not run: the whole sign-off. A sign-off run of ir, clocks and slack alone was started on the final database and had not ended when this was written. Its timing reports at SS in func mode (timing/func/SS/setup.rpt and hold.rpt) show setup +17.9 ps and hold +3.4 ps; the TT and FF corners, shift mode, power, ir and clocks had not reported, so the IR drop and clock slew of this run are not yet judged.

@@ -6,7 +6,7 @@ pucch_rx is a four-stream NR PUCCH format 2 receiver with interference-rejection
 
 The block is **not signed off**. Run 012 rebuilt every stage from synthesis in a clean clone with `make signoff` (commit 21fa299, and dbd6c4d from the repair stage on): a routed database with no router violations, fill, GDS and timing views. Its whole sign-off run, by `make signoff` in the same clone at a7b428a with every stage up to date, ended **SIGNOFF OPEN**: 24 checks pass, 6 are not applicable, and rtl, ir, slack and clocks fail only on items listed in signoff/pending (runs/012-signoff.txt, figures in runs/signoff.csv). The own checks of that run all pass. The picture shows the routed signal layers of that database.
 
-Run 013 (commit 9747d99, and 58dc28b from detailed routing on) rebuilt the block from the power grid on, with wider M5 and M6 straps, M7 and M8 at twice the density, and a clock buffer of its own for each memory. It routed with no violations, and the flow's extraction gives setup +17.9 ps at SS and hold -12.7 ps at FF (TNS -203.0 ps, against -947.3 ps in run 012). A sign-off run of ir, clocks and slack alone on run 013 had not ended when this was written, and no whole sign-off has run on it, so signoff/pending still holds run 012's misses.
+Run 013 (commit 9747d99, and 58dc28b from detailed routing on) rebuilt the block from the power grid on, with wider M5 and M6 straps, M7 and M8 at twice the density, and a clock buffer of its own for each memory. It routed with no violations, and the flow's extraction gives setup +17.9 ps at SS and hold -12.7 ps at FF (TNS -203.0 ps, against -947.3 ps in run 012). A sign-off run of ir, clocks and slack alone on run 013 had not ended when this was written: its timing reports at SS in func mode show setup +17.9 ps and hold +3.4 ps (run 012: -6.3 ps), with the other corners and the ir and clocks checks still to come. No whole sign-off has run on run 013, so signoff/pending still holds run 012's misses.
 
 ## Targets and results
 
