@@ -677,7 +677,7 @@ module pucch_chest (
   end
 
   // products in carry-save form, total four cycles after issue
-  logic [63:0]        read_word;
+  logic [59:0]        read_word;
   logic               read_return;
   logic               read_clk;
   logic signed [14:0] stored;
@@ -739,8 +739,9 @@ module pucch_chest (
     .gated_clk(read_clk)
   );
 
+  // the merge reads only the mantissas, so the exponent bits 63:60 are not held
   always_ff @(posedge read_clk) begin
-    read_word <= cov_rdata;
+    read_word <= cov_rdata[59:0];
   end
 
   // block exponent from the diagonal, which passes a four-deep shift register: in with

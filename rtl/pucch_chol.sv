@@ -51,28 +51,6 @@ module pucch_chol (
   logic               running_next;
   logic               boundary_next;
 
-  logic [3*WORDS-1:0] scale_fetch_next;
-  logic [11:0]        scale_table_fetch_next;
-  logic [3*WORDS-1:0] scale_write_next;
-  logic [17:0]        update_x_fetch_next;
-  logic [3*WORDS-1:0] update_y_fetch_next;
-  logic [11:0]        update_acc_fetch_diagonal_next;
-  logic [3*WORDS-1:0] update_acc_fetch_word_next;
-  logic [11:0]        update_write_diagonal_next;
-  logic [3*WORDS-1:0] update_write_word_next;
-  logic [11:0]        rsqrt_write_next;
-  logic               scale_x_from_update_next;
-  logic               scale_t_from_rsqrt_next;
-  logic               scale_narrow_next;
-  logic               weight_gather_next;
-  logic               weight_first_next;
-  logic               update_x_from_scale_next;
-  logic               update_y_from_scale_next;
-  logic               update_conj_next;
-  logic               update_acc_from_update_next;
-  logic               rsqrt_staged_next;
-  logic               finish_next;
-
   logic [3*WORDS-1:0] scale_fetch;
   logic [11:0]        scale_table_fetch;
   logic [3*WORDS-1:0] scale_write;
@@ -250,8 +228,6 @@ module pucch_chol (
   // the frame state selects every word register, so it comes straight from flops
   always_ff @(posedge gated_clk) begin
     slot <= slot_next;
-    first_slot <= slot_next == 5'd0;
-    last_slot <= slot_next == 5'(PERIOD - 1);
     valid <= valid_next;
     running <= running_next;
     boundary <= boundary_next;
@@ -260,53 +236,32 @@ module pucch_chol (
 
   // controls of the coming slot, registered
   pucch_chol_schedule schedule (
+    .clk(gated_clk),
     .slot(slot_next),
-    .scale_fetch(scale_fetch_next),
-    .scale_table_fetch(scale_table_fetch_next),
-    .scale_write(scale_write_next),
-    .update_x_fetch(update_x_fetch_next),
-    .update_y_fetch(update_y_fetch_next),
-    .update_acc_fetch_diagonal(update_acc_fetch_diagonal_next),
-    .update_acc_fetch_word(update_acc_fetch_word_next),
-    .update_write_diagonal(update_write_diagonal_next),
-    .update_write_word(update_write_word_next),
-    .rsqrt_write(rsqrt_write_next),
-    .scale_x_from_update(scale_x_from_update_next),
-    .scale_t_from_rsqrt(scale_t_from_rsqrt_next),
-    .scale_narrow(scale_narrow_next),
-    .weight_gather(weight_gather_next),
-    .weight_first(weight_first_next),
-    .update_x_from_scale(update_x_from_scale_next),
-    .update_y_from_scale(update_y_from_scale_next),
-    .update_conj(update_conj_next),
-    .update_acc_from_update(update_acc_from_update_next),
-    .rsqrt_staged(rsqrt_staged_next),
-    .finish(finish_next)
+    .scale_fetch(scale_fetch),
+    .scale_table_fetch(scale_table_fetch),
+    .scale_write(scale_write),
+    .update_x_fetch(update_x_fetch),
+    .update_y_fetch(update_y_fetch),
+    .update_acc_fetch_diagonal(update_acc_fetch_diagonal),
+    .update_acc_fetch_word(update_acc_fetch_word),
+    .update_write_diagonal(update_write_diagonal),
+    .update_write_word(update_write_word),
+    .rsqrt_write(rsqrt_write),
+    .scale_x_from_update(scale_x_from_update),
+    .scale_t_from_rsqrt(scale_t_from_rsqrt),
+    .scale_narrow(scale_narrow),
+    .weight_gather(weight_gather),
+    .weight_first(weight_first),
+    .update_x_from_scale(update_x_from_scale),
+    .update_y_from_scale(update_y_from_scale),
+    .update_conj(update_conj),
+    .update_acc_from_update(update_acc_from_update),
+    .rsqrt_staged(rsqrt_staged),
+    .finish(finish),
+    .first_slot(first_slot),
+    .last_slot(last_slot)
   );
-
-  always_ff @(posedge gated_clk) begin
-    scale_fetch <= scale_fetch_next;
-    scale_table_fetch <= scale_table_fetch_next;
-    scale_write <= scale_write_next;
-    update_x_fetch <= update_x_fetch_next;
-    update_y_fetch <= update_y_fetch_next;
-    update_acc_fetch_diagonal <= update_acc_fetch_diagonal_next;
-    update_acc_fetch_word <= update_acc_fetch_word_next;
-    update_write_diagonal <= update_write_diagonal_next;
-    update_write_word <= update_write_word_next;
-    rsqrt_write <= rsqrt_write_next;
-    scale_x_from_update <= scale_x_from_update_next;
-    scale_t_from_rsqrt <= scale_t_from_rsqrt_next;
-    scale_narrow <= scale_narrow_next;
-    weight_gather <= weight_gather_next;
-    weight_first <= weight_first_next;
-    update_x_from_scale <= update_x_from_scale_next;
-    update_y_from_scale <= update_y_from_scale_next;
-    update_conj <= update_conj_next;
-    update_acc_from_update <= update_acc_from_update_next;
-    rsqrt_staged <= rsqrt_staged_next;
-    finish <= finish_next;
-  end
 
   // operand selection from the problem registers
   always_comb begin
@@ -470,17 +425,43 @@ module pucch_chol (
   );
 
   // a unit result arrives late, so it lands through a single and-or level
-  always_ff @(posedge gated_clk) begin
-    for (int a = 0; a < AGES; a++) begin
-      for (int k = 0; k < WORDS; k++) begin
-        word_re[a][k] <= merge(scale_write[WORDS * a + k] && write_valid[a], scale_re,
-                               update_write_word[WORDS * a + k] && write_valid[a], update_re, early_re(a, k));
-        word_im[a][k] <= merge(scale_write[WORDS * a + k] && write_valid[a], scale_im,
-                               update_write_word[WORDS * a + k] && write_valid[a], update_im, early_im(a, k));
+  for (genvar a = 0; a < AGES; a++) begin : ages
+    for (genvar k = 0; k < WORDS; k++) begin : words
+      localparam int BITS = word_bits(a, k);
+
+      if (BITS > 0) begin : stored
+        logic signed [BITS-1:0] re;
+        logic signed [BITS-1:0] im;
+
+        always_ff @(posedge gated_clk) begin
+          re <= BITS'(merge(scale_write[WORDS * a + k] && write_valid[a], scale_re,
+                            update_write_word[WORDS * a + k] && write_valid[a], update_re, early_re(a, k)));
+          im <= BITS'(merge(scale_write[WORDS * a + k] && write_valid[a], scale_im,
+                            update_write_word[WORDS * a + k] && write_valid[a], update_im, early_im(a, k)));
+        end
+
+        assign word_re[a][k] = 24'(re);
+        assign word_im[a][k] = 24'(im);
+      end else begin : unused
+        assign word_re[a][k] = '0;
+        assign word_im[a][k] = '0;
       end
-      for (int j = 0; j < 4; j++) begin
-        diagonal[a][j] <= merge(rsqrt_write[4 * a + j] && write_valid[a], {4'd0, rsqrt_coarse, rsqrt_fine, rsqrt_table},
-                                update_write_diagonal[4 * a + j] && write_valid[a], update_re, early_diagonal(a, j));
+    end
+
+    for (genvar j = 0; j < 4; j++) begin : pivots
+      localparam int BITS = diagonal_bits(a, j);
+
+      if (BITS > 0) begin : stored
+        logic [BITS-1:0] value;
+
+        always_ff @(posedge gated_clk) begin
+          value <= BITS'(merge(rsqrt_write[4 * a + j] && write_valid[a], {4'd0, rsqrt_coarse, rsqrt_fine, rsqrt_table},
+                               update_write_diagonal[4 * a + j] && write_valid[a], update_re, early_diagonal(a, j)));
+        end
+
+        assign diagonal[a][j] = 24'(value);
+      end else begin : unused
+        assign diagonal[a][j] = '0;
       end
     end
   end
@@ -566,6 +547,30 @@ module pucch_chol (
       end
     end
   end
+
+  // Bits of a problem register that the schedule reads at its age, so these widths must change
+  // with the schedule. From age 1 on, the words left of the right-hand side are columns of L, read
+  // only as 17-bit multipliers, and a pivot slot that holds a table entry is read only in its low
+  // 20 bits. A width of zero marks a register that is not read again.
+  function automatic int word_bits(input int a, input int k);
+    if (a == 0 || k >= RHS) begin
+      return 24;
+    end
+    if (a == LAST && (k == 2 || k == 4 || k == 5)) begin
+      return 0;
+    end
+    return 17;
+  endfunction
+
+  function automatic int diagonal_bits(input int a, input int j);
+    if (a == LAST && j >= 2) begin
+      return 0;
+    end
+    if (j == 3 || (a == 0 && j > 0)) begin
+      return 24;
+    end
+    return 20;
+  endfunction
 
   // working matrix and right-hand side of a staged problem
   function automatic logic [23:0] load_re(input int k);

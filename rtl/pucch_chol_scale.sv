@@ -27,8 +27,8 @@ module pucch_chol_scale (
   logic [DIGITS-1:0]     carry;
   rows_t                 rows_re;
   rows_t                 rows_im;
-  logic [3:0][WIDTH-1:0] partial_re;
-  logic [3:0][WIDTH-1:0] partial_im;
+  logic [4*WIDTH-1:1]    partial_re;
+  logic [4*WIDTH-1:1]    partial_im;
   logic [1:0]            coarse_a;
   logic                  narrow_a;
   logic signed [43:0]    sum_re;
@@ -48,18 +48,19 @@ module pucch_chol_scale (
     rows_im[ROWS - 1] = constant_row(coarse);
   end
 
-  // carry-save reduction to four rows
+  // Carry-save reduction to four rows. Bit 0 of the first row is not held, because the other
+  // rows are zero there and the product drops at least 14 bits.
   always_ff @(posedge clk) begin
-    partial_re <= reduce(rows_re);
-    partial_im <= reduce(rows_im);
+    partial_re <= (4 * WIDTH - 1)'(reduce(rows_re) >> 1);
+    partial_im <= (4 * WIDTH - 1)'(reduce(rows_im) >> 1);
     coarse_a <= coarse;
     narrow_a <= narrow;
   end
 
   // add
   always_ff @(posedge clk) begin
-    sum_re <= $signed(finish(partial_re));
-    sum_im <= $signed(finish(partial_im));
+    sum_re <= $signed(finish({partial_re, 1'b0}));
+    sum_im <= $signed(finish({partial_im, 1'b0}));
     drop_b <= 3'b001 << coarse_a;
     narrow_b <= narrow_a;
   end

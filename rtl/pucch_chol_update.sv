@@ -28,8 +28,8 @@ module pucch_chol_update (
   rows_t                 rows_im;
   logic [5:0][WIDTH-1:0] partial_re;
   logic [5:0][WIDTH-1:0] partial_im;
-  logic [1:0][WIDTH-1:0] pair_re;
-  logic [1:0][WIDTH-1:0] pair_im;
+  logic [1:0][WIDTH-1:2] pair_re;
+  logic [1:0][WIDTH-1:2] pair_im;
   row_t                  total_re;
   row_t                  total_im;
   logic signed [34:0]    sum_re;
@@ -57,14 +57,16 @@ module pucch_chol_update (
     partial_im <= reduce(rows_im);
   end
 
+  // Bits 1:0 of both rows are not held. They fall below the rounding shift, and the carry row is
+  // zero there, so nothing carries out of them.
   always_ff @(posedge clk) begin
-    pair_re <= pair(partial_re);
-    pair_im <= pair(partial_im);
+    pair_re <= upper(pair(partial_re));
+    pair_im <= upper(pair(partial_im));
   end
 
   // acc - rs(p, 8) is taken as (256 acc - p + 127) >> 8, with the 127 in the constant row
-  assign total_re = finish(pair_re, acc_re);
-  assign total_im = finish(pair_im, acc_im);
+  assign total_re = finish({pair_re[1], 2'b00, pair_re[0], 2'b00}, acc_re);
+  assign total_im = finish({pair_im[1], 2'b00, pair_im[0], 2'b00}, acc_im);
 
   always_ff @(posedge clk) begin
     sum_re <= 35'($signed(total_re) >>> 8);
@@ -128,6 +130,10 @@ module pucch_chol_update (
     {level2[0], level2[1]} = compress(level1[0], level1[1], level1[2]);
     level2[2] = level1[3];
     return compress(level2[0], level2[1], level2[2]);
+  endfunction
+
+  function automatic logic [1:0][WIDTH-1:2] upper(input logic [1:0][WIDTH-1:0] rows);
+    return {rows[1][WIDTH-1:2], rows[0][WIDTH-1:2]};
   endfunction
 
   // the two rows and the accumulator at 2^8, added

@@ -460,13 +460,13 @@ module pucch_combine (
   // z_limit marks the bits of z from position sigma + 11 up. A bit there that differs from the
   // sign saturates the result, so the clamp does not wait for the shifter.
   logic [33:0]        held_sum;
-  logic [33:0]        held_carry;
+  logic [33:2]        held_carry;
   logic               held_clk;
   logic signed [7:0]  sigma;
   logic signed [7:0]  sigma_active;
   logic signed [33:0] z;
   logic [5:0]         z_shift;
-  logic [32:0]        z_limit;
+  logic [32:1]        z_limit;
   logic               z_round;
   logic               z_imaginary;
   tag_t               z_tag;
@@ -482,7 +482,7 @@ module pucch_combine (
 
   always_ff @(posedge held_clk) begin
     held_sum <= imaginary_sum;
-    held_carry <= imaginary_carry;
+    held_carry <= imaginary_carry[33:2];
     sigma_active <= sigma;
     if (sigma > 8'sd40) begin
       z_shift <= 6'd50;
@@ -491,7 +491,6 @@ module pucch_combine (
     end else begin
       z_shift <= 6'(sigma + 8'sd10);
     end
-    z_limit[0] <= 1'b0;
     for (int b = 1; b <= 32; b++) begin
       z_limit[b] <= sigma <= 8'(b - 11);
     end
@@ -513,7 +512,7 @@ module pucch_combine (
       z_tag.first <= total_tag.first;
       z_tag.hop_last <= total_tag.hop_last;
     end else begin
-      z <= signed'(held_sum + held_carry);
+      z <= signed'(held_sum + {held_carry, 2'b00});
     end
   end
 
@@ -534,7 +533,7 @@ module pucch_combine (
 
   assign running = z_tag.symbol ? running1 : running0;
   assign shifted = $signed({z, 11'b0}) >>> z_shift;
-  assign saturated = |((z[32:0] ^ {33{z[33]}}) & z_limit);
+  assign saturated = |((z[32:1] ^ {32{z[33]}}) & z_limit);
   assign rounded = (scramble ? 14'(~scaled) + (round ? 14'sd1 : 14'sd2)
                              : 14'(scaled) + (round ? 14'sd1 : 14'sd0)) >>> 1;
 

@@ -99,10 +99,11 @@ module pucch_combine_products (
     end
   end
 
-  // second stage: eight rows to two, then the first half of the RE, or the correction, joins
-  // at the last level where it is not on the longest path
+  // Second stage: eight rows to two, then the first half of the RE, or the correction, joins
+  // at the last level where it is not on the longest path. Bits 1:0 of a carry row are always
+  // zero, so they are not stored.
   logic [33:0] sum [2];
-  logic [33:0] carry [2];
+  logic [33:2] carry [2];
   logic [33:0] correction [2];
 
   assign correction[0] = TWICE_BIAS | (34'(real_negatives) << 14);
@@ -117,15 +118,15 @@ module pucch_combine_products (
       first0 = compress4(partial[t][0], partial[t][1], partial[t][2], partial[t][3]);
       first1 = compress4(partial[t][4], partial[t][5], partial[t][6], partial[t][7]);
       second = compress4(first0[33:0], first0[67:34], first1[33:0], first1[67:34]);
-      third = compress4(restart ? correction[t] : sum[t], restart ? '0 : carry[t], second[33:0], second[67:34]);
+      third = compress4(restart ? correction[t] : sum[t], restart ? '0 : {carry[t], 2'b00}, second[33:0], second[67:34]);
       sum[t] <= third[33:0];
-      carry[t] <= third[67:34];
+      carry[t] <= third[67:36];
     end
   end
 
   assign real_sum = sum[0];
-  assign real_carry = carry[0];
+  assign real_carry = {carry[0], 2'b00};
   assign imaginary_sum = sum[1];
-  assign imaginary_carry = carry[1];
+  assign imaginary_carry = {carry[1], 2'b00};
 
 endmodule

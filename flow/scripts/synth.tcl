@@ -42,7 +42,9 @@ memory_map
 
 # generic synthesis
 # booth multipliers and parallel-prefix carries: the default ripple carry gave 923 ps for a 40-bit add at SS
-synth -top $top -flatten -noabc -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# state machines keep their RTL encoding, because one-hot recoding left flops without a register name
+# (ingress.cell_0 to 2 in run 012)
+synth -top $top -flatten -noabc -nofsm -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
 # flops keep the names of their registers
