@@ -28,6 +28,7 @@ module pucch_chol (
 
   logic               load_busy;
   logic               staged;
+  logic               staged_next;
   logic               read_request;
   logic [5:0]         read_addr;
   logic               read_gnt;
@@ -40,9 +41,11 @@ module pucch_chol (
 
   logic [4:0]         slot;
   logic [4:0]         slot_next;
-  logic               first_slot;
   logic               last_slot;
   logic               load;
+  logic               load_word [WORDS];
+  logic               load_diagonal [4];
+  logic               load_channel [4];
   logic               running;
   logic               boundary;
   logic [AGES-1:0]    valid;
@@ -130,6 +133,12 @@ module pucch_chol (
   logic [8:0]         update_one_im;
   logic [8:0]         update_two_im;
   logic [8:0]         update_negative_im;
+  logic [8:0]         update_one_re_b;
+  logic [8:0]         update_two_re_b;
+  logic [8:0]         update_negative_re_b;
+  logic [8:0]         update_one_im_b;
+  logic [8:0]         update_two_im_b;
+  logic [8:0]         update_negative_im_b;
   logic signed [23:0] update_y_re;
   logic signed [23:0] update_y_im;
   logic signed [23:0] update_acc_re;
@@ -174,6 +183,7 @@ module pucch_chol (
     .hop_closed(hop_closed),
     .take(load),
     .staged(staged),
+    .staged_next(staged_next),
     .busy(load_busy),
     .hop_read(hop_read),
     .cov_req(cov_req),
@@ -194,8 +204,6 @@ module pucch_chol (
 
   // a problem is loaded in the first cycle of a 24-cycle frame and moves one age on at the end
   // of each frame
-  assign load = staged && first_slot;
-
   always_comb begin
     if (rst) begin
       slot_next = 5'd0;
@@ -225,9 +233,19 @@ module pucch_chol (
   assign running_next = |valid_next;
   assign boundary_next = running_next && slot_next == 5'(PERIOD - 1);
 
-  // the frame state selects every word register, so it comes straight from flops
+  // The frame state selects every word register, so it comes straight from flops. The load flag
+  // has a copy for each word, diagonal entry and quarter of the channel, which synthesis is told
+  // to keep, because a single flop drove about 700 loads and missed placed timing.
   always_ff @(posedge gated_clk) begin
     slot <= slot_next;
+    load <= staged_next && slot_next == 5'd0;
+    for (int k = 0; k < WORDS; k++) begin
+      load_word[k] <= staged_next && slot_next == 5'd0;
+    end
+    for (int j = 0; j < 4; j++) begin
+      load_diagonal[j] <= staged_next && slot_next == 5'd0;
+      load_channel[j] <= staged_next && slot_next == 5'd0;
+    end
     valid <= valid_next;
     running <= running_next;
     boundary <= boundary_next;
@@ -259,7 +277,6 @@ module pucch_chol (
     .update_acc_from_update(update_acc_from_update),
     .rsqrt_staged(rsqrt_staged),
     .finish(finish),
-    .first_slot(first_slot),
     .last_slot(last_slot)
   );
 
@@ -358,6 +375,12 @@ module pucch_chol (
     update_one_im <= update_one_im_next;
     update_two_im <= update_two_im_next;
     update_negative_im <= update_negative_im_next;
+    update_one_re_b <= update_one_re_next;
+    update_two_re_b <= update_two_re_next;
+    update_negative_re_b <= update_negative_re_next;
+    update_one_im_b <= update_one_im_next;
+    update_two_im_b <= update_two_im_next;
+    update_negative_im_b <= update_negative_im_next;
     if (update_y_from_scale) begin
       update_y_re <= scale_re;
       update_y_im <= scale_im;
@@ -402,6 +425,12 @@ module pucch_chol (
     .one_im(update_one_im),
     .two_im(update_two_im),
     .negative_im(update_negative_im),
+    .one_re_b(update_one_re_b),
+    .two_re_b(update_two_re_b),
+    .negative_re_b(update_negative_re_b),
+    .one_im_b(update_one_im_b),
+    .two_im_b(update_two_im_b),
+    .negative_im_b(update_negative_im_b),
     .conj(update_conj),
     .y_re(update_y_re),
     .y_im(update_y_im),
@@ -468,8 +497,12 @@ module pucch_chol (
 
   // the rest of a problem moves along with it
   always_ff @(posedge gated_clk) begin
+    for (int j = 0; j < 4; j++) begin
+      if (load_channel[j]) begin
+        channel[0][32 * j +: 32] <= staged_channel[32 * j +: 32];
+      end
+    end
     if (load) begin
-      channel[0] <= staged_channel;
       exponent[0] <= staged_exponent;
       four_pairs[0] <= staged_four_pairs;
       soft_shift[0] <= staged_soft_shift;
@@ -595,21 +628,21 @@ module pucch_chol (
   // value of a register when no unit writes it: loaded, moved along or kept
   function automatic logic [23:0] early_re(input int a, input int k);
     if (a == 0) begin
-      return load ? load_re(k) : word_re[0][k];
+      return load_word[k] ? load_re(k) : word_re[0][k];
     end
     return boundary ? word_re[a - 1][k] : word_re[a][k];
   endfunction
 
   function automatic logic [23:0] early_im(input int a, input int k);
     if (a == 0) begin
-      return load ? load_im(k) : word_im[0][k];
+      return load_word[k] ? load_im(k) : word_im[0][k];
     end
     return boundary ? word_im[a - 1][k] : word_im[a][k];
   endfunction
 
   function automatic logic [23:0] early_diagonal(input int a, input int j);
     if (a == 0) begin
-      return load ? staged_diagonal[24 * j +: 24] : diagonal[0][j];
+      return load_diagonal[j] ? staged_diagonal[24 * j +: 24] : diagonal[0][j];
     end
     return boundary ? diagonal[a - 1][j] : diagonal[a][j];
   endfunction

@@ -5,6 +5,7 @@ module pucch_chol_load (
   input  logic [6:0]   hop_closed,
   input  logic         take,
   output logic         staged,
+  output logic         staged_next,
   output logic         busy,
   output logic         hop_read,
   output logic         cov_req,
@@ -62,6 +63,7 @@ module pucch_chol_load (
   assign granted = (est_req && est_gnt) || (cov_req && cov_gnt);
   assign last_capture = capture && capture_step == 3'd4;
   assign busy = (hop_closed != read_count) || word != 3'd0 || capture || settling || staged || hop_read;
+  assign staged_next = !rst && (settling || (staged && !take));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -69,7 +71,6 @@ module pucch_chol_load (
       step <= 3'd0;
       capture <= 1'b0;
       settling <= 1'b0;
-      staged <= 1'b0;
       hop_read <= 1'b0;
     end else begin
       capture <= granted;
@@ -81,12 +82,8 @@ module pucch_chol_load (
       end else begin
         step <= word;
       end
-      if (settling) begin
-        staged <= 1'b1;
-      end else if (take) begin
-        staged <= 1'b0;
-      end
     end
+    staged <= staged_next;
   end
 
   always_ff @(posedge clk) begin

@@ -23,7 +23,6 @@ module pucch_chol_schedule (
   output logic        update_acc_from_update,
   output logic        rsqrt_staged,
   output logic        finish,
-  output logic        first_slot,
   output logic        last_slot
 );
 
@@ -117,9 +116,7 @@ module pucch_chol_schedule (
     update_acc_from_update = 1'b0;
     rsqrt_staged = 1'b0;
     finish = 1'b0;
-    first_slot = 1'b0;
     last_slot = 1'b0;
-    first_slot = step[0];                    // frame start
     rsqrt_staged = step[0];                  // R0
     scale_write[28] = step[0];               // W2
     update_acc_fetch_word[27] = step[0];     // BU13

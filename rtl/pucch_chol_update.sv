@@ -6,6 +6,12 @@ module pucch_chol_update (
   input  logic [8:0]         one_im,
   input  logic [8:0]         two_im,
   input  logic [8:0]         negative_im,
+  input  logic [8:0]         one_re_b,
+  input  logic [8:0]         two_re_b,
+  input  logic [8:0]         negative_re_b,
+  input  logic [8:0]         one_im_b,
+  input  logic [8:0]         two_im_b,
+  input  logic [8:0]         negative_im_b,
   input  logic               conj,
   input  logic signed [23:0] y_re,
   input  logic signed [23:0] y_im,
@@ -24,6 +30,8 @@ module pucch_chol_update (
 
   logic [DIGITS-1:0]     sign_first;
   logic [DIGITS-1:0]     sign_second;
+  logic [DIGITS-1:0]     sign_first_b;
+  logic [DIGITS-1:0]     sign_second_b;
   rows_t                 rows_re;
   rows_t                 rows_im;
   logic [5:0][WIDTH-1:0] partial_re;
@@ -37,18 +45,23 @@ module pucch_chol_update (
 
   // rows of the negated product, so that the accumulator can join at the end, with x = a + jb as
   // digits and b negated under conj (-re = -a y_re + b y_im and -im = -a y_im - b y_re)
+  // The digits come twice, equal, one copy for the rows of each product: a digit register drove about
+  // 50 row bits and missed placed timing (run 014).
   assign sign_first = ~negative_re;
   assign sign_second = negative_im ^ {DIGITS{conj}};
+  assign sign_first_b = ~negative_re_b;
+  assign sign_second_b = negative_im_b ^ {DIGITS{conj}};
 
   always_comb begin
     for (int k = 0; k < DIGITS; k++) begin
       rows_re[k] = place(one_re[k], two_re[k], sign_first[k], y_re, k) | carry(sign_first, k);
       rows_re[DIGITS + k] = place(one_im[k], two_im[k], sign_second[k], y_im, k) | carry(sign_second, k);
-      rows_im[k] = place(one_re[k], two_re[k], sign_first[k], y_im, k) | carry(sign_first, k);
-      rows_im[DIGITS + k] = place(one_im[k], two_im[k], !sign_second[k], y_re, k) | carry(~sign_second, k);
+      rows_im[k] = place(one_re_b[k], two_re_b[k], sign_first_b[k], y_im, k) | carry(sign_first_b, k);
+      rows_im[DIGITS + k] = place(one_im_b[k], two_im_b[k], !sign_second_b[k], y_re, k)
+                            | carry(~sign_second_b, k);
     end
     rows_re[ROWS - 1] = constant_row(sign_first[DIGITS - 1], sign_second[DIGITS - 1]);
-    rows_im[ROWS - 1] = constant_row(sign_first[DIGITS - 1], !sign_second[DIGITS - 1]);
+    rows_im[ROWS - 1] = constant_row(sign_first_b[DIGITS - 1], !sign_second_b[DIGITS - 1]);
   end
 
   // carry-save reduction to six rows, then to two

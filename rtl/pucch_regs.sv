@@ -81,6 +81,8 @@ module pucch_regs #(
   localparam logic [3:0] LAST_CONTEXT = 4'(CONTEXTS - 1);
   localparam logic [4:0] CONTEXT_COUNT = 5'(CONTEXTS);
   localparam int QUEUE_BITS = 44;
+  localparam int HOLD_COPIES = 2;
+  localparam int WORD_COPIES = 2;
 
   logic        enable_q;
   logic        gated_clk;
@@ -97,6 +99,8 @@ module pucch_regs #(
   logic        in_valid;
   logic [63:0] in_data;
   logic        in_first;
+  logic        in_first_hold [HOLD_COPIES];
+  logic        in_first_word [WORD_COPIES];
   logic        in_last;
   logic        in_done;
   logic        in_free;
@@ -126,6 +130,7 @@ module pucch_regs #(
   logic [QUEUE_BITS-1:0] queue_new;
   logic [QUEUE_BITS-1:0] queue_head;
   logic        queue_push;
+  logic        queue_write;
   logic [1:0]  queue_position;
   logic [2:0]  queue_count;
 
@@ -163,6 +168,10 @@ module pucch_regs #(
   logic [7:0]  overflow_up;
   logic [7:0]  overflow_down;
   logic [3:0]  address;
+  logic        write_shift;
+  logic        write_floor;
+  logic        write_soft;
+  logic        start_write;
 
   logic [3:0]  prb_last;
   logic        two_symbols;
@@ -223,11 +232,19 @@ module pucch_regs #(
     end
   end
 
+  // in_first has kept copies: one for the decode, and some for the enables of the first-beat copy and
+  // for the selects of the first word, which together drove about 130 loads and missed placed timing
   always_ff @(posedge clk) begin
     if (in_load) begin
       in_data <= load_data;
       in_first <= load_first;
       in_last <= load_last;
+      for (int c = 0; c < HOLD_COPIES; c++) begin
+        in_first_hold[c] <= load_first;
+      end
+      for (int c = 0; c < WORD_COPIES; c++) begin
+        in_first_word[c] <= load_first;
+      end
     end
   end
 
@@ -236,12 +253,22 @@ module pucch_regs #(
   // and keeps it once later beats arrive. Its load enable is the in_first flop, so the 63 copy flops do not
   // wait on the handshake that decides in_load (placement report of run 011: -91.7 ps through in_load).
   always_ff @(posedge clk) begin
-    if (in_first) begin
-      first_hold <= in_data[62:0];
+    for (int c = 0; c < HOLD_COPIES; c++) begin
+      if (in_first_hold[c]) begin
+        for (int b = c; b < 63; b += HOLD_COPIES) begin
+          first_hold[b] <= in_data[b];
+        end
+      end
     end
   end
 
-  assign first_word = in_first ? in_data[62:0] : first_hold;
+  always_comb begin
+    for (int c = 0; c < WORD_COPIES; c++) begin
+      for (int b = c; b < 63; b += WORD_COPIES) begin
+        first_word[b] = in_first_word[c] ? in_data[b] : first_hold[b];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (in_load && load_first) begin
@@ -262,32 +289,35 @@ module pucch_regs #(
   assign k = first_word[15:12];
 
   // field check of a descriptor's first beat
-  // The check is registered a cycle after the first beat, which is in time because only a packet with a
-  // second beat can be accepted.
+  // The check reads the first beat in the input register and is registered while the beat sits there,
+  // which is in time because only a packet with a second beat can be accepted, and fault_q is read only
+  // once that second beat has arrived.
   always_comb begin
     fault = 1'b0;
-    if ((k < 4'd3) || (k > 4'd11)) begin
+    if ((in_data[15:12] < 4'd3) || (in_data[15:12] > 4'd11)) begin
       fault = 1'b1;
     end
-    if ({1'b0, first_symbol} + {4'd0, two_symbols} >= 5'd14) begin
+    if ({1'b0, in_data[45:42]} + {4'd0, in_data[47]} >= 5'd14) begin
       fault = 1'b1;
     end
-    if ({1'b0, start_crb} + {6'd0, prb_last} >= 10'd275) begin
+    if ({1'b0, in_data[33:25]} + {6'd0, in_data[51:48]} >= 10'd275) begin
       fault = 1'b1;
     end
-    if (hopping && ({1'b0, second_crb} + {6'd0, prb_last} >= 10'd275)) begin
+    if (in_data[46] && ({1'b0, in_data[24:16]} + {6'd0, in_data[51:48]} >= 10'd275)) begin
       fault = 1'b1;
     end
-    if (slot > 8'd159) begin
+    if (in_data[41:34] > 8'd159) begin
       fault = 1'b1;
     end
-    if (hopping && !two_symbols) begin
+    if (in_data[46] && !in_data[47]) begin
       fault = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    fault_q <= fault;
+    if (in_first) begin
+      fault_q <= fault;
+    end
   end
 
   // status of the packet at its last beat
@@ -400,6 +430,24 @@ module pucch_regs #(
   end
 
   // registers, start state and overflow count
+  // A write or start takes effect one cycle after its acknowledgement, from the strobes below and the
+  // first-beat copy, which holds the one-beat packet by then. The earliest descriptor that can read the
+  // result ends two cycles after it, since a descriptor has at least two beats. The strobes keep the
+  // status decode away from the register enables, which missed placed timing (run 014).
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      write_shift <= 1'b0;
+      write_floor <= 1'b0;
+      write_soft <= 1'b0;
+      start_write <= 1'b0;
+    end else begin
+      write_shift <= finishing & ack_ready & write_ok & (address == 4'd0);
+      write_floor <= finishing & ack_ready & write_ok & (address == 4'd1);
+      write_soft <= finishing & ack_ready & write_ok & (address == 4'd2);
+      start_write <= finishing & ack_ready & start_ok;
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       started <= 1'b0;
@@ -409,15 +457,17 @@ module pucch_regs #(
       load_floor <= 12'd64;
       soft_shift <= 5'd2;
     end else begin
-      if (finishing && ack_ready && start_ok) begin
+      if (start_write) begin
         started <= 1'b1;
       end
-      if (finishing && ack_ready && write_ok) begin
-        case (address)
-          4'd0: load_shift <= first_word[3:0];
-          4'd1: load_floor <= first_word[11:0];
-          default: soft_shift <= first_word[4:0];
-        endcase
+      if (write_shift) begin
+        load_shift <= first_hold[3:0];
+      end
+      if (write_floor) begin
+        load_floor <= first_hold[11:0];
+      end
+      if (write_soft) begin
+        soft_shift <= first_hold[4:0];
       end
       if (finishing && ack_ready && descriptor && started && queue_full) begin
         overflow <= overflow_up;
@@ -440,9 +490,14 @@ module pucch_regs #(
   assign queue_new = {status != OK, tag, context_next, prb_last, two_symbols, hopping, k,
                       load_shift, load_floor, soft_shift};
 
+  // The entry at the tail takes queue_new in every cycle, pushed or not, since an entry beyond the count
+  // is free; only a full queue that does not pop keeps its tail. The entries' enables then come from flops
+  // alone, and the push, which passes through the whole status decode, reaches only the count.
+  assign queue_write = queue_pop | ~queue_count[2];
+
   always_ff @(posedge gated_clk) begin
     for (int i = 0; i < 4; i++) begin
-      if (queue_push && (queue_position == 2'(i))) begin
+      if (queue_write && (queue_position == 2'(i))) begin
         queue_entry[i] <= queue_new;
       end else if (queue_pop && (i < 3)) begin
         queue_entry[i] <= queue_entry[(i + 1) % 4];

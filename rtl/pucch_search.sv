@@ -26,6 +26,8 @@ module pucch_search #(
   // and lanes merge at 10
   localparam int RUNNING = LANES > 1 ? 10 : 9;
   localparam int FINAL = RUNNING + 1;
+  localparam int GROUPS = 8;
+  localparam int GROUP_BITS = 384 / GROUPS;
 
   typedef struct packed {
     logic       first;
@@ -58,8 +60,24 @@ module pucch_search #(
   logic         waiting_decoded;
   logic         take;
 
+  // The soft values move in groups of 48 bits, each under its own copy of the take controls
+  // (valid, active and last flags), which synthesis is told to keep. A single take drove about
+  // 800 enables and missed placed timing.
+  logic         group_waiting [GROUPS];
+  logic         group_active [GROUPS];
+  logic         group_last [GROUPS];
+  logic         group_take [GROUPS];
+  logic         group_accept [GROUPS];
+
   // The gated registers change only in cycles whose clock edge the gate passes.
   assign soft_ready = !rst && (!waiting_valid || (take && clock_enable));
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_take[g] = group_waiting[g] && (!group_active[g] || group_last[g]);
+      group_accept[g] = soft_valid && !rst && (!group_waiting[g] || (group_take[g] && clock_enable));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -69,8 +87,19 @@ module pucch_search #(
     end else if (take && clock_enable) begin
       waiting_valid <= 1'b0;
     end
+    for (int g = 0; g < GROUPS; g++) begin
+      if (rst) begin
+        group_waiting[g] <= 1'b0;
+      end else if (group_accept[g]) begin
+        group_waiting[g] <= 1'b1;
+      end else if (group_take[g] && clock_enable) begin
+        group_waiting[g] <= 1'b0;
+      end
+      if (group_accept[g]) begin
+        waiting_soft[GROUP_BITS * g +: GROUP_BITS] <= soft_values[GROUP_BITS * g +: GROUP_BITS];
+      end
+    end
     if (soft_valid && soft_ready) begin
-      waiting_soft <= soft_values;
       waiting_k <= soft_k;
       waiting_tag <= soft_tag;
       waiting_status <= soft_status;
@@ -86,6 +115,7 @@ module pucch_search #(
   logic [7:0]   current_tag;
   logic [7:0]   current_status;
   logic         current_decoded;
+  logic         current_last;
   token_t       issue;
   logic [3:0]   mask_shift;
 
@@ -96,7 +126,7 @@ module pucch_search #(
       mask_shift = 4'd0;
     end
     issue.first = cycle == 5'd0;
-    issue.last = !current_decoded || cycle == 5'(CYCLES - 1);
+    issue.last = current_last;
     issue.decoded = current_decoded;
     issue.mask_valid = (5'(LANES * cycle) >> mask_shift) == 5'd0;
     issue.cycle = cycle;
@@ -120,8 +150,33 @@ module pucch_search #(
     end else if (active) begin
       cycle <= cycle + 5'd1;
     end
+
+    // the last flag of the cycle, registered with it
     if (take) begin
-      current_soft <= waiting_soft;
+      current_last <= !waiting_decoded || CYCLES == 1;
+    end else if (active) begin
+      current_last <= !current_decoded || cycle == 5'(CYCLES - 2);
+    end
+
+    for (int g = 0; g < GROUPS; g++) begin
+      if (rst) begin
+        group_active[g] <= 1'b0;
+      end else if (group_take[g]) begin
+        group_active[g] <= 1'b1;
+      end else if (group_last[g]) begin
+        group_active[g] <= 1'b0;
+      end
+      if (group_take[g]) begin
+        group_last[g] <= !waiting_decoded || CYCLES == 1;
+      end else if (group_active[g]) begin
+        group_last[g] <= !current_decoded || cycle == 5'(CYCLES - 2);
+      end
+      if (group_take[g]) begin
+        current_soft[GROUP_BITS * g +: GROUP_BITS] <= waiting_soft[GROUP_BITS * g +: GROUP_BITS];
+      end
+    end
+
+    if (take) begin
       current_k <= waiting_k;
       current_tag <= waiting_tag;
       current_status <= waiting_status;

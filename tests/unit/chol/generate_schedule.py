@@ -168,7 +168,7 @@ def emit(ops, finish):
     }
     scalars = ["scale_x_from_update", "scale_t_from_rsqrt", "scale_narrow",
                "weight_gather", "weight_first", "update_x_from_scale", "update_y_from_scale", "update_conj",
-               "update_acc_from_update", "rsqrt_staged", "finish", "first_slot", "last_slot"]
+               "update_acc_from_update", "rsqrt_staged", "finish", "last_slot"]
     table = {slot: [] for slot in range(PERIOD)}
 
     def mark(cycle, name, index=None, note=""):
@@ -234,7 +234,6 @@ def emit(ops, finish):
             else:
                 mark(done - 1, "update_write_word", WORDS * age(done) + word(acc_register), name)
     mark(finish, "finish", note="weights out")
-    mark(0, "first_slot", note="frame start")
     mark(PERIOD - 1, "last_slot", note="frame end")
 
     # one flop for each set of slots in which some control is asserted, so that no control is
