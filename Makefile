@@ -25,7 +25,7 @@ export SYNTH_UNITS SYNTH_DELAY_PS TIE_HIGH TIE_LOW PASS_BUFFER
 export CORE_UTILIZATION DIE_ASPECT CORE_MARGIN MACRO_HALO PIN_CHANNEL EAST_BAND TAP_CELL TAP_DISTANCE
 export POWER_PIN_LAYER PLACE_DENSITY PLACE_TIMING_DRIVEN CLOCK_LATENCY_PS CLOCK_SKEW_PS SIGNAL_LAYERS CLOCK_LAYERS
 export SCAN_CHAINS SCAN_BAND SCAN_OUT_GATE CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
-export SETUP_MARGIN_PS HOLD_MARGIN_PS MAX_UTILIZATION SLEW_MARGIN_PCT ROUTE_ADJUSTMENT ROUTE_ITERATIONS ECO_REPAIR ECO_HOLD_MARGIN_PS FILL_CELLS PHYSICAL_CELLS
+export SETUP_MARGIN_PS HOLD_MARGIN_PS MAX_UTILIZATION SLEW_MARGIN_PCT ROUTE_ADJUSTMENT ROUTE_ITERATIONS ECO_REPAIR ECO_HOLD_MARGIN_PS ECO_SWAP_SETUP_GUARD_PS ECO_SWAP_ROUNDS FILL_CELLS PHYSICAL_CELLS
 
 .PHONY: all synth floorplan pdn global_place place cts scan repair groute route eco final views image final-image ci-flow check-floorplan check-final scan-shift xprop power own-cases ci signoff clean-flow FORCE
 all: place
@@ -113,8 +113,8 @@ $(OUT)/5_route.odb: $(STAMPS)/route
 	$(OPENROAD) -log $(LOGS)/5_route.log flow/scripts/route.tcl
 
 $(STAMPS)/eco: $(OUT)/5_route.odb FORCE
-	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/propagated.tcl flow/scripts/routed_session.tcl flow/scripts/eco.tcl flow/scripts/eco_repair.tcl,\
-	  $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ECO_REPAIR) $(ECO_HOLD_MARGIN_PS) $(MAX_UTILIZATION) $(SLEW_MARGIN_PCT) \
+	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/propagated.tcl flow/scripts/routed_session.tcl flow/scripts/eco.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_swap.tcl,\
+	  $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ECO_REPAIR) $(ECO_HOLD_MARGIN_PS) $(ECO_SWAP_SETUP_GUARD_PS) $(ECO_SWAP_ROUNDS) $(MAX_UTILIZATION) $(SLEW_MARGIN_PCT) \
 	  $(ROUTE_ITERATIONS) $(DONT_USE))
 
 $(OUT)/5_eco.odb: $(STAMPS)/eco

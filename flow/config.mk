@@ -82,9 +82,16 @@ ROUTE_ITERATIONS = 64
 # the ECO on extracted parasitics repairs hold to this margin
 # routed wires took about 30 ps of hold from paths that global routing left at +9.8 ps (run 012)
 ECO_HOLD_MARGIN_PS = 5
-# the ECO's detailed route reworks the whole block like a first routing iteration (36 min on 12 threads
-# in run 012), and on run 012's database it ran out of memory at 39 GB (run 016), so it is off
-ECO_REPAIR = 0
+# ECO_REPAIR 1 inserts hold buffers and routes again; its detailed route reworks the whole block like a
+# first routing iteration (36 min on 12 threads in run 012), and on run 012's database it ran out of
+# memory at 39 GB (run 016). ECO_REPAIR 2 swaps cells on the missing paths to their RVT versions, which
+# keeps every cell and wire in place: on run 013's routed database it took hold at FF from -12.7 ps to
+# -7.4 ps with 82 swaps and left setup at +17.9 ps (run 018)
+ECO_REPAIR = 2
+# a cell is swapped only where its output has this much setup slack at SS, and the swaps stop after
+# this many rounds
+ECO_SWAP_SETUP_GUARD_PS = 40
+ECO_SWAP_ROUNDS = 20
 
 # finishing
 # each threshold flavour needs fill of its own (DPL-0050 with LVT fill alone, run 011)

@@ -1,6 +1,7 @@
 # ECO on the routed database
 # Timing is read on parasitics extracted from the routed wires. Where hold misses its margin at either
-# corner, eco_repair.tcl repairs in a session of its own on the routed database and those parasitics.
+# corner, eco_swap.tcl (ECO_REPAIR = 2) or eco_repair.tcl (ECO_REPAIR = 1) repairs in a session of its own
+# on the routed database and those parasitics.
 # Where nothing misses, the routed database passes through as it is: extraction drops the router's
 # patches, so a database that has been extracted is never written.
 source flow/scripts/routed_session.tcl
@@ -37,6 +38,11 @@ if {!$::env(ECO_REPAIR)} {
   close $report
   file copy -force $out/5_route.odb $out/5_eco.odb
   file mtime $out/5_eco.odb [clock seconds]
+} elseif {$::env(ECO_REPAIR) == 2} {
+  puts $report "repair by threshold-voltage swaps in eco_swap.tcl"
+  close $report
+  exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $out/logs/5_eco_swap.log \
+    flow/scripts/eco_swap.tcl >@ stdout 2>@ stderr
 } else {
   puts $report "repair in eco_repair.tcl"
   close $report
