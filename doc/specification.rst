@@ -180,6 +180,17 @@ Scan uses eight chains of equal length, stitched after the clock tree. The flops
 
 A stage budget at the slow corner leaves about 718 ps of logic after routing: 941 ps less 28 ps of uncertainty, about 50 ps of OCV, about 115 ps for the scan flip-flop and 30 ps of skew. Synthesis should see no stage over about 620 ps. Every multiplier of 12 bits or more has two stages. The FHT has one butterfly stage a cycle, and the max trees one compare-select level a cycle, because two of either measured over 700 ps at the slow corner. The running-maximum loop holds a single compare-select between registers.
 
+Control copies
+--------------
+
+A register that selects or enables several hundred flops misses placed timing at 941 ps when a single flop drives it, so such controls have copies, equal by construction, that synthesis is told to keep (``flow/scripts/synth.tcl`` checks their count):
+
+- pucch_chol: the load flag of the frame, one copy per word register, diagonal entry and quarter of the channel; the Booth digits of the update unit's multiplier, one set for the rows of each product.
+- pucch_search: the waiting, active and last flags of the soft values, one set per group of 48 bits.
+- pucch_regs: ``in_first``, with copies for the enables of the first-beat register and for the selects of the first word.
+
+pucch_regs also keeps its status decode away from wide enables. A register write or start takes effect one cycle after its acknowledgement, from registered strobes, with the value taken from the first-beat register; the earliest descriptor that can read it ends two cycles after the write, since a descriptor has at least two beats. The descriptor queue writes ``queue_new`` into the entry at its tail in every cycle, pushed or not, because an entry beyond the count is free, and only a full queue that does not pop keeps its tail; the push itself reaches only the count.
+
 Sizing
 ------
 

@@ -1,0 +1,65 @@
+Run 017: control copies and register names in the RTL
+=====================================================
+
+Run 014 fixed the chol and search controls by copies but placed at -166.4 ps, with regs.in_first and regs.queue_count worst, and run 015 found why the rtl check could not pair 835 registers. This run takes both into the design, adds the next RTL steps that run 014 named, and rebuilds the block from synthesis in a clone of commit f7623b6 with its own build folder, by make. Figures name their report under build/flow/reports of that clone.
+
+Changes
+-------
+
+- runs/015's register-name fixes, as they were (commit c542d31). The schedule generator no longer writes ``first_slot``, which the load copies below replace.
+- runs/014's copies of the chol load flag (per word, diagonal entry and channel quarter) and of the search take controls (per group of 48 soft values).
+- pucch_regs, from run 014's placed paths:
+
+  - in_first drove one BUFx6f with 68 loads and then nine levels of decode into load_floor, load_shift, the queue and egress.ack_store. It now has kept copies: two for the enables of the first-beat register and two for the selects of the first word.
+  - Register writes and the start take effect one cycle after their acknowledgement, from registered strobes, with the value taken from the first-beat register. The earliest descriptor that can read a write ends two cycles after it, since a descriptor has at least two beats, so the interface's rule (a descriptor sees every write ahead of it) holds.
+  - The descriptor queue writes ``queue_new`` into the entry at its tail in every cycle, since an entry beyond the count is free; only a full queue that does not pop keeps its tail. The push, which came from queue_count through queue_full, enqueue, accept_ok, resources and done and ended on a BUFx2 with 26 loads, now reaches only the count.
+  - The field check reads the first beat in the input register and is registered while in_first is set, in place of reading the first word.
+
+- pucch_chol: the Booth digits of the update unit's multiplier are registered twice, one set for the rows of each product. update_two_im[6] drove 41 loads through a BUFx2 (run 014).
+- synth.tcl keeps the 17 new copy registers with the others and asserts 60 in all.
+
+Checks on the RTL
+-----------------
+
+The bench passes (10 of 10, ``bench_uci_cycles`` 32), and so does the chol unit bench.
+
+Synthesis
+---------
+
+===============  =========  ===========  =======  ===========  ========  ======
+Unit             Cells      Logic cells  Flops    Clock gates  Area um²  SLVT %
+===============  =========  ===========  =======  ===========  ========  ======
+pucch_ingress    2,562      2,420        708      4            357.4     3.7
+pucch_regs       10,225     9,425        3,500    13           1,615.4   4.9
+pucch_sched      1,833      1,696        380      9            245.5     6.2
+pucch_seqgen     3,207      3,030        559      4            453.4     6.5
+pucch_chest      16,684     15,545       3,070    16           2,361.8   6.7
+pucch_chol       28,452     26,164       4,397    1            3,938.8   8.7
+pucch_rebuf      822        734          2        0            71.0      8.5
+pucch_combine    14,328     13,404       2,273    39           2,085.4   7.3
+pucch_search     40,879     39,418       6,263    1            5,551.4   7.0
+pucch_egress     1,757      1,637        532      3            263.8     6.2
+(top)            12         3            2        0            1.3       0.0
+total            120,761    113,476      21,686   90           16,945.2  7.1
+===============  =========  ===========  =======  ===========  ========  ======
+
+Run 012 had 119,683 cells (112,370 logic, 21,588 flops) and 16,868.2 um² (synth_cells.txt).
+
+Placement
+---------
+
+Placement at SS with scan flops, clock gates, 5% OCV, 300 ps of ideal insertion and 88 ps of setup uncertainty (4_place.txt, 4_place_timing.txt):
+
+=========================  =========  =========  ===========
+Placement at SS            Run 012    Run 014    Run 017
+=========================  =========  =========  ===========
+WNS ps                     -136.8     -166.4     -41.4
+TNS ns                     -7.55      -11.55     -0.43
+Endpoints below -47 ps     71         103        0
+Endpoints below -20 ps                163        5
+Worst hold ps (ideal)      -2.7       +5.8       -6.7
+=========================  =========  =========  ===========
+
+The placed goal of about -47 ps is met. All five endpoints below -20 ps start at chol.scale_fetch[6], a schedule flop that selects the scale unit's operand word: chol.scale_unit.value_im[20] at -41.4 ps and value_im[21] at -36.9 ps, and chol.update_one_re_b[6], update_one_re[6] and update_two_re_b[5] at -28.4 to -22.4 ps. None of the regs paths or the update digits of run 014 is among them. The placement has 123,793 instances at 46.1% utilization (cells, taps and macros over the core), and the east band of search and egress has a cell density of 38.0%. 85 pins exceed the slew limit before the tree (run 013: 70), which repair clears in the later stages.
+
+The picture runs/images/017-placement.png shows the placed block (4_place.png).
