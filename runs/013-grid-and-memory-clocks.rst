@@ -60,4 +60,15 @@ The worst setup path runs from combine.scrambling_context[0] to combine.running1
 
 The routed signal layers are in runs/images/013-routed.png.
 
-Not run: the whole sign-off. A sign-off run of ir, clocks and slack alone was started on the final database and had not ended when this was written. Its timing reports at SS in func mode (timing/func/SS/setup.rpt and hold.rpt) show setup +17.9 ps and hold +3.4 ps; the TT and FF corners, shift mode, power, ir and clocks had not reported, so the IR drop and clock slew of this run are not yet judged.
+Sign-off
+--------
+
+``make signoff THREADS=8`` ran in the clone of this run at 58dc28b, whose stages were all up to date, so only the whole sign-off run (``--record``) and the own checks ran, in 2 h 10 min. The log is runs/013-signoff.txt and the figures are in runs/signoff.csv. It ended **SIGNOFF OPEN**: 24 checks pass, 6 are not applicable (frozen, antenna, rebuilt, levels, faults, record), and rtl, ir, slack and clocks are open:
+
+- slack: setup passes at every corner in both modes. Hold passes at SS and TT and misses at FF by 12.7 ps on 77 of 44,107 endpoints (TNS -203 ps), from combine.products.quadrature[21] to the scan input of regs.context_scrambling0[647], alike in func and shift (run 012: -20.9 ps on 213 endpoints at FF, and misses at TT and SS).
+- ir: VDD 2.22% (15.5 mV at clkbuf_leaf_14_clk_regs, a clock leaf buffer at 49.8, 178.5 um in the channel between the two west memories) against 2%; VSS passes (run 012: 3.11% and 2.66%).
+- clocks: 22 of 21,588 clock pins over the 60 ps slew limit at TT, up to 93.5 ps at sched.record_read[0]/CLK, in both modes (run 012: 18 pins up to 129.3 ps). That flop hangs on a leaf of sched's gated clock whose six sinks spread over 60 um around the memories; the memory clock buffers cleared the worst pins of run 012.
+- rtl: 5 of 6 items pass; the register item still fails on this RTL, whose fixes came later (runs/015, run 017).
+- electrical (13 of 13), drc, lvs, equiv, gatesim (20 of 20), power (124.0 mW at full load with the macros), routing, crossings, grid and the rest pass.
+
+The own checks pass: check-final 23 of 23, scan shift through all eight chains, the four-state reset simulation, the own power check (idle 3.31 mW and full load 66.09 mW of standard cells at TT, 5.0% against 15%), and every damaged case fails as it must.

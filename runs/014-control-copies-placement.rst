@@ -6,7 +6,7 @@ Run 012 placed at -136.8 ps (TNS -7.55 ns) with 71 endpoints below -47 ps, the p
 Changes
 -------
 
-The changes were not adopted, because the trial did not reach the goal. They are kept as runs/014-control-copies.patch (``git diff`` against commit a7b428a), which applies to a7b428a and later; ``make place`` then rebuilds this run.
+The changes were not adopted in this run, because the trial did not reach the goal. They are kept as runs/014-control-copies.patch (``git diff`` against commit a7b428a), which applies to a7b428a; ``make place`` then rebuilds this run. Run 017 took them into the design (commit f7623b6) with the next steps named below.
 
 - pucch_chol: ``load`` is a register of its own, loaded from the loader's next staged flag and the next slot, with kept copies per word (10 copies of 48 loads), per diagonal entry (4 of 24) and per channel quarter (4 of 32). first_slot is gone.
 - pucch_search: ``issue.last`` is the register current_last, and the soft values move in 8 groups of 48 bits, each with its own waiting, active and last flags and its own take.

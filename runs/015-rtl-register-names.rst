@@ -15,7 +15,7 @@ Causes
 Changes
 -------
 
-The changes are not yet in the design, because no routed build has them. They are kept as runs/015-rtl-register-names.patch (``git diff`` against commit a7b428a, without the pending list), which applies to a7b428a and later.
+The changes were kept out of the design in this run, because no routed build had them. They are kept as runs/015-rtl-register-names.patch (``git diff`` against commit a7b428a, without the pending list), which applies to a7b428a. Run 017 took them into the design (commit c542d31).
 
 - pucch_chol: word and pivot registers only as wide as the schedule reads them. The schedule generator writes one flop for each distinct set of slots (56 flops), and every control is driven by its flop or tied low.
 - pucch_chol units, pucch_combine, pucch_chest: the constant low bits and the unread fields are not held.

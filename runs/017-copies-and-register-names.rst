@@ -21,7 +21,15 @@ Changes
 Checks on the RTL
 -----------------
 
-The bench passes (10 of 10, ``bench_uci_cycles`` 32), and so does the chol unit bench.
+The bench passes (10 of 10, ``bench_uci_cycles`` 32), and so does the chol unit bench. A scratch sign-off run of rtl and equiv, with a copy of the configuration that reads this run's floorplan database in place of the final one:
+
+::
+
+   PASS  equiv        6 of 6 items passed, 147 s
+   PASS  rtl          7 of 7 items passed, 952 s
+           note: not a full proof: 94 of 67168 compare points rest on 20000 random cycles (combine.products.two[15], ...)
+
+So the register names pair with this RTL, and the rtl row leaves signoff/pending. A CI rehearsal of f7623b6 (a clean clone, an empty HOME, ``.ci/run`` on six cores) passed: lock, design, bench, coverage and mutants (2 of 2), the flow through global placement with its checks in both modes, the early sign-off (5 of 5) and the floorplan check (22 of 22). Six drawn mutants survive there, which the bars allow: the five of earlier runs and survivor 102, ``load_channel[j]`` held low in pucch_chol. That copy of the load flag now loads only the channel registers, whose contents the engine writes into bits 255:128 of an estimate entry, and no unit reads those bits, so no port shows the mutant (doc/verification.rst).
 
 Synthesis
 ---------

@@ -2,57 +2,57 @@
 
 pucch_rx is a four-stream NR PUCCH format 2 receiver with interference-rejection combining, hardened as one flat ASAP7 block at 941 ps (1.0625 GHz). It takes beam-space resource elements on a 64-bit AXI4-Stream input, estimates the channel and the residual interference covariance on the DMRS, solves per-PRB IRC weights with one shared Cholesky engine, combines the data resource elements, and decodes 3 to 11 UCI bits by a search over every codeword of the (32,K) Reed-Muller code. LLRs and acknowledgements leave on a 64-bit AXI4-Stream output. Six SRAM macros hold the received samples, the per-PRB estimates and weights, and the covariance sums.
 
-![routed block, signal layers M2 to M7](runs/images/012-routed.png)
+![placed block of run 017](runs/images/017-placement.png)
 
-The block is **not signed off**. Run 012 rebuilt every stage from synthesis in a clean clone with `make signoff` (commit 21fa299, and dbd6c4d from the repair stage on): a routed database with no router violations, fill, GDS and timing views. Its whole sign-off run, by `make signoff` in the same clone at a7b428a with every stage up to date, ended **SIGNOFF OPEN**: 24 checks pass, 6 are not applicable, and rtl, ir, slack and clocks fail only on items listed in signoff/pending (runs/012-signoff.txt, figures in runs/signoff.csv). The own checks of that run all pass. The picture shows the routed signal layers of that database.
+The block is **not signed off**. The latest whole sign-off ran on run 013 (commit 9747d99, and 58dc28b from detailed routing on), by `make signoff` in its clone with every stage up to date. It ended **SIGNOFF OPEN**: 24 checks pass, 6 are not applicable, and rtl, ir, slack and clocks fail only on items listed in signoff/pending (runs/013-signoff.txt, figures in runs/signoff.csv). The own checks of that run all pass.
 
-Run 013 (commit 9747d99, and 58dc28b from detailed routing on) rebuilt the block from the power grid on, with wider M5 and M6 straps, M7 and M8 at twice the density, and a clock buffer of its own for each memory. It routed with no violations, and the flow's extraction gives setup +17.9 ps at SS and hold -12.7 ps at FF (TNS -203.0 ps, against -947.3 ps in run 012). A sign-off run of ir, clocks and slack alone on run 013 had not ended when this was written: its timing reports at SS in func mode show setup +17.9 ps and hold +3.4 ps (run 012: -6.3 ps), with the other corners and the ir and clocks checks still to come. No whole sign-off has run on run 013, so signoff/pending still holds run 012's misses.
+Run 017 (commits c542d31 and f7623b6, 8901312 from the ECO on) takes into the RTL the register-name fixes of run 015 and copies of the controls with many loads, and meets the placed goal: WNS -41.4 ps and TNS -0.43 ns at SS, against -136.8 ps in runs 012 and 013. Its rtl check passes on its floorplan database. It was being routed when this was written. The picture shows its placement. The routed signal layers of run 013 are in runs/images/013-routed.png.
 
 ## Targets and results
 
-Figures come from run 012 (runs/012-memory-clocks-rebuilt.rst) and its whole sign-off run (excerpt in runs/012-signoff.txt), built from commits 21fa299 and dbd6c4d. Timing is at SS, 0.63 V, 100 C with 5% OCV and 28 ps of setup uncertainty, hold at FF, both on parasitics extracted from the routed wires by the flow (OpenRCX) unless the sign-off run is named.
+Figures come from run 013 (runs/013-grid-and-memory-clocks.rst) and its whole sign-off run (runs/013-signoff.txt), built from commits 9747d99 and 58dc28b, unless another run is named. Timing is at SS, 0.63 V, 100 C with 5% OCV and 28 ps of setup uncertainty, hold at FF, both on parasitics extracted from the routed wires by the flow (OpenRCX) unless the sign-off run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock at SS, setup | 941 ps, WNS at least 0 | +14.5 ps on the flow's extraction (combine.scrambling_context[0] to combine.running0[1]); sign-off passes setup at SS, TT and FF in both modes | runs/012 |
-| Hold at FF | WNS at least 0 | -20.9 ps, TNS -947.3 ps on the flow's extraction (combine.soft_values into search.waiting_soft, and into rebuf.banks[0]'s data at -12.2 ps); sign-off -20.9 ps at FF (213 endpoints), -7.2 ps at TT (2) and -6.3 ps at SS (1, combine.samples[75] to the scan input of combine.record_ready), alike in func and shift | runs/012 |
-| Shift mode, 10 ns | setup and hold at least 0 | +308.7 ps and +7.6 ps on the flow's extraction | runs/012 |
-| Slew | 320 ps | no pin over the limit at any corner | sign-off electrical, run 012 |
-| Port buffers | a buffer at each port that switches | every port that switches has one (rst_n and scan_out[7:0] now through BUFx2) | sign-off electrical, run 012 |
-| Placed WNS, ideal clock | within about 5% of 941 ps (-47 ps) | -136.8 ps, TNS -7.55 ns (chol.first_slot into chol.word_re[0], search.current_decoded into search.current_status); run 011 -91.7 ps | runs/012 |
-| Sustained one-PRB traffic (bench_uci_cycles) | at most 32 cycles per UCI | 32 | sign-off bench, run 012 |
-| Ingress stall during 16-PRB hopping traffic | 0 cycles | 0 | sign-off bench, run 012 |
-| Cells | about 50,000 planned, at most 150,000 by the locked size | 119,683 in synthesis (112,370 logic), 129,934 routed | runs/012 |
-| Outline | 1.4:1, 46% starting utilization | die 286.524 x 204.660 um, 45.95% | runs/012 |
-| Global-route overflow | 0 | 0 | runs/012 |
-| Detailed routing | no violations | 0 after seven iterations (1 h 43 min) | runs/012 |
-| Signal layers | M1 to M7 | M1 to M7 (M2 to M7 by setting) | runs/012 check-final |
-| SLVT share | at most 35% of cells | 2.8% of routed cells | runs/012 check-final |
-| Scan | eight chains within 5% | 8 chains of 2,698 and 2,699 flops, all eight shift without mismatch on the final netlist | runs/012 check-final, scan-shift |
-| Reset | no control output unknown after reset | 0 unknown samples in 620 cycles (synthesized netlist) | runs/012 xprop |
-| Gate simulation | every bench run on the final netlist | 20 of 20 items pass | sign-off, run 012 |
-| Equivalence | RTL, synthesized and final netlists | pass (6 of 6 items outside the stale pending row) | sign-off, run 012 |
-| DRC | no marker | the deck passes on 122 of the die's 609 windows (M6.W.2 and V7.M7.EN.1 of run 011 cleared by the M7 straps) | sign-off drc, run 012 |
-| LVS | clean | 7 of 7 items pass | sign-off lvs, run 012 |
-| Static IR drop | 2% per rail | 3.11% on VDD (21.8 mV at the covariance memory) and 2.66% on VSS, static, over the 13 M9 pin shapes of each rail | sign-off ir, run 012 |
-| Idle power | at most 15% of full load at TT | idle 3.24 mW, full load 65.85 mW of standard cells at TT, 4.9%; sign-off power passes | runs/012 power, sign-off power |
+| Clock at SS, setup | 941 ps, WNS at least 0 | +17.9 ps on the flow's extraction; sign-off passes setup at SS, TT and FF in both modes | runs/013 |
+| Hold | WNS at least 0 at every corner | sign-off: -12.7 ps at FF on 77 of 44,107 endpoints (TNS -203 ps, combine.products.quadrature[21] to the scan input of regs.context_scrambling0[647]), alike in func and shift; TT and SS pass. Swaps to RVT cells took the flow's figure to -7.4 ps | runs/013, runs/018 |
+| Shift mode, 10 ns | setup and hold at least 0 | +307.4 ps and +9.0 ps on the flow's extraction | runs/013 |
+| Slew | 320 ps | no pin over the limit at any corner | sign-off electrical, run 013 |
+| Port buffers | a buffer at each port that switches | every port that switches has one | sign-off electrical, run 013 |
+| Placed WNS, ideal clock | within about 5% of 941 ps (-47 ps) | -41.4 ps, TNS -0.43 ns, no endpoint below -47 ps (worst chol.scale_fetch[6] to chol.scale_unit.value_im[20]); runs 012 and 013 -136.8 ps | runs/017 |
+| Sustained one-PRB traffic (bench_uci_cycles) | at most 32 cycles per UCI | 32 | sign-off bench, run 013; bench of run 017 |
+| Ingress stall during 16-PRB hopping traffic | 0 cycles | 0 | sign-off bench, run 013 |
+| Cells | about 50,000 planned, at most 150,000 by the locked size | 120,761 in synthesis (113,476 logic) in run 017; 119,683 in synthesis and 130,270 routed in run 013 | runs/017, runs/013 |
+| Outline | 1.4:1, 46% starting utilization | die 286.524 x 204.660 um, 45.95% | runs/013 |
+| Global-route overflow | 0 | 0 | runs/013, runs/017 |
+| Detailed routing | no violations | 0 after seven iterations (2 h 14 min on 10 threads) | runs/013 |
+| Signal layers | M1 to M7 | M1 to M7 (M2 to M7 by setting) | runs/013 check-final |
+| SLVT share | at most 35% of cells | 2.8% of routed cells | runs/013 check-final |
+| Scan | eight chains within 5% | 8 chains of 2,698 and 2,699 flops, all eight shift without mismatch on the final netlist | runs/013 check-final, scan-shift |
+| Reset | no control output unknown after reset | 0 unknown samples (synthesized netlist) | runs/013 xprop |
+| Gate simulation | every bench run on the final netlist | 20 of 20 items pass | sign-off, run 013 |
+| Equivalence | RTL, synthesized and final netlists | equiv passes (6 of 6); rtl passes on run 017's floorplan database (7 of 7) and fails on run 013's older RTL | sign-off, runs 013 and 017 |
+| Clock slew | 60 ps at TT | 22 of 21,588 clock pins over, up to 93.5 ps (sched.record_read[0]) | sign-off clocks, run 013 |
+| DRC | no marker | the deck passes on 122 of the die's 609 windows | sign-off drc, run 013 |
+| LVS | clean | 7 of 7 items pass | sign-off lvs, run 013 |
+| Static IR drop | 2% per rail | VDD 2.22% (15.5 mV at a clock leaf buffer between the west memories), VSS passes | sign-off ir, run 013 |
+| Idle power | at most 15% of full load at TT | idle 3.31 mW, full load 66.09 mW of standard cells at TT, 5.0%; sign-off power passes (124.0 mW with the macros) | runs/013 power, sign-off power |
 
 ## Status
 
-RTL freeze: the RTL was frozen at commit 5554947. One change has been made since, with its reason from a report: pucch_regs keeps the first beat of a configuration packet in first_hold, loaded on in_first, in place of first_q, loaded on in_load (commit 21fa299), since run 011's placement missed by 91.7 ps through in_load into the 63 first_q flops. The frozen RTL is therefore that of 21fa299. The outline that the 1.4:1 ratio and 46% starting utilization give for it is unchanged: a die of 286.524 x 204.660 um (58,640 um²) with a core of 282.204 x 200.340 um (56,536 um²). A later RTL change needs a reason from a report, a review or a failing test.
+RTL freeze: the RTL was frozen at commit 5554947. Each change since has its reason from a report: pucch_regs keeps the first beat of a configuration packet in first_hold, loaded on in_first (commit 21fa299, run 011's placement missed by 91.7 ps through in_load); the register names pair with the netlist (commit c542d31, sign-off's rtl check on run 012, runs/015); and controls with many loads have kept copies, with pucch_regs' write strobes and queue tail changed to match (commit f7623b6, run 014's placement report, runs/017). The frozen RTL is therefore that of f7623b6. The interface is unchanged, and the outline that the 1.4:1 ratio and 46% starting utilization give is unchanged: a die of 286.524 x 204.660 um (58,640 um²) with a core of 282.204 x 200.340 um (56,536 um²).
 
-Closed: the specification and interface, the bit-exact model, the full RTL at L = 1, the top-level bench (ten runs, bit-exact against the model), mutants and coverage on the RTL (both in CI), the constraints of both modes, and the flow from synthesis to a routed database without router violations, fill, GDS and timing views. Run 012 cleared the faults of run 011: the memories hang on ungated leaves, so gate simulation of the final netlist passes every run and equiv passes; the register names of the memories pair with the RTL; drc passes after the power grid's M7 straps; electrical passes, with port buffers on rst_n and scan_out and no slew miss; setup passes at every corner; lvs, power, grid, crossings, sdc, constrained, exceptions and placement pass. The own checks ran on the final database: the floorplan and scan targets (23 of 23, after a fix of the check, below), scan shift through all eight chains, and the four-state reset simulation; the own power check passes at 4.9% of full load, and every damaged input of the own checks fails as it must.
+Closed: the specification and interface, the bit-exact model, the full RTL at L = 1, the top-level bench (ten runs, bit-exact against the model), mutants and coverage on the RTL (both in CI), the constraints of both modes, the placed timing goal (run 017), and the flow from synthesis to a routed database without router violations, fill, GDS and timing views. On run 013, sign-off passes setup at every corner, electrical, drc, lvs, equiv, gatesim, power, grid, routing, crossings, sdc, constrained, exceptions and placement, and the own checks pass: the floorplan and scan targets (23 of 23), scan shift through all eight chains, the four-state reset simulation, the own power check (5.0% of full load), and every damaged input of the own checks fails as it must.
 
 Open, every sign-off miss found being listed in signoff/pending:
-- Sign-off of run 012: SIGNOFF OPEN, with rtl, ir, slack (hold) and clocks (slew at TT) open and every other check passed or not applicable (levels, faults, record, frozen, rebuilt, antenna).
-- Hold: -20.9 ps at FF (213 endpoints, combine.soft_values into search.waiting_soft, and into rebuf.banks[0]'s data), -7.2 ps at TT and -6.3 ps at SS. Global routing left +9.8 ps; the routed wires took about 30 ps. The ECO stage's hold repair brought run 012's extracted hold to +5.0 ps with 182 buffers, but its detailed route reworks the whole block and ran out of memory beside other runs (runs/016), so `ECO_REPAIR` is 0 and the stage passes the routed database through.
-- rtl: 835 of 22,485 registers' next states differ from the RTL and 353 RTL registers have no netlist partner, mostly in pucch_chol's word and diagonal registers. The causes are found (unread register bits, schedule flops that synthesis merged, constant carry bits, recoded state machines), and RTL fixes kept as runs/015-rtl-register-names.patch pass the rtl check on a floorplan database (runs/015); no routed build has them yet.
-- The placed WNS goal of the trial netlist: -136.8 ps after placement in runs 012 and 013 (chol.first_slot into the word registers, search.current_decoded into search.current_status), -91.7 ps in run 011 (regs.first_q, fixed in the RTL since). Copies of the chol and search controls, kept apart in synthesis, fixed those paths but placed at -166.4 ps, with regs.in_first and regs.queue_count now worst (runs/014, kept as a patch). High-fanout controls that placement leaves as synthesis sized them miss by different amounts from one placement to the next; met after the tree and repair.
-- Clock skew 237.7 ps among the sinks at SS, insertion 445.7 to 683.4 ps, against the plan's 30 and 300 ps. The memories are now the latest sinks: 887 memory inputs missed hold before repair.
-- IR drop: 3.11% on VDD (21.8 mV at sched.covariance.macro) and 2.66% on VSS (18.6 mV at a clock leaf buffer), static, against 2%. A trial regrid of run 012's routed database with the grid now in pdn.tcl gave 1.72% on VDD; run 013 is built with it.
-- Clock slew: 18 of 21,588 clock pins over the 60 ps limit at TT, up to 129.3 ps (regs.next_valid), in both modes; the check's other eight items pass. The flops over the limit sat on leaves that also carried a memory clock pin (25 fF); each memory now has a buffer of its own (run 013).
+- Sign-off of run 013: SIGNOFF OPEN, with rtl, ir, slack (hold at FF) and clocks (slew at TT) open and every other check passed or not applicable (levels, faults, record, frozen, rebuilt, antenna).
+- Hold at FF: -12.7 ps on 77 endpoints in sign-off. The ECO stage now swaps cells on the missing paths to RVT (`ECO_REPAIR = 2`, runs/018), which took run 013's figure to -7.4 ps on the flow's extraction and leaves paths with no cell to swap; the buffer ECO (`ECO_REPAIR = 1`) reroutes the whole block and needs about 45 GB with nothing else running (runs/016).
+- Clock tree: insertion 454.6 to 693.0 ps at SS with the memories the latest sinks (run 017; run 013 449.6 to 684.2 ps), against the plan's 300 ps. Repair then puts about 10,000 hold buffers, mostly on memory inputs. Hanging the memory clock buffers earlier in the tree is the next step.
+- Clock slew: 22 clock pins over 60 ps at TT, up to 93.5 ps, on leaves of gated clocks whose few sinks spread around the memories (sched.record_read[0]).
+- IR drop: VDD 2.22% against 2%, at a clock leaf buffer in the channel between the two west memories.
+- rtl: fails on run 013, whose RTL predates the fixes; passes on run 017's floorplan database. No routed build with the fixes has been signed off.
 - The design is about 2.4 times the planned 50,000 cells (runs/002).
-- Five drawn mutants survive, which the bars allow; the first three are worked out in doc/verification.rst.
+- Six drawn mutants survive on the RTL of f7623b6, which the bars allow (five on the RTL before it). Three are worked out in doc/verification.rst: the egress status queue's full flag, the clock gates' test enable, and the load copy of pucch_chol's channel registers, whose contents no port reads.
 
 ## Layout
 
