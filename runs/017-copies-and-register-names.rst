@@ -1,7 +1,7 @@
 Run 017: control copies and register names in the RTL
 =====================================================
 
-Run 014 fixed the chol and search controls by copies but placed at -166.4 ps, with regs.in_first and regs.queue_count worst, and run 015 found why the rtl check could not pair 835 registers. This run takes both into the design, adds the next RTL steps that run 014 named, and rebuilds the block from synthesis in a clone of commit f7623b6 with its own build folder, by make. Figures name their report under build/flow/reports of that clone.
+Run 014 fixed the chol and search controls by copies but placed at -166.4 ps, with regs.in_first and regs.queue_count worst, and run 015 found why the rtl check could not pair 835 registers. This run takes both into the design, adds the next RTL steps that run 014 named, and rebuilds the block from synthesis in a clone of commit f7623b6 with its own build folder, by make (``make place``, ``make groute``, then ``make views THREADS=12`` from commit 8901312, which changed only the ECO stage). Figures name their report under build/flow/reports of that clone.
 
 Changes
 -------
@@ -71,3 +71,42 @@ Worst hold ps (ideal)      -2.7       +5.8       -6.7
 The placed goal of about -47 ps is met. All five endpoints below -20 ps start at chol.scale_fetch[6], a schedule flop that selects the scale unit's operand word: chol.scale_unit.value_im[20] at -41.4 ps and value_im[21] at -36.9 ps, and chol.update_one_re_b[6], update_one_re[6] and update_two_re_b[5] at -28.4 to -22.4 ps. None of the regs paths or the update digits of run 014 is among them. The placement has 123,793 instances at 46.1% utilization (cells, taps and macros over the core), and the east band of search and egress has a cell density of 38.0%. 85 pins exceed the slew limit before the tree (run 013: 70), which repair clears in the later stages.
 
 The picture runs/images/017-placement.png shows the placed block (4_place.png).
+
+Tree, repair and global routing
+-------------------------------
+
+The tree has 454.6 to 693.0 ps of latency at SS with 238.4 ps of skew, the memories again the latest sinks (4_cts_clock.txt; run 013: 449.6 to 684.2 ps). Repair put in 10,148 hold buffers, for 4,273 endpoints that missed hold, and left setup -22.9 ps and hold +6.3 ps, 27,549 um² with the macros (49%) (4_repair.txt, logs/4_repair.log). The worst setup path then ran from chest.entries[0].entry[33] into sched.estimate.macro through six hold buffers.
+
+Global routing found setup -99.5 ps and hold -64.1 ps before repair, and left +15.2 ps and +7.9 ps after 928 slew buffers, 13 setup buffers and 306 hold buffers (5_groute_before_repair.txt, 5_groute.txt), with no overflow, 1.109 m of wire and 27,848 um² with the macros (logs/5_groute.log).
+
+Detailed routing with 12 threads converged to no violations in eight iterations (28,761, 2,946, 1,334, 21, 3, 2, 2 and 0) in 1 h 46 min, with a peak of 47.6 GB, 0.861 m of wire and 1,348,415 vias (logs/5_route.log).
+
+ECO and final database
+----------------------
+
+The ECO stage extracted the routed wires (setup +7.1 ps, hold -15.3 ps) and ran the swap ECO of run 018 (5_eco.txt):
+
+::
+
+   round 1: 215 endpoints under the margin, 214 swaps, setup 7.1 ps, hold -13.6 ps
+   round 2: 85 endpoints under the margin, 80 swaps, setup 7.1 ps, hold -11.8 ps
+   round 3: 41 endpoints under the margin, 30 swaps, setup 7.1 ps, hold -6.7 ps
+   round 4: 27 endpoints under the margin, 15 swaps, setup 7.1 ps, hold -5.3 ps
+   round 5: 20 endpoints under the margin, 3 swaps, setup 7.1 ps, hold -5.3 ps
+   swap ECO: 342 cells swapped, after setup 7.1 ps, hold -5.3 ps
+
+On the final database (6_final_func.txt, 6_final_shift.txt):
+
+=====================================  ============  ============
+Extracted, flow (OpenRCX)              Run 013       Run 017
+=====================================  ============  ============
+Setup at SS                            +17.9 ps      +7.1 ps
+Hold at FF                             -12.7 ps      -5.3 ps
+Hold TNS at FF                         -203.0 ps     -36.8 ps
+Shift mode, setup and hold             +307.4, +9.0  +287.0, +9.7
+Wire                                   0.862 m       0.861 m
+Vias                                   1,344,049     1,348,415
+Cell area (taps, no macros)            20,219 um²    20,313 um²
+=====================================  ============  ============
+
+The worst setup path runs from rebuf.read_bank_q[0] to combine.samples[119]. The hold paths that still miss end at the covariance memory's inputs (chest.words[1].buffer[42] at -5.3 ps, chol.cov_addr[3] at -4.6 ps): the memory's clock is the latest in the tree, and these paths had no cell left to swap. The floorplan and scan check (make check-final) passes 23 of 23 on the final database: 131,766 cells, 2.8% SLVT, eight chains of 2,710 and 2,711 flops. The routed signal layers are in runs/images/017-routed.png.

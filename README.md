@@ -6,7 +6,7 @@ pucch_rx is a four-stream NR PUCCH format 2 receiver with interference-rejection
 
 The block is **not signed off**. The latest whole sign-off ran on run 013 (commit 9747d99, and 58dc28b from detailed routing on), by `make signoff` in its clone with every stage up to date. It ended **SIGNOFF OPEN**: 24 checks pass, 6 are not applicable, and rtl, ir, slack and clocks fail only on items listed in signoff/pending (runs/013-signoff.txt, figures in runs/signoff.csv). The own checks of that run all pass.
 
-Run 017 (commits c542d31 and f7623b6, 8901312 from the ECO on) takes into the RTL the register-name fixes of run 015 and copies of the controls with many loads, and meets the placed goal: WNS -41.4 ps and TNS -0.43 ns at SS, against -136.8 ps in runs 012 and 013. Its rtl check passes on its floorplan database. It was being routed when this was written. The picture shows its placement. The routed signal layers of run 013 are in runs/images/013-routed.png.
+Run 017 (commits c542d31 and f7623b6, 8901312 from the ECO on) takes into the RTL the register-name fixes of run 015 and copies of the controls with many loads, and meets the placed goal: WNS -41.4 ps and TNS -0.43 ns at SS, against -136.8 ps in runs 012 and 013. It routed with no violations, and the flow's extraction gives setup +7.1 ps at SS and hold -5.3 ps at FF (TNS -36.8 ps) after the new swap ECO (342 cells to RVT), on paths into the covariance memory. A sign-off run of rtl, equiv, gatesim, slack, clocks, ir and electrical on its final database passes rtl (every register pairs), equiv and gatesim (20 of 20); see runs/017-copies-and-register-names.rst for the rest. No whole sign-off has run on run 017. The picture shows its placement; its routed signal layers are in runs/images/017-routed.png.
 
 ## Targets and results
 
