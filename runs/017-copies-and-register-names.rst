@@ -110,3 +110,16 @@ Cell area (taps, no macros)            20,219 um²    20,313 um²
 =====================================  ============  ============
 
 The worst setup path runs from rebuf.read_bank_q[0] to combine.samples[119]. The hold paths that still miss end at the covariance memory's inputs (chest.words[1].buffer[42] at -5.3 ps, chol.cov_addr[3] at -4.6 ps): the memory's clock is the latest in the tree, and these paths had no cell left to swap. The floorplan and scan check (make check-final) passes 23 of 23 on the final database: 131,766 cells, 2.8% SLVT, eight chains of 2,710 and 2,711 flops. The routed signal layers are in runs/images/017-routed.png.
+
+Sign-off
+--------
+
+``signoff run signoff/pucch_rx.toml --only rtl,equiv,gatesim,slack,clocks,ir,electrical -j 12`` ran on the final database in the clone, with an output folder of its own:
+
+- rtl: 7 of 8 items pass, and the only failure is the pending row of the older RTL, which had nothing left under it (``remove the row``); it is gone from signoff/pending. So every register of the final netlist pairs with the RTL; 94 of 67,168 compare points rest on 20,000 random cycles.
+- equiv passes (6 of 6) and gatesim passes (20 of 20 items, every bench run on the final netlist).
+- electrical passes (13 of 13).
+- slack: setup passes at SS, TT and FF in both modes. Hold passes at SS and TT and misses at FF by 5.3 ps on 18 of 44,303 endpoints (TNS -36.8 ps), from chest.words[1].buffer[42] to sched.covariance.macro/wd_in[42], alike in func and shift (run 013: -12.7 ps on 77 endpoints).
+- clocks and ir had not reported when this record was written, so the clock slew and IR drop of this run are not judged.
+
+Not run: the whole sign-off, and the own checks other than check-final (scan shift, the four-state reset simulation, power).

@@ -6,7 +6,7 @@ pucch_rx is a four-stream NR PUCCH format 2 receiver with interference-rejection
 
 The block is **not signed off**. The latest whole sign-off ran on run 013 (commit 9747d99, and 58dc28b from detailed routing on), by `make signoff` in its clone with every stage up to date. It ended **SIGNOFF OPEN**: 24 checks pass, 6 are not applicable, and rtl, ir, slack and clocks fail only on items listed in signoff/pending (runs/013-signoff.txt, figures in runs/signoff.csv). The own checks of that run all pass.
 
-Run 017 (commits c542d31 and f7623b6, 8901312 from the ECO on) takes into the RTL the register-name fixes of run 015 and copies of the controls with many loads, and meets the placed goal: WNS -41.4 ps and TNS -0.43 ns at SS, against -136.8 ps in runs 012 and 013. It routed with no violations, and the flow's extraction gives setup +7.1 ps at SS and hold -5.3 ps at FF (TNS -36.8 ps) after the new swap ECO (342 cells to RVT), on paths into the covariance memory. A sign-off run of rtl, equiv, gatesim, slack, clocks, ir and electrical on its final database passes rtl (every register pairs), equiv and gatesim (20 of 20); see runs/017-copies-and-register-names.rst for the rest. No whole sign-off has run on run 017. The picture shows its placement; its routed signal layers are in runs/images/017-routed.png.
+Run 017 (commits c542d31 and f7623b6, 8901312 from the ECO on) takes into the RTL the register-name fixes of run 015 and copies of the controls with many loads, and meets the placed goal: WNS -41.4 ps and TNS -0.43 ns at SS, against -136.8 ps in runs 012 and 013. It routed with no violations, and the flow's extraction gives setup +7.1 ps at SS and hold -5.3 ps at FF (TNS -36.8 ps) after the new swap ECO (342 cells to RVT), on paths into the covariance memory. A sign-off run of rtl, equiv, gatesim, slack, clocks, ir and electrical on its final database passes rtl (every register pairs), equiv, gatesim (20 of 20) and electrical, and passes setup at every corner; hold misses only at FF, by 5.3 ps on 18 endpoints into the covariance memory. Its clocks and ir checks had not reported when this was written (runs/017-copies-and-register-names.rst). No whole sign-off has run on run 017. The picture shows its placement; its routed signal layers are in runs/images/017-routed.png.
 
 ## Targets and results
 
@@ -15,7 +15,7 @@ Figures come from run 013 (runs/013-grid-and-memory-clocks.rst) and its whole si
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock at SS, setup | 941 ps, WNS at least 0 | +17.9 ps on the flow's extraction; sign-off passes setup at SS, TT and FF in both modes | runs/013 |
-| Hold | WNS at least 0 at every corner | sign-off: -12.7 ps at FF on 77 of 44,107 endpoints (TNS -203 ps, combine.products.quadrature[21] to the scan input of regs.context_scrambling0[647]), alike in func and shift; TT and SS pass. Swaps to RVT cells took the flow's figure to -7.4 ps | runs/013, runs/018 |
+| Hold | WNS at least 0 at every corner | sign-off: -12.7 ps at FF on 77 of 44,107 endpoints (TNS -203 ps, combine.products.quadrature[21] to the scan input of regs.context_scrambling0[647]), alike in func and shift; TT and SS pass. Swaps to RVT cells took the flow's figure to -7.4 ps. Run 017 with the swap ECO: sign-off -5.3 ps at FF on 18 of 44,303 endpoints (TNS -36.8 ps, into the covariance memory), TT and SS pass | runs/013, runs/018, runs/017 |
 | Shift mode, 10 ns | setup and hold at least 0 | +307.4 ps and +9.0 ps on the flow's extraction | runs/013 |
 | Slew | 320 ps | no pin over the limit at any corner | sign-off electrical, run 013 |
 | Port buffers | a buffer at each port that switches | every port that switches has one | sign-off electrical, run 013 |
@@ -46,7 +46,8 @@ Closed: the specification and interface, the bit-exact model, the full RTL at L 
 
 Open, every sign-off miss found being listed in signoff/pending:
 - Sign-off of run 013: SIGNOFF OPEN, with rtl, ir, slack (hold at FF) and clocks (slew at TT) open and every other check passed or not applicable (levels, faults, record, frozen, rebuilt, antenna).
-- Hold at FF: -12.7 ps on 77 endpoints in sign-off. The ECO stage now swaps cells on the missing paths to RVT (`ECO_REPAIR = 2`, runs/018), which took run 013's figure to -7.4 ps on the flow's extraction and leaves paths with no cell to swap; the buffer ECO (`ECO_REPAIR = 1`) reroutes the whole block and needs about 45 GB with nothing else running (runs/016).
+- Hold at FF: -5.3 ps on 18 endpoints in run 017's sign-off, -12.7 ps on 77 endpoints in run 013's. The ECO stage now swaps cells on the missing paths to RVT (`ECO_REPAIR = 2`, runs/018), which took run 013's figure to -7.4 ps on the flow's extraction, and run 017's from -15.3 to -5.3 ps (342 swaps), leaving paths into the covariance memory with no cell to swap. The buffer ECO (`ECO_REPAIR = 1`) reroutes the whole block and needs about 45 GB with nothing else running (runs/016).
+- No whole sign-off has run on run 017, the first routed build of the current RTL.
 - Clock tree: insertion 454.6 to 693.0 ps at SS with the memories the latest sinks (run 017; run 013 449.6 to 684.2 ps), against the plan's 300 ps. Repair then puts about 10,000 hold buffers, mostly on memory inputs. Hanging the memory clock buffers earlier in the tree is the next step.
 - Clock slew: 22 clock pins over 60 ps at TT, up to 93.5 ps, on leaves of gated clocks whose few sinks spread around the memories (sched.record_read[0]).
 - IR drop: VDD 2.22% against 2%, at a clock leaf buffer in the channel between the two west memories.
