@@ -47,3 +47,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_uci_cycles"
 max = 32.0
+
+# outline fixed at RTL freeze: 286.524 x 204.660 um, 1.4:1 at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 58630.0
+max = 58650.0
