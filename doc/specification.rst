@@ -107,7 +107,7 @@ Word  Fields
 3     Re R31, Im R31, Re R32, Im R32
 ====  =========================================================
 
-Estimate entry, written by channel estimation: the estimate sums in bits 159:0 (20 bits each, Re S0, Im S0, Re S1 and so on), Q = 4 in bit 160, LOAD_SHIFT in 164:161, LOAD_FLOOR in 176:165 and SOFT_SHIFT in 181:177. After the Cholesky engine: the weight mantissas in bits 119:0 (15 bits each, Re w0, Im w0, Re w1 and so on), sigma in 127:120, and h in bits 255:128 (16 bits each, in the same order).
+Estimate entry, written by channel estimation: the estimate sums in bits 159:0 (20 bits each, Re S0, Im S0, Re S1 and so on), Q = 4 in bit 160, LOAD_SHIFT in 164:161, LOAD_FLOOR in 176:165 and SOFT_SHIFT in 181:177, and zeros in 255:182. After the Cholesky engine: the weight mantissas in bits 119:0 (15 bits each, Re w0, Im w0, Re w1 and so on), sigma in 127:120, and zeros in 255:128. No unit reads bits 255:128 after the engine's write, and the engine writes zeros there only because the macro has no write mask. The channel h is used only as the right-hand side of the solve and is not stored.
 
 Every macro has one port and no write mask. The arbitration is fixed: on a bank an ingress write wins over a combine read, on the covariance ring channel estimation wins over the Cholesky engine, and on the estimate ring channel estimation wins over the Cholesky engine, which wins over combining. Channel estimation needs at most eight covariance and two estimate accesses per PRB and symbol (24 cycles), and the Cholesky engine five reads and one write per PRB-hop, so no requester waits longer than the 24 cycles of one PRB.
 
@@ -185,7 +185,7 @@ Control copies
 
 A register that selects or enables several hundred flops misses placed timing at 941 ps when a single flop drives it, so such controls have copies, equal by construction, that synthesis is told to keep (``flow/scripts/synth.tcl`` checks their count):
 
-- pucch_chol: the load flag of the frame, one copy per word register, diagonal entry and quarter of the channel; the Booth digits of the update unit's multiplier, one set for the rows of each product.
+- pucch_chol: the load flag of the frame, one copy per word register and diagonal entry; the Booth digits of the update unit's multiplier, one set for the rows of each product.
 - pucch_search: the waiting, active and last flags of the soft values, one set per group of 48 bits.
 - pucch_regs: ``in_first``, with copies for the enables of the first-beat register and for the selects of the first word.
 

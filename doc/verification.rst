@@ -172,4 +172,4 @@ Not covered
 - Saturation of covariance mantissas. For one symbol, R is a sum of outer products, so no part of an off-diagonal value exceeds the largest diagonal value, which is below 2^(13+e_R), and no rounded part exceeds 2^13. In the two-symbol merge, each stored first-symbol part is within 2^(e-1) of its exact value, where e is the first symbol's exponent, and the merged exponent is at least e. A rounded part of the merged sum is then at most 2^13 + 1 = 8193 in magnitude, so the ``sat_15`` limits of 16383 and -16384 are never reached.
 - The full flag of the egress final-status queue, which has 16 entries. A decoded allocation's status is queued at its last RE and leaves with its result header. In between, the allocation holds an RE slot (eight of them) or sits in combining (one draining, one output register), in the search (input register, two UCIs in the pipeline, result register) or in the egress result register. At most 15 statuses are therefore pending, the flag never clears, and a mutant that holds it high survives. The last stretch of ``test=errors`` keeps 15 statuses pending for most of its hold, and a status queue that loses an entry at that depth fails it.
 - The test enable of the clock gates. ``scan_en`` is held low in every run, so a test enable stuck high only opens a gate in cycles where its unit is idle. Where the gated registers are not read in those cycles, as in the product stage of channel estimation, this changes power alone. The power check measures it over the idle window of ``test=workload``.
-- The channel h that the Cholesky engine writes into bits 255:128 of an estimate entry. Combining reads only the weights and sigma (bits 127:0), and channel estimation reads only sums that it wrote itself, before the engine's write, so h never reaches a port. Since the load flag of pucch_chol has copies (run 017), the copy that loads the channel registers serves nothing else, and a mutant that holds it low survives (survivor 102 of the draw on commit f7623b6).
+- Bits 255:128 of an estimate entry, which the Cholesky engine writes as zeros. Combining reads only the weights and sigma (bits 127:0), and channel estimation reads only sums that it wrote itself, before the engine's write, so these bits never reach a port. The engine used to write the channel h there, kept for each problem in three 128-bit channel registers that moved along with it and were loaded by four copies of the load flag. Nothing read them, and a mutant that held those copies low survived (survivor 102 of the draw on commit f7623b6). The registers, their load copies and the h field are removed, 516 flops in synthesis, and the engine keeps h only as the right-hand side of the solve. The unit bench of pucch_chol checks the zeros.

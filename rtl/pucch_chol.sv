@@ -45,7 +45,6 @@ module pucch_chol (
   logic               load;
   logic               load_word [WORDS];
   logic               load_diagonal [4];
-  logic               load_channel [4];
   logic               running;
   logic               boundary;
   logic [AGES-1:0]    valid;
@@ -79,7 +78,6 @@ module pucch_chol (
   logic [23:0]        diagonal [AGES][4];
   logic signed [23:0] word_re [AGES][WORDS];
   logic signed [23:0] word_im [AGES][WORDS];
-  logic [127:0]       channel [AGES];
   logic [4:0]         exponent [AGES];
   logic [AGES-1:0]    four_pairs;
   logic [4:0]         soft_shift [AGES];
@@ -156,7 +154,7 @@ module pucch_chol (
   logic [22:0]        weight_bits;
   logic [3:0]         weight_exponent;
   logic [10:0]        weight_shift;
-  logic [255:0]       output_buffer;
+  logic [127:0]       output_buffer;
   logic               output_full;
   logic               store_request;
   logic               store_granted;
@@ -234,8 +232,8 @@ module pucch_chol (
   assign boundary_next = running_next && slot_next == 5'(PERIOD - 1);
 
   // The frame state selects every word register, so it comes straight from flops. The load flag
-  // has a copy for each word, diagonal entry and quarter of the channel, which synthesis is told
-  // to keep, because a single flop drove about 700 loads and missed placed timing.
+  // has a copy for each word and diagonal entry, which synthesis is told to keep, because a single
+  // flop drove about 700 loads and missed placed timing.
   always_ff @(posedge gated_clk) begin
     slot <= slot_next;
     load <= staged_next && slot_next == 5'd0;
@@ -244,7 +242,6 @@ module pucch_chol (
     end
     for (int j = 0; j < 4; j++) begin
       load_diagonal[j] <= staged_next && slot_next == 5'd0;
-      load_channel[j] <= staged_next && slot_next == 5'd0;
     end
     valid <= valid_next;
     running <= running_next;
@@ -497,11 +494,6 @@ module pucch_chol (
 
   // the rest of a problem moves along with it
   always_ff @(posedge gated_clk) begin
-    for (int j = 0; j < 4; j++) begin
-      if (load_channel[j]) begin
-        channel[0][32 * j +: 32] <= staged_channel[32 * j +: 32];
-      end
-    end
     if (load) begin
       exponent[0] <= staged_exponent;
       four_pairs[0] <= staged_four_pairs;
@@ -509,7 +501,6 @@ module pucch_chol (
     end
     for (int a = 1; a < AGES; a++) begin
       if (boundary) begin
-        channel[a] <= channel[a - 1];
         exponent[a] <= exponent[a - 1];
         four_pairs[a] <= four_pairs[a - 1];
         soft_shift[a] <= soft_shift[a - 1];
@@ -530,7 +521,7 @@ module pucch_chol (
     weight_shift <= 11'd1 << exponent_of(weight_bits);
   end
 
-  // weights, combine shift and estimate into the output buffer
+  // weights and combine shift into the output buffer
   always_ff @(posedge gated_clk) begin
     if (finish && valid[LAST]) begin
       for (int i = 0; i < 4; i++) begin
@@ -538,19 +529,19 @@ module pucch_chol (
         output_buffer[30 * i + 15 +: 15] <= normalize(word_im[LAST][RHS + i], weight_shift);
       end
       output_buffer[127:120] <= 8'({3'd0, exponent[LAST]}) - 8'({4'd0, weight_exponent}) + 8'($signed(soft_shift[LAST])) - (four_pairs[LAST] ? 8'd2 : 8'd1);
-      output_buffer[255:128] <= channel[LAST];
     end
   end
 
   // Estimate ring write ahead of the next read. The grant arrives late, so it is registered before
   // the counters see it. No write is asked for in the cycle after a grant, which still shows the
-  // buffer full, or in a cycle that refills the buffer.
+  // buffer full, or in a cycle that refills the buffer. The macro has no write mask, so the
+  // write fills bits 255:128 of the entry, which no unit reads afterwards, with zeros.
   assign store_request = output_full && !stored && !(finish && valid[LAST]) && enable && !rst;
   assign store_granted = store_request && est_gnt;
   assign est_req = store_request || read_request;
   assign est_we = store_request;
   assign est_addr = store_request ? solved_count[5:0] : read_addr;
-  assign est_wdata = output_buffer;
+  assign est_wdata = {128'd0, output_buffer};
   assign read_gnt = est_gnt && !store_request;
 
   // nothing holds the frames, so the write must be granted before the next problem finishes.

@@ -42,12 +42,12 @@ memory_map
 
 # copies of high-fanout controls
 # the copies share their inputs, so opt_merge would fold them back into one flop unless they are kept
-select -set copies pucch_chol*/w:load pucch_chol*/w:load_word* pucch_chol*/w:load_diagonal* pucch_chol*/w:load_channel* \
+select -set copies pucch_chol*/w:load pucch_chol*/w:load_word* pucch_chol*/w:load_diagonal* \
   pucch_search*/w:group_waiting* pucch_search*/w:group_active* pucch_search*/w:group_last* \
   pucch_regs*/w:in_first pucch_regs*/w:in_first_hold* pucch_regs*/w:in_first_word* \
   pucch_chol*/w:update_one_* pucch_chol*/w:update_two_* pucch_chol*/w:update_negative_*
 setattr -set keep 1 @copies %ci1:+\$dff\[Q\] t:\$dff %i
-select -assert-count [expr {19 + 3 * 8 + 5 + 12}] a:keep t:\$dff %i
+select -assert-count [expr {15 + 3 * 8 + 5 + 12}] a:keep t:\$dff %i
 
 # generic synthesis
 # booth multipliers and parallel-prefix carries: the default ripple carry gave 923 ps for a 40-bit add at SS

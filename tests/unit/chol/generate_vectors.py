@@ -48,13 +48,12 @@ def estimate_word(sums, four_pairs, registers, filler):
     return word
 
 
-def weight_word(h, weights, combine_shift):
+def weight_word(weights, combine_shift):
+    """the entry the engine writes: weights and sigma, and zeros in bits 255:128"""
     word = 0
     for i in range(4):
         word |= field(weights[i][0], 15) << (30 * i)
         word |= field(weights[i][1], 15) << (30 * i + 15)
-        word |= field(h[i][0], 16) << (128 + 32 * i)
-        word |= field(h[i][1], 16) << (128 + 32 * i + 16)
     word |= field(combine_shift, 8) << 120
     return word
 
@@ -136,10 +135,10 @@ def problem(rng, index):
     else:
         mantissa, exponent = realistic_covariance(rng, kind, pairs)
     filler = rng.getrandbits(74)
-    h, weights, combine_shift = model.solve_weights(
+    _, weights, combine_shift = model.solve_weights(
         mantissa, exponent, sums, 2 * pairs, pairs, {0: registers[0], 1: registers[1], 2: registers[2]})
     return (covariance_words(mantissa, exponent), estimate_word(sums, four_pairs, registers, filler),
-            weight_word(h, weights, combine_shift))
+            weight_word(weights, combine_shift))
 
 
 def main():
