@@ -170,7 +170,7 @@ The power grid has M1 and M2 rails on every row, M5 straps of 0.216 um and M6 st
 Clock, reset and test
 ---------------------
 
-clk is the only functional clock, and shift mode runs it at 10 ns. Each unit has its own clock gate (``pucch_icg``) at the root of its subtree, and the gate's enable comes from a register beside it, computed one cycle ahead from the unit's own state and the valid signals of its inputs. The synchronized reset is ORed into every enable, so gated registers see every reset edge. The input registers of each unit's handshake stay on the ungated clock. The test enable of every gate is scan_en.
+clk is the only functional clock, and shift mode runs it at 10 ns. Each unit has its own clock gate (``pucch_icg``) at the root of its subtree, and the gate's enable comes from a register beside it, computed one cycle ahead from the unit's own state and the valid signals of its inputs. The synchronized reset is ORed into every enable, so gated registers see every reset edge. Finer gates inside a unit (in chest, combine and seqgen) also take the free clock, and their enable is the unit's registered enable ANDed with their own, so that every gated register is exactly one gate below the root of the tree. Gates fed by a unit's gated clock would put their registers two gates and two subtrees deep, and the tree would have to delay every other register to match. The input registers of each unit's handshake stay on the ungated clock. The test enable of every gate is scan_en.
 
 The tree is built from a BUFx16f root with BUFx12 buffers, in clusters of up to 20 sinks within 50 um, with the wires estimated on M5. The six macro clock pins are taken off the clock net before the tree is built, so that the macros are not put on a tree of their own. Afterwards each macro gets its own BUFx12, placed beside the ungated register leaf buffer that stands nearest to its pin and fed from the same net, so that the macro is clocked at that leaf's latency. A macro pin (25 fF) hung on the leaf net itself slowed the clock edge at that leaf's flops to 129 ps at TT, against the 60 ps limit.
 

@@ -32,7 +32,7 @@ module pucch_chest (
   output logic         est_req,
   output logic         est_we,
   output logic [5:0]   est_addr,
-  output logic [255:0] est_wdata,
+  output logic [181:0] est_wdata,
   input  logic         est_gnt,
   input  logic [255:0] est_rdata
 );
@@ -392,22 +392,22 @@ module pucch_chest (
   assign sum_clear = pair_tag.valid && !pair_accumulate;
 
   pucch_icg sum_gate (
-    .clk(gated_clk),
-    .enable(rst | least_tag.valid | prior_return | sum_clear),
+    .clk(clk),
+    .enable(clock_enable & (rst | least_tag.valid | prior_return | sum_clear)),
     .test_enable(scan_en),
     .gated_clk(sum_clk)
   );
 
   pucch_icg stream_gate (
-    .clk(gated_clk),
-    .enable(rst | least_tag.valid),
+    .clk(clk),
+    .enable(clock_enable & (rst | least_tag.valid)),
     .test_enable(scan_en),
     .gated_clk(stream_clk)
   );
 
   pucch_icg job_gate (
-    .clk(gated_clk),
-    .enable(rst | (least_tag.valid && least_tag.index == 2'd3)),
+    .clk(clk),
+    .enable(clock_enable & (rst | (least_tag.valid && least_tag.index == 2'd3))),
     .test_enable(scan_en),
     .gated_clk(job_clk)
   );
@@ -692,8 +692,8 @@ module pucch_chest (
   // The stored field is taken in the stage after issue, so that read_word can take the next word
   // a cycle ahead of its first quantity with one buffer.
   pucch_icg stored_gate (
-    .clk(gated_clk),
-    .enable(rst | (issue_tag.valid && issue_tag.merge)),
+    .clk(clk),
+    .enable(clock_enable & (rst | (issue_tag.valid && issue_tag.merge))),
     .test_enable(scan_en),
     .gated_clk(stored_clk)
   );
@@ -708,6 +708,8 @@ module pucch_chest (
 
   pucch_chest_products products (
     .clk(gated_clk),
+    .free_clk(clk),
+    .unit_enable(clock_enable),
     .rst(rst),
     .scan_en(scan_en),
     .load(issue),
@@ -733,8 +735,8 @@ module pucch_chest (
   end
 
   pucch_icg read_gate (
-    .clk(gated_clk),
-    .enable(rst | read_return),
+    .clk(clk),
+    .enable(clock_enable & (rst | read_return)),
     .test_enable(scan_en),
     .gated_clk(read_clk)
   );
@@ -786,8 +788,8 @@ module pucch_chest (
   end
 
   pucch_icg diagonal_gate (
-    .clk(gated_clk),
-    .enable(rst | (sum_tag.valid && sum_tag.quantity < 4'd4) | (diagonal_count != 3'd0)),
+    .clk(clk),
+    .enable(clock_enable & (rst | (sum_tag.valid && sum_tag.quantity < 4'd4) | (diagonal_count != 3'd0))),
     .test_enable(scan_en),
     .gated_clk(diagonal_clk)
   );
@@ -884,8 +886,8 @@ module pucch_chest (
     assign write_buffer[w] = buffer;
 
     pucch_icg word_gate (
-      .clk(gated_clk),
-      .enable(rst | (normalize_tag.valid && normalize_tag.word == 2'(w))),
+      .clk(clk),
+      .enable(clock_enable & (rst | (normalize_tag.valid && normalize_tag.word == 2'(w)))),
       .test_enable(scan_en),
       .gated_clk(word_clk)
     );

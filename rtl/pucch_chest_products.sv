@@ -1,5 +1,7 @@
 module pucch_chest_products (
   input  logic               clk,
+  input  logic               free_clk,
+  input  logic               unit_enable,
   input  logic               rst,
   input  logic               scan_en,
   input  logic               load,
@@ -47,8 +49,8 @@ module pucch_chest_products (
   logic               operand_clk;
 
   pucch_icg operand_gate (
-    .clk(clk),
-    .enable(rst | load),
+    .clk(free_clk),
+    .enable(unit_enable & (rst | load)),
     .test_enable(scan_en),
     .gated_clk(operand_clk)
   );

@@ -12,7 +12,7 @@ module pucch_chol (
   output logic         est_req,
   output logic         est_we,
   output logic [5:0]   est_addr,
-  output logic [255:0] est_wdata,
+  output logic [127:0] est_wdata,
   input  logic         est_gnt,
   input  logic [255:0] est_rdata
 );
@@ -541,7 +541,7 @@ module pucch_chol (
   assign est_req = store_request || read_request;
   assign est_we = store_request;
   assign est_addr = store_request ? solved_count[5:0] : read_addr;
-  assign est_wdata = {128'd0, output_buffer};
+  assign est_wdata = output_buffer;
   assign read_gnt = est_gnt && !store_request;
 
   // nothing holds the frames, so the write must be granted before the next problem finishes.

@@ -288,8 +288,8 @@ module pucch_combine (
   logic next_clk;
 
   pucch_icg next_gate (
-    .clk(gated_clk),
-    .enable(rst | fetch_return),
+    .clk(clk),
+    .enable(clock_enable & (rst | fetch_return)),
     .test_enable(scan_en),
     .gated_clk(next_clk)
   );
@@ -307,8 +307,8 @@ module pucch_combine (
   tag_t         sample_tag;
 
   pucch_icg sample_gate (
-    .clk(gated_clk),
-    .enable(rst | read_tag.valid | sample_tag.valid),
+    .clk(clk),
+    .enable(clock_enable & (rst | read_tag.valid | sample_tag.valid)),
     .test_enable(scan_en),
     .gated_clk(sample_clk)
   );
@@ -369,8 +369,8 @@ module pucch_combine (
   end
 
   pucch_icg weight_gate (
-    .clk(gated_clk),
-    .enable(rst | take_next | sample_tag.valid | second_half),
+    .clk(clk),
+    .enable(clock_enable & (rst | take_next | sample_tag.valid | second_half)),
     .test_enable(scan_en),
     .gated_clk(weight_clk)
   );
@@ -474,8 +474,8 @@ module pucch_combine (
   assign sigma = total_tag.first ? weight_sigma : sigma_active;
 
   pucch_icg held_gate (
-    .clk(gated_clk),
-    .enable(rst | total_tag.valid),
+    .clk(clk),
+    .enable(clock_enable & (rst | total_tag.valid)),
     .test_enable(scan_en),
     .gated_clk(held_clk)
   );
@@ -612,8 +612,8 @@ module pucch_combine (
     assign sums[n] = value;
 
     pucch_icg value_gate (
-      .clk(gated_clk),
-      .enable(rst | (result_valid && result_index == 5'(n))),
+      .clk(clk),
+      .enable(clock_enable & (rst | (result_valid && result_index == 5'(n)))),
       .test_enable(scan_en),
       .gated_clk(value_clk)
     );
@@ -640,8 +640,8 @@ module pucch_combine (
   end
 
   pucch_icg output_gate (
-    .clk(gated_clk),
-    .enable(rst | handover),
+    .clk(clk),
+    .enable(clock_enable & (rst | handover)),
     .test_enable(scan_en),
     .gated_clk(output_clk)
   );

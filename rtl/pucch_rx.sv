@@ -151,12 +151,12 @@ module pucch_rx #(
   logic         chest_est_req;
   logic         chest_est_we;
   logic [5:0]   chest_est_addr;
-  logic [255:0] chest_est_wdata;
+  logic [181:0] chest_est_wdata;
   logic         chest_est_gnt;
   logic         chol_est_req;
   logic         chol_est_we;
   logic [5:0]   chol_est_addr;
-  logic [255:0] chol_est_wdata;
+  logic [127:0] chol_est_wdata;
   logic         chol_est_gnt;
   logic         combine_est_req;
   logic [5:0]   combine_est_addr;

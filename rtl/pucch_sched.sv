@@ -58,12 +58,12 @@ module pucch_sched (
   input  logic         chest_est_req,
   input  logic         chest_est_we,
   input  logic [5:0]   chest_est_addr,
-  input  logic [255:0] chest_est_wdata,
+  input  logic [181:0] chest_est_wdata,
   output logic         chest_est_gnt,
   input  logic         chol_est_req,
   input  logic         chol_est_we,
   input  logic [5:0]   chol_est_addr,
-  input  logic [255:0] chol_est_wdata,
+  input  logic [127:0] chol_est_wdata,
   output logic         chol_est_gnt,
   input  logic         combine_est_req,
   input  logic [5:0]   combine_est_addr,
@@ -293,19 +293,21 @@ module pucch_sched (
   assign combine_est_gnt = combine_est_req & ~chest_est_req & ~chol_est_req;
   assign est_req = chest_est_req | chol_est_req | combine_est_req;
 
+  // bits 255:182 are never written with data, and chol writes zeros above bit 127
   always_comb begin
+    est_wdata = '0;
     if (chest_est_req) begin
       est_we = chest_est_we;
       est_addr = chest_est_addr;
-      est_wdata = chest_est_wdata;
+      est_wdata[181:0] = chest_est_wdata;
     end else if (chol_est_req) begin
       est_we = chol_est_we;
       est_addr = chol_est_addr;
-      est_wdata = chol_est_wdata;
+      est_wdata[127:0] = chol_est_wdata;
     end else begin
       est_we = 1'b0;
       est_addr = combine_est_addr;
-      est_wdata = chol_est_wdata;
+      est_wdata[127:0] = chol_est_wdata;
     end
   end
 

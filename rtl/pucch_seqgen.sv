@@ -286,8 +286,8 @@ module pucch_seqgen (
 
   // the states arrive in the order scrambling 0 and 1, DMRS 0 and 1, and shift into place
   pucch_icg x2_gate (
-    .clk(gated_clk),
-    .enable(rst | (running && horner_last)),
+    .clk(clk),
+    .enable(clock_enable & (rst | (running && horner_last))),
     .test_enable(scan_en),
     .gated_clk(x2_clk)
   );
@@ -313,8 +313,8 @@ module pucch_seqgen (
   );
 
   pucch_icg x1_gate (
-    .clk(gated_clk),
-    .enable(rst | (running && phase == 2'd0 && slot != 3'd0)),
+    .clk(clk),
+    .enable(clock_enable & (rst | (running && phase == 2'd0 && slot != 3'd0))),
     .test_enable(scan_en),
     .gated_clk(x1_clk)
   );

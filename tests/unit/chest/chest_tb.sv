@@ -38,7 +38,7 @@ module chest_tb;
   logic         est_req;
   logic         est_we;
   logic [5:0]   est_addr;
-  logic [255:0] est_wdata;
+  logic [181:0] est_wdata;
   logic         est_gnt;
   logic [255:0] est_rdata;
 
@@ -100,7 +100,7 @@ module chest_tb;
     end
     if (est_req && est_gnt) begin
       if (est_we) begin
-        est_ring[est_addr] <= est_wdata;
+        est_ring[est_addr] <= 256'(est_wdata);
       end else begin
         est_rdata <= est_ring[est_addr];
       end

@@ -19,6 +19,7 @@ module pucch_chol_tb;
   logic         est_we;
   logic [5:0]   est_addr;
   logic [255:0] est_wdata;
+  assign est_wdata[255:128] = '0;
   logic         est_gnt;
   logic [255:0] est_rdata;
 
@@ -36,7 +37,7 @@ module pucch_chol_tb;
     .est_req(est_req),
     .est_we(est_we),
     .est_addr(est_addr),
-    .est_wdata(est_wdata),
+    .est_wdata(est_wdata[127:0]),
     .est_gnt(est_gnt),
     .est_rdata(est_rdata)
   );
