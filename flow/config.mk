@@ -35,6 +35,9 @@ PASS_BUFFER   = BUFx2_ASAP7_75t_L A Y
 # floorplan
 CORE_UTILIZATION = 46
 DIE_ASPECT    = 1.4
+# the outline that these gave at RTL freeze (run 013), on the row and site grid
+DIE_WIDTH     = 286.524
+DIE_HEIGHT    = 204.660
 CORE_MARGIN   = 2.16
 MACRO_HALO    = 2.16
 PIN_CHANNEL   = 20
@@ -64,6 +67,8 @@ CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 CTS_BUFFERS   = BUFx12_ASAP7_75t_L
 CTS_CLUSTER_SIZE = 20
 CTS_CLUSTER_DIAMETER = 50
+# memory clock pins arrive this much ahead of the mean register clock at SS
+MEMORY_CLOCK_LEAD_PS = 50
 # run 011 lost 10 ps of setup from global routing to the extracted wires (-4.2 ps against a margin of
 # 5), and routed wires took 24 loads of buffered nets in pucch_chol 27 ps over the 320 ps slew limit
 # with a 10% slew margin. A hold margin of 20 ps put 17,464 hold buffers on 15,802 endpoints, most of

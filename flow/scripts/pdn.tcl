@@ -14,7 +14,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # run 012 dropped 3.11% on VDD against 2%, with M5 straps of 0.12 um, M6 of 0.288 um and M7 and M8 at a
 # pitch of 21.6 um, so M5 and M6 are wider and M7 and M8 twice as dense
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 10.8 -offset 2.7
+# run 013 still dropped 2.22% on VDD, at two clock buffers in the channel between the west memories,
+# whose nearest M5 strap had fallen inside the halo of a macro and left them 9 um of 0.018 um rails from
+# the next one, so the M5 straps are twice as dense
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4

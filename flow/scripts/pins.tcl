@@ -18,6 +18,10 @@ set_io_pin_constraint -pin_names $ingress -region left:*
 set_io_pin_constraint -pin_names $egress -region right:*
 set_io_pin_constraint -pin_names $south -region bottom:*
 
+# the clock enters the south edge east of the estimate memory, below the middle of the registers, so
+# the tree's root wire is short (run 017 had it at x = 47 um and spent 90 ps on the way to the root)
+place_pin -pin_name clk -layer M5 -location {150 0} -pin_size {0.024 0.084}
+
 # the south edge in front of the memories stays free
 set keep_clear [list -exclude top:*]
 foreach inst [$block getInsts] {
