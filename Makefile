@@ -6,7 +6,9 @@ include flow/config.mk
 
 TOP      = pucch_rx
 L       ?= 1
-THREADS ?= 4
+# the recorded runs use eight threads, which keeps detailed routing well inside the machine's 48 GB
+# (twelve threads peaked at 47.6 GB in run 017)
+THREADS  = 8
 OUT     ?= build/flow$(if $(filter-out 1,$(L)),/L$(L))
 REPORTS  = $(OUT)/reports
 LOGS     = $(OUT)/logs
@@ -15,16 +17,17 @@ SDC      = flow/constraints/pucch_rx.sdc
 DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 YOSYS    = TMPDIR=/tmp yosys
-OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
+OPENROAD = /usr/bin/time -a -o $(LOGS)/resources.txt -f "%C: peak %M kB, %e s" \
+           openroad -no_init -no_splash -exit -threads $(THREADS)
 
 export TOP OUT REPORTS SDC DESIGN_FILES THREADS
 export MASKS_PER_CYCLE = $(L)
 export FLOW_HOME PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACROS
 export SLOW_LIBS FAST_LIBS MACRO_LIBS FLOP_LIB DONT_USE
 export SYNTH_UNITS SYNTH_DELAY_PS TIE_HIGH TIE_LOW PASS_BUFFER
-export CORE_UTILIZATION DIE_ASPECT CORE_MARGIN MACRO_HALO PIN_CHANNEL EAST_BAND TAP_CELL TAP_DISTANCE
+export CORE_UTILIZATION DIE_ASPECT DIE_WIDTH DIE_HEIGHT CORE_MARGIN MACRO_HALO PIN_CHANNEL EAST_BAND TAP_CELL TAP_DISTANCE
 export POWER_PIN_LAYER PLACE_DENSITY PLACE_TIMING_DRIVEN CLOCK_LATENCY_PS CLOCK_SKEW_PS SIGNAL_LAYERS CLOCK_LAYERS
-export SCAN_CHAINS SCAN_BAND SCAN_OUT_GATE CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
+export SCAN_CHAINS SCAN_BAND SCAN_OUT_GATE CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER MEMORY_CLOCK_LEAD_PS
 export SETUP_MARGIN_PS HOLD_MARGIN_PS MAX_UTILIZATION SLEW_MARGIN_PCT ROUTE_ADJUSTMENT ROUTE_ITERATIONS ECO_REPAIR ECO_HOLD_MARGIN_PS ECO_SWAP_SETUP_GUARD_PS ECO_SWAP_ROUNDS FILL_CELLS PHYSICAL_CELLS
 
 .PHONY: all synth floorplan pdn global_place place cts scan repair groute route eco final views image final-image ci-flow check-floorplan check-final scan-shift xprop power own-cases ci signoff clean-flow FORCE
@@ -49,7 +52,7 @@ $(OUT)/1_synth.v: $(STAMPS)/synth
 
 $(STAMPS)/floorplan: $(OUT)/1_synth.v FORCE
 	$(call inputs,$< $(SDC) flow/scripts/libraries.tcl flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/port_reset.tcl flow/scripts/pins.tcl,\
-	  $(shell openroad -version) $(CORE_UTILIZATION) $(DIE_ASPECT) $(CORE_MARGIN) $(MACRO_HALO) $(PIN_CHANNEL) $(TAP_DISTANCE))
+	  $(shell openroad -version) $(CORE_UTILIZATION) $(DIE_ASPECT) $(DIE_WIDTH) $(DIE_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO) $(PIN_CHANNEL) $(TAP_DISTANCE))
 
 $(OUT)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(OPENROAD) -log $(LOGS)/2_floorplan.log flow/scripts/floorplan.tcl
@@ -77,12 +80,15 @@ $(OUT)/4_place.odb: $(STAMPS)/place
 	$(OPENROAD) -log $(LOGS)/4_place.log flow/scripts/place.tcl
 
 $(STAMPS)/cts: $(OUT)/4_place.odb FORCE
-	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/propagated.tcl flow/scripts/cts.tcl,\
-	  $(FAST_LIBS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
+	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/propagated.tcl flow/scripts/cts.tcl flow/scripts/clock_groups.tcl,\
+	  $(FAST_LIBS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(MEMORY_CLOCK_LEAD_PS) \
 	  $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(DONT_USE))
 
 $(OUT)/4_cts.odb: $(STAMPS)/cts
 	$(OPENROAD) -log $(LOGS)/4_cts.log flow/scripts/cts.tcl
+	CLOCK_DB=$@ CLOCK_REPORT=$(REPORTS)/4_cts_clock_groups.txt \
+	  $(OPENROAD) -log $(LOGS)/4_cts_clock_groups.log flow/scripts/clock_groups.tcl
+	cat $(REPORTS)/4_cts_clock_groups.txt
 
 $(STAMPS)/scan: $(OUT)/4_cts.odb FORCE
 	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/propagated.tcl flow/scripts/scan.tcl,\
@@ -121,7 +127,7 @@ $(OUT)/5_eco.odb: $(STAMPS)/eco
 	$(OPENROAD) -log $(LOGS)/5_eco.log flow/scripts/eco.tcl
 
 $(STAMPS)/final: $(OUT)/5_eco.odb FORCE
-	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/final.tcl flow/scripts/stream.py,\
+	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/final.tcl flow/scripts/stream.py flow/scripts/clock_groups.tcl,\
 	  $(FILL_CELLS) $(PHYSICAL_CELLS) $(CELL_GDS) $(KLAYOUT_TECH))
 
 $(OUT)/6_final.odb: $(STAMPS)/final
@@ -129,6 +135,8 @@ $(OUT)/6_final.odb: $(STAMPS)/final
 	KLAYOUT_TECH=$(KLAYOUT_TECH) STREAM_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" STREAM_DEF=$(OUT)/6_final.def \
 	  STREAM_GDS="$(CELL_GDS)" STREAM_ABSTRACT='^fakeram' STREAM_GDS_OUT=$(OUT)/6_final.gds \
 	  $(PYTHON_EXE) flow/scripts/stream.py 2>&1 | tee $(LOGS)/6_stream.log
+	CLOCK_DB=$@ CLOCK_SPEF=$(OUT)/6_final.spef CLOCK_REPORT=$(REPORTS)/6_final_clock_groups.txt \
+	  $(OPENROAD) -log $(LOGS)/6_final_clock_groups.log flow/scripts/clock_groups.tcl
 
 $(OUT)/views/$(TOP).lef: $(OUT)/6_final.odb flow/scripts/views.tcl
 	VIEW_CORNER=slow $(OPENROAD) -log $(LOGS)/6_views_slow.log flow/scripts/views.tcl

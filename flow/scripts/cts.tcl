@@ -27,28 +27,28 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
 
-# each memory gets a buffer of its own beside the leaf buffer that stands nearest its clock pin, fed
-# from the same net. Run 012 hung each memory's 25 fF pin on that leaf net itself, and 18 flops on those
-# leaves saw a clock slew of up to 129 ps at TT. Only the ungated tree is searched, because a leaf
-# behind a unit's clock gate would clock a memory only while that unit is enabled (run 011 hung all six
-# on gated leaves, and the final netlist failed every bench run in gate simulation).
-set leaves {}
+# memory clocks
+# each memory gets a buffer of its own, fed from a net of the ungated tree and placed beside that net's
+# driver, so that its pin sees the mean register arrival less MEMORY_CLOCK_LEAD_PS at SS. The macro asks
+# for 50 ps of hold on its inputs and gives its data 218 ps after the clock, so an early memory clock
+# needs no hold buffers on the inputs and leaves the read paths more time (run 017 clocked the memories
+# 40 to 110 ps after the registers and repair put about 10,000 hold buffers ahead of them). Only the
+# ungated tree is searched, because a net behind a unit's clock gate would clock a memory only while
+# that unit is enabled (run 011, which failed every bench run in gate simulation).
+source flow/scripts/propagated.tcl
+estimate_parasitics -placement
+
+set taps {}
 set ungated [list $clock_net]
 set seen [dict create [$clock_net getName] 1]
 while {[llength $ungated]} {
   set net [lindex $ungated 0]
   set ungated [lrange $ungated 1 end]
-  set driver ""
-  set flops 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[$iterm isOutputSignal]} {
-      set driver $inst
-    } elseif {[string match SDFH* $master] || [string match DFF* $master]} {
-      incr flops
-    } elseif {[string match BUF* $master] && [$iterm isInputSignal]} {
-      # the tree's buffers lead on; clock gates and every other cell end the search
+    if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend taps [list $net $inst]
+    } elseif {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         set next [$output getNet]
         if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $seen [$next getName]]} {
@@ -58,53 +58,71 @@ while {[llength $ungated]} {
       }
     }
   }
-  if {$driver ne "" && $flops && [string match BUF* [[$driver getMaster] getName]]} {
-    lappend leaves [list $net $driver]
-  }
 }
-puts "leaves of the ungated tree: [llength $leaves]"
+puts "nets of the ungated tree: [llength $taps]"
 
+set arrivals [lmap pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+  get_property $pin arrival_max_rise
+}]
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set target [expr {$register_mean - $::env(MEMORY_CLOCK_LEAD_PS)}]
+puts [format "register clock arrival at SS: mean %.1f ps over %d pins, memory target %.1f ps" \
+  $register_mean [llength $arrivals] $target]
+
+proc driver_arrival {inst} {
+  return [get_property [get_pins "[$inst getName]/Y"] arrival_max_rise]
+}
+
+proc memory_arrival {inst} {
+  return [get_property [get_pins "[$inst getName]/clk"] arrival_max_rise]
+}
+
+# the first guess takes 30 ps for the buffer and 0.4 ps/um for its wire to the pin, and the three nearest
+# guesses are timed with the buffer in place
 set buffer_master [[ord::get_db] findMaster $::env(CTS_BUFFERS)]
+set dbu [$block getDbUnitsPerMicron]
 set index 0
 foreach iterm $memory_pins {
   set inst [$iterm getInst]
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf net driver
+  set guesses {}
+  foreach tap $taps {
+    lassign $tap net driver
     lassign [$driver getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
-    }
+    set distance [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu)}]
+    set guess [expr {[driver_arrival $driver] + 30.0 + 0.4 * $distance}]
+    lappend guesses [list [expr {abs($guess - $target)}] $net $driver]
   }
-  if {$best eq ""} {
-    error "no register leaf found for [$inst getName]"
-  }
-  set parent [[$best findITerm A] getNet]
 
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_$index]
   set memory_net [odb::dbNet_create $block clknet_memory_$index]
   $memory_net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $memory_net
   $iterm connect $memory_net
-  # placed beside the leaf buffer, so that the net ahead of it gains no wire and the memory is clocked
-  # at that leaf's latency, and legalized below
-  lassign [$best getLocation] buffer_x buffer_y
+  set best ""
+  foreach guess [lrange [lsort -real -index 0 $guesses] 0 2] {
+    lassign $guess error net driver
+    [$buffer findITerm A] connect $net
+    lassign [$driver getLocation] buffer_x buffer_y
+    $buffer setLocation $buffer_x $buffer_y
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set arrival [memory_arrival $inst]
+    if {$best eq "" || abs($arrival - $target) < abs([lindex $best 0] - $target)} {
+      set best [list $arrival $net $driver]
+    }
+    [$buffer findITerm A] disconnect
+  }
+  lassign $best arrival net driver
+  [$buffer findITerm A] connect $net
+  lassign [$driver getLocation] buffer_x buffer_y
   $buffer setLocation $buffer_x $buffer_y
-  $buffer setPlacementStatus PLACED
+  puts [format "memory %s clocked by %s from %s beside %s: %.1f ps at SS, target %.1f" \
+    [$inst getName] [$buffer getName] [$net getName] [$driver getName] $arrival $target]
   incr index
-  puts [format "memory %s clocked by %s from %s, beside the leaf buffer %s (%.1f um from the pin)" \
-    [$inst getName] [$buffer getName] [$parent getName] [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
-
-source flow/scripts/propagated.tcl
 
 estimate_parasitics -placement
 sta::redirect_file_begin $reports/4_cts_clock.txt
