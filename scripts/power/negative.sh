@@ -12,7 +12,7 @@ expect() {
   local pattern=$2
   shift 2
   local log=$out/$name.log
-  bash scripts/power/power.sh --out "$out/$name" "$@" > "$log" 2>&1
+  bash scripts/power/power.sh --out "$out/$name" --threads "${THREADS:-2}" "$@" > "$log" 2>&1
   local status=$?
   local verdict
   verdict=$(grep -E '^POWER (PASS|FAIL)' "$log" | tail -1)
@@ -32,6 +32,9 @@ expect ratio 'over the 15% limit' --netlist $cases/tiny.v --no-spef --activity $
 
 # a dump of the cell pins alone leaves the ports without activity
 expect coverage 'below 95%' --netlist $cases/tiny.v --no-spef --activity $cases/coverage
+
+# a netlist whose cells carry none of the units' instance names, with a limit that lets the ratio pass
+expect units 'no cells of unit' --netlist $cases/tiny.v --no-spef --activity $cases/ratio --limit 100
 
 # a run without the workload window
 expect window 'no window figure load_start_ns' --netlist $cases/tiny.v --no-spef --activity $cases/window

@@ -50,6 +50,27 @@ for lib in $cell_libs $macro_libs; do
   [ -f "$lib" ] || fail "no liberty $lib"
 done
 
+# units and their instance names in the top
+unit_modules=$(make -s --no-print-directory -f flow/config.mk --eval 'print: ; @echo $(SYNTH_UNITS)' print)
+[ -n "$unit_modules" ] || fail "flow/config.mk lists no SYNTH_UNITS"
+units=$(python3 - rtl/pucch_rx.sv $unit_modules <<'EOF'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+for module in sys.argv[2:]:
+    match = re.search(rf"^\s*{module}\s*(?:#\s*\((?:[^()]|\([^()]*\))*\))?\s*(\w+)\s*\(", text, re.M)
+    if not match:
+        sys.exit(f"{module} is not instantiated in {sys.argv[1]}")
+    print(module, match.group(1))
+EOF
+) || fail "no instance name for every unit of SYNTH_UNITS in rtl/pucch_rx.sv"
+
+# the limits give each macro's full-load power, which the report adds in place of the typical-only models
+limits=signoff/pucch_rx.limits.toml
+macro_mw=$(python3 -c 'import sys, tomllib; [print(name, value) for name, value in tomllib.load(open(sys.argv[1], "rb"))["power"]["macro_mw"].items()]' $limits) \
+  || fail "no [power] macro_mw in $limits"
+
 if [ -z "$activity" ]; then
   activity=$out/activity
   mkdir -p "$activity"
@@ -165,20 +186,24 @@ for window in idle load; do
 done
 
 # power at the typical corner
+# the two windows run side by side, so each session takes half the threads
+sta_threads=$(( threads > 1 ? threads / 2 : 1 ))
 for window in idle load; do
   (
     start=$(date +%s)
     scope=$(cat "$activity/scope.txt" 2>/dev/null || echo pucch_rx_power/bench/dut)
     env -u SIGNOFF_MODE SCOPE="$scope" VCD="$activity/$window.vcd" NETLIST="$netlist" SPEF="$spef" CELL_LIBS="$cell_libs" MACRO_LIBS="$macro_libs" \
-      SDC=flow/constraints/pucch_rx.sdc FIGURES="$out/$window.figures" \
-      sta -no_init -no_splash -threads 2 -exit scripts/power/power.tcl > "$out/$window.log" 2>&1 || true
+      SDC=flow/constraints/pucch_rx.sdc FIGURES="$out/$window.figures" UNITS="$units" \
+      sta -no_init -no_splash -threads "$sta_threads" -exit scripts/power/power.tcl > "$out/$window.log" 2>&1 || true
     echo "$(seconds $start)" > "$out/$window.seconds"
   ) &
 done
 wait
 for window in idle load; do
   [ -s "$out/$window.figures" ] || fail "no power figures for the $window window, see $out/$window.log"
-  grep -q '^coverage ' "$out/$window.figures" || fail "no activity coverage for the $window window, see $out/$window.log"
+  for group in coverage cells unit; do
+    grep -q "^$group " "$out/$window.figures" || fail "no $group figures for the $window window, see $out/$window.log"
+  done
 done
 
 value() {
@@ -186,19 +211,55 @@ value() {
 }
 report=$out/power_report.txt
 {
-  echo "Power of pucch_rx at TT in mW. The ratio takes the standard cells only, and the fakeram macros are listed apart."
+  echo "Power of pucch_rx at TT in mW, from the testbench's idle window and its sustained workload."
+  echo "The idle limit takes the standard cells only. The macros are given apart."
   echo
   echo "netlist     $netlist"
   echo "parasitics  ${spef:-none, so these are not the sign-off figures}"
   echo "activity    $activity"
   echo
-  printf '%-10s %-10s %10s %10s %10s %10s\n' window group internal switching leakage total
+  echo "Standard cells"
+  echo
+  printf '%-8s %10s %10s %10s %10s\n' window internal switching leakage total
   for window in idle load; do
-    for group in cells macros; do
-      printf '%-10s %-10s %10s %10s %10s %10s\n' $window $group \
-        "$(value $window $group 2)" "$(value $window $group 3)" "$(value $window $group 4)" "$(value $window $group 5)"
-    done
+    printf '%-8s %10s %10s %10s %10s\n' $window \
+      "$(value $window cells 2)" "$(value $window cells 3)" "$(value $window cells 4)" "$(value $window cells 5)"
   done
+  echo
+  echo "Standard cells by unit. Cells added by the flow count with the one unit whose cells they drive,"
+  echo "and top holds the rest: the clock tree trunk, the reset synchronizer and the port and scan-out cells."
+  echo
+  printf '%-15s %-8s %7s %8s %10s %10s %10s %8s %6s\n' unit instance cells idle internal switching leakage load share
+  load_cells=$(value load cells 5)
+  while read -r module instance; do
+    awk -v module=$module -v instance=$instance -v whole=$load_cells -v idle_file="$out/idle.figures" '
+      $1 == "unit" && $2 == instance && FILENAME == idle_file {idle = $7}
+      $1 == "unit" && $2 == instance && FILENAME != idle_file {count = $3; internal = $4; switching = $5; leakage = $6; total = $7}
+      END {share = whole > 0 ? 100 * total / whole : 0
+           printf "%-15s %-8s %7d %8.3f %10.3f %10.3f %10.4f %8.3f %5.1f%%\n", module, instance, count, idle,
+             internal, switching, leakage, total, share}' "$out/idle.figures" "$out/load.figures"
+  done <<< "$units
+(top) top"
+  awk '$1 == "unit" {count += $3; internal += $4; switching += $5; leakage += $6; total += $7}
+    END {printf "%-15s %-8s %7d %8s %10.3f %10.3f %10.4f %8.3f\n", "total", "", count, "", internal, switching, leakage, total}' \
+    "$out/load.figures"
+  echo
+  echo "Macros. The full-load figure is the limits' (signoff/pucch_rx.limits.toml [power] macro_mw);"
+  echo "the Liberty models exist at the typical corner only, so their figures are estimates."
+  echo
+  printf '%-16s %5s %8s %8s %12s %12s\n' macro count "mW each" "mW" "model idle" "model load"
+  macro_total=0
+  while read -r _ master count _ _ _ model_load; do
+    each=$(awk -v master=$master '$1 == master {print $2}' <<< "$macro_mw")
+    [ -n "$each" ] || fail "no full-load figure for macro $master in $limits"
+    model_idle=$(awk -v master=$master '$1 == "macro" && $2 == master {print $7}' "$out/idle.figures")
+    printf '%-16s %5d %8.1f %8.1f %12.3f %12.3f\n' $master $count $each "$(awk -v a=$count -v b=$each 'BEGIN {print a * b}')" \
+      "$model_idle" "$model_load"
+    macro_total=$(awk -v sum=$macro_total -v a=$count -v b=$each 'BEGIN {print sum + a * b}')
+  done < <(grep '^macro ' "$out/load.figures")
+  echo
+  printf 'full load: standard cells %.2f mW and macros %.1f mW, %.2f mW in all\n' "$load_cells" $macro_total \
+    "$(awk -v a="$load_cells" -v b=$macro_total 'BEGIN {print a + b}')"
   echo
   for window in idle load; do
     echo "$window window ${figure[${window}_start_ns]} to ${figure[${window}_end_ns]} ns, $(value $window coverage 2) of $(value $window coverage 3) pins annotated ($(value $window coverage 4)%), $(cat "$out/$window.seconds") s of STA"
@@ -222,4 +283,8 @@ for window in idle load; do
 done
 awk -v ratio="$ratio" -v limit="$limit" 'BEGIN {exit !(ratio != "inf" && ratio + 0 <= limit + 0)}' \
   || fail "idle $idle mW is $ratio% of full load $load mW, over the $limit% limit"
+while read -r module instance; do
+  count=$(awk -v instance=$instance '$1 == "unit" && $2 == instance {print $3}' "$out/load.figures")
+  [ "${count:-0}" -gt 0 ] || fail "no cells of unit $module (instance $instance) in $netlist"
+done <<< "$units"
 echo "POWER PASS idle $idle mW full $load mW ratio $ratio%"
