@@ -1,24 +1,213 @@
 Integration notes
 =================
 
-pucch_rx is delivered as one hardened block with its routed database, netlist, LEF, Liberty views at the slow and fast corners, SPEF and SDC. ``make views`` writes them into build/flow/views: pucch_rx.lef, pucch_rx_slow.lib, pucch_rx_fast.lib, pucch_rx.sdc, 6_final.v, 6_final.spef and 6_final.gds. Each Liberty view is written in a session that loads only its own corner, with no driving cell on the inputs, so that the integrating level adds its own. The accelerator places four copies, one per cell group, and feeds each with four beam-space streams.
+pucch_rx is delivered as one hardened block, and the uplink accelerator places four copies of it, one per cell group, each fed with four beam-space streams of its own. The copies are identical: one GDS, LEF, netlist and set of timing views serves all four. Each copy has its own ports, reset and scan chains, and the copies share only the clock and the supplies. The figures below are those of run 017 (runs/017-copies-and-register-names.rst) unless another run is named.
 
-Placement and pins
-------------------
+Outline and placement
+---------------------
 
-The ingress stream enters on the west edge and the egress stream leaves on the east edge, both on M4 and M6. Clock, reset and scan pins are on the south edge on M5 and M7. Signals use M1 to M7 inside the block, and the supply pins are on M9. The block expects its ingress source to abut the west edge, because the 376 ps input budget leaves no room for a long wire on the chip side.
+The block is a rectangle of 286.902 x 204.930 um (58,795 um²) with its origin at the south-west corner. This is 0.378 um wider and 0.270 um taller than the outline that the specification fixes at RTL freeze (286.524 x 204.660 um), because the floorplan sizes the core from each synthesis, and run 017's synthesis differs from the first. The integrating level must reserve the outline of the LEF that it is given.
 
-Clock and reset
----------------
+Inside the block, a margin of 2.16 um on every side and a halo of 2.16 um around each memory keep cells off the edges, and partial blockages hold the three memory pin channels at 50% density. None of this reaches the parent. The LEF abstract obstructs every layer from M1 to M9 over the whole outline, so the parent cannot route across the block and must reach each pin from outside on the pin's own layer. Each copy should be given a placement halo of 2.16 um (eight rows), as the block gives its own memories, so that the parent's cells and taps stay clear of the pin edges.
 
-``clk`` is the only functional clock. Port budgets count from the mean clock arrival at the block's registers, so the chip's clock tree must deliver ``clk`` to the block pin early by the block's insertion delay, which the timing views report. ``rst_n`` is asynchronous and is synchronized inside. It must stay low for at least eight clock cycles, and the block must be sent a start packet after every reset before any descriptor (see :doc:`interface`).
+A copy may be placed in R0, MY, MX or R180. Rotation by 90 degrees is not allowed, because the pins on the west and east edges are drawn on the horizontal layers M4 and M6 and those on the south edge on the vertical layer M5, so a rotated copy would have pins that no track can reach along their layer. MY puts the ingress on the east edge, and MX puts the clock, reset and scan pins on the north edge. The ingress front end must abut the ingress edge, because the 376 ps input budget leaves no room for a long wire on the parent's side.
 
-Test
+Pins
 ----
 
-Scan uses eight chains on ``scan_in`` and ``scan_out`` with ``scan_en`` as the shift enable, at 10 ns. ``scan_en`` must be held low in functional mode, where ``scan_out`` is held low. The reset synchronizer is outside the chains. Each chain holds 2,696 or 2,697 flops and inverts at every flop, so a chain of odd length returns its input inverted.
+Ingress enters on the west edge and egress leaves on the east edge, both in the upper quarter of the block's height. The clock, ``scan_en`` and ``scan_in`` are within 3.1 um of the south-west corner, ``scan_out`` is near x = 97 um and ``rst_n`` near x = 144 um. The table below is generated from build/flow/views/pucch_rx.lef by ``python3 scripts/pins_table.py build/flow/views/pucch_rx.lef --update doc/integration.rst`` and must not be edited by hand. The LEF gives each pin's exact position.
+
+.. pins table begin
+
+The block is 286.902 x 204.930 um. Positions are pin centres in um along the edge,
+measured from the south-west corner (y on the west and east edges, x on the south edge).
+
+=================  ======  =====  =====  ====  =======  =======
+Port               Dir     Edge   Layer  Pins  From     To
+=================  ======  =====  =====  ====  =======  =======
+``s_axis_tdata``   input   west   M4     47    150.252  177.132
+``s_axis_tdata``   input   west   M6     17    161.040  168.976
+``s_axis_tuser``   input   west   M6     1     165.008  165.008
+``s_axis_tvalid``  input   west   M4     1     170.508  170.508
+``s_axis_tlast``   input   west   M4     1     170.700  170.700
+``s_axis_tready``  output  west   M4     1     176.268  176.268
+``m_axis_tvalid``  output  east   M4     1     175.980  175.980
+``m_axis_tready``  input   east   M4     1     179.532  179.532
+``m_axis_tuser``   output  east   M4     1     179.820  179.820
+``m_axis_tdata``   output  east   M4     63    179.916  187.596
+``m_axis_tlast``   output  east   M4     1     180.300  180.300
+``m_axis_tdata``   output  east   M6     1     187.920  187.920
+``scan_in``        input   south  M5     8     0.780    1.452
+``clk``            input   south  M5     1     2.988    2.988
+``scan_en``        input   south  M5     1     3.084    3.084
+``scan_out``       output  south  M5     8     96.972   97.644
+``rst_n``          input   south  M5     1     143.916  143.916
+=================  ======  =====  =====  ====  =======  =======
+
+Supply pins run north to south over the core. Positions are stripe centres in x.
+
+===  =====  =======  =====  ===============  =====  ================
+Net  Layer  Stripes  Width  x                Pitch  y
+===  =====  =======  =====  ===============  =====  ================
+VSS  M9     13       1.6    7.56 to 266.76   21.6   2.151 to 202.779
+VDD  M9     13       1.6    10.76 to 269.96  21.6   2.151 to 202.779
+===  =====  =======  =====  ===============  =====  ================
+
+.. pins table end
+
+Clock
+-----
+
+``clk`` is the only clock, at 941 ps in functional mode and 10 ns in shift mode. Inside the block the pin drives two wire buffers (BUFx12f) and then a tree of 1,654 clock buffers under a BUFx16f root, with every register and memory clock pin as a sink. The insertion delay from the ``clk`` pin to the block's registers was measured with OpenSTA on the final database and its extracted parasitics, with the clock propagated and the SDC of the functional mode. Each figure is the clock arrival in ps midway between the early and the late path, which is the measure that the port budgets use.
+
+======  ==================  =================  ===============  =================  =======================
+Corner  Mean register       Earliest register  Latest register  Memory clock pins  Liberty view, min / max
+======  ==================  =================  ===============  =================  =======================
+SS      503.1               439.3              604.5            561.2 to 584.6     426.8 / 616.1
+TT      387.9               335.9              475.5            439.6 to 460.8
+FF      323.1               277.8              402.6            371.9 to 392.7     270.8 / 410.0
+======  ==================  =================  ===============  =================  =======================
+
+The memory clock pins are sinks whose load comes from the typical-only SRAM views at every corner, so their arrivals are estimates. The last column gives the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` that OpenSTA wrote into pucch_rx_slow.lib and pucch_rx_fast.lib, and no view is built at TT. The earliest registers are in pucch_chest (chest.job_d1_re), and the latest is ingress.entry_context[1] at every corner. The memories' clock pins are fed by buffers of their own beside the nearest register leaf, and arrive 58 to 82 ps after the mean at SS.
+
+Every port budget counts from the mean register arrival. The SDC names, with ``-reference_pin``, the register whose clock arrives nearest that mean at every corner, so an input delay of 376 ps means that the data reaches the pin at most 376 ps after the clock edge reaches the block's registers on average. The registers behind the stream ports must sit within 5% of the period (47 ps) of that mean at every corner, and sign-off's clocks check measured at most 42.5 ps in run 013.
+
+The parent must therefore balance its own tree against the block's mean register arrival and not against the ``clk`` pin. A parent register that launches into the block, or captures from it, must see its clock edge when the block's registers do, so the parent's tree delivers ``clk`` to the block pin earlier than to its own sinks by the mean insertion delay above. Any difference between that arrival and the parent register's clock is taken directly from the port budget. The block's insertion delay falls from 503.1 ps at SS to 323.1 ps at FF, and the parent's tree need not scale in the same ratio, so the balance must be checked at both corners.
+
+Port budgets
+------------
+
+The budgets come from the specification and are set in flow/constraints/pucch_rx.sdc. Clock uncertainty is 28 ps for setup and 8 ps for hold in both modes, and on-chip variation is a 5% derate on cells and wires.
+
+=========  =======================================================================  ===  =====  ========  ========  =================
+Interface  Ports                                                                    Dir  Mode   Max (ps)  Min (ps)  Driver or load
+=========  =======================================================================  ===  =====  ========  ========  =================
+Ingress    ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser``  in   both   376       0         BUFx4_ASAP7_75t_L
+Ingress    ``s_axis_tready``                                                        out  both   376       0         3 fF
+Egress     ``m_axis_tready``                                                        in   both   518       0         BUFx4_ASAP7_75t_L
+Egress     ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``  out  both   518       0         5 fF
+Scan       ``scan_in``                                                              in   func   376.4     0         BUFx4_ASAP7_75t_L
+Scan       ``scan_out``                                                             out  func   376.4     0         3 fF
+Scan       ``scan_in``                                                              in   shift  4,000     0         BUFx4_ASAP7_75t_L
+Scan       ``scan_out``                                                             out  shift  4,000     0         3 fF
+Test       ``scan_en``                                                              in   both                       BUFx4_ASAP7_75t_L
+Reset      ``rst_n``                                                                in   both   941                 BUFx4_ASAP7_75t_L
+Clock      ``clk``                                                                  in   both                       BUFx4_ASAP7_75t_L
+=========  =======================================================================  ===  =====  ========  ========  =================
+
+An input delay is the latest (max) and earliest (min) arrival of the parent's data at the pin after the clock edge at the block's mean register arrival. An output delay is the time that the parent needs after the pin before its next edge, so the block's ``m_axis`` outputs are stable no later than 941 − 518 − 28 = 395 ps after its mean edge, and ``s_axis_tready`` no later than 537 ps. A minimum of 0 means that the block's outputs never change before its mean edge, and that the parent must not change the block's inputs before that edge either. The scan budgets are 40% of the period, and the stream ports keep their functional budgets in shift mode. ``scan_en`` has no delay, because it is a constant in each mode (0 in func, 1 in shift). ``rst_n`` is asynchronous and enters only the first stage of the reset synchronizer, so its only constraint is a maximum delay of 941 ps from the pin to that flop, with no hold check.
+
+Every stream port is registered at the boundary with at most one gate between the pin and its register, and every port that switches has a buffer at the pin. No port path passes through a memory, so the port timing does not rest on the typical-only SRAM views.
+
+Reset and start
+---------------
+
+The reset and the start of operation are specified in :doc:`interface` (sections Reset and Configuration packets). At the ports of one copy they run as follows.
+
+=====  =======================================================  ============================================================================
+Step   Ports                                                    Behaviour
+=====  =======================================================  ============================================================================
+1      ``rst_n`` low for at least eight ``clk`` cycles          The reset takes effect on the second rising edge after ``rst_n`` falls. From that cycle ``s_axis_tready`` and ``m_axis_tvalid`` are low, every queue and memory ring is emptied and the allocations in flight are dropped
+2      ``rst_n`` high                                           The synchronized reset ends two rising edges later, and ``s_axis_tready`` can be high in the next cycle
+3      Egress                                                   The first packet is a one-beat status packet with ``m_axis_tuser`` high, tag 255 and status ``RESET``
+4      Ingress                                                  Register writes are executed at once. Descriptors are refused with ``NOT_STARTED`` until a start packet (type 2) is accepted
+5      Ingress                                                  After the start packet's acknowledgement, descriptors and data packets are accepted
+=====  =======================================================  ============================================================================
+
+``clk`` must run while ``rst_n`` is low, because the reset is synchronous behind the synchronizer. ``scan_en`` must be low in functional operation. The front end must send the start packet only after all data that belongs to descriptors sent before the reset, and an ingress packet cut by a reset loses its tail under the rules of :doc:`interface`. A reset of one copy leaves the other three undisturbed.
 
 Power
 -----
 
-The block has one supply, VDD, and one ground, VSS. The static IR-drop budget of the block is 2% of the supply on each rail, counting 8 mW for each RE bank, 5 mW for the estimate memory and 3 mW for the covariance memory. The chip grid adds its own share on top of this.
+Each rail has 13 supply pins on M9, stripes of 1.6 um running north to south over the core from y = 2.151 to 202.779 um at a pitch of 21.6 um, with VSS at x = 7.56 + 21.6k um and VDD at x = 10.76 + 21.6k um (k = 0 to 12, stripe centres, also in the pin table above). The parent reaches them either with M9 straps of its own lying on the stripes, in which case each copy's x origin must sit on the parent's M9 pitch of 21.6 um at the offset that puts each rail on its own straps, or from horizontal straps on the Pad layer through V9 vias, since the abstract leaves the Pad layer free.
+
+The specification's static IR drop limit is 2% of the supply on each rail, and the drops of the block and the parent add. Sign-off measured the block with the macros counted at 8 mW for each RE bank, 5 mW for the estimate memory and 3 mW for the covariance memory.
+
+.. run 013's IR figures stand here until run 017's ir check reports
+
+========  ===================  ================================================  ========================
+Rail      Block drop           Worst point                                       Left to the parent
+========  ===================  ================================================  ========================
+VDD       2.22% (15.5 mV)      clkbuf_leaf_14_clk_regs at (49.8, 178.5) um       none, 0.22% (1.5 mV) over
+VSS       1.52% (10.7 mV)      a clock buffer of ingress at (50.0, 161.5) um      0.48% (3.3 mV)
+========  ===================  ================================================  ========================
+
+These are the figures of run 013's sign-off. The drop of run 017 has not been measured yet, and until it is the block leaves the parent no share of the VDD budget.
+
+The power at TT was measured with ``make power THREADS=3`` on run 017's final netlist and extracted parasitics, with the activity of the testbench's sustained workload (``test=workload``, 3,651 to 7,957 ns) for full load and of its idle window (115 to 2,938 ns, clock running, block open, no traffic) for idle (runs/power-017.txt). The memories are counted at the specification's full-load figures, because their Liberty models exist at the typical corner only, and the power that those models give is an estimate.
+
+=========================  ==========  ===========  ==========  =========
+Standard cells (mW)        Internal    Switching    Leakage     Total
+=========================  ==========  ===========  ==========  =========
+Idle                       2.228       0.937        0.157       3.322
+Full load                  42.046      23.883       0.120       66.049
+=========================  ==========  ===========  ==========  =========
+
+Idle is 5.0% of full load, against the specification's limit of 15%.
+
+===============  =======  ===========  ================  =========
+Unit             Cells    Idle (mW)    Full load (mW)    Share
+===============  =======  ===========  ================  =========
+pucch_ingress    4,593    0.140        2.388             3.6%
+pucch_regs       10,698   0.406        1.391             2.1%
+pucch_sched      4,400    0.131        0.600             0.9%
+pucch_seqgen     3,485    0.073        0.915             1.4%
+pucch_chest      17,588   0.088        6.928             10.5%
+pucch_chol       28,527   0.035        16.414            24.9%
+pucch_rebuf      1,761    0.099        0.587             0.9%
+pucch_combine    15,362   0.021        6.319             9.6%
+pucch_search     42,107   0.900        28.247            42.8%
+pucch_egress     1,973    0.290        0.945             1.4%
+(top)            1,272    1.137        1.317             2.0%
+===============  =======  ===========  ================  =========
+
+Cells that the flow added (hold and repair buffers, clock buffers of a unit's gated clock, memory clock buffers) count with the one unit whose cells they drive. The top holds the rest: the trunk of the clock tree, which serves every unit and is most of the idle power, the reset synchronizer and the scan-out gates.
+
+=============================  ======================  ======================
+One copy at full load          mW                      Four copies (mW)
+=============================  ======================  ======================
+Standard cells                 66.05                   264.2
+RE banks (4 x 8 mW)            32.0                    128.0
+Estimate memory                5.0                     20.0
+Covariance memory              3.0                     12.0
+Total                          106.05                  424.2
+=============================  ======================  ======================
+
+At idle the standard cells of four copies take 13.3 mW. The specification gives no idle figure for the memories. The sign-off power check reports 124.0 mW for one copy at full load (run 013), because it adds the Liberty models' 18 mW for the memories to the specification's 40 mW.
+
+Scan
+----
+
+The block has eight scan chains, shifted by ``clk`` at 10 ns (100 MHz) with ``scan_en`` high. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Every flop except the two of the reset synchronizer is a scan flop (SDFH), whose only output is inverted, so a chain inverts its data at every stage and a chain of odd length returns it inverted.
+
+=====  ===============  ================  =======  ===========
+Chain  Input            Output            Flops    Inverting
+=====  ===============  ================  =======  ===========
+0      ``scan_in[0]``   ``scan_out[0]``   2,710    no
+1      ``scan_in[1]``   ``scan_out[1]``   2,711    yes
+2      ``scan_in[2]``   ``scan_out[2]``   2,710    no
+3      ``scan_in[3]``   ``scan_out[3]``   2,711    yes
+4      ``scan_in[4]``   ``scan_out[4]``   2,710    no
+5      ``scan_in[5]``   ``scan_out[5]``   2,711    yes
+6      ``scan_in[6]``   ``scan_out[6]``   2,710    no
+7      ``scan_in[7]``   ``scan_out[7]``   2,711    yes
+=====  ===============  ================  =======  ===========
+
+The 21,684 scan flops are shared out within one flop of each other. ``scan_en`` is also the test enable of every clock gate, so all gated clocks run while it is high. In functional mode each ``scan_out`` is held low by an AND gate with ``scan_en``. Only the shift is timed (mode ``shift``), and capture cycles at speed are timed by the functional mode with ``scan_en`` low.
+
+Views
+-----
+
+This section lists each hand-off view with its corner and mode and the command that builds it.
+
+What was run
+------------
+
+On run 017's final database, netlist and SPEF (the build of commit 8901312):
+
+- ``make power THREADS=3`` (scripts/power/power.sh at commit 8c1000d): gate-level build, the ``test=workload`` run at 941 ps, and power at TT for both windows, which passed. The report is excerpted in runs/power-017.txt. The check's failing inputs (scripts/power/negative.sh) all failed as they must.
+- OpenROAD sessions at SS, TT and FF, one corner each, that read build/flow/6_final.odb, the cell Liberty of the corner with the typical memory views, flow/constraints/pucch_rx.sdc with the tree marked as built, and build/flow/6_final.spef, and printed the clock arrival of every register and memory clock pin.
+- ``python3 scripts/pins_table.py`` on build/flow/views/pucch_rx.lef.
+- ``make scan-shift`` on the final netlist, which shifted data through all eight chains without a mismatch.
+
+``make own-cases`` and a whole sign-off were not run on run 017. The IR drop figures are from run 013's sign-off, and run 017's had not been measured. Nothing was run at the level of the accelerator: neither the parent's tree against the block's insertion delay, nor four copies timed together, nor the drop of the parent's grid. Power was measured at TT only, from a run without cell delays, so glitch power is left out. The memories' power and the arrivals at their clock pins rest on typical-only views and are estimates.
