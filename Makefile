@@ -130,10 +130,38 @@ $(OUT)/6_final.odb: $(STAMPS)/final
 	  STREAM_GDS="$(CELL_GDS)" STREAM_ABSTRACT='^fakeram' STREAM_GDS_OUT=$(OUT)/6_final.gds \
 	  $(PYTHON_EXE) flow/scripts/stream.py 2>&1 | tee $(LOGS)/6_stream.log
 
-$(OUT)/views/$(TOP).lef: $(OUT)/6_final.odb flow/scripts/views.tcl
-	VIEW_CORNER=slow $(OPENROAD) -log $(LOGS)/6_views_slow.log flow/scripts/views.tcl
-	VIEW_CORNER=fast $(OPENROAD) -log $(LOGS)/6_views_fast.log flow/scripts/views.tcl
-	cp $(SDC) $(OUT)/6_final.v $(OUT)/6_final.spef $(OUT)/6_final.gds $(OUT)/views/
+# hand-off views
+# ASAP7 has one set of extraction rules, so one SPEF serves the models of both corners
+VIEWS      = $(OUT)/views
+VIEW_SDCS  = $(foreach mode,func shift,$(VIEWS)/$(TOP)_$(mode).sdc)
+VIEW_LIBS  = $(foreach mode,func shift,$(foreach corner,ss ff,$(VIEWS)/$(TOP)_$(mode)_$(corner).lib))
+VIEW_FILES = $(VIEWS)/$(TOP).odb $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).lef $(VIEW_LIBS) $(VIEWS)/$(TOP).spef $(VIEW_SDCS) $(VIEWS)/$(TOP).gds
+
+$(VIEWS)/$(TOP).odb: $(OUT)/6_final.odb
+	@mkdir -p $(VIEWS)
+	cp $(OUT)/6_final.odb $@
+
+$(VIEWS)/$(TOP).v: $(OUT)/6_final.odb
+	@mkdir -p $(VIEWS)
+	cp $(OUT)/6_final.v $@
+
+$(VIEWS)/$(TOP).spef: $(OUT)/6_final.odb
+	@mkdir -p $(VIEWS)
+	cp $(OUT)/6_final.spef $@
+
+$(VIEWS)/$(TOP).gds: $(OUT)/6_final.odb
+	@mkdir -p $(VIEWS)
+	cp $(OUT)/6_final.gds $@
+
+$(VIEWS)/$(TOP).lef: $(OUT)/6_final.odb flow/scripts/views_lef.tcl
+	$(OPENROAD) -log $(LOGS)/6_views_lef.log flow/scripts/views_lef.tcl
+
+$(VIEWS)/$(TOP)_%.sdc: $(OUT)/6_final.odb $(SDC) flow/scripts/corners.tcl flow/scripts/views_sdc.tcl
+	VIEW_MODE=$* $(OPENROAD) -log $(LOGS)/6_views_$*_sdc.log flow/scripts/views_sdc.tcl
+
+$(VIEWS)/$(TOP)_%.lib: $(OUT)/6_final.odb $(VIEW_SDCS) flow/config.mk flow/scripts/views.tcl
+	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(OPENROAD) -log $(LOGS)/6_views_$*.log flow/scripts/views.tcl
 
 $(REPORTS)/4_place.png: $(OUT)/4_place.odb flow/scripts/image.py
 	IMAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" IMAGE_DEF=$(OUT)/4_place.def IMAGE_PNG=$@ \
@@ -155,7 +183,15 @@ groute: $(OUT)/5_groute.odb
 route: $(OUT)/5_route.odb
 eco: $(OUT)/5_eco.odb
 final: $(OUT)/6_final.odb
-views: $(OUT)/views/$(TOP).lef
+.PHONY: view-database view-netlist view-lef view-liberty view-spef view-sdc view-gds
+view-database: $(VIEWS)/$(TOP).odb
+view-netlist: $(VIEWS)/$(TOP).v
+view-lef: $(VIEWS)/$(TOP).lef
+view-liberty: $(VIEW_LIBS)
+view-spef: $(VIEWS)/$(TOP).spef
+view-sdc: $(VIEW_SDCS)
+view-gds: $(VIEWS)/$(TOP).gds
+views: $(VIEW_FILES)
 image: $(REPORTS)/4_place.png
 final-image: $(REPORTS)/6_final.png
 
