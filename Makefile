@@ -183,7 +183,7 @@ groute: $(OUT)/5_groute.odb
 route: $(OUT)/5_route.odb
 eco: $(OUT)/5_eco.odb
 final: $(OUT)/6_final.odb
-.PHONY: view-database view-netlist view-lef view-liberty view-spef view-sdc view-gds
+.PHONY: view-database view-netlist view-lef view-liberty view-spef view-sdc view-gds check-views
 view-database: $(VIEWS)/$(TOP).odb
 view-netlist: $(VIEWS)/$(TOP).v
 view-lef: $(VIEWS)/$(TOP).lef
@@ -226,12 +226,19 @@ power: $(OUT)/6_final.odb
 	scripts/power/power.sh --netlist $(OUT)/6_final.v --spef $(OUT)/6_final.spef --out $(OWN)/power --threads $(THREADS) \
 	  | tee $(REPORTS)/power.txt
 
+# the views are read as they lie, and a missing one fails
+check-views:
+	@mkdir -p $(REPORTS)
+	$(PYTHON_EXE) scripts/views/check_views.py $(VIEWS) --top $(TOP) --tech-lef $(TECH_LEF) \
+	  --liberty $(SLOW_LIBS) $(MACRO_LIBS) --jobs $(THREADS) | tee $(REPORTS)/check_views.txt
+
 # each own check against its failing inputs
 own-cases:
 	FLOORPLAN_DB=$(OUT)/2_floorplan.odb PLACED_DB=$(OUT)/6_final.odb tests/cases/floorplan/run.sh
 	scripts/scan_shift/run_cases.sh
 	scripts/xprop/run_cases.sh
 	scripts/power/negative.sh
+	PYTHON_EXE=$(PYTHON_EXE) scripts/views/run_cases.sh
 
 # full sign-off
 # every check runs even when an earlier one fails, and the target fails if any of them did
