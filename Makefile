@@ -138,10 +138,38 @@ $(OUT)/6_final.odb: $(STAMPS)/final
 	CLOCK_DB=$@ CLOCK_SPEF=$(OUT)/6_final.spef CLOCK_REPORT=$(REPORTS)/6_final_clock_groups.txt \
 	  $(OPENROAD) -log $(LOGS)/6_final_clock_groups.log flow/scripts/clock_groups.tcl
 
-$(OUT)/views/$(TOP).lef: $(OUT)/6_final.odb flow/scripts/views.tcl
-	VIEW_CORNER=slow $(OPENROAD) -log $(LOGS)/6_views_slow.log flow/scripts/views.tcl
-	VIEW_CORNER=fast $(OPENROAD) -log $(LOGS)/6_views_fast.log flow/scripts/views.tcl
-	cp $(SDC) $(OUT)/6_final.v $(OUT)/6_final.spef $(OUT)/6_final.gds $(OUT)/views/
+# hand-off views
+# ASAP7 has one set of extraction rules, so one SPEF serves the models of both corners
+VIEWS      = $(OUT)/views
+VIEW_SDCS  = $(foreach mode,func shift,$(VIEWS)/$(TOP)_$(mode).sdc)
+VIEW_LIBS  = $(foreach mode,func shift,$(foreach corner,ss ff,$(VIEWS)/$(TOP)_$(mode)_$(corner).lib))
+VIEW_FILES = $(VIEWS)/$(TOP).odb $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).lef $(VIEW_LIBS) $(VIEWS)/$(TOP).spef $(VIEW_SDCS) $(VIEWS)/$(TOP).gds
+
+$(VIEWS)/$(TOP).odb: $(OUT)/6_final.odb
+	@mkdir -p $(VIEWS)
+	cp $(OUT)/6_final.odb $@
+
+$(VIEWS)/$(TOP).v: $(OUT)/6_final.odb
+	@mkdir -p $(VIEWS)
+	cp $(OUT)/6_final.v $@
+
+$(VIEWS)/$(TOP).spef: $(OUT)/6_final.odb
+	@mkdir -p $(VIEWS)
+	cp $(OUT)/6_final.spef $@
+
+$(VIEWS)/$(TOP).gds: $(OUT)/6_final.odb
+	@mkdir -p $(VIEWS)
+	cp $(OUT)/6_final.gds $@
+
+$(VIEWS)/$(TOP).lef: $(OUT)/6_final.odb flow/scripts/views_lef.tcl
+	$(OPENROAD) -log $(LOGS)/6_views_lef.log flow/scripts/views_lef.tcl
+
+$(VIEWS)/$(TOP)_%.sdc: $(OUT)/6_final.odb $(SDC) flow/scripts/corners.tcl flow/scripts/views_sdc.tcl
+	VIEW_MODE=$* $(OPENROAD) -log $(LOGS)/6_views_$*_sdc.log flow/scripts/views_sdc.tcl
+
+$(VIEWS)/$(TOP)_%.lib: $(OUT)/6_final.odb $(VIEW_SDCS) flow/config.mk flow/scripts/views.tcl
+	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(OPENROAD) -log $(LOGS)/6_views_$*.log flow/scripts/views.tcl
 
 $(REPORTS)/4_place.png: $(OUT)/4_place.odb flow/scripts/image.py
 	IMAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" IMAGE_DEF=$(OUT)/4_place.def IMAGE_PNG=$@ \
@@ -163,7 +191,15 @@ groute: $(OUT)/5_groute.odb
 route: $(OUT)/5_route.odb
 eco: $(OUT)/5_eco.odb
 final: $(OUT)/6_final.odb
-views: $(OUT)/views/$(TOP).lef
+.PHONY: view-database view-netlist view-lef view-liberty view-spef view-sdc view-gds check-views
+view-database: $(VIEWS)/$(TOP).odb
+view-netlist: $(VIEWS)/$(TOP).v
+view-lef: $(VIEWS)/$(TOP).lef
+view-liberty: $(VIEW_LIBS)
+view-spef: $(VIEWS)/$(TOP).spef
+view-sdc: $(VIEW_SDCS)
+view-gds: $(VIEWS)/$(TOP).gds
+views: $(VIEW_FILES)
 image: $(REPORTS)/4_place.png
 final-image: $(REPORTS)/6_final.png
 
@@ -198,12 +234,19 @@ power: $(OUT)/6_final.odb
 	scripts/power/power.sh --netlist $(OUT)/6_final.v --spef $(OUT)/6_final.spef --out $(OWN)/power --threads $(THREADS) \
 	  | tee $(REPORTS)/power.txt
 
+# the views are read as they lie, and a missing one fails
+check-views:
+	@mkdir -p $(REPORTS)
+	$(PYTHON_EXE) scripts/views/check_views.py $(VIEWS) --top $(TOP) --tech-lef $(TECH_LEF) \
+	  --liberty $(SLOW_LIBS) $(MACRO_LIBS) --jobs $(THREADS) | tee $(REPORTS)/check_views.txt
+
 # each own check against its failing inputs
 own-cases:
 	FLOORPLAN_DB=$(OUT)/2_floorplan.odb PLACED_DB=$(OUT)/6_final.odb tests/cases/floorplan/run.sh
 	scripts/scan_shift/run_cases.sh
 	scripts/xprop/run_cases.sh
 	scripts/power/negative.sh
+	PYTHON_EXE=$(PYTHON_EXE) scripts/views/run_cases.sh
 
 # full sign-off
 # every check runs even when an earlier one fails, and the target fails if any of them did

@@ -125,80 +125,41 @@ The specification's static IR drop limit is 2% of the supply on each rail, and t
 
 .. run 013's IR figures stand here until run 017's ir check reports
 
-========  ===================  ================================================  ========================
-Rail      Block drop           Worst point                                       Left to the parent
-========  ===================  ================================================  ========================
-VDD       2.22% (15.5 mV)      clkbuf_leaf_14_clk_regs at (49.8, 178.5) um       none, 0.22% (1.5 mV) over
-VSS       1.52% (10.7 mV)      a clock buffer of ingress at (50.0, 161.5) um      0.48% (3.3 mV)
-========  ===================  ================================================  ========================
-
-These are the figures of run 013's sign-off. The drop of run 017 has not been measured yet, and until it is the block leaves the parent no share of the VDD budget.
-
-The power at TT was measured with ``make power THREADS=3`` on run 017's final netlist and extracted parasitics, with the activity of the testbench's sustained workload (``test=workload``, 3,651 to 7,957 ns) for full load and of its idle window (115 to 2,938 ns, clock running, block open, no traffic) for idle (runs/power-017.txt). The memories are counted at the specification's full-load figures, because their Liberty models exist at the typical corner only, and the power that those models give is an estimate.
-
-=========================  ==========  ===========  ==========  =========
-Standard cells (mW)        Internal    Switching    Leakage     Total
-=========================  ==========  ===========  ==========  =========
-Idle                       2.228       0.937        0.157       3.322
-Full load                  42.046      23.883       0.120       66.049
-=========================  ==========  ===========  ==========  =========
-
-Idle is 5.0% of full load, against the specification's limit of 15%.
-
-===============  =======  ===========  ================  =========
-Unit             Cells    Idle (mW)    Full load (mW)    Share
-===============  =======  ===========  ================  =========
-pucch_ingress    4,593    0.140        2.388             3.6%
-pucch_regs       10,698   0.406        1.391             2.1%
-pucch_sched      4,400    0.131        0.600             0.9%
-pucch_seqgen     3,485    0.073        0.915             1.4%
-pucch_chest      17,588   0.088        6.928             10.5%
-pucch_chol       28,527   0.035        16.414            24.9%
-pucch_rebuf      1,761    0.099        0.587             0.9%
-pucch_combine    15,362   0.021        6.319             9.6%
-pucch_search     42,107   0.900        28.247            42.8%
-pucch_egress     1,973    0.290        0.945             1.4%
-(top)            1,272    1.137        1.317             2.0%
-===============  =======  ===========  ================  =========
-
-Cells that the flow added (hold and repair buffers, clock buffers of a unit's gated clock, memory clock buffers) count with the one unit whose cells they drive. The top holds the rest: the trunk of the clock tree, which serves every unit and is most of the idle power, the reset synchronizer and the scan-out gates.
-
-=============================  ======================  ======================
-One copy at full load          mW                      Four copies (mW)
-=============================  ======================  ======================
-Standard cells                 66.05                   264.2
-RE banks (4 x 8 mW)            32.0                    128.0
-Estimate memory                5.0                     20.0
-Covariance memory              3.0                     12.0
-Total                          106.05                  424.2
-=============================  ======================  ======================
-
-At idle the standard cells of four copies take 13.3 mW. The specification gives no idle figure for the memories. The sign-off power check reports 124.0 mW for one copy at full load (run 013), because it adds the Liberty models' 18 mW for the memories to the specification's 40 mW.
-
-Scan
-----
-
-The block has eight scan chains, shifted by ``clk`` at 10 ns (100 MHz) with ``scan_en`` high. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Every flop except the two of the reset synchronizer is a scan flop (SDFH), whose only output is inverted, so a chain inverts its data at every stage and a chain of odd length returns it inverted.
-
-=====  ===============  ================  =======  ===========
-Chain  Input            Output            Flops    Inverting
-=====  ===============  ================  =======  ===========
-0      ``scan_in[0]``   ``scan_out[0]``   2,710    no
-1      ``scan_in[1]``   ``scan_out[1]``   2,711    yes
-2      ``scan_in[2]``   ``scan_out[2]``   2,710    no
-3      ``scan_in[3]``   ``scan_out[3]``   2,711    yes
-4      ``scan_in[4]``   ``scan_out[4]``   2,710    no
-5      ``scan_in[5]``   ``scan_out[5]``   2,711    yes
-6      ``scan_in[6]``   ``scan_out[6]``   2,710    no
-7      ``scan_in[7]``   ``scan_out[7]``   2,711    yes
-=====  ===============  ================  =======  ===========
-
-The 21,684 scan flops are shared out within one flop of each other. ``scan_en`` is also the test enable of every clock gate, so all gated clocks run while it is high. In functional mode each ``scan_out`` is held low by an AND gate with ``scan_en``. Only the shift is timed (mode ``shift``), and capture cycles at speed are timed by the functional mode with ``scan_en`` low.
-
+========  ===================  ================================================  =================
 Views
 -----
 
-This section lists each hand-off view with its corner and mode and the command that builds it.
+``make views`` writes the hand-off views of the routed block into build/flow/views, and each kind of view also has a target of its own. ``make check-views`` reads them all back.
+
+=========================  =================  ==========================================================
+File                       Target             Contents
+=========================  =================  ==========================================================
+pucch_rx.odb               ``view-database``  Routed database with fill, as the final stage wrote it
+pucch_rx.v                 ``view-netlist``   Final netlist, without tap and fill cells
+pucch_rx.lef               ``view-lef``       Abstract of the block
+pucch_rx_func_ss.lib       ``view-liberty``   Timing model of the functional mode at SS (0.63 V, 100 C)
+pucch_rx_func_ff.lib       ``view-liberty``   Timing model of the functional mode at FF (0.77 V, 0 C)
+pucch_rx_shift_ss.lib      ``view-liberty``   Timing model of scan shift at SS
+pucch_rx_shift_ff.lib      ``view-liberty``   Timing model of scan shift at FF
+pucch_rx.spef              ``view-spef``      Parasitics of the routed wires, for both corners
+pucch_rx_func.sdc          ``view-sdc``       Constraints of the functional mode
+pucch_rx_shift.sdc         ``view-sdc``       Constraints of scan shift
+pucch_rx.gds               ``view-gds``       Layout, with the SRAM macros as empty cells
+=========================  =================  ==========================================================
+
+The abstract is written by ``write_abstract_lef`` from the routed database. Its signal pins lie on the edges and layers given under Placement and pins, and VDD and VSS are pins on M9. Every layer that the block occupies, M1 to M9 and the threshold-voltage implants, is covered by one obstruction over the extent of the block's shapes, so the chip routes nothing across the block. The M9 obstruction also covers the supply pins, and the chip's M9 straps must therefore be laid onto those pins rather than routed to them.
+
+The timing models are written by OpenSTA's ``write_timing_model`` from the routed database, the SPEF and the SDC of their mode, in one OpenROAD session for each mode and corner. A session loads only the cell libraries of its own corner, because with both corners loaded the FF model takes the SS clock-to-output delays and hides hold misses at the chip. Each model gives the insertion delay of ``clk`` as its minimum and maximum clock tree paths, setup and hold arcs on the inputs and clock-to-output arcs on the outputs, as the block's own timing gives them. The SDC's driving cells are left out when the models are written, so that the chip's own drivers are not counted twice, and VDD and VSS are pg_pins.
+
+OpenSTA passes no clock edge through the kit's clock gate while its SE input is held at 1, so with ``scan_en`` at 1 it leaves every register behind a clock gate untimed. The shift models are therefore written with ``scan_en`` free. They contain the arcs of ``scan_in``, ``scan_out`` and ``scan_en`` together with the capture arcs of the stream ports, and the insertion delay of the whole clock tree. The same limit applies to a chip that times the shift SDC in OpenSTA.
+
+The SPEF is the one that the final stage extracted with OpenRCX. The kit ships one set of extraction rules, which holds a single corner, so the wires have the same parasitics at SS and FF and one SPEF serves the models of both corners.
+
+The SDC of each mode is generated by flow/scripts/views_sdc.tcl from flow/constraints/pucch_rx.sdc, which selects its mode by ``SIGNOFF_MODE`` as sign-off does. The script reads that SDC on the routed database with both corners and the SPEF loaded, and writes it out with ``write_sdc`` as plain SDC, which needs none of the project's Tcl. Port budgets count from the register nearest the mean clock arrival at both corners, and the SDC names that register's clock pin as the ``-reference_pin`` of every port delay. The generated files say in their first lines that they are generated and must not be edited.
+
+The GDS is the one that the final stage streamed with KLayout and the kit's layer map (flow/scripts/stream.py), with every standard cell taken from the kit's GDS. The kit has only abstracts for the SRAM macros, so each memory appears as an empty cell named after its macro (fakeram_256x128 four times, fakeram7_64x256 and fakeram7_128x64 once each), placed where the database places it. The memory layouts must be merged in under those cell names before the chip's GDS is checked or released.
+
+``make check-views`` reads the database and the LEF in OpenROAD, every Liberty file in OpenSTA, the SPEF and each SDC in OpenSTA against the netlist, and the GDS in KLayout. It fails on a view that is missing or that gives a warning or an error when it is read, and on a port whose name, direction or bus width differs between the netlist and the database, the LEF, a Liberty file or the GDS pin labels, or that an SDC names with the wrong direction or the netlist lacks. It checks no timing, layout rule or extraction, which are left to sign-off. Its self-test runs in ``make own-cases`` on a small sample view set in tests/cases/views, read first whole and then with one damaged view at a time.
 
 What was run
 ------------
