@@ -634,14 +634,21 @@ def large():
     case.stall_limit = 0
 
     # orphan results fill the result path while egress is held, so combining stops and the estimate
-    # ring fills inside the third large allocation, whose ingress then waits at a DMRS RE
+    # ring fills inside the second large allocation, whose ingress then waits at a DMRS RE
+    case.drain()
     case.hold(3000)
     for _ in range(9):
         case.data(case.random_descriptor(1, 1, 0), gaps=False)
-    for index in range(4):
+    for index in range(2):
         low = index % 2 == 0
         desc = case.random_descriptor(16, 2, 1, start_crb=0 if low else 259, second_crb=259 if low else 0)
         case.allocation(desc, gaps=False)
+
+    # One-PRB, two-symbol allocations behind the full ring. The last DMRS RE of such an allocation
+    # waits in ingress while its symbol ends, since the covariance job ahead of it waits for a ring
+    # entry and then for the diagonal word of the entry it merges into.
+    for _ in range(6):
+        case.allocation(case.random_descriptor(1, 2, 0), gaps=False)
     case.cycles += 3000
     case.write_files()
 
