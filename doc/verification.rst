@@ -168,8 +168,8 @@ Not covered
 - Internal arbitration and memory contents, which are visible only through result values, order and ``s_axis_tready``.
 - Latency of a result, other than through the throughput and stall figures.
 - Timing (R8) and floorplan (R10) items, which are covered by flow runs.
-- The symbol bit of a DMRS RE that waits in ingress for three cycles or more while its symbol ends. Survivor 101 of the draw on commit f7623b6 inverts the load condition of ``pilot_symbol``, which then reloads from the symbol counter in every cycle in which ingress waits for the first beat of an RE and in every cycle in which a DMRS RE waits for channel estimation. An RE taken at once therefore keeps the right bit, and a waiting RE is passed on with the counter's value of the cycle before. The counter moves only on the second beat of subcarrier 11 of the last PRB, and ingress stops at a DMRS RE while the one before it waits, so only the RE on subcarrier 10 of the last PRB can see the change. With a beat in every cycle the counter moves at the end of the second cycle after that RE is offered, and the mutant passes the wrong symbol only if the RE still waits in the third cycle. The RE waits while the DMRS queue of channel estimation (four entries) still holds the subcarrier-10 RE of the PRB before, which starts once the covariance job ahead of it reaches quantity 14. That job is latest when the allocation before is a one-PRB, two-symbol allocation without hopping whose first-symbol job waits for an estimate entry. The full ring also holds ingress at a DMRS RE of the next allocation, and once the entry is given the second-symbol job waits about six cycles more for the diagonal word of the entry that it merges into. Counted from the restart of ingress, the subcarrier-10 RE of the next allocation's second symbol then waits two cycles. ``test=large`` contains this sequence. A simulation search over more than 2,000 generated sequences (full rings, held and throttled egress, queued descriptors, allocations of one to sixteen PRBs), with a monitor on the DMRS handshake inside ingress, found no longer wait at subcarrier 10 and no RE passed on with a changed bit, so the mutant is not seen at the ports.
-- Saturation of covariance mantissas. For one symbol, R is a sum of outer products, so no part of an off-diagonal value exceeds the largest diagonal value, which is below 2^(13+e_R), and no rounded part exceeds 2^13. In the two-symbol merge, each stored first-symbol part is within 2^(e-1) of its exact value, where e is the first symbol's exponent, and the merged exponent is at least e. A rounded part of the merged sum is then at most 2^13 + 1 = 8193 in magnitude, so the ``sat_15`` limits of 16383 and -16384 are never reached. Survivor 9 of the draw on commit f7623b6 drops the test of bits 14:0 from the upper limit of pucch_chest_normalize. That test decides only a shifted value of 0x7FFF, that is a part that rounds to 2^14, which needs a part of about twice the largest diagonal value, so the mutant changes no output. The estimate sums take another path (``sat_20`` of the exact value) and do not pass this normalizer.
-- The full flag of the egress final-status queue, which has 16 entries. A decoded allocation's status is queued at its last RE and leaves with its result header. In between, the allocation holds an RE slot (eight of them) or sits in combining (one draining, one output register), in the search (input register, two UCIs in the pipeline, result register) or in the egress result register. At most 15 statuses are therefore pending, and the flag, which clears at 16, never does. A mutant that holds it high (survivor 93 of the draw on commit f7623b6) differs only at 16 pending statuses and survives. The last stretch of ``test=errors`` keeps 15 statuses pending for most of its hold, and a status queue that loses an entry at that depth fails it.
-- The test enable of the clock gates. ``scan_en`` is held low in every run, so a test enable stuck high only opens a gate in cycles in which its enable is low. Where the gated registers are not read in those cycles, this changes power alone. Survivor 16 of the draw on commit f7623b6 holds the test enable high at the operand gate of pucch_chest_products, so the operands load in every cycle in which channel estimation runs. A product is used only when the tag issued with its operands reaches the end of the four-stage pipeline, so the extra loads change no product that is used and raise the power under load only.
+- The symbol bit of a DMRS RE that waits in ingress for three cycles or more while its symbol ends. A surviving mutant inverts the load condition of ``pilot_symbol`` in pucch_ingress, which then reloads from the symbol counter in every cycle in which ingress waits for the first beat of an RE and in every cycle in which a DMRS RE waits for channel estimation. An RE taken at once therefore keeps the right bit, and a waiting RE is passed on with the counter's value of the cycle before. The counter moves only on the second beat of subcarrier 11 of the last PRB, and ingress stops at a DMRS RE while the one before it waits, so only the RE on subcarrier 10 of the last PRB can see the change. With a beat in every cycle the counter moves at the end of the second cycle after that RE is offered, and the mutant passes the wrong symbol only if the RE still waits in the third cycle. The RE waits while the DMRS queue of channel estimation (four entries) still holds the subcarrier-10 RE of the PRB before, which starts once the covariance job ahead of it reaches quantity 14. That job is latest when the allocation before is a one-PRB, two-symbol allocation without hopping whose first-symbol job waits for an estimate entry. The full ring also holds ingress at a DMRS RE of the next allocation, and once the entry is given the second-symbol job waits about six cycles more for the diagonal word of the entry that it merges into. Counted from the restart of ingress, the subcarrier-10 RE of the next allocation's second symbol then waits two cycles. ``test=large`` contains this sequence. A simulation search over more than 2,000 generated sequences (full rings, held and throttled egress, queued descriptors, allocations of one to sixteen PRBs), with a monitor on the DMRS handshake inside ingress, found no longer wait at subcarrier 10 and no RE passed on with a changed bit, so the mutant is not seen at the ports.
+- Saturation of covariance mantissas. For one symbol, R is a sum of outer products, so no part of an off-diagonal value exceeds the largest diagonal value, which is below 2^(13+e_R), and no rounded part exceeds 2^13. In the two-symbol merge, each stored first-symbol part is within 2^(e-1) of its exact value, where e is the first symbol's exponent, and the merged exponent is at least e. A rounded part of the merged sum is then at most 2^13 + 1 = 8193 in magnitude, so the ``sat_15`` limits of 16383 and -16384 are never reached. A surviving mutant drops the test of bits 14:0 from the upper limit of pucch_chest_normalize. That test decides only a shifted value of 0x7FFF, that is a part that rounds to 2^14, which needs a part of about twice the largest diagonal value, so the mutant changes no output. The estimate sums take another path (``sat_20`` of the exact value) and do not pass this normalizer.
+- The full flag of the egress final-status queue, which has 16 entries. A decoded allocation's status is queued at its last RE and leaves with its result header. In between, the allocation holds an RE slot (eight of them) or sits in combining (one draining, one output register), in the search (input register, two UCIs in the pipeline, result register) or in the egress result register. At most 15 statuses are therefore pending, and the flag, which clears at 16, never does. A mutant that holds it high differs only at 16 pending statuses and survives. The last stretch of ``test=errors`` keeps 15 statuses pending for most of its hold, and a status queue that loses an entry at that depth fails it.
+- The test enable of the clock gates. ``scan_en`` is held low in every run, so a test enable stuck high only opens a gate in cycles in which its enable is low. Where the gated registers are not read in those cycles, this changes power alone. A surviving mutant holds the test enable high at the operand gate of pucch_chest_products, so the operands load in every cycle in which channel estimation runs. A product is used only when the tag issued with its operands reaches the end of the four-stage pipeline, so the extra loads change no product that is used and raise the power under load only.
 - The channel h that the Cholesky engine writes into bits 255:128 of an estimate entry. Combining reads only the weights and sigma (bits 127:0), and channel estimation reads only sums that it wrote itself, before the engine's write, so h never reaches a port. Since the load flag of pucch_chol has copies (run 017), the copy that loads the channel registers serves nothing else, and a mutant that holds it low survives (survivor 102 of the draw on commit f7623b6).
