@@ -101,7 +101,7 @@ Every run starts with ``rst_n`` low for at least eight cycles and sends a start 
      - R6, R7, S2, S5
      - Reset, closed block
    * - ``test=large``
-     - Six back-to-back 16-PRB, two-symbol hopping allocations, hops alternating between CRB 0 and 259, no gaps, egress always ready. Figure ``large_stall_cycles``, limit 0. After the stall window the run drains, and egress is then held for 3,000 cycles while nine orphan packets, two more such allocations and six one-PRB, two-symbol allocations without hopping arrive. The orphan results fill the path to egress, so combining stops and no estimate entry is released. The estimate ring fills at the first one-PRB allocation, and ingress waits at a DMRS RE of the second until egress is released, which the run's longest-stall line shows as a stall of about 1,200 cycles inside a data packet. After the release, the last DMRS RE of the second one-PRB allocation waits two cycles in ingress while its second symbol ends (see Not covered).
+     - Six back-to-back 16-PRB, two-symbol hopping allocations, hops alternating between CRB 0 and 259, no gaps, egress always ready. Figure ``large_stall_cycles``, limit 0. After the stall window the run drains, and egress is then held for 3,000 cycles while nine orphan packets, two more such allocations and six one-PRB, two-symbol allocations without hopping arrive. The orphan results fill the path to egress, so combining stops and no estimate entry is released. The estimate ring fills at the first one-PRB allocation, and ingress waits at a DMRS RE of the second until egress is released, which the run's longest-stall line shows as a stall of about 1,200 cycles inside a data packet. It is the only run in which ingress takes later REs while a DMRS RE waits, so an ingress that overwrites the waiting RE fails it. After the release, the last DMRS RE of the second one-PRB allocation waits two cycles in ingress while its second symbol ends (see Not covered).
      - R4, R11
      - Rates, shared resources
    * - ``test=mixed``
