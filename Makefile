@@ -251,10 +251,10 @@ own-cases:
 # full sign-off
 # every check runs even when an earlier one fails, and the target fails if any of them did
 # the sign-off run goes on in the background while the own checks run, and its log is printed at the end
-signoff: $(OUT)/views/$(TOP).lef
+signoff: views
 	status=0; \
 	signoff run signoff/pucch_rx.toml -j $(THREADS) --record > $(LOGS)/signoff.log 2>&1 & run=$$!; \
-	for check in check-final scan-shift xprop power own-cases; do \
+	for check in check-final scan-shift xprop power check-views own-cases; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	wait $$run || status=1; \
