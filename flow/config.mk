@@ -65,8 +65,10 @@ SCAN_OUT_GATE = AND2x2_ASAP7_75t_L
 # clock tree and repair
 CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 CTS_BUFFERS   = BUFx12_ASAP7_75t_L
-CTS_CLUSTER_SIZE = 20
-CTS_CLUSTER_DIAMETER = 50
+# leaves of 30 sinks within 40 um: on run 019's placement the ungated registers came 15 ps earlier than
+# with 20 within 50, at the same insertion of the gated ones
+CTS_CLUSTER_SIZE = 30
+CTS_CLUSTER_DIAMETER = 40
 # memory clock pins arrive this much ahead of the mean register clock at SS
 MEMORY_CLOCK_LEAD_PS = 50
 # run 011 lost 10 ps of setup from global routing to the extracted wires (-4.2 ps against a margin of

@@ -77,51 +77,87 @@ proc memory_arrival {inst} {
   return [get_property [get_pins "[$inst getName]/clk"] arrival_max_rise]
 }
 
-# the first guess takes 30 ps for the buffer and 0.4 ps/um for its wire to the pin, and the three nearest
-# guesses are timed with the buffer in place
-set buffer_master [[ord::get_db] findMaster $::env(CTS_BUFFERS)]
+# each memory's tap is chosen from the driver arrival plus 30 ps for the buffer and a wire delay per um
+# of distance to the pin, which starts at 0.4 ps/um and is measured again for each memory after every
+# timing of all six
+set buffer_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
 set dbu [$block getDbUnitsPerMicron]
+set memories {}
 set index 0
 foreach iterm $memory_pins {
   set inst [$iterm getInst]
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set guesses {}
-  foreach tap $taps {
-    lassign $tap net driver
-    lassign [$driver getLocation] driver_x driver_y
-    set distance [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu)}]
-    set guess [expr {[driver_arrival $driver] + 30.0 + 0.4 * $distance}]
-    lappend guesses [list [expr {abs($guess - $target)}] $net $driver]
-  }
-
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_$index]
   set memory_net [odb::dbNet_create $block clknet_memory_$index]
   $memory_net setSigType CLOCK
   [$buffer findITerm Y] connect $memory_net
   $iterm connect $memory_net
-  set best ""
-  foreach guess [lrange [lsort -real -index 0 $guesses] 0 2] {
-    lassign $guess error net driver
-    [$buffer findITerm A] connect $net
+  lappend memories [dict create inst $inst buffer $buffer x $pin_x y $pin_y slope 0.4 tap "" best ""]
+  incr index
+}
+
+proc distance_um {driver x y} {
+  lassign [$driver getLocation] driver_x driver_y
+  return [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+for {set round 0} {$round < 4} {incr round} {
+  set placed {}
+  foreach memory $memories {
+    set choice ""
+    foreach tap $taps {
+      lassign $tap net driver
+      set distance [distance_um $driver [dict get $memory x] [dict get $memory y]]
+      set guess [expr {[driver_arrival $driver] + 30.0 + [dict get $memory slope] * $distance}]
+      if {$choice eq "" || abs($guess - $target) < [lindex $choice 0]} {
+        set choice [list [expr {abs($guess - $target)}] $net $driver]
+      }
+    }
+    lassign $choice error net driver
+    set buffer [dict get $memory buffer]
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $net
     lassign [$driver getLocation] buffer_x buffer_y
     $buffer setLocation $buffer_x $buffer_y
     $buffer setPlacementStatus PLACED
-    estimate_parasitics -placement
-    set arrival [memory_arrival $inst]
-    if {$best eq "" || abs($arrival - $target) < abs([lindex $best 0] - $target)} {
-      set best [list $arrival $net $driver]
-    }
-    [$buffer findITerm A] disconnect
+    dict set memory tap [list $net $driver]
+    lappend placed $memory
   }
-  lassign $best arrival net driver
+  set memories $placed
+  estimate_parasitics -placement
+  set measured {}
+  foreach memory $memories {
+    lassign [dict get $memory tap] net driver
+    set arrival [memory_arrival [dict get $memory inst]]
+    set distance [distance_um $driver [dict get $memory x] [dict get $memory y]]
+    if {$distance > 1.0} {
+      dict set memory slope [expr {max(0.0, ($arrival - [driver_arrival $driver] - 30.0) / $distance)}]
+    }
+    set best [dict get $memory best]
+    if {$best eq "" || abs($arrival - $target) < abs([lindex $best 0] - $target)} {
+      dict set memory best [list $arrival $net $driver]
+    }
+    puts [format "round %d: %s from %s, %.1f ps at SS" $round [[dict get $memory inst] getName] [$net getName] $arrival]
+    lappend measured $memory
+  }
+  set memories $measured
+}
+
+# the best tap that was timed
+foreach memory $memories {
+  lassign [dict get $memory best] arrival net driver
+  set buffer [dict get $memory buffer]
+  [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $net
   lassign [$driver getLocation] buffer_x buffer_y
   $buffer setLocation $buffer_x $buffer_y
   puts [format "memory %s clocked by %s from %s beside %s: %.1f ps at SS, target %.1f" \
-    [$inst getName] [$buffer getName] [$net getName] [$driver getName] $arrival $target]
-  incr index
+    [[dict get $memory inst] getName] [$buffer getName] [$net getName] [$driver getName] $arrival $target]
 }
 
 estimate_parasitics -placement
