@@ -165,14 +165,14 @@ Every macro has its pins on one edge. The banks stand in two pairs whose pin edg
 
 Ingress pins are on the west edge and egress pins on the east edge, on M4 and M6. Clock, reset and scan pins are on the south edge on M5 and M7, clear of the two south memories. Signals route on M2 to M7, and the clock on M4 to M7.
 
-The power grid has M1 and M2 rails on every row, M5 straps of 0.216 um and M6 straps of 0.576 um at a pitch of 10.8 um, M7 straps of 0.544 um and M8 straps of 1.6 um at a pitch of 10.8 um, and M9 straps of 1.6 um at a pitch of 21.6 um, where the block pins are. The static drop limit of 2% per rail (14 mV) sets these sizes. With the block's full-load power of about 124 mW fed over the M9 pins, the grid of run 012 (M5 at 0.12 um, M6 at 0.288 um, M7 and M8 at 21.6 um) dropped 3.11%. Regridded on the same routed database for a trial, wider M6 straps and M7 at 10.8 um gave 2.07%, and this grid gave 1.72% on VDD. Current climbs from M6 to M8 through the M7 straps, since via stacks from M5 straight to M8 leave M6 pads taller than the 0.64 um that M6 allows and M7 pads too small to enclose their cuts. The vias from M6 to M7, M7 to M8 and M8 to M9 use explicit cut pitches, since the default arrays break the cut spacing rules. Each macro's M4 supply stripes are picked up by M5 straps at a pitch of 2.16 um.
+The power grid has M1 and M2 rails on every row, M5 straps of 0.216 um at a pitch of 5.4 um, M6 straps of 0.576 um at a pitch of 10.8 um, M7 straps of 0.544 um and M8 straps of 1.6 um at a pitch of 10.8 um, and M9 straps of 1.6 um at a pitch of 21.6 um, where the block pins are. The static drop limit of 2% per rail (14 mV) sets these sizes. With the block's full-load power of about 124 mW fed over the M9 pins, the grid of run 012 (M5 at 0.12 um, M6 at 0.288 um, M7 and M8 at 21.6 um) dropped 3.11%. Regridded on the same routed database for a trial, wider M6 straps and M7 at 10.8 um gave 2.07%, and this grid gave 1.72% on VDD. Current climbs from M6 to M8 through the M7 straps, since via stacks from M5 straight to M8 leave M6 pads taller than the 0.64 um that M6 allows and M7 pads too small to enclose their cuts. The vias from M6 to M7, M7 to M8 and M8 to M9 use explicit cut pitches, since the default arrays break the cut spacing rules. Each macro's M4 supply stripes are picked up by M5 straps at a pitch of 2.16 um. The M5 pitch is set by the rails, not by the upper grid: a rail of 0.018 um is about 46 ohm per um on M2, and a core strap that falls inside a macro halo is left out, so a cell in a macro channel could sit 9 um of rail from the nearest strap. At 10.8 um, two clock buffers there dropped 15.5 mV (2.22%, run 013), and at 5.4 um no cell is more than about 3 um from a strap.
 
 Clock, reset and test
 ---------------------
 
 clk is the only functional clock, and shift mode runs it at 10 ns. Each unit has its own clock gate (``pucch_icg``) at the root of its subtree, and the gate's enable comes from a register beside it, computed one cycle ahead from the unit's own state and the valid signals of its inputs. The synchronized reset is ORed into every enable, so gated registers see every reset edge. Finer gates inside a unit (in chest, combine and seqgen) also take the free clock, and their enable is the unit's registered enable ANDed with their own, so that every gated register is exactly one gate below the root of the tree. Gates fed by a unit's gated clock would put their registers two gates and two subtrees deep, and the tree would have to delay every other register to match. The input registers of each unit's handshake stay on the ungated clock. The test enable of every gate is scan_en.
 
-The tree is built from a BUFx16f root with BUFx12 buffers, in clusters of up to 20 sinks within 50 um, with the wires estimated on M5. The six macro clock pins are taken off the clock net before the tree is built, so that the macros are not put on a tree of their own. Afterwards each macro gets its own BUFx12, placed beside the ungated register leaf buffer that stands nearest to its pin and fed from the same net, so that the macro is clocked at that leaf's latency. A macro pin (25 fF) hung on the leaf net itself slowed the clock edge at that leaf's flops to 129 ps at TT, against the 60 ps limit.
+The tree is built from a BUFx16f root with BUFx12 buffers, in clusters of up to 30 sinks within 40 um, with the wires estimated on M5. The tree builder balances the ungated registers against the gated ones with a chain of delay buffers, which also carries the clock from the pin to the middle of the core. The six macro clock pins are taken off the clock net before the tree is built, so that the macros are not put on a tree of their own. Afterwards each macro gets its own BUFx16f, fed from the net of the ungated tree whose timed arrival brings the macro's pin 50 ps ahead of the mean register clock at SS, and placed beside that net's driver. The lead is deliberate. The macro asks 50 ps of hold on its inputs and gives its data 218 ps after its clock, so an early macro clock needs no hold buffers ahead of the inputs and leaves the read paths more time, while the write paths, which start at a register and pass one multiplexer, have slack to spare. A macro pin (25 fF) hung on a leaf net itself slowed the clock edge at that leaf's flops to 129 ps at TT, against the 60 ps limit.
 
 rst_n passes the two-stage synchronizer pucch_rst_sync, which is the only register with an asynchronous input and is not in a scan chain. No other register has an asynchronous reset, so every other register has a scan equivalent. While the synchronized reset is asserted, one gate at each port holds s_axis_tready and m_axis_tvalid low. The second stage of the synchronizer drives two buffers only: one for the reset inputs of those two port gates and one for the rest of the design, so the port gates sit at the root of the reset tree that repair builds, not at its leaves. rst_n itself enters through a buffer ahead of the first stage, and each scan_out port is driven by a buffer behind the AND gate that holds it low outside shift, so that every port that switches has a buffer.
 
