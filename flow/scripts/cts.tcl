@@ -25,7 +25,8 @@ puts "memory clock pins taken off the clock net: [llength $memory_pins]"
 # tree
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -delay_buffer_derate $::env(CTS_DELAY_DERATE) \
+  -repair_clock_nets
 
 # memory clocks
 # each memory gets a buffer of its own, fed from a net of the ungated tree and placed beside that net's
