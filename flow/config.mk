@@ -69,9 +69,6 @@ CTS_BUFFERS   = BUFx12_ASAP7_75t_L
 # with 20 within 50, at the same insertion of the gated ones
 CTS_CLUSTER_SIZE = 30
 CTS_CLUSTER_DIAMETER = 40
-# share of the delay buffers that the tree builder asks for to bring the ungated registers level with
-# the gated ones
-CTS_DELAY_DERATE = 1.0
 # memory clock pins arrive this much ahead of the mean register clock at SS
 MEMORY_CLOCK_LEAD_PS = 50
 # run 011 lost 10 ps of setup from global routing to the extracted wires (-4.2 ps against a margin of

@@ -25,8 +25,92 @@ puts "memory clock pins taken off the clock net: [llength $memory_pins]"
 # tree
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -delay_buffer_derate $::env(CTS_DELAY_DERATE) \
-  -repair_clock_nets
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
+
+# register tree delay chain
+# the tree builder levels the ungated registers with the gated ones by a chain of delay buffers ahead
+# of their tree, but its model misses most of the long last stage of that tree, which left them 50 ps
+# late on run 019's placement and the ingress port registers up to 62 ps from the mean. Buffers are
+# taken out of the chain, every other one from the clock pin on, until the two means meet.
+source flow/scripts/propagated.tcl
+estimate_parasitics -placement
+
+proc register_pins {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal]} continue
+      if {[string match BUF* $master]} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL"} { lappend nets $next }
+      } elseif {[string match SDFH* $master] || [string match DFF* $master]} {
+        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set chain {}
+set net $clock_net
+while {1} {
+  set next {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match delaybuf_* [[$iterm getInst] getName]]} {
+      lappend next [$iterm getInst]
+    }
+  }
+  if {[llength $next] != 1} break
+  lappend chain $next
+  set net [[$next findITerm Y] getNet]
+}
+set ungated_pins [register_pins $clock_net]
+set ungated_names [lmap pin $ungated_pins {get_full_name $pin}]
+set all_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"]
+set ungated_mean [mean_of [lmap pin $ungated_pins {get_property $pin arrival_max_rise}]]
+set gated_arrivals {}
+set lookup [dict create]
+foreach name $ungated_names { dict set lookup $name 1 }
+foreach pin $all_pins {
+  if {![dict exists $lookup [get_full_name $pin]]} {
+    lappend gated_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set gated_mean [mean_of $gated_arrivals]
+if {[llength $chain] > 1} {
+  set first [get_property [get_pins "[[lindex $chain 0] getName]/Y"] arrival_max_rise]
+  set last [get_property [get_pins "[[lindex $chain end] getName]/Y"] arrival_max_rise]
+  set stage [expr {($last - $first) / ([llength $chain] - 1)}]
+  set remove [expr {min(int(round(($ungated_mean - $gated_mean) / $stage)), [llength $chain] / 2)}]
+} else {
+  set stage 0.0
+  set remove 0
+}
+puts [format "ungated registers %d at %.1f ps, gated %d at %.1f ps, chain of %d delay buffers at %.1f ps: %d taken out" \
+  [llength $ungated_pins] $ungated_mean [llength $gated_arrivals] $gated_mean [llength $chain] $stage $remove]
+for {set index 0} {$index < $remove} {incr index} {
+  set buffer [lindex $chain [expr {2 * $index}]]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+estimate_parasitics -placement
 
 # memory clocks
 # each memory gets a buffer of its own, fed from a net of the ungated tree and placed beside that net's
@@ -36,8 +120,6 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 # 40 to 110 ps after the registers and repair put about 10,000 hold buffers ahead of them). Only the
 # ungated tree is searched, because a net behind a unit's clock gate would clock a memory only while
 # that unit is enabled (run 011, which failed every bench run in gate simulation).
-source flow/scripts/propagated.tcl
-estimate_parasitics -placement
 
 set taps {}
 set ungated [list $clock_net]
@@ -78,10 +160,13 @@ proc memory_arrival {inst} {
   return [get_property [get_pins "[$inst getName]/clk"] arrival_max_rise]
 }
 
-# each memory's tap is chosen from the driver arrival plus 30 ps for the buffer and a wire delay per um
+# each memory's tap is chosen from the driver arrival plus 55 ps for its two buffers and a wire delay per um
 # of distance to the pin, which starts at 0.4 ps/um and is measured again for each memory after every
 # timing of all six
+# a second buffer at the memory pin keeps the long wire off the 25 fF pin, whose clock edge took up to
+# 300 ps at SS with one buffer beside the tap
 set buffer_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+set pin_master [[ord::get_db] findMaster $::env(CTS_BUFFERS)]
 set dbu [$block getDbUnitsPerMicron]
 set memories {}
 set index 0
@@ -94,7 +179,14 @@ foreach iterm $memory_pins {
   set memory_net [odb::dbNet_create $block clknet_memory_$index]
   $memory_net setSigType CLOCK
   [$buffer findITerm Y] connect $memory_net
-  $iterm connect $memory_net
+  set pin_buffer [odb::dbInst_create $block $pin_master clkbuf_memory_pin_$index]
+  set pin_net [odb::dbNet_create $block clknet_memory_pin_$index]
+  $pin_net setSigType CLOCK
+  [$pin_buffer findITerm A] connect $memory_net
+  [$pin_buffer findITerm Y] connect $pin_net
+  $iterm connect $pin_net
+  $pin_buffer setLocation $pin_x $pin_y
+  $pin_buffer setPlacementStatus PLACED
   lappend memories [dict create inst $inst buffer $buffer x $pin_x y $pin_y slope 0.4 tap "" best ""]
   incr index
 }
@@ -111,7 +203,7 @@ for {set round 0} {$round < 4} {incr round} {
     foreach tap $taps {
       lassign $tap net driver
       set distance [distance_um $driver [dict get $memory x] [dict get $memory y]]
-      set guess [expr {[driver_arrival $driver] + 30.0 + [dict get $memory slope] * $distance}]
+      set guess [expr {[driver_arrival $driver] + 55.0 + [dict get $memory slope] * $distance}]
       if {$choice eq "" || abs($guess - $target) < [lindex $choice 0]} {
         set choice [list [expr {abs($guess - $target)}] $net $driver]
       }
@@ -137,7 +229,7 @@ for {set round 0} {$round < 4} {incr round} {
     set arrival [memory_arrival [dict get $memory inst]]
     set distance [distance_um $driver [dict get $memory x] [dict get $memory y]]
     if {$distance > 1.0} {
-      dict set memory slope [expr {max(0.0, ($arrival - [driver_arrival $driver] - 30.0) / $distance)}]
+      dict set memory slope [expr {max(0.0, ($arrival - [driver_arrival $driver] - 55.0) / $distance)}]
     }
     set best [dict get $memory best]
     if {$best eq "" || abs($arrival - $target) < abs([lindex $best 0] - $target)} {
