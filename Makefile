@@ -214,6 +214,7 @@ ci-flow: $(OUT)/4_1_global_place.odb
 
 ci:
 	signoff run signoff/pucch_rx.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci
+	$(MAKE) sim
 	$(MAKE) ci-flow
 	signoff run signoff/pucch_rx.toml --early $(OUT)/4_1_global_place.odb
 	$(MAKE) check-floorplan

@@ -467,6 +467,53 @@ module pucch_rx_tb;
     end
   endtask
 
+`ifdef PUCCH_RX_RTL
+  // dmrs handshake from ingress to channel estimation
+  // Only tb/run.sh defines PUCCH_RX_RTL. Sign-off rejects references into dut and also runs this bench on flat
+  // netlists, where these names do not exist.
+  bit dmrs_arriving_symbol = 1'b0;
+  bit dmrs_symbol = 1'b0;
+  bit dmrs_waiting = 1'b0;
+  bit dmrs_moved = 1'b0;
+  int dmrs_wait = 0;
+
+  always @(negedge clk) begin
+    int subcarrier;
+    subcarrier = 3 * int'(dut.pilot_index) + 1;
+
+    if (dut.rst) begin
+      dmrs_waiting = 1'b0;
+    end else begin
+      if (dut.pilot_valid && !dmrs_waiting) begin
+        dmrs_symbol = dmrs_arriving_symbol;
+        dmrs_moved = 1'b0;
+        dmrs_wait = 0;
+      end
+
+      if (dut.pilot_valid && dut.pilot_ready && dut.pilot_symbol !== dmrs_symbol) begin
+        mismatch($sformatf("DMRS RE on PRB %0d subcarrier %0d handed over with symbol %0d, its beats arrived in symbol %0d",
+                           dut.pilot_prb, subcarrier, dut.pilot_symbol, dmrs_symbol));
+      end
+
+      // a symbol that ends while its DMRS RE waits is the case that a reloading pilot_symbol gets wrong
+      if (dut.pilot_valid && !dut.pilot_ready) begin
+        dmrs_wait++;
+        if (dut.ingress.symbol !== dmrs_symbol && !dmrs_moved) begin
+          dmrs_moved = 1'b1;
+          mismatch($sformatf("DMRS RE on PRB %0d subcarrier %0d of symbol %0d waits %0d cycles while the symbol counter moves to %0d",
+                             dut.pilot_prb, subcarrier, dmrs_symbol, dmrs_wait, dut.ingress.symbol));
+        end
+      end
+      dmrs_waiting = dut.pilot_valid && !dut.pilot_ready;
+
+      // first beat of a DMRS RE
+      if (dut.ingress.step && !dut.ingress.half && dut.ingress.pilot_position) begin
+        dmrs_arriving_symbol = dut.ingress.symbol;
+      end
+    end
+  end
+`endif
+
   // ingress
   task automatic send_beat(input logic [63:0] data, input int argument);
     int gap;

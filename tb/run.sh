@@ -10,7 +10,7 @@ mkdir -p "$build"
 
 # build
 sources=(rtl/*.sv tb/models/*.sv tb/cells/*.sv)
-verilator --cc --main --exe --timing --timescale 1ns/1ps --top-module pucch_rx_tb -o pucch_rx_tb \
+verilator --cc --main --exe --timing --timescale 1ns/1ps --top-module pucch_rx_tb -o pucch_rx_tb -DPUCCH_RX_RTL \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --x-initial unique --x-assign unique \
   --Mdir "$build/obj" "${sources[@]}" tb/pucch_rx_tb.sv > "$build/build.log" 2>&1 \
   || { tail -20 "$build/build.log"; exit 1; }
