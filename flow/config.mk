@@ -71,6 +71,8 @@ CTS_CLUSTER_SIZE = 30
 CTS_CLUSTER_DIAMETER = 40
 # memory clock pins arrive this much ahead of the mean register clock at SS
 MEMORY_CLOCK_LEAD_PS = 50
+# port registers later than this against the mean register clock at SS are clocked earlier
+PORT_CLOCK_LIMIT_PS = 20
 # run 011 lost 10 ps of setup from global routing to the extracted wires (-4.2 ps against a margin of
 # 5), and routed wires took 24 loads of buffered nets in pucch_chol 27 ps over the 320 ps slew limit
 # with a 10% slew margin. A hold margin of 20 ps put 17,464 hold buffers on 15,802 endpoints, most of

@@ -156,101 +156,195 @@ proc driver_arrival {inst} {
   return [get_property [get_pins "[$inst getName]/Y"] arrival_max_rise]
 }
 
-proc memory_arrival {inst} {
-  return [get_property [get_pins "[$inst getName]/clk"] arrival_max_rise]
-}
 
-# each memory's tap is chosen from the driver arrival plus 55 ps for its two buffers and a wire delay per um
-# of distance to the pin, which starts at 0.4 ps/um and is measured again for each memory after every
-# timing of all six
-# a second buffer at the memory pin keeps the long wire off the 25 fF pin, whose clock edge took up to
-# 300 ps at SS with one buffer beside the tap
-set buffer_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
-set pin_master [[ord::get_db] findMaster $::env(CTS_BUFFERS)]
-set dbu [$block getDbUnitsPerMicron]
-set memories {}
-set index 0
-foreach iterm $memory_pins {
-  set inst [$iterm getInst]
-  set pin_box [$iterm getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_$index]
-  set memory_net [odb::dbNet_create $block clknet_memory_$index]
-  $memory_net setSigType CLOCK
-  [$buffer findITerm Y] connect $memory_net
-  set pin_buffer [odb::dbInst_create $block $pin_master clkbuf_memory_pin_$index]
-  set pin_net [odb::dbNet_create $block clknet_memory_pin_$index]
-  $pin_net setSigType CLOCK
-  [$pin_buffer findITerm A] connect $memory_net
-  [$pin_buffer findITerm Y] connect $pin_net
-  $iterm connect $pin_net
-  $pin_buffer setLocation $pin_x $pin_y
-  $pin_buffer setPlacementStatus PLACED
-  lappend memories [dict create inst $inst buffer $buffer x $pin_x y $pin_y slope 0.4 tap "" best ""]
-  incr index
-}
-
+# taps
+# each sink's tap is chosen from the driver arrival plus 55 ps for its two buffers and a wire delay per um
+# of distance to the pin, which starts at 0.4 ps/um and is measured again for each sink after every
+# timing of the whole set. The best tap that was timed is kept.
 proc distance_um {driver x y} {
   lassign [$driver getLocation] driver_x driver_y
   return [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-for {set round 0} {$round < 4} {incr round} {
-  set placed {}
-  foreach memory $memories {
-    set choice ""
-    foreach tap $taps {
-      lassign $tap net driver
-      set distance [distance_um $driver [dict get $memory x] [dict get $memory y]]
-      set guess [expr {[driver_arrival $driver] + 55.0 + [dict get $memory slope] * $distance}]
-      if {$choice eq "" || abs($guess - $target) < [lindex $choice 0]} {
-        set choice [list [expr {abs($guess - $target)}] $net $driver]
-      }
-    }
-    lassign $choice error net driver
-    set buffer [dict get $memory buffer]
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    $input connect $net
-    lassign [$driver getLocation] buffer_x buffer_y
-    $buffer setLocation $buffer_x $buffer_y
-    $buffer setPlacementStatus PLACED
-    dict set memory tap [list $net $driver]
-    lappend placed $memory
-  }
-  set memories $placed
-  estimate_parasitics -placement
-  set measured {}
-  foreach memory $memories {
-    lassign [dict get $memory tap] net driver
-    set arrival [memory_arrival [dict get $memory inst]]
-    set distance [distance_um $driver [dict get $memory x] [dict get $memory y]]
-    if {$distance > 1.0} {
-      dict set memory slope [expr {max(0.0, ($arrival - [driver_arrival $driver] - 55.0) / $distance)}]
-    }
-    set best [dict get $memory best]
-    if {$best eq "" || abs($arrival - $target) < abs([lindex $best 0] - $target)} {
-      dict set memory best [list $arrival $net $driver]
-    }
-    puts [format "round %d: %s from %s, %.1f ps at SS" $round [[dict get $memory inst] getName] [$net getName] $arrival]
-    lappend measured $memory
-  }
-  set memories $measured
+proc sink_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# the best tap that was timed
-foreach memory $memories {
-  lassign [dict get $memory best] arrival net driver
-  set buffer [dict get $memory buffer]
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $net
-  lassign [$driver getLocation] buffer_x buffer_y
-  $buffer setLocation $buffer_x $buffer_y
-  puts [format "memory %s clocked by %s from %s beside %s: %.1f ps at SS, target %.1f" \
-    [[dict get $memory inst] getName] [$buffer getName] [$net getName] [$driver getName] $arrival $target]
+proc sink_arrival {iterm} {
+  return [get_property [get_pins [sink_name $iterm]] arrival_max_rise]
+}
+
+proc choose_taps {sinks taps} {
+  for {set round 0} {$round < 4} {incr round} {
+    set placed {}
+    foreach sink $sinks {
+      set choice ""
+      foreach tap $taps {
+        lassign $tap net driver
+        set distance [distance_um $driver [dict get $sink x] [dict get $sink y]]
+        set guess [expr {[driver_arrival $driver] + 55.0 + [dict get $sink slope] * $distance}]
+        if {$choice eq "" || abs($guess - [dict get $sink target]) < [lindex $choice 0]} {
+          set choice [list [expr {abs($guess - [dict get $sink target])}] $net $driver]
+        }
+      }
+      lassign $choice error net driver
+      set buffer [dict get $sink buffer]
+      set input [$buffer findITerm A]
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect $net
+      lassign [$driver getLocation] buffer_x buffer_y
+      $buffer setLocation $buffer_x $buffer_y
+      $buffer setPlacementStatus PLACED
+      dict set sink tap [list $net $driver]
+      lappend placed $sink
+    }
+    set sinks $placed
+    estimate_parasitics -placement
+    set measured {}
+    foreach sink $sinks {
+      lassign [dict get $sink tap] net driver
+      set arrival [sink_arrival [dict get $sink probe]]
+      set distance [distance_um $driver [dict get $sink x] [dict get $sink y]]
+      if {$distance > 1.0} {
+        dict set sink slope [expr {max(0.0, ($arrival - [driver_arrival $driver] - 55.0) / $distance)}]
+      }
+      set best [dict get $sink best]
+      if {$best eq "" || abs($arrival - [dict get $sink target]) < abs([lindex $best 0] - [dict get $sink target])} {
+        dict set sink best [list $arrival $net $driver]
+      }
+      puts [format "round %d: %s from %s, %.1f ps at SS" $round [sink_name [dict get $sink iterm]] [$net getName] $arrival]
+      lappend measured $sink
+    }
+    set sinks $measured
+  }
+  foreach sink $sinks {
+    lassign [dict get $sink best] arrival net driver
+    set buffer [dict get $sink buffer]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    lassign [$driver getLocation] buffer_x buffer_y
+    $buffer setLocation $buffer_x $buffer_y
+    puts [format "sink %s clocked by %s from %s beside %s: %.1f ps at SS, target %.1f" \
+      [sink_name [dict get $sink iterm]] [$buffer getName] [$net getName] [$driver getName] $arrival [dict get $sink target]]
+  }
+  estimate_parasitics -placement
+}
+
+# a sink gets a buffer beside its tap and a second one at its pin, which keeps the long wire off the pin
+# (a memory clock pin of 25 fF saw up to 300 ps of clock edge at SS with one buffer beside the tap)
+set buffer_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+set pin_master [[ord::get_db] findMaster $::env(CTS_BUFFERS)]
+set dbu [$block getDbUnitsPerMicron]
+
+proc tap_sink {iterm name target {probe ""}} {
+  global block buffer_master pin_master
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_$name]
+  set tap_net [odb::dbNet_create $block clknet_$name]
+  $tap_net setSigType CLOCK
+  [$buffer findITerm Y] connect $tap_net
+  set pin_buffer [odb::dbInst_create $block $pin_master clkbuf_${name}_pin]
+  set pin_net [odb::dbNet_create $block clknet_${name}_pin]
+  $pin_net setSigType CLOCK
+  [$pin_buffer findITerm A] connect $tap_net
+  [$pin_buffer findITerm Y] connect $pin_net
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $pin_net
+  $pin_buffer setLocation $pin_x $pin_y
+  $pin_buffer setPlacementStatus PLACED
+  if {$probe eq ""} {
+    set probe $iterm
+  }
+  return [dict create iterm $iterm probe $probe buffer $buffer x $pin_x y $pin_y slope 0.4 target $target tap "" best ""]
+}
+
+set memories {}
+set index 0
+foreach iterm $memory_pins {
+  lappend memories [tap_sink $iterm memory_$index $target]
+  incr index
+}
+choose_taps $memories $taps
+
+# port registers
+# sign-off holds the registers on the data ports within 5% of the period (47 ps) of the mean register
+# clock. The west leaves of the ungated tree and the reset synchronizer came up to 36 ps late on run
+# 019's placement, 11 ps inside that limit before extraction and derating. A leaf that clocks a port
+# register more than PORT_CLOCK_LIMIT_PS late gets its input from a tap of its own, timed at its latest
+# port register, since the sharper edge from the tap also speeds the leaf buffer (by about 30 ps there),
+# and a port register that is still late gets a tap itself.
+# Moving those leaves one level up the tree instead loaded that level and made the rest of it 36 ps later.
+proc port_registers {} {
+  set inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser m_axis_tready}]
+  set outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser}]
+  set names [dict create]
+  foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
+    dict set names [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+  }
+  foreach path [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 100000 -unique_paths_to_endpoint] {
+    dict set names [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
+  }
+  set pins {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+    if {[dict exists $names [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc late_ports {limit} {
+  global register_mean
+  set late {}
+  foreach pin [port_registers] {
+    set offset [expr {[get_property $pin arrival_max_rise] - $register_mean}]
+    if {$offset > $limit} {
+      lappend late [list $pin $offset]
+    }
+  }
+  return $late
+}
+
+set limit $::env(PORT_CLOCK_LIMIT_PS)
+set leaves [dict create]
+foreach late [late_ports $limit] {
+  lassign $late pin offset
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  foreach iterm [[[$inst findITerm [get_property $pin lib_pin_name]] getNet] getITerms] {
+    set leaf [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match BUF* [[$leaf getMaster] getName]]} {
+      if {![dict exists $leaves $leaf] || [lindex [dict get $leaves $leaf] 0] < $offset} {
+        dict set leaves $leaf [list $offset [$inst findITerm [get_property $pin lib_pin_name]]]
+      }
+    }
+  }
+}
+set sinks {}
+set index 0
+dict for {leaf latest} $leaves {
+  lappend sinks [tap_sink [$leaf findITerm A] port_leaf_$index $register_mean [lindex $latest 1]]
+  incr index
+}
+if {[llength $sinks]} {
+  choose_taps $sinks $taps
+}
+
+set sinks {}
+set index 0
+foreach late [late_ports $limit] {
+  lassign $late pin offset
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lappend sinks [tap_sink [$inst findITerm [get_property $pin lib_pin_name]] port_$index $register_mean]
+  incr index
+}
+if {[llength $sinks]} {
+  choose_taps $sinks $taps
 }
 
 estimate_parasitics -placement
