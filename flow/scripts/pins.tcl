@@ -20,8 +20,9 @@ set_io_pin_constraint -pin_names $south -region bottom:*
 
 # the clock enters the south edge east of the estimate memory, below the middle of the registers, so
 # the tree's root wire is short (run 017 had it at x = 47 um and spent 90 ps on the way to the root)
-# place_pin takes the centre of the pin shape, so a shape of 0.084 um on the edge is centred 0.042 um inside
-place_pin -pin_name clk -layer M5 -location {150 0.042} -pin_size {0.024 0.084}
+# place_pin takes the centre of the pin shape and does not snap it, so the centre is given on an M5 track
+# (0.012 + n x 0.048 um) and 0.042 um inside the edge; at x = 150 the router found no access to the pin
+place_pin -pin_name clk -layer M5 -location {150.012 0.042} -pin_size {0.024 0.084}
 
 # the south edge in front of the memories stays free
 set keep_clear [list -exclude top:*]
