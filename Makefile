@@ -80,7 +80,7 @@ $(OUT)/4_place.odb: $(STAMPS)/place
 	$(OPENROAD) -log $(LOGS)/4_place.log flow/scripts/place.tcl
 
 $(STAMPS)/cts: $(OUT)/4_place.odb FORCE
-	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/propagated.tcl flow/scripts/cts.tcl flow/scripts/clock_groups.tcl,\
+	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/propagated.tcl flow/scripts/cts.tcl flow/scripts/clock_groups.tcl flow/scripts/port_registers.tcl,\
 	  $(FAST_LIBS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(MEMORY_CLOCK_LEAD_PS) $(PORT_CLOCK_LIMIT_PS) \
 	  $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(DONT_USE))
 
@@ -127,7 +127,7 @@ $(OUT)/5_eco.odb: $(STAMPS)/eco
 	$(OPENROAD) -log $(LOGS)/5_eco.log flow/scripts/eco.tcl
 
 $(STAMPS)/final: $(OUT)/5_eco.odb FORCE
-	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/final.tcl flow/scripts/stream.py flow/scripts/clock_groups.tcl,\
+	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/final.tcl flow/scripts/stream.py flow/scripts/clock_groups.tcl flow/scripts/port_registers.tcl,\
 	  $(FILL_CELLS) $(PHYSICAL_CELLS) $(CELL_GDS) $(KLAYOUT_TECH))
 
 $(OUT)/6_final.odb: $(STAMPS)/final

@@ -138,10 +138,11 @@ The following checks cover what sign-off does not measure. Each prints one verdi
 =======================  ===========================  =================================================================  ===================================
 Check                    Command                      Rule                                                               Failing inputs
 =======================  ===========================  =================================================================  ===================================
-Floorplan targets        ``make check-floorplan``,    Starting utilization 46%, outline 1.4:1, macro positions and       A pin moved to the wrong edge
-                         ``make check-final``         orientation, keep-outs, pin edges and layers, supply pins on M9,
-                                                      routed layers up to M7, SLVT share at most 35%, eight scan chains
-                                                      within 5% of each other
+Floorplan targets        ``make check-floorplan``,    Starting utilization 46%, outline 1.4:1, macro positions and       A pin moved to the wrong edge,
+                         ``make check-final``         orientation, keep-outs, pin edges, layers and tracks, supply pins  tests/cases/floorplan (SLVT
+                                                      on M9, routed layers up to M7, SLVT share at most 35%, eight scan  cells, a broken chain, a wire
+                                                      chains within 5% of each other                                     on M8, a plain flop, the clk
+                                                                                                                         pin off its track)
 Scan shift               ``make scan-shift``          Eight chains traced from ``scan_in`` to ``scan_out`` through         tests/cases/scan
                                                       buffers, inverters and the scan_en gate, then shifted in
                                                       Verilator with ``scan_en`` high, each returning its input delayed

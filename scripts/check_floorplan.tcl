@@ -174,6 +174,22 @@ foreach blockage [$block getBlockages] {
 verdict [expr {$partial >= 3}] keepouts_channels "$partial partial blockages, one for each of the three pin channels"
 
 # pins
+# a pin whose centre is off its layer's tracks has no access point for the router
+proc on_track {block box vertical} {
+  set grid [$block findTrackGrid [$box getTechLayer]]
+  if {$grid eq "NULL"} {
+    return 0
+  }
+  if {$vertical} {
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    lassign [$grid getGridPatternX 0] origin count step
+  } else {
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [$grid getGridPatternY 0] origin count step
+  }
+  return [expr {($centre - $origin) % $step == 0}]
+}
+
 set misplaced {}
 set count 0
 foreach bterm [$block getBTerms] {
@@ -196,11 +212,13 @@ foreach bterm [$block getBTerms] {
         south [expr {[$box yMin] == [$die yMin]}]] $edge]
       if {!$side || [[$box getTechLayer] getName] ni $layers} {
         lappend misplaced "$name ([[$box getTechLayer] getName] at [um [$box xMin]] [um [$box yMin]], wanted $edge on $layers)"
+      } elseif {![on_track $block $box [expr {$edge eq "south"}]]} {
+        lappend misplaced "$name ([[$box getTechLayer] getName] at [um [$box xMin]] [um [$box yMin]], centre off the track grid)"
       }
     }
   }
 }
-verdict [expr {$count && ![llength $misplaced]}] pins "$count pin shapes[expr {[llength $misplaced] ? ", misplaced: [join $misplaced {, }]" : " on their edges and layers"}]"
+verdict [expr {$count && ![llength $misplaced]}] pins "$count pin shapes[expr {[llength $misplaced] ? ", misplaced: [join $misplaced {, }]" : " on their edges, layers and tracks"}]"
 
 # supply
 set supply_pins {}

@@ -80,19 +80,10 @@ puts $report [format "%-48s %6d %8.1f %8.1f %8.1f %7.1f" "all sinks" [llength $a
 # registers on the data ports against the mean register clock, which sign-off holds to 5% of the period
 set registers [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"]
 set register_mean [expr {[tcl::mathop::+ {*}[lmap pin $registers {get_property $pin arrival_max_rise}]] / [llength $registers]}]
-set data_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser m_axis_tready}]
-set data_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser}]
-set names [dict create]
-foreach path [find_timing_paths -from $data_inputs -group_path_count 100000 -endpoint_path_count 1] {
-  dict set names [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
-}
-foreach path [find_timing_paths -to $data_outputs -group_path_count 100000 -endpoint_path_count 100000 -unique_paths_to_endpoint] {
-  dict set names [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
-}
+source flow/scripts/port_registers.tcl
 set port_arrivals {}
 set worst ""
-foreach pin $registers {
-  if {![dict exists $names [get_full_name [get_cells -of_objects $pin]]]} continue
+foreach pin [port_registers] {
   set offset [expr {[get_property $pin arrival_max_rise] - $register_mean}]
   lappend port_arrivals $offset
   if {$worst eq "" || abs($offset) > abs([lindex $worst 0])} {

@@ -78,6 +78,20 @@ if {$fault eq "slvt"} {
   $flop setPlacementStatus PLACED
   [$flop findITerm D] connect [[$source findITerm QN] getNet]
   [$flop findITerm CLK] connect [[$source findITerm CLK] getNet]
+} elseif {$fault eq "track"} {
+  # the clk pin moves a quarter of an M5 pitch off its track
+  foreach pin [[$block findBTerm clk] getBPins] {
+    set box [lindex [$pin getBoxes] 0]
+    set layer [$box getTechLayer]
+    set x [expr {[$box xMin] + 12}]
+    set y [$box yMin]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    odb::dbBPin_destroy $pin
+  }
+  set pin [odb::dbBPin_create [$block findBTerm clk]]
+  odb::dbBox_create $pin $layer $x $y [expr {$x + $width}] [expr {$y + $height}]
+  $pin setPlacementStatus PLACED
 } else {
   error "unknown fault $fault"
 }

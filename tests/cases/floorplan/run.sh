@@ -36,6 +36,7 @@ expect slvt slvt_share
 expect chain scan_chains
 expect layer routing_layers
 expect plain scan_flops
+expect track pins
 if [ $failed -ne 0 ]; then
   echo "floorplan cases: $failed wrong"
   exit 1
