@@ -123,9 +123,8 @@ Each rail has 13 supply pins on M9, stripes of 1.6 um running north to south ove
 
 The specification's static IR drop limit is 2% of the supply on each rail, and the drops of the block and the parent add. Sign-off measured the block with the macros counted at 8 mW for each RE bank, 5 mW for the estimate memory and 3 mW for the covariance memory.
 
-.. run 013's IR figures stand here until run 017's ir check reports
+Run 017's sign-off measured VDD at 2.41% (16.9 mV) at clkbuf_1_0__f_regs.gate.gated_clk, a clock buffer at (50.0, 134.2) um in the channel between the two west memories, with the supplies ideal at the block's M9 pins. VSS passed, and the check prints no figure for a rail that passes. The block alone therefore exceeds the 2% on VDD and leaves the parent nothing. Run 013 measured 2.22% at a clock buffer in the same channel. Run 019 lays the M5 straps at 5.4 um in place of 10.8 um, because the nearest strap of that channel fell inside a macro halo and was left out (runs/019-clock-tree-and-grid.rst), and its drop has not been measured by sign-off yet.
 
-========  ===================  ================================================  =================
 Views
 -----
 
@@ -171,4 +170,4 @@ On run 017's final database, netlist and SPEF (the build of commit 8901312):
 - ``python3 scripts/pins_table.py`` on build/flow/views/pucch_rx.lef.
 - ``make scan-shift`` on the final netlist, which shifted data through all eight chains without a mismatch.
 
-``make own-cases`` and a whole sign-off were not run on run 017. The IR drop figures are from run 013's sign-off, and run 017's had not been measured. Nothing was run at the level of the accelerator: neither the parent's tree against the block's insertion delay, nor four copies timed together, nor the drop of the parent's grid. Power was measured at TT only, from a run without cell delays, so glitch power is left out. The memories' power and the arrivals at their clock pins rest on typical-only views and are estimates.
+A whole sign-off ran later on the same final database, by ``make signoff`` at commit 32bc9e3 (runs/017-signoff.txt), and the IR drop figures above come from it. Nothing was run at the level of the accelerator: neither the parent's tree against the block's insertion delay, nor four copies timed together, nor the drop of the parent's grid. Power was measured at TT only, from a run without cell delays, so glitch power is left out. The memories' power and the arrivals at their clock pins rest on typical-only views and are estimates.
