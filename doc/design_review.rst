@@ -113,3 +113,78 @@ Second review
      - Minor
      - Port budgets count from the mean clock arrival at the block's registers, so the insertion delay is not part of the 518 ps, and the skew of the port registers against that mean is held by sign-off. The reset gate path was the tightest port path: on the frozen RTL it missed by 117.6 ps after placement, and fixing the synchronizer beside the pin was not enough (-78.2 ps). Fixed in the flow: the synchronizer's second stage now drives one buffer for the gates of m_axis_tvalid and s_axis_tready and one for the rest of the reset net, so the gates sit at the root of the reset tree; after placement m_axis_tvalid meets with 1.9 to 23.4 ps and s_axis_tready with 51.2 to 142.3 ps over three placements.
      - Port paths after placement (runs/005, runs/008), after repair (runs/009), synchronizer placement (runs/010), own reset driver (runs/011)
+
+Closure findings
+----------------
+
+These findings come from the reports of routed builds and their sign-off runs, not from reading the plan. Each names the run that showed it and the run that covers the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Clock gates inside chest, combine and seqgen hung behind their unit's gated clock, two gates and two subtrees deep, and the tree builder delayed every other register to match them. Run 017 had 454.6 to 693.0 ps of insertion at SS (plan about 300 ps) with up to 23 levels, and repair put 10,148 hold buffers on 4,273 endpoints.
+     - Serious
+     - Every finer gate takes the free clock with the unit's registered enable ANDed into its own, so every gated register is one gate below the root. Leaves of up to 30 sinks within 40 um.
+     - Run 019 (4_cts_clock_groups.txt): registers 339.3 to 466.5 ps at SS on placement parasitics, 7 to 12 levels, 2,490 hold buffers on the way to detailed routing. Sign-off has not run on it
+   * - C2
+     - The tree builder put the six memories on a tree of their own, and once hung on the register tree they were its latest sinks (run 017: 40 to 110 ps after the registers), so hold repair strung buffers on every memory input.
+     - Serious
+     - The memory clock pins leave the clock net before the tree is built and take a tap of the ungated tree afterwards, chosen in timed rounds so that each pin sees the mean register clock less 50 ps at SS.
+     - Run 019: memory pins 41 to 55 ps ahead of the mean register clock at SS (logs/4_cts). Sign-off has not run on it
+   * - C3
+     - A memory clock buffer placed beside its tap drove the long wire straight into the 25 fF pin: up to 300 ps of clock edge at the memory pin at SS on run 019's first tree trial.
+     - Minor
+     - A second buffer (BUFx12) at the memory pin.
+     - Run 019: 4_cts_clock_groups.txt and sign-off clocks
+   * - C4
+     - The ungated registers, the ingress port registers among them, came late of the gated ones, since the tree builder's model of its delay chain misses the long last stage of the ungated tree. Run 017's sign-off: port registers up to 58.8 ps from the mean register clock at SS, against 47.05 ps.
+     - Serious
+     - The flow takes every other buffer out of the delay chain until the ungated mean meets the gated mean, and a leaf that clocks a port register more than 20 ps late gets a timed tap of its own.
+     - Run 019: port registers -6.4 to +13.6 ps from the mean at SS on placement parasitics (4_cts_clock_groups.txt). Sign-off's clocks check has not run on it
+   * - C5
+     - A leaf of ingress's gated clock had 14 sinks spread from x = 16 to 122 um across the west memories: 159.6 ps of clock slew at TT at ingress.entry_status[0] in run 017, against 60 ps.
+     - Serious
+     - Leaves bounded to 40 um, and every gated register on the register tree one gate below the root (C1).
+     - Sign-off's clocks check on run 019, not yet run
+   * - C6
+     - Static drop of VDD 2.22% (run 013) and 2.41% (run 017) at a clock buffer in the channel between the two west memories, where the nearest M5 strap fell inside a macro halo and was left out, 9 um of M2 rail away.
+     - Serious
+     - M5 straps at 5.4 um in place of 10.8 um, so that no cell is more than about 3 um of rail from a strap.
+     - Sign-off's ir check on run 019, not yet run. A trial analysis of the project's own on the earlier attempt's tree read about 0.9%
+   * - C7
+     - pucch_chol wrote the channel h into bits 255:128 of each estimate entry from three channel registers that no unit read (survivor 102 of the draw on commit f7623b6).
+     - Minor
+     - The registers, their load copies and the field are removed (516 flops). The engine writes zeros, which its unit bench checks.
+     - Unit bench of pucch_chol, mutants in CI, run 019 synthesis
+   * - C8
+     - The floorplan sized the die from each synthesis, so run 017's die (58,795 um²) left the outline fixed at RTL freeze and failed the die-area goal.
+     - Minor
+     - The die is set to 286.524 x 204.660 um in flow/config.mk.
+     - Run 019's floorplan (2_floorplan.txt, ``make check-floorplan``). Sign-off's goals check has not run on it
+   * - C9
+     - clk entered at x = 47 um, and the tree spent about 90 ps of wire on the way to its root (run 017). The moved pin was then placed with its shape centred on the die edge, half outside the die.
+     - Minor
+     - clk enters the south edge at x = 150 um, with its shape starting at the edge.
+     - ``make check-floorplan`` (failed on the first placement of run 019, passes since), run 019 tree
+   * - C10
+     - Detailed routing peaked at 47.6 GB on 12 threads, the buffer ECO ran out of memory beside other runs, and the Makefile's default of 4 threads was not what the recorded runs used.
+     - Minor
+     - THREADS is pinned to 8, and every OpenROAD stage records its peak memory and time in logs/resources.txt.
+     - Run 019: detailed routing peaked at 43.2 GB on 8 threads in its first try (logs/resources.txt)
+   * - C11
+     - A mutant that inverts the load condition of ``pilot_symbol`` in pucch_ingress survives, because it shows only when a DMRS RE waits three cycles or more while its symbol ends, and no run reaches that.
+     - Minor
+     - The testbench checks, under ``make sim`` and in CI, the symbol bit of every DMRS RE handed from ingress to channel estimation and that no DMRS RE waits while the symbol counter moves. The mutant still survives, with the reason in :doc:`verification`.
+     - ``make sim`` (ten runs), CI
+   * - C12
+     - The placed timing of run 019 misses the placed goal (-60.9 ps against -47 ps) on combine.scrambling_context[1] to combine.running1[48], through the fanout tree of the scrambling context. A build whose clk pin sat 12 nm away placed at -26.7 ps on the same path.
+     - Minor
+     - Open: a kept copy of the scrambling context for each group of running sums, as the control copies of chol and search.
+     - Run 019's 4_place.txt
