@@ -35,7 +35,7 @@ Sign-off figures come from run 017's whole sign-off (runs/017-signoff.txt, commi
 | Gate simulation, equivalence | every bench run on the netlists; RTL, synthesized and final netlists equal | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 | 017 sign-off | 32bc9e3 |
 | DRC, LVS | no marker beyond a stock block's; clean | drc 3 of 3, lvs 7 of 7 | 017 sign-off | 32bc9e3 |
 | Idle power | at most 15% of full load at TT | idle 3.322 mW, full load 66.049 mW of standard cells, 5.0% (runs/power-017.txt); sign-off power passes (123.9 mW with the macros) | 017 | 32bc9e3 |
-| CI | about 20 minutes | 729 s for `.ci/run` in a clean clone with an empty HOME on six cores | rehearsal of 2d53c06 | 2d53c06 |
+| CI | about 20 minutes | `.ci/run` in a clean clone with an empty HOME: 729 s on six cores (2d53c06), and 1,382 s on three cores with three threads beside detailed routing (e969362), both passing | rehearsals | 2d53c06, e969362 |
 
 ## Status
 
@@ -52,7 +52,7 @@ Open, every sign-off miss being listed in signoff/pending:
 - Placed WNS: run 019 placed at -60.9 ps against the goal of -47 ps on the fanout of combine's scrambling context, which needs kept copies in the RTL.
 - Clock skew between communicating sinks: sched's ungated registers reach 466.5 ps, 73 ps after the mean, against the 60 ps aimed at (run 019, placement parasitics).
 - The design is about 2.4 times the planned 50,000 cells (runs/002).
-- Four drawn mutants survive on the current RTL, which the bars allow, each worked out in doc/verification.rst: the normalizer's high limit, the clock gates' test enable, the egress status queue's full flag and ingress's pilot_symbol load.
+- Five drawn mutants survive on the current RTL (CI rehearsal of e969362), which the bars allow. Four are worked out in doc/verification.rst: the normalizer's high limit, the clock gates' test enable, the egress status queue's full flag and ingress's pilot_symbol load. The fifth, survivor 12, forces the sign that picks the saturation limit of a channel part in pucch_chol's loader, and is not yet worked out or killed.
 - Release 1.0 waits for closure.
 
 ## Layout
