@@ -93,9 +93,9 @@ Every run starts with ``rst_n`` low for at least eight cycles and sends a start 
      - R5, S1, S3, S5
      - Pairing and errors, status priority
    * - ``test=registers``
-     - Writes between descriptors and while an allocation is in flight, extreme values of every register (``SOFT_SHIFT`` from -16 to 15, ``LOAD_FLOOR`` 0 and 4095, ``LOAD_SHIFT`` 0 and 15) with ignored upper bits and junk in ignored fields, writes to unknown addresses, and saturating and all-zero samples.
+     - Writes between descriptors and while an allocation is in flight, extreme values of every register (``SOFT_SHIFT`` from -16 to 15, ``LOAD_FLOOR`` 0 and 4095, ``LOAD_SHIFT`` 0 and 15) with ignored upper bits and junk in ignored fields, writes to unknown addresses, and saturating and all-zero samples. The last allocation has a DMRS of -1-j on every pilot of its PRB and stream 0 at full scale, so an estimate sum reaches 2^18 and the channel part that the Cholesky engine's loader rounds from it must saturate to 0x7FFF.
      - None
-     - Configuration registers
+     - Configuration registers, channel saturation
    * - ``test=reset``
      - Writes before the start packet and their loss at reset, a stream reset inside a data packet, the slip case (descriptors A and B, data A cut by an egress-triggered reset with a result open, descriptor C and data B before the start packet, then new traffic), a reset between the two beats of a descriptor, and a reset while idle with a descriptor queued, whose data and an orphan packet after the start packet must get ``NO_DESCRIPTOR``.
      - R6, R7, S2, S5

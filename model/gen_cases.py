@@ -6,6 +6,7 @@ streams come from the reference model in pucch_model.py. Seeds are fixed, so the
 """
 
 import cmath
+import dataclasses
 import math
 import random
 import sys
@@ -56,7 +57,7 @@ def encode(message):
     return [sum(message[j] * int(model.RM_BASIS[n][j]) for j in range(11)) % 2 for n in range(32)]
 
 
-def synthesize(rng, desc, message=None, snr_db=18.0, interference_db=-6.0, level=2500.0, flat=False):
+def synthesize(rng, desc, message=None, snr_db=18.0, interference_db=-6.0, level=2500.0, flat=False, full_scale_stream=None):
     """Samples of one allocation: QPSK data and DMRS through a four-stream channel, one interferer and noise."""
     if message is None:
         message = [rng.randint(0, 1) for _ in range(desc.k)] + [0] * (11 - desc.k)
@@ -91,10 +92,17 @@ def synthesize(rng, desc, message=None, snr_db=18.0, interference_db=-6.0, level
             for stream in range(4):
                 y = level * (gains[stream] * rotation * x + interference * spoilers[stream] * s)
                 y += complex(rng.gauss(0, noise), rng.gauss(0, noise)) / math.sqrt(2)
+                if stream == full_scale_stream:
+                    y = 32768 * x
                 sample.append((clamp16(y.real), clamp16(y.imag)))
             symbol.append(sample)
         symbols.append(symbol)
     return symbols, message
+
+
+def dmrs_all_ones(desc):
+    c_init = model.dmrs_c_init(desc.slot, desc.first_symbol, desc.dmrs_id)
+    return all(model.gold_bits(c_init, 8 * desc.start_crb, 8 * desc.n_prb))
 
 
 def zero_symbols(desc):
@@ -555,6 +563,16 @@ def registers():
     for address in (3, 9, 15):
         case.write(address, 0)
     case.allocation(case.random_descriptor(2, 1, 0))
+
+    # estimate sum of 2^18
+    # Every DMRS symbol of the PRB is -1-j and stream 0 carries the signal at full scale, so each
+    # pilot gives Re p = 2^16 and Re h rounds to 2^15, which must saturate to 0x7FFF, not 0x8000.
+    for address, value in model.REGISTER_RESET.items():
+        case.write(address, value)
+    desc = case.random_descriptor(1, 1, 0)
+    while not dmrs_all_ones(desc):
+        desc = dataclasses.replace(desc, dmrs_id=(desc.dmrs_id + 1) % 65536)
+    case.allocation(desc, full_scale_stream=0)
     case.write_files()
 
 

@@ -52,7 +52,7 @@ Open, every sign-off miss being listed in signoff/pending:
 - Placed WNS: run 019 placed at -60.9 ps against the goal of -47 ps on the fanout of combine's scrambling context, which needs kept copies in the RTL.
 - Clock skew between communicating sinks: sched's ungated registers reach 466.5 ps, 73 ps after the mean, against the 60 ps aimed at (run 019, placement parasitics).
 - The design is about 2.4 times the planned 50,000 cells (runs/002).
-- Five drawn mutants survive on the current RTL (CI rehearsal of e969362), which the bars allow. Four are worked out in doc/verification.rst: the normalizer's high limit, the clock gates' test enable, the egress status queue's full flag and ingress's pilot_symbol load. The fifth, survivor 12, forces the sign that picks the saturation limit of a channel part in pucch_chol's loader, and is not yet worked out or killed.
+- Five drawn mutants survive on the current RTL (CI rehearsal of e969362), which the bars allow. Four are worked out in doc/verification.rst: the normalizer's high limit, the clock gates' test enable, the egress status queue's full flag and ingress's pilot_symbol load. The fifth, survivor 12, forces the sign that picks the saturation limit of a channel part in pucch_chol's loader. `test=registers` now ends with an allocation whose estimate sum reaches 2^18, which that mutant fails in `make sim` on a mutated copy of the RTL; sign-off's mutant check has not yet run with it.
 - Release 1.0 waits for closure.
 
 ## Layout
