@@ -147,7 +147,7 @@ These findings come from the reports of routed builds and their sign-off runs, n
      - The ungated registers, the ingress port registers among them, came late of the gated ones, since the tree builder's model of its delay chain misses the long last stage of the ungated tree. Run 017's sign-off: port registers up to 58.8 ps from the mean register clock at SS, against 47.05 ps.
      - Serious
      - The flow takes every other buffer out of the delay chain until the ungated mean meets the gated mean, and a leaf that clocks a port register more than 20 ps late gets a timed tap of its own.
-     - Run 019: port registers -6.4 to +13.6 ps from the mean at SS on placement parasitics (4_cts_clock_groups.txt). Sign-off's clocks check has not run on it
+     - Run 019: port registers -6.4 to +13.6 ps from the mean at SS on placement parasitics (4_cts_clock_groups.txt). Sign-off's clocks check has not run on it. The earlier ingress input registers now miss hold into the ingress FIFO by up to 3.8 ps at FF on the flow's extraction
    * - C5
      - A leaf of ingress's gated clock had 14 sinks spread from x = 16 to 122 um across the west memories: 159.6 ps of clock slew at TT at ingress.entry_status[0] in run 017, against 60 ps.
      - Serious
@@ -177,7 +177,7 @@ These findings come from the reports of routed builds and their sign-off runs, n
      - Detailed routing peaked at 47.6 GB on 12 threads, the buffer ECO ran out of memory beside other runs, and the Makefile's default of 4 threads was not what the recorded runs used.
      - Minor
      - THREADS is pinned to 8, and every OpenROAD stage records its peak memory and time in logs/resources.txt.
-     - Run 019: detailed routing peaked at 43.2 GB on 8 threads in its first try (logs/resources.txt)
+     - Run 019: detailed routing converged, but peaked at 47.5 GB on 8 threads (logs/resources.txt), so the memory part is still open
    * - C11
      - A mutant that inverts the load condition of ``pilot_symbol`` in pucch_ingress survives, because it shows only when a DMRS RE waits three cycles or more while its symbol ends, and no run reaches that.
      - Minor

@@ -122,3 +122,32 @@ Detailed routing of that build stopped in its first iteration, after 23 minutes 
    [ERROR DRT-0255] Maze Route cannot find path of net clk in worker of routeBox ( 147630 0 ) ( 151620 3990 ).
 
 The clk pin had been placed with ``place_pin -location {150 0.042}``, which takes the centre of the shape and does not snap it to a track. The M5 tracks lie at 0.012 + n x 0.048 um, so the centre sat a quarter pitch off the grid and the router found no access point on the pin. The pin is now centred at x = 150.012 um (commit a32ea4a), and the floorplan check tests every signal pin's centre against its layer's track grid. It fails on that build's database (``FAIL pins: 155 pin shapes, misplaced: clk (M5 at 149.988 0.0, centre off the track grid)``) and on a new damaged case in tests/cases/floorplan, and passes on the new floorplan. The block was rebuilt from the floorplan on, with the tree above unchanged.
+
+Detailed routing and ECO
+------------------------
+
+With the pin on its track, detailed routing converged in seven iterations (18,066, 2,122, 1,262, 33, 2, 2 and 0 violations) in 1 h 23 min on 8 threads. The router reported a peak of 46.4 GB and the process 47.5 GB (logs/5_route.log, logs/resources.txt), against run 017's 47.6 GB on 12 threads. The machine has 48 GB, so eight threads do not keep routing well inside it: the router's memory follows the design more than the thread count, and nothing else can run beside it. This stays open.
+
+The ECO stage extracted the routed wires and timed both corners (5_eco.txt):
+
+::
+
+   extracted before the ECO: setup 27.8 ps, hold -10.9 ps
+   round 1: 44 endpoints under the margin, 22 swaps, setup 27.8 ps, hold -3.7 ps
+   round 2: 22 endpoints under the margin, 1 swaps, setup 27.8 ps, hold -3.8 ps
+   swap ECO: 23 cells swapped, after setup 27.8 ps, hold -3.8 ps
+
+Every path left under 0 runs from an ingress input register (ingress.port_beat) to the ingress FIFO (ingress.fifo_beat), for example -3.8 ps from port_beat[17] to fifo_beat[83] at FF (5_eco_swap_left.txt). The port taps clock port_beat early on purpose, at 179.5 ps at FF against 240.0 ps at the FIFO register behind its entry gate, and the path has one hold buffer and one inverter. Global routing's repair had met these paths with 10 ps of margin on its estimated wires, which extraction took away. The port taps bring the port registers to the mean, and the FIFO registers behind ingress's entry gates sit 60 ps after it at FF, so the fix belongs in the tree (the FIFO entries' gated leaves, which are late) or in the buffer ECO, not in the swap.
+
+==========================  ==========  ==========
+Figure                      Run 017     Run 019
+==========================  ==========  ==========
+Detailed-route violations   0           0
+Detailed-route iterations   8           7
+Detailed-route time         1 h 46 min  1 h 23 min
+Threads                     12          8
+Peak memory (GB)            47.6        47.5
+Setup after ECO, SS (ps)    +7.1        +27.8
+Hold after ECO, FF (ps)     -5.3        -3.8
+Swaps                       342         23
+==========================  ==========  ==========

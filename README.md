@@ -6,7 +6,7 @@ pucch_rx is a four-stream NR PUCCH format 2 receiver with interference-rejection
 
 The block is **not signed off**. The latest whole sign-off ran on run 017 (`make signoff` at commit 32bc9e3, on the build of commits f7623b6 and 8901312) and ended **SIGNOFF FAIL**: 24 checks pass, and clocks (port skew and clock slew) and the die-area goal fail, while ir (VDD 2.41%) and slack (hold -5.3 ps at FF) stay open (runs/017-signoff.txt, figures in runs/signoff.csv). The own checks of that run pass.
 
-Run 019 rebuilds the block from the same RTL less the unread channel registers of pucch_chol, with the clock tree, the memory clocks, the floorplan and the power grid changed at the causes of those misses (runs/019-clock-tree-and-grid.rst). It is not yet signed off. Its tree puts the registers at 339.3 to 466.5 ps at SS (run 017: 454.6 to 693.0 ps), the memories 41 to 55 ps ahead of the mean register clock, and the port registers within -6.4 to +13.6 ps of it, on placement parasitics. Repair then needed 2,490 hold buffers (run 017: 10,148), and global routing ended with no overflow, setup +11.8 ps and hold +10.0 ps at FF on the flow's estimates. Detailed routing, the ECO and the final stage of run 019 are recorded in runs/019-clock-tree-and-grid.rst as they end.
+Run 019 rebuilds the block from the same RTL less the unread channel registers of pucch_chol, with the clock tree, the memory clocks, the floorplan and the power grid changed at the causes of those misses (runs/019-clock-tree-and-grid.rst). It is not yet signed off. Its tree puts the registers at 339.3 to 466.5 ps at SS (run 017: 454.6 to 693.0 ps), the memories 41 to 55 ps ahead of the mean register clock, and the port registers within -6.4 to +13.6 ps of it, on placement parasitics. Repair then needed 2,490 hold buffers (run 017: 10,148), and global routing ended with no overflow, setup +11.8 ps and hold +10.0 ps at FF on the flow's estimates. Detailed routing converged to no violations in seven iterations (1 h 23 min on 8 threads, 47.5 GB peak), and the ECO stage's extraction gives setup +27.8 ps at SS and hold -3.8 ps at FF after 23 swaps, on paths from ingress's input registers, which the port taps clock early, into the ingress FIFO (runs/019-clock-tree-and-grid.rst).
 
 ## Targets and results
 
@@ -14,8 +14,8 @@ Sign-off figures come from run 017's whole sign-off (runs/017-signoff.txt, commi
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS, TT and FF, both modes | 941 ps (10 ns in shift), slack at least 0 | sign-off passes every corner and mode (flow: +7.1 ps at SS); run 019 after global routing +11.8 ps (flow) | 017 sign-off; 019 | 32bc9e3; 846d57f |
-| Hold at SS, TT and FF, both modes | slack at least 0 | sign-off -5.3 ps at FF on 18 of 44,303 endpoints into the covariance memory, TT and SS pass; run 019 after global routing +10.0 ps at FF (flow, repaired to a 10 ps margin) | 017 sign-off; 019 | 32bc9e3; 846d57f |
+| Setup at SS, TT and FF, both modes | 941 ps (10 ns in shift), slack at least 0 | sign-off passes every corner and mode (flow: +7.1 ps at SS); run 019 +27.8 ps at SS on the flow's extraction after the ECO | 017 sign-off; 019 | 32bc9e3; 846d57f |
+| Hold at SS, TT and FF, both modes | slack at least 0 | sign-off -5.3 ps at FF on 18 of 44,303 endpoints into the covariance memory, TT and SS pass; run 019 -3.8 ps at FF on the flow's extraction after 23 swaps, ingress.port_beat to ingress.fifo_beat | 017 sign-off; 019 | 32bc9e3; 846d57f |
 | Hold buffers | a small fraction of run 017's | 10,148 on 4,273 endpoints in run 017; 2,490 (2,128 after the tree, 362 at global route) in run 019 | 017; 019 | 846d57f |
 | Port registers against the mean register clock | within 47.05 ps at every corner | sign-off 58.8 ps at SS (25 of 145), 51.5 ps at TT, 47.5 ps at FF; run 019 -6.4 to +13.6 ps at SS on placement parasitics after the tree | 017 sign-off; 019 | 32bc9e3; 846d57f |
 | Clock insertion | about 300 ps planned | run 017 454.6 to 693.0 ps at SS, memories latest; run 019 339.3 to 466.5 ps at the registers (mean 393.5 ps, sched's ungated registers latest) and 338.4 to 352.4 ps at the memories (SS, placement parasitics, 4_cts_clock_groups.txt) | 017; 019 | 846d57f |
@@ -28,7 +28,7 @@ Sign-off figures come from run 017's whole sign-off (runs/017-signoff.txt, commi
 | Cells | about 50,000 planned, at most 150,000 by the locked size | 118,362 in synthesis (111,340 logic, 21,170 flops) | 019 | 846d57f |
 | Outline | 1.4:1, 46% starting utilization, die area 58,630 to 58,650 um² | die 286.524 x 204.660 um (58,640 um²), 45.49% at the floorplan; run 017's sign-off failed the die-area goal at 58,795 um² | 019; 017 sign-off | 846d57f |
 | Global-route overflow | 0 | 0 | 019 | 846d57f |
-| Detailed routing | no violations | 0 (run 017, eight iterations, 1 h 46 min on 12 threads, 47.6 GB) | 017 | f7623b6 |
+| Detailed routing | no violations, well inside the machine's 48 GB | 0 after seven iterations, 1 h 23 min on 8 threads, but 47.5 GB peak (run 017: eight iterations, 12 threads, 47.6 GB) | 019 | 846d57f |
 | Signal layers, SLVT share | M1 to M7, at most 35% SLVT | M2 to M7, SLVT 7.2% of cells in synthesis (run 019); check-final passes (run 017) | 019; 017 | 846d57f |
 | Scan | eight chains within 5% | 8 chains, all eight shift without mismatch on the final netlist | 017 check-final, scan-shift | 32bc9e3 |
 | Reset | no control output unknown after reset | 0 unknown samples on the synthesized netlist | 017 xprop | 32bc9e3 |
@@ -46,7 +46,8 @@ Closed: the specification and interface, the bit-exact model, the full RTL at L 
 Open, every sign-off miss being listed in signoff/pending:
 - No sign-off has run on run 019. Its figures above are the flow's own.
 - Port skew (run 017: 58.8 ps at SS against 47.05 ps) and clock slew at TT (run 017: 159.6 ps against 60 ps). Run 019's tree addresses both; sign-off's clocks check must confirm them on its routed wires.
-- Hold at FF: -5.3 ps on 18 endpoints into the covariance memory (run 017). Run 019 clocks the memories ahead of the registers and meets hold with 10 ps of margin after global routing.
+- Hold at FF: -5.3 ps on 18 endpoints into the covariance memory (run 017's sign-off). Run 019 clocks the memories ahead of the registers, and those paths now pass on the flow's extraction, but ingress's input registers, which the port taps clock early, miss by up to -3.8 ps into the ingress FIFO after the swap ECO.
+- Detailed routing peaks at 47.5 GB of the machine's 48 GB on 8 threads, so nothing can run beside it.
 - Static IR drop: VDD 2.41% (run 017). Run 019's M5 straps at 5.4 um are not yet measured by sign-off.
 - Die area: run 017's 58,795 um² fails the goal; run 019 has the fixed 58,640 um² and is not yet signed off.
 - Placed WNS: run 019 placed at -60.9 ps against the goal of -47 ps on the fanout of combine's scrambling context, which needs kept copies in the RTL.
