@@ -151,3 +151,34 @@ Setup after ECO, SS (ps)    +7.1        +27.8
 Hold after ECO, FF (ps)     -5.3        -3.8
 Swaps                       342         23
 ==========================  ==========  ==========
+
+Final database
+--------------
+
+After fill and extraction, the final stage times both modes at both corners (6_final_func.txt, 6_final_shift.txt):
+
+::
+
+   mode func
+   worst slack max 27.8
+   worst slack min -3.8
+   tns min -22.7
+   mode shift
+   worst slack max 469.0
+   worst slack min 0.9
+
+The clock groups on the extracted wires at SS (6_final_clock_groups.txt) put the registers at 303.5 to 423.7 ps with a mean of 362.5 ps, and the memories at 312.3 to 334.4 ps, 28 to 50 ps ahead of that mean (run 017 on its extracted wires: 473 to 647 ps, memories 597 to 624 ps, the latest sinks):
+
+::
+
+   ungated ingress                                      80    318.4    347.9    393.9    75.6    7-12
+   ungated sched                                        41    345.8    383.0    411.6    65.8   11-12
+   all sinks                                         21176    303.5    362.5    423.7   120.2
+   port registers: 137, -44.1 to +13.5 ps from the mean register clock of 362.5 ps, worst ingress.port_beat[25]$_DFFE_PP_/CLK
+
+The port taps overshoot on the extracted wires. They were timed on placement parasitics, which overstate the long wire from each tap to its leaf, and ingress.port_beat[25] now arrives 44.1 ps before the mean, 3 ps inside sign-off's 47.05 ps before derating. That early clock is also what costs the hold into the ingress FIFO. A tap timed at the mean on extracted wires, or the leaf taps aimed a little later than the mean, is the next step, to be judged with sign-off's clocks check.
+
+What was not run
+----------------
+
+``make views``, ``make signoff`` and the own checks were not run on this build. A whole sign-off takes about 2 h 15 min and is the next step. Every sign-off figure in the README and signoff/pending is still run 017's, and run 019's figures above are the flow's own.

@@ -6,7 +6,7 @@ pucch_rx is a four-stream NR PUCCH format 2 receiver with interference-rejection
 
 The block is **not signed off**. The latest whole sign-off ran on run 017 (`make signoff` at commit 32bc9e3, on the build of commits f7623b6 and 8901312) and ended **SIGNOFF FAIL**: 24 checks pass, and clocks (port skew and clock slew) and the die-area goal fail, while ir (VDD 2.41%) and slack (hold -5.3 ps at FF) stay open (runs/017-signoff.txt, figures in runs/signoff.csv). The own checks of that run pass.
 
-Run 019 rebuilds the block from the same RTL less the unread channel registers of pucch_chol, with the clock tree, the memory clocks, the floorplan and the power grid changed at the causes of those misses (runs/019-clock-tree-and-grid.rst). It is not yet signed off. Its tree puts the registers at 339.3 to 466.5 ps at SS (run 017: 454.6 to 693.0 ps), the memories 41 to 55 ps ahead of the mean register clock, and the port registers within -6.4 to +13.6 ps of it, on placement parasitics. Repair then needed 2,490 hold buffers (run 017: 10,148), and global routing ended with no overflow, setup +11.8 ps and hold +10.0 ps at FF on the flow's estimates. Detailed routing converged to no violations in seven iterations (1 h 23 min on 8 threads, 47.5 GB peak), and the ECO stage's extraction gives setup +27.8 ps at SS and hold -3.8 ps at FF after 23 swaps, on paths from ingress's input registers, which the port taps clock early, into the ingress FIFO (runs/019-clock-tree-and-grid.rst).
+Run 019 rebuilds the block from the same RTL less the unread channel registers of pucch_chol, with the clock tree, the memory clocks, the floorplan and the power grid changed at the causes of those misses (runs/019-clock-tree-and-grid.rst). It is not yet signed off. Its tree puts the registers at 339.3 to 466.5 ps at SS (run 017: 454.6 to 693.0 ps), the memories 41 to 55 ps ahead of the mean register clock, and the port registers within -6.4 to +13.6 ps of it, on placement parasitics. Repair then needed 2,490 hold buffers (run 017: 10,148), and global routing ended with no overflow, setup +11.8 ps and hold +10.0 ps at FF on the flow's estimates. Detailed routing converged to no violations in seven iterations (1 h 23 min on 8 threads, 47.5 GB peak), and the ECO stage's extraction gives setup +27.8 ps at SS and hold -3.8 ps at FF after 23 swaps, on paths from ingress's input registers, which the port taps clock early, into the ingress FIFO (runs/019-clock-tree-and-grid.rst). On the extracted wires the registers' clock arrives at 303.5 to 423.7 ps at SS (mean 362.5 ps) and the memories' 28 to 50 ps ahead of the mean, but the port taps overshoot: ingress.port_beat[25] arrives 44.1 ps early, 3 ps inside sign-off's limit before derating. Views, the own checks and sign-off were not run on run 019.
 
 ## Targets and results
 
@@ -17,8 +17,8 @@ Sign-off figures come from run 017's whole sign-off (runs/017-signoff.txt, commi
 | Setup at SS, TT and FF, both modes | 941 ps (10 ns in shift), slack at least 0 | sign-off passes every corner and mode (flow: +7.1 ps at SS); run 019 +27.8 ps at SS on the flow's extraction after the ECO | 017 sign-off; 019 | 32bc9e3; 846d57f |
 | Hold at SS, TT and FF, both modes | slack at least 0 | sign-off -5.3 ps at FF on 18 of 44,303 endpoints into the covariance memory, TT and SS pass; run 019 -3.8 ps at FF on the flow's extraction after 23 swaps, ingress.port_beat to ingress.fifo_beat | 017 sign-off; 019 | 32bc9e3; 846d57f |
 | Hold buffers | a small fraction of run 017's | 10,148 on 4,273 endpoints in run 017; 2,490 (2,128 after the tree, 362 at global route) in run 019 | 017; 019 | 846d57f |
-| Port registers against the mean register clock | within 47.05 ps at every corner | sign-off 58.8 ps at SS (25 of 145), 51.5 ps at TT, 47.5 ps at FF; run 019 -6.4 to +13.6 ps at SS on placement parasitics after the tree | 017 sign-off; 019 | 32bc9e3; 846d57f |
-| Clock insertion | about 300 ps planned | run 017 454.6 to 693.0 ps at SS, memories latest; run 019 339.3 to 466.5 ps at the registers (mean 393.5 ps, sched's ungated registers latest) and 338.4 to 352.4 ps at the memories (SS, placement parasitics, 4_cts_clock_groups.txt) | 017; 019 | 846d57f |
+| Port registers against the mean register clock | within 47.05 ps at every corner | sign-off 58.8 ps at SS (25 of 145), 51.5 ps at TT, 47.5 ps at FF; run 019 -44.1 to +13.5 ps at SS on the flow's extraction (-6.4 to +13.6 ps on placement parasitics after the tree) | 017 sign-off; 019 | 32bc9e3; 846d57f |
+| Clock insertion | about 300 ps planned | run 017 454.6 to 693.0 ps at SS, memories latest; run 019 303.5 to 423.7 ps at the registers (mean 362.5 ps) and 312.3 to 334.4 ps at the memories at SS on the flow's extraction (6_final_clock_groups.txt) | 017; 019 | 846d57f |
 | Clock slew | 60 ps at TT | sign-off 16 of 21,686 clock pins over, up to 159.6 ps (ingress.entry_status[0]) | 017 sign-off | 32bc9e3 |
 | Static IR drop | 2% per rail | sign-off VDD 2.41% (16.9 mV at clkbuf_1_0__f_regs.gate.gated_clk, west channel), VSS passes | 017 sign-off | 32bc9e3 |
 | Slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at each switching port | sign-off electrical passes (13 of 13) | 017 sign-off | 32bc9e3 |
@@ -51,7 +51,8 @@ Open, every sign-off miss being listed in signoff/pending:
 - Static IR drop: VDD 2.41% (run 017). Run 019's M5 straps at 5.4 um are not yet measured by sign-off.
 - Die area: run 017's 58,795 um² fails the goal; run 019 has the fixed 58,640 um² and is not yet signed off.
 - Placed WNS: run 019 placed at -60.9 ps against the goal of -47 ps on the fanout of combine's scrambling context, which needs kept copies in the RTL.
-- Clock skew between communicating sinks: sched's ungated registers reach 466.5 ps, 73 ps after the mean, against the 60 ps aimed at (run 019, placement parasitics).
+- Port skew on run 019's extracted wires reaches -44.1 ps (ingress.port_beat[25]), because the port taps were timed on placement parasitics; the same early clock costs the hold into the ingress FIFO.
+- Clock skew between communicating sinks: sched's ungated registers reach 411.6 ps on the extracted wires, 49 ps after the mean, and the ingress FIFO registers behind their entry gates about 60 ps after the port registers at FF.
 - The design is about 2.4 times the planned 50,000 cells (runs/002).
 - Five drawn mutants survive on the current RTL (CI rehearsal of e969362), which the bars allow. Four are worked out in doc/verification.rst: the normalizer's high limit, the clock gates' test enable, the egress status queue's full flag and ingress's pilot_symbol load. The fifth, survivor 12, forces the sign that picks the saturation limit of a channel part in pucch_chol's loader. `test=registers` now ends with an allocation whose estimate sum reaches 2^18, which that mutant fails in `make sim` on a mutated copy of the RTL; sign-off's mutant check has not yet run with it.
 - Release 1.0 waits for closure.
