@@ -54,7 +54,7 @@ Open, every sign-off miss being listed in signoff/pending:
 - Port skew on run 019's extracted wires reaches -44.1 ps (ingress.port_beat[25]), because the port taps were timed on placement parasitics; the same early clock costs the hold into the ingress FIFO.
 - Clock skew between communicating sinks: sched's ungated registers reach 411.6 ps on the extracted wires, 49 ps after the mean, and the ingress FIFO registers behind their entry gates about 60 ps after the port registers at FF.
 - The design is about 2.4 times the planned 50,000 cells (runs/002).
-- Five drawn mutants survive on the current RTL (CI rehearsal of e969362), which the bars allow. Four are worked out in doc/verification.rst: the normalizer's high limit, the clock gates' test enable, the egress status queue's full flag and ingress's pilot_symbol load. The fifth, survivor 12, forces the sign that picks the saturation limit of a channel part in pucch_chol's loader. `test=registers` now ends with an allocation whose estimate sum reaches 2^18, which that mutant fails in `make sim` on a mutated copy of the RTL; sign-off's mutant check has not yet run with it.
+- Five drawn mutants survive on the current RTL (CI rehearsal of e969362), which the bars allow. Four are worked out in doc/verification.rst: the normalizer's high limit, the clock gates' test enable, the egress status queue's full flag and ingress's pilot_symbol load. The fifth, survivor 12, forces the sign that picks the saturation limit of a channel part in pucch_chol's loader. `test=registers` now ends with an allocation whose estimate sum reaches 2^18, which that mutant fails in `make sim` on a mutated copy of the RTL. Sign-off's mutant check on commit 6f3d3e1 still reports survivor 12, so its run of the mutant does not reach that allocation or does not see the difference, and why is open.
 - Release 1.0 waits for closure.
 
 ## Layout
