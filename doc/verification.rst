@@ -93,7 +93,7 @@ Every run starts with ``rst_n`` low for at least eight cycles and sends a start 
      - R5, S1, S3, S5
      - Pairing and errors, status priority
    * - ``test=registers``
-     - Writes between descriptors and while an allocation is in flight, extreme values of every register (``SOFT_SHIFT`` from -16 to 15, ``LOAD_FLOOR`` 0 and 4095, ``LOAD_SHIFT`` 0 and 15) with ignored upper bits and junk in ignored fields, writes to unknown addresses, and saturating and all-zero samples. The last allocation has a DMRS of -1-j on every pilot of its PRB and stream 0 at full scale, so an estimate sum reaches 2^18 and the channel part that the Cholesky engine's loader rounds from it must saturate to 0x7FFF.
+     - Writes between descriptors and while an allocation is in flight, extreme values of every register (``SOFT_SHIFT`` from -16 to 15, ``LOAD_FLOOR`` 0 and 4095, ``LOAD_SHIFT`` 0 and 15) with ignored upper bits and junk in ignored fields, writes to unknown addresses, and saturating and all-zero samples. It ends with eight one-PRB, one-symbol allocations whose DMRS is -1-j on every pilot. Each has one stream at full scale, in phase with the DMRS or turned by j, so that each of the eight channel parts in turn rounds to 2^15 in the Cholesky engine's loader and must saturate to 0x7FFF.
      - None
      - Configuration registers, channel saturation
    * - ``test=reset``
@@ -124,6 +124,8 @@ Every run starts with ``rst_n`` low for at least eight cycles and sends a start 
 Every run also prints ``FIGURE cycles``. The stall limit of ``test=mixed`` follows from the rates: a 26-beat UCI is searched in 32 cycles, so ingress must wait six cycles per one-PRB UCI once the RE slots are full, and one search time is allowed for the large allocation ahead of them.
 
 The idle and load windows of ``test=workload`` feed the power check. The idle window runs with the clock toggling, the block open and no traffic. The load window lies between the result headers over which ``uci_cycles`` is measured.
+
+The loader of pucch_chol rounds the eight estimate sums of a PRB-hop (real and imaginary part of four streams) to 16-bit channel parts, and its loop gives every part its own saturation logic, so a mutant of one limit shows only when that part saturates. A part exceeds 0x7FFF only when its pilot products are within a few LSBs of their largest value, 2^16, where the rounding carry reaches the high bits. It never falls below -2^15, which is the part of the most negative sum. The stream must therefore be at full scale, in phase with the DMRS for a real part and turned by j for an imaginary part. In these allocations that stream dominates the combined value, and the limit 0x8000 in place of 0x7FFF reverses every soft value. Only the LLR of a_0 changes, which is zero for K = 11 at E = 16, so the eight allocations use K of 3 to 10. Survivor 12 of the draw on commit 6f3d3e1 forced the limit to 0x8000 for the imaginary part of stream 3 alone (bits 127:112 of the loader's ``channel``), while the run then saturated only the real part of stream 0. A copy of the RTL with the limit forced for any one of the eight parts fails ``test=registers``.
 
 Running
 -------

@@ -57,7 +57,8 @@ def encode(message):
     return [sum(message[j] * int(model.RM_BASIS[n][j]) for j in range(11)) % 2 for n in range(32)]
 
 
-def synthesize(rng, desc, message=None, snr_db=18.0, interference_db=-6.0, level=2500.0, flat=False, full_scale_stream=None):
+def synthesize(rng, desc, message=None, snr_db=18.0, interference_db=-6.0, level=2500.0, flat=False, full_scale_stream=None,
+               full_scale_phase=1):
     """Samples of one allocation: QPSK data and DMRS through a four-stream channel, one interferer and noise."""
     if message is None:
         message = [rng.randint(0, 1) for _ in range(desc.k)] + [0] * (11 - desc.k)
@@ -93,7 +94,7 @@ def synthesize(rng, desc, message=None, snr_db=18.0, interference_db=-6.0, level
                 y = level * (gains[stream] * rotation * x + interference * spoilers[stream] * s)
                 y += complex(rng.gauss(0, noise), rng.gauss(0, noise)) / math.sqrt(2)
                 if stream == full_scale_stream:
-                    y = 32768 * x
+                    y = 32768 * full_scale_phase * x
                 sample.append((clamp16(y.real), clamp16(y.imag)))
             symbol.append(sample)
         symbols.append(symbol)
@@ -564,15 +565,21 @@ def registers():
         case.write(address, 0)
     case.allocation(case.random_descriptor(2, 1, 0))
 
-    # estimate sum of 2^18
-    # Every DMRS symbol of the PRB is -1-j and stream 0 carries the signal at full scale, so each
-    # pilot gives Re p = 2^16 and Re h rounds to 2^15, which must saturate to 0x7FFF, not 0x8000.
+    # estimate sums of 2^18
+    # Every DMRS symbol of the PRB is -1-j and one stream carries the signal at full scale, so each
+    # pilot gives 2^16 in the real part of that stream's p (2^16 - 1 in the imaginary part at a phase
+    # of j, where +32768 clamps), and that part of h rounds to 2^15, which must saturate to 0x7FFF,
+    # not 0x8000. The loader has its own saturation for each of the eight parts, so each part gets an
+    # allocation. A wrong limit reverses every soft value, which shows only in the LLR of a_0, so K
+    # stays below 11, where a_0 has an LLR of zero at E = 16.
     for address, value in model.REGISTER_RESET.items():
         case.write(address, value)
-    desc = case.random_descriptor(1, 1, 0)
-    while not dmrs_all_ones(desc):
-        desc = dataclasses.replace(desc, dmrs_id=(desc.dmrs_id + 1) % 65536)
-    case.allocation(desc, full_scale_stream=0)
+    for stream in range(4):
+        for phase in (1, 1j):
+            desc = case.random_descriptor(1, 1, 0, k=case.random.randint(3, 10))
+            while not dmrs_all_ones(desc):
+                desc = dataclasses.replace(desc, dmrs_id=(desc.dmrs_id + 1) % 65536)
+            case.allocation(desc, full_scale_stream=stream, full_scale_phase=phase)
     case.write_files()
 
 
