@@ -95,7 +95,8 @@ ECO_HOLD_MARGIN_PS = 5
 # first routing iteration (36 min on 12 threads in run 012), and on run 012's database it ran out of
 # memory at 39 GB (run 016). ECO_REPAIR 2 swaps cells on the missing paths to their RVT versions, which
 # keeps every cell and wire in place: on run 013's routed database it took hold at FF from -12.7 ps to
-# -7.4 ps with 82 swaps and left setup at +17.9 ps (run 018)
+# -7.4 ps with 82 swaps and left setup at +17.9 ps (run 018). It first puts in RVT the port taps whose
+# registers the routed wires clock more than PORT_CLOCK_LIMIT_PS ahead of the mean register clock.
 ECO_REPAIR = 2
 # a cell is swapped only where its output has this much setup slack at SS, and the swaps stop after
 # this many rounds

@@ -27,13 +27,21 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -format full_cloc
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -digits 1 \
   >> $reports/5_eco_before_timing.txt
 
+# port registers clocked ahead of the mean register clock by more than the limit also call for the swap ECO
+source flow/scripts/port_registers.tcl
+set arrivals [lmap pin [get_pins -of_objects [all_registers] -filter "is_clock"] {get_property $pin arrival_max_rise}]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set early [tcl::mathfunc::min {*}[lmap pin [port_registers] {expr {[get_property $pin arrival_max_rise] - $mean}}]]
+puts $report [format "port registers from %.1f ps of the mean register clock of %.1f ps" $early $mean]
+set ports_early [expr {$early < -$::env(PORT_CLOCK_LIMIT_PS)}]
+
 set hold_margin [expr {$::env(ECO_HOLD_MARGIN_PS) * 1e-12}]
 if {!$::env(ECO_REPAIR)} {
   puts $report "repair is off (ECO_REPAIR = 0): the routed database passes through as it is"
   close $report
   file copy -force $out/5_route.odb $out/5_eco.odb
   file mtime $out/5_eco.odb [clock seconds]
-} elseif {$hold >= $hold_margin} {
+} elseif {$hold >= $hold_margin && !($ports_early && $::env(ECO_REPAIR) == 2)} {
   puts $report "no repair needed"
   close $report
   file copy -force $out/5_route.odb $out/5_eco.odb

@@ -8,10 +8,11 @@ source flow/scripts/routed_session.tcl
 read_spef -corner slow $out/5_eco_before.spef
 read_spef -corner fast $out/5_eco_before.spef
 
-set margin [expr {$::env(ECO_HOLD_MARGIN_PS) * 1e-12}]
+# find_timing_paths and pin properties take and give picoseconds, the worst slack seconds
+set margin $::env(ECO_HOLD_MARGIN_PS)
 # a swap to RVT adds up to about a quarter of a cell's delay at SS, so a cell is swapped only where its
 # output pin has this much setup slack
-set setup_guard [expr {$::env(ECO_SWAP_SETUP_GUARD_PS) * 1e-12}]
+set setup_guard $::env(ECO_SWAP_SETUP_GUARD_PS)
 set rounds $::env(ECO_SWAP_ROUNDS)
 
 # the slower version of a cell, or nothing: SLVT and LVT cells go to RVT
@@ -36,6 +37,99 @@ puts $report [format "swap ECO: before setup %.1f ps, hold %.1f ps" [expr {$setu
 set setup_floor [expr {min($setup_before, 0.0)}]
 
 set swapped [dict create]
+
+# port taps on extracted wires
+# The taps were aimed on placement parasitics, and on the routed wires they clocked the ingress input
+# registers up to 44 ps ahead of the mean register clock (run 019), which also cost hold into the ingress
+# FIFO. A tap whose port registers lie more than PORT_CLOCK_LIMIT_PS ahead of the mean gets its buffers
+# and the leaf below it in RVT, about 30 ps later at SS, and is taken back if that leaves a port register
+# further from the mean than before or setup below its floor.
+source flow/scripts/port_registers.tcl
+set port_limit $::env(PORT_CLOCK_LIMIT_PS)
+
+proc register_mean {} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc clock_buffers {pin} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+  set buffers {}
+  while {$net ne "NULL" && [$net getBTerms] eq ""} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    lappend buffers [$driver getName]
+    set net [[$driver findITerm A] getNet]
+  }
+  return $buffers
+}
+
+# each tap with its port registers and the clock buffers from the tap down to them
+set taps [dict create]
+set chains [dict create]
+foreach pin [port_registers] {
+  set below {}
+  foreach name [clock_buffers $pin] {
+    lappend below $name
+    if {[regexp {^clkbuf_port_(leaf_)?[0-9]+$} $name]} {
+      dict lappend taps $name $pin
+      dict set chains $name [lsort -unique [concat [expr {[dict exists $chains $name] ? [dict get $chains $name] : {}}] $below]]
+      break
+    }
+  }
+}
+
+proc port_spread {pins mean} {
+  set offsets {}
+  foreach pin $pins {
+    lappend offsets [expr {[get_property $pin arrival_max_rise] - $mean}]
+  }
+  return [list [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+
+dict for {tap pins} $taps {
+  lassign [port_spread $pins [register_mean]] early late
+  if {$early >= -$port_limit} continue
+  set changes {}
+  foreach name [dict get $chains $tap] {
+    set master [get_property [get_cells $name] ref_name]
+    set target [slower $master]
+    if {$target ne ""} {
+      lappend changes [list $name $master]
+      replace_cell [get_cells $name] $target
+    }
+  }
+  lassign [port_spread $pins [register_mean]] swapped_early swapped_late
+  set setup [worst max]
+  if {max(-$swapped_early, $swapped_late) > max(-$early, $late) || $setup < $setup_floor} {
+    foreach change $changes {
+      lassign $change name master
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+    }
+    puts $report [format "port tap %s: %.1f to %.1f ps from the mean, setup %.1f ps, swaps taken back" $tap \
+      $swapped_early $swapped_late [expr {$setup * 1e12}]]
+    continue
+  }
+  foreach change $changes {
+    dict set swapped {*}$change
+  }
+  puts $report [format "port tap %s: %d port registers from %.1f..%.1f to %.1f..%.1f ps from the mean" $tap \
+    [llength $pins] $early $late $swapped_early $swapped_late]
+}
+lassign [port_spread [port_registers] [register_mean]] early late
+puts $report [format "port registers after the taps: %.1f to %.1f ps from the mean, setup %.1f ps, hold %.1f ps" \
+  $early $late [expr {[worst max] * 1e12}] [expr {[worst min] * 1e12}]]
+flush $report
+
 for {set round 1} {$round <= $rounds} {incr round} {
   set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 5000 -endpoint_path_count 1]
   if {![llength $paths]} {
