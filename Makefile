@@ -23,14 +23,14 @@ OPENROAD = /usr/bin/time -a -o $(LOGS)/resources.txt -f "%C: peak %M kB, %e s" \
 export TOP OUT REPORTS SDC DESIGN_FILES THREADS
 export MASKS_PER_CYCLE = $(L)
 export FLOW_HOME PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACROS
-export SLOW_LIBS FAST_LIBS MACRO_LIBS FLOP_LIB DONT_USE
+export SLOW_LIBS FAST_LIBS TYPICAL_LIBS MACRO_LIBS FLOP_LIB DONT_USE
 export SYNTH_UNITS SYNTH_DELAY_PS TIE_HIGH TIE_LOW PASS_BUFFER
 export CORE_UTILIZATION DIE_ASPECT DIE_WIDTH DIE_HEIGHT CORE_MARGIN MACRO_HALO PIN_CHANNEL EAST_BAND TAP_CELL TAP_DISTANCE
 export POWER_PIN_LAYER PLACE_DENSITY PLACE_TIMING_DRIVEN CLOCK_LATENCY_PS CLOCK_SKEW_PS SIGNAL_LAYERS CLOCK_LAYERS
 export SCAN_CHAINS SCAN_BAND SCAN_OUT_GATE CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER MEMORY_CLOCK_LEAD_PS PORT_CLOCK_LIMIT_PS
-export SETUP_MARGIN_PS HOLD_MARGIN_PS MAX_UTILIZATION SLEW_MARGIN_PCT ROUTE_ADJUSTMENT ROUTE_ITERATIONS ECO_REPAIR ECO_HOLD_MARGIN_PS ECO_SWAP_SETUP_GUARD_PS ECO_SWAP_ROUNDS FILL_CELLS PHYSICAL_CELLS
+export SETUP_MARGIN_PS HOLD_MARGIN_PS MAX_UTILIZATION SLEW_MARGIN_PCT ROUTE_ADJUSTMENT ROUTE_ITERATIONS ECO_REPAIR ECO_HOLD_MARGIN_PS ECO_SWAP_SETUP_GUARD_PS ECO_SWAP_ROUNDS ECO_SLEW_TARGET_PS FILL_CELLS PHYSICAL_CELLS
 
-.PHONY: all synth floorplan pdn global_place place cts scan repair groute route eco final views image final-image ci-flow check-floorplan check-final scan-shift xprop power own-cases ci signoff clean-flow FORCE
+.PHONY: all synth floorplan pdn global_place place cts scan repair groute route eco final views image final-image ci-flow check-floorplan check-final scan-shift xprop power clock-insertion own-cases ci signoff clean-flow FORCE
 all: place
 
 # stages
@@ -119,8 +119,8 @@ $(OUT)/5_route.odb: $(STAMPS)/route
 	$(OPENROAD) -log $(LOGS)/5_route.log flow/scripts/route.tcl
 
 $(STAMPS)/eco: $(OUT)/5_route.odb FORCE
-	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/propagated.tcl flow/scripts/routed_session.tcl flow/scripts/eco.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_swap.tcl flow/scripts/port_registers.tcl,\
-	  $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ECO_REPAIR) $(ECO_HOLD_MARGIN_PS) $(PORT_CLOCK_LIMIT_PS) $(ECO_SWAP_SETUP_GUARD_PS) $(ECO_SWAP_ROUNDS) $(MAX_UTILIZATION) $(SLEW_MARGIN_PCT) \
+	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/propagated.tcl flow/scripts/routed_session.tcl flow/scripts/eco.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_swap.tcl flow/scripts/eco_slew.tcl flow/scripts/port_registers.tcl,\
+	  $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ECO_REPAIR) $(ECO_HOLD_MARGIN_PS) $(PORT_CLOCK_LIMIT_PS) $(ECO_SLEW_TARGET_PS) $(TYPICAL_LIBS) $(ECO_SWAP_SETUP_GUARD_PS) $(ECO_SWAP_ROUNDS) $(MAX_UTILIZATION) $(SLEW_MARGIN_PCT) \
 	  $(ROUTE_ITERATIONS) $(DONT_USE))
 
 $(OUT)/5_eco.odb: $(STAMPS)/eco
@@ -235,6 +235,14 @@ power: $(OUT)/6_final.odb
 	scripts/power/power.sh --netlist $(OUT)/6_final.v --spef $(OUT)/6_final.spef --out $(OWN)/power --threads $(THREADS) \
 	  | tee $(REPORTS)/power.txt
 
+# clock arrival at the registers, memories and port registers, one corner a session
+clock-insertion: $(OUT)/6_final.odb
+	for corner in SS TT FF; do \
+	  libs=$$(case $$corner in SS) echo "$(SLOW_LIBS)";; TT) echo "$(TYPICAL_LIBS)";; FF) echo "$(FAST_LIBS)";; esac); \
+	  CORNER=$$corner CORNER_LIBS="$$libs" CLOCK_DB=$< CLOCK_SPEF=$(OUT)/6_final.spef \
+	    $(OPENROAD) -log $(LOGS)/6_clock_insertion_$$corner.log scripts/clock_insertion.tcl; \
+	done | grep -E '^(SS|TT|FF):' | tee $(REPORTS)/clock_insertion.txt
+
 # the views are read as they lie, and a missing one fails
 check-views:
 	@mkdir -p $(REPORTS)
@@ -255,7 +263,7 @@ own-cases:
 signoff: views
 	status=0; \
 	signoff run signoff/pucch_rx.toml -j $(THREADS) --record > $(LOGS)/signoff.log 2>&1 & run=$$!; \
-	for check in check-final scan-shift xprop power check-views own-cases; do \
+	for check in check-final scan-shift xprop power clock-insertion check-views own-cases; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	wait $$run || status=1; \

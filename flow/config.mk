@@ -102,6 +102,10 @@ ECO_REPAIR = 2
 # this many rounds
 ECO_SWAP_SETUP_GUARD_PS = 40
 ECO_SWAP_ROUNDS = 20
+# sign-off holds register clock pins to 60 ps at TT, and its figure equalled the flow's on run 020, so the
+# clock slew ECO aims 10% lower
+ECO_SLEW_TARGET_PS = 54
+TYPICAL_LIBS  = $(call cell_libs,TT)
 
 # finishing
 # each threshold flavour needs fill of its own (DPL-0050 with LVT fill alone, run 011)

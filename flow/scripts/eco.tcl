@@ -3,7 +3,8 @@
 # corner, eco_swap.tcl (ECO_REPAIR = 2) or eco_repair.tcl (ECO_REPAIR = 1) repairs in a session of its own
 # on the routed database and those parasitics.
 # Where nothing misses, the routed database passes through as it is: extraction drops the router's
-# patches, so a database that has been extracted is never written.
+# patches, so a database that has been extracted is never written. eco_slew.tcl then splits the clock
+# nets whose register clock pins exceed the slew target at TT.
 source flow/scripts/routed_session.tcl
 
 proc extracted {spef} {
@@ -56,5 +57,11 @@ if {!$::env(ECO_REPAIR)} {
   close $report
   exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $out/logs/5_eco_repair.log \
     flow/scripts/eco_repair.tcl >@ stdout 2>@ stderr
+}
+
+# clock slew at TT on the repaired database
+if {$::env(ECO_REPAIR)} {
+  exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $out/logs/5_eco_slew.log \
+    flow/scripts/eco_slew.tcl >@ stdout 2>@ stderr
 }
 puts [exec cat $reports/5_eco.txt]
