@@ -19,29 +19,28 @@ Ingress enters on the west edge and egress leaves on the east edge, both in the 
 
 .. pins table begin
 
-The block is 286.902 x 204.930 um. Positions are pin centres in um along the edge,
+The block is 286.524 x 204.660 um. Positions are pin centres in um along the edge,
 measured from the south-west corner (y on the west and east edges, x on the south edge).
 
 =================  ======  =====  =====  ====  =======  =======
 Port               Dir     Edge   Layer  Pins  From     To
 =================  ======  =====  =====  ====  =======  =======
-``s_axis_tdata``   input   west   M4     47    150.252  177.132
-``s_axis_tdata``   input   west   M6     17    161.040  168.976
-``s_axis_tuser``   input   west   M6     1     165.008  165.008
-``s_axis_tvalid``  input   west   M4     1     170.508  170.508
-``s_axis_tlast``   input   west   M4     1     170.700  170.700
-``s_axis_tready``  output  west   M4     1     176.268  176.268
-``m_axis_tvalid``  output  east   M4     1     175.980  175.980
-``m_axis_tready``  input   east   M4     1     179.532  179.532
-``m_axis_tuser``   output  east   M4     1     179.820  179.820
-``m_axis_tdata``   output  east   M4     63    179.916  187.596
-``m_axis_tlast``   output  east   M4     1     180.300  180.300
-``m_axis_tdata``   output  east   M6     1     187.920  187.920
+``s_axis_tdata``   input   west   M6     15    141.712  165.776
+``s_axis_tdata``   input   west   M4     49    148.524  181.644
+``s_axis_tuser``   input   west   M6     1     167.056  167.056
+``s_axis_tlast``   input   west   M4     1     171.564  171.564
+``s_axis_tvalid``  input   west   M4     1     177.612  177.612
+``s_axis_tready``  output  west   M4     1     181.452  181.452
+``m_axis_tvalid``  output  east   M6     1     174.864  174.864
+``m_axis_tdata``   output  east   M4     64    175.404  186.156
+``m_axis_tready``  input   east   M4     1     175.596  175.596
+``m_axis_tuser``   output  east   M4     1     179.628  179.628
+``m_axis_tlast``   output  east   M4     1     180.876  180.876
 ``scan_in``        input   south  M5     8     0.780    1.452
-``clk``            input   south  M5     1     2.988    2.988
-``scan_en``        input   south  M5     1     3.084    3.084
-``scan_out``       output  south  M5     8     96.972   97.644
-``rst_n``          input   south  M5     1     143.916  143.916
+``scan_en``        input   south  M5     1     2.988    2.988
+``scan_out``       output  south  M5     8     96.876   97.548
+``clk``            input   south  M5     1     150.012  150.012
+``rst_n``          input   south  M5     1     164.940  164.940
 =================  ======  =====  =====  ====  =======  =======
 
 Supply pins run north to south over the core. Positions are stripe centres in x.
@@ -49,8 +48,8 @@ Supply pins run north to south over the core. Positions are stripe centres in x.
 ===  =====  =======  =====  ===============  =====  ================
 Net  Layer  Stripes  Width  x                Pitch  y
 ===  =====  =======  =====  ===============  =====  ================
-VSS  M9     13       1.6    7.56 to 266.76   21.6   2.151 to 202.779
-VDD  M9     13       1.6    10.76 to 269.96  21.6   2.151 to 202.779
+VSS  M9     13       1.6    7.56 to 266.76   21.6   2.151 to 202.760
+VDD  M9     13       1.6    10.76 to 269.96  21.6   2.151 to 202.509
 ===  =====  =======  =====  ===============  =====  ================
 
 .. pins table end
