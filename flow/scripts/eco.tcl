@@ -60,8 +60,29 @@ if {!$::env(ECO_REPAIR)} {
 }
 
 # clock slew at TT on the repaired database
+# The router can stop with DRT-1231 on a pin of an untouched net that keeps its wires, so the ECO starts
+# again from the repaired database with the wires of the nets on those pins removed too.
 if {$::env(ECO_REPAIR)} {
-  exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $out/logs/5_eco_slew.log \
-    flow/scripts/eco_slew.tcl >@ stdout 2>@ stderr
+  file copy -force $out/5_eco.odb $out/5_eco_repaired.odb
+  set ::env(ECO_REROUTE_PINS) {}
+  for {set attempt 1} {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+      -log $out/logs/5_eco_slew.log flow/scripts/eco_slew.tcl >@ stdout 2>@ stderr} message]} {incr attempt} {
+    set file [open $out/logs/5_eco_slew.log]
+    set log [read $file]
+    close $file
+    set pins {}
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+      set pin [string map {\\ ""} $pin]
+      if {$pin ni $::env(ECO_REROUTE_PINS)} {
+        lappend pins $pin
+      }
+    }
+    if {$attempt >= 4 || ![llength $pins]} {
+      error "clock slew ECO: $message"
+    }
+    set ::env(ECO_REROUTE_PINS) [concat $::env(ECO_REROUTE_PINS) $pins]
+    file copy -force $out/5_eco_repaired.odb $out/5_eco.odb
+  }
+  file delete $out/5_eco_repaired.odb
 }
 puts [exec cat $reports/5_eco.txt]

@@ -107,6 +107,13 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
+# pins on which an earlier try of the router stopped without an access point, with the nets that hold them
+foreach pin $::env(ECO_REROUTE_PINS) {
+  set net [[$block findITerm $pin] getNet]
+  dict set changed [$net getName] $net
+  puts $report "[$net getName] is routed again, since the router found no access point on $pin"
+}
+
 dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -118,31 +125,6 @@ puts $report [format "clock slew ECO: %d buffers, %d nets routed again, worst re
 close $report
 global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
 
-# The router can stop with DRT-1231 on a pin of an untouched net that keeps its wires. That net then
-# loses its wires too, and routing starts again.
-set log $out/logs/5_eco_slew.log
-for {set attempt 1} {[catch {detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) \
-    -output_drc $reports/5_eco_drc.rpt -verbose 1} message]} {incr attempt} {
-  set file [open $log]
-  set text [read $file]
-  close $file
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {$attempt > 4 || ![llength $pins]} {
-    error $message
-  }
-  global_route -start_incremental
-  foreach {match pin} $pins {
-    set pin [string map {\\ ""} $pin]
-    set iterm [$block findITerm $pin]
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      set report [open $reports/5_eco.txt a]
-      puts $report "detailed routing stopped on $pin without access point, so [$net getName] is routed again"
-      close $report
-    }
-  }
-  global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
-}
+detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $reports/5_eco_drc.rpt -verbose 1
 
 write_db $out/5_eco.odb
