@@ -72,7 +72,6 @@ if {$::env(ECO_REPAIR)} {
     close $file
     set pins {}
     foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
-      set pin [string map {\\ ""} $pin]
       if {$pin ni $::env(ECO_REROUTE_PINS)} {
         lappend pins $pin
       }

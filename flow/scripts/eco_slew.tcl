@@ -109,7 +109,12 @@ global_connect
 
 # pins on which an earlier try of the router stopped without an access point, with the nets that hold them
 foreach pin $::env(ECO_REROUTE_PINS) {
-  set net [[$block findITerm $pin] getNet]
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "no instance for pin $pin"
+  }
+  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
   dict set changed [$net getName] $net
   puts $report "[$net getName] is routed again, since the router found no access point on $pin"
 }
