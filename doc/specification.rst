@@ -193,6 +193,8 @@ A register that selects or enables several hundred flops misses placed timing at
 
 pucch_regs also keeps its status decode away from wide enables. A register write or start takes effect one cycle after its acknowledgement, from registered strobes, with the value taken from the first-beat register; the earliest descriptor that can read it ends two cycles after the write, since a descriptor has at least two beats. The descriptor queue writes ``queue_new`` into the entry at its tail in every cycle, pushed or not, because an entry beyond the count is free, and only a full queue that does not pop keeps its tail; the push itself reaches only the count.
 
+The scrambling states that combining loads are registered in pucch_regs beside the context table, so the path from combine's context index through the twelve-way selection ends there, and the states return to combine from flops. The register is one cycle behind the index. Combine loads the states no earlier than three cycles after it takes a record, and each context is written before channel estimation reads its DMRS state, long before the allocation's first weights, so the register holds the current entry whenever it is loaded. Its clock gate is open while any context is taken.
+
 Sizing
 ------
 

@@ -575,7 +575,30 @@ module pucch_regs #(
   end
 
   assign dmrs_state = dmrs_symbol ? context_dmrs1[dmrs_context] : context_dmrs0[dmrs_context];
-  assign scrambling_state0 = context_scrambling0[scrambling_context];
-  assign scrambling_state1 = context_scrambling1[scrambling_context];
+
+  // scrambling states of combine's context, registered beside the table
+  // The register keeps combine's index and the table's multiplexer off the way back into combine's running
+  // states, which missed placed timing (run 019). Combine loads the states at least three cycles after its
+  // index changes, and an entry is written before chest reads its DMRS state, long before combine's first
+  // weights, so the selection of the cycle before is the same value. The gate runs while any context is
+  // taken, which covers every load.
+  logic scrambling_enable;
+  logic scrambling_clk;
+
+  always_ff @(posedge clk) begin
+    scrambling_enable <= rst | (context_count != 5'd0);
+  end
+
+  pucch_icg scrambling_gate (
+    .clk(clk),
+    .enable(scrambling_enable),
+    .test_enable(scan_en),
+    .gated_clk(scrambling_clk)
+  );
+
+  always_ff @(posedge scrambling_clk) begin
+    scrambling_state0 <= context_scrambling0[scrambling_context];
+    scrambling_state1 <= context_scrambling1[scrambling_context];
+  end
 
 endmodule
