@@ -190,6 +190,7 @@ A register that selects or enables several hundred flops misses placed timing at
 - pucch_chol: the load flag of the frame, one copy per word register and diagonal entry; the Booth digits of the update unit's multiplier, one set for the rows of each product.
 - pucch_search: the waiting, active and last flags of the soft values, one set per group of 48 bits.
 - pucch_regs: ``in_first``, with copies for the enables of the first-beat register and for the selects of the first word.
+- pucch_ingress: ``pilot_valid``, with one copy for the enables of each half of the pilot sample.
 
 pucch_regs also keeps its status decode away from wide enables. A register write or start takes effect one cycle after its acknowledgement, from registered strobes, with the value taken from the first-beat register; the earliest descriptor that can read it ends two cycles after the write, since a descriptor has at least two beats. The descriptor queue writes ``queue_new`` into the entry at its tail in every cycle, pushed or not, because an entry beyond the count is free, and only a full queue that does not pop keeps its tail; the push itself reaches only the count.
 

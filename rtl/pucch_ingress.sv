@@ -87,6 +87,7 @@ module pucch_ingress (
   localparam logic [7:0] REJECTED = 8'h10;
   localparam logic [7:0] NO_DESCRIPTOR = 8'h11;
   localparam logic [7:0] OVERFLOW = 8'h12;
+  localparam int SAMPLE_COPIES = 2;
 
   logic        ready_q;
   logic        port_ready;
@@ -133,8 +134,10 @@ module pucch_ingress (
   logic        symbol;
   logic [7:0]  data_index;
   logic [63:0] low_beat;
+  logic [127:0] sample_word;
 
   logic        pilot_position;
+  logic        pilot_valid_sample [SAMPLE_COPIES];
   logic        final_position;
   logic        pilot_next;
   logic        final_next;
@@ -457,12 +460,18 @@ module pucch_ingress (
       pilot_position <= 1'b0;
       final_position <= 1'b0;
       pilot_valid <= 1'b0;
+      for (int c = 0; c < SAMPLE_COPIES; c++) begin
+        pilot_valid_sample[c] <= 1'b0;
+      end
       write_valid <= 1'b0;
     end else begin
       state <= state_next;
       write_valid <= 1'b0;
       if (pilot_valid && pilot_ready) begin
         pilot_valid <= 1'b0;
+        for (int c = 0; c < SAMPLE_COPIES; c++) begin
+          pilot_valid_sample[c] <= 1'b0;
+        end
       end
 
       if (start_packet) begin
@@ -480,6 +489,9 @@ module pucch_ingress (
         final_position <= final_next;
         if (pilot_position) begin
           pilot_valid <= 1'b1;
+          for (int c = 0; c < SAMPLE_COPIES; c++) begin
+            pilot_valid_sample[c] <= 1'b1;
+          end
         end else begin
           write_valid <= 1'b1;
         end
@@ -519,9 +531,20 @@ module pucch_ingress (
     end
   end
 
+  // pilot_valid has a kept copy for the enables of each half of the sample, which together drove 128
+  // loads and missed placed timing (-82.0 ps)
+  assign sample_word = {beat, low_beat};
+
+  always_ff @(posedge gated_clk) begin
+    for (int c = 0; c < SAMPLE_COPIES; c++) begin
+      if (half && (!pilot_valid_sample[c] || pilot_ready)) begin
+        pilot_sample[64 * c +: 64] <= sample_word[64 * c +: 64];
+      end
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (half && (!pilot_valid || pilot_ready)) begin
-      pilot_sample <= {beat, low_beat};
       pilot_prb <= prb;
       pilot_index <= pilot_number;
       pilot_symbol <= symbol;

@@ -45,9 +45,10 @@ memory_map
 select -set copies pucch_chol*/w:load pucch_chol*/w:load_word* pucch_chol*/w:load_diagonal* \
   pucch_search*/w:group_waiting* pucch_search*/w:group_active* pucch_search*/w:group_last* \
   pucch_regs*/w:in_first pucch_regs*/w:in_first_hold* pucch_regs*/w:in_first_word* \
-  pucch_chol*/w:update_one_* pucch_chol*/w:update_two_* pucch_chol*/w:update_negative_*
+  pucch_chol*/w:update_one_* pucch_chol*/w:update_two_* pucch_chol*/w:update_negative_* \
+  pucch_ingress*/w:pilot_valid pucch_ingress*/w:pilot_valid_sample*
 setattr -set keep 1 @copies %ci1:+\$dff\[Q\] t:\$dff %i
-select -assert-count [expr {15 + 3 * 8 + 5 + 12}] a:keep t:\$dff %i
+select -assert-count [expr {15 + 3 * 8 + 5 + 12 + 3}] a:keep t:\$dff %i
 
 # generic synthesis
 # booth multipliers and parallel-prefix carries: the default ripple carry gave 923 ps for a 40-bit add at SS
