@@ -184,7 +184,12 @@ These findings come from the reports of routed builds and their sign-off runs, n
      - The testbench checks, under ``make sim`` and in CI, the symbol bit of every DMRS RE handed from ingress to channel estimation and that no DMRS RE waits while the symbol counter moves. The mutant still survives, with the reason in :doc:`verification`.
      - ``make sim`` (ten runs), CI
    * - C12
-     - The placed timing of run 019 misses the placed goal (-60.9 ps against -47 ps) on combine.scrambling_context[1] to combine.running1[48], through the fanout tree of the scrambling context. A build whose clk pin sat 12 nm away placed at -26.7 ps on the same path.
+     - The placed timing of run 019 misses the placed goal (-60.9 ps against -47 ps, TNS -636.5 ps) on combine.scrambling_context[1] to combine.running1[48]. Each bit of combine's context index drives about 230 selects of the twelve-entry context table in pucch_regs, across the die through three placement buffers (about 350 ps of wire and buffering). The selection takes about 265 ps more, and the selected states went straight back into combine's running states in the same cycle. A build whose clk pin sat 12 nm away placed at -26.7 ps on the same path.
      - Minor
-     - Open: a kept copy of the scrambling context for each group of running sums, as the control copies of chol and search.
-     - Run 019's 4_place.txt
+     - pucch_regs registers the selected scrambling states beside the table, one cycle behind the index, behind a clock gate that is open while any context is taken. Combine loads them at least three cycles after its index changes, so the cycles at the ports are unchanged.
+     - Placement of commit 1f01711 at SS with an ideal clock (4_place.txt and the flow's timing on its database): +60.0 ps from the index into the register and +597.6 ps from the register into combine.running. ``make sim`` with unchanged cycle counts, and CI's bench, mutants and coverage
+   * - C13
+     - With C12 fixed, the placement of commit 1f01711 placed at -82.0 ps against -47 ps (TNS -1,627.3 ps) on ingress.pilot_valid to ingress.pilot_sample[26]. The flop drove the enables of the 128 sample flops as well as the handshake into chest (22 fF, 165 ps from clock to output). Run 019 had the same flop 21.6 ps short into chest.entries[0].
+     - Minor
+     - pilot_valid has a kept copy for the enables of each half of the sample (see Control copies in :doc:`specification`).
+     - Placement of commit a24c742: WNS -1.8 ps and TNS -1.8 ps, on the reset gate path to m_axis_tvalid (S6). The sample enables have +368.8 ps, ingress.pilot_valid to chest.entries +103.0 ps and the scrambling index +35.6 ps. Note that regs.queue_prb_last to ingress.write_bank went from -47.7 to +189.6 ps between the two placements with no change to its logic, so the figure of a single placement is not a stable measure of one path
