@@ -1,7 +1,7 @@
 Verification
 ============
 
-The top-level testbench ``pucch_rx_tb`` (``tb/pucch_rx_tb.sv``) drives the ingress port of one ``pucch_rx`` instance from a case file, applies back-pressure on the egress port, and compares every egress beat with the streams that the reference model (``model/pucch_model.py``) gives for the same packets. It judges the design at its ports. Under ``make sim`` it also checks the DMRS handshake inside pucch_ingress (see the ``pilot_symbol`` item under Not covered). The bench is written from :doc:`interface` and :doc:`specification`, and it is independent of the RTL.
+The top-level testbench ``pucch_rx_tb`` (``tb/pucch_rx_tb.sv``) drives the ingress port of one ``pucch_rx`` instance from a case file, applies back-pressure on the egress port, and compares every egress beat with the streams that the reference model (``model/pucch_model.py``) gives for the same packets. It judges the design at its ports. Under ``make sim`` it also checks the DMRS handshake inside pucch_ingress (see the ``pilot_symbol`` item under Not covered) and the scrambling states that pucch_regs registers a cycle behind the context index of pucch_combine. In every cycle in which combine loads them into its running states (``fetch_return`` and ``record_start`` with its clock gate open), they must equal the table entry of ``scrambling_context``, and each run prints the number of loads checked and fails when it is zero. The bench is written from :doc:`interface` and :doc:`specification`, and it is independent of the RTL.
 
 Cases
 -----

@@ -192,6 +192,9 @@ module pucch_rx_tb;
       $display("FIGURE idle_start_ns %0.1f", idle_begin_ns);
       $display("FIGURE idle_end_ns %0.1f", idle_end_ns);
     end
+`ifdef PUCCH_RX_RTL
+    report_internal_checks();
+`endif
     if (errors > 0) begin
       $display("%0d mismatches", errors);
       $display("BENCH FAIL");
@@ -512,6 +515,34 @@ module pucch_rx_tb;
       end
     end
   end
+
+  // scrambling states at combine's load
+  // pucch_regs registers the states a cycle behind combine's index, which is correct only while the index and
+  // its entry stay unchanged before each load. The states are compared with the entry in every cycle whose
+  // rising edge loads them into combine's running states.
+  int scrambling_loads = 0;
+
+  always @(negedge clk) begin
+    logic [3:0] context_index;
+    context_index = dut.regs.scrambling_context;
+    if (armed && !dut.rst && (dut.combine.clock_enable || scan_en) && dut.combine.fetch_return
+        && dut.combine.record_start) begin
+      scrambling_loads++;
+      if (dut.regs.scrambling_state0 !== dut.regs.context_scrambling0[context_index]
+          || dut.regs.scrambling_state1 !== dut.regs.context_scrambling1[context_index]) begin
+        mismatch($sformatf("combine loads scrambling states %h %h for context %0d, whose entry holds %h %h",
+                           dut.regs.scrambling_state0, dut.regs.scrambling_state1, context_index,
+                           dut.regs.context_scrambling0[context_index], dut.regs.context_scrambling1[context_index]));
+      end
+    end
+  end
+
+  function automatic void report_internal_checks();
+    $display("checked %0d scrambling state loads", scrambling_loads);
+    if (scrambling_loads == 0) begin
+      mismatch("no scrambling state load was checked");
+    end
+  endfunction
 `endif
 
   // ingress

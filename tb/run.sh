@@ -37,7 +37,7 @@ for name in "${names[@]}"; do
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1 || true)
   [ -n "$verdict" ] || verdict="no verdict"
   printf '%-10s %-12s %6.2f s\n' "$name" "$verdict" "$seconds"
-  grep -E '^(FIGURE|MISMATCH)' "$log" | head -8 | sed 's/^/    /'
+  grep -E '^(FIGURE|MISMATCH|checked) ' "$log" | head -8 | sed 's/^/    /'
   if [ "$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then
     failed=$((failed + 1))
   fi
