@@ -132,12 +132,12 @@ These findings come from the reports of routed builds and their sign-off runs, n
      - Clock gates inside chest, combine and seqgen hung behind their unit's gated clock, two gates and two subtrees deep, and the tree builder delayed every other register to match them. Run 017 had 454.6 to 693.0 ps of insertion at SS (plan about 300 ps) with up to 23 levels, and repair put 10,148 hold buffers on 4,273 endpoints.
      - Serious
      - Every finer gate takes the free clock with the unit's registered enable ANDed into its own, so every gated register is one gate below the root. Leaves of up to 30 sinks within 40 um.
-     - Run 019 (4_cts_clock_groups.txt): registers 339.3 to 466.5 ps at SS on placement parasitics, 7 to 12 levels, 2,490 hold buffers on the way to detailed routing. Sign-off has not run on it
+     - Run 019 (4_cts_clock_groups.txt): registers 339.3 to 466.5 ps at SS on placement parasitics, 7 to 12 levels, 2,490 hold buffers on the way to detailed routing. Run 020's sign-off: hold passes at every corner in both modes (+3.2 ps at FF)
    * - C2
      - The tree builder put the six memories on a tree of their own, and once hung on the register tree they were its latest sinks (run 017: 40 to 110 ps after the registers), so hold repair strung buffers on every memory input.
      - Serious
      - The memory clock pins leave the clock net before the tree is built and take a tap of the ungated tree afterwards, chosen in timed rounds so that each pin sees the mean register clock less 50 ps at SS.
-     - Run 019: memory pins 41 to 55 ps ahead of the mean register clock at SS (logs/4_cts). Sign-off has not run on it
+     - Run 019: memory pins 41 to 55 ps ahead of the mean register clock at SS (logs/4_cts). Run 020's sign-off: hold passes, and the memory pins arrive 23 to 43 ps ahead of the mean at SS (``make clock-insertion``)
    * - C3
      - A memory clock buffer placed beside its tap drove the long wire straight into the 25 fF pin: up to 300 ps of clock edge at the memory pin at SS on run 019's first tree trial.
      - Minor
@@ -147,7 +147,7 @@ These findings come from the reports of routed builds and their sign-off runs, n
      - The ungated registers, the ingress port registers among them, came late of the gated ones, since the tree builder's model of its delay chain misses the long last stage of the ungated tree. Run 017's sign-off: port registers up to 58.8 ps from the mean register clock at SS, against 47.05 ps.
      - Serious
      - The flow takes every other buffer out of the delay chain until the ungated mean meets the gated mean, and a leaf that clocks a port register more than 20 ps late gets a timed tap of its own.
-     - Run 019: port registers -6.4 to +13.6 ps from the mean at SS on placement parasitics (4_cts_clock_groups.txt). Sign-off's clocks check has not run on it. The earlier ingress input registers now miss hold into the ingress FIFO by up to 3.8 ps at FF on the flow's extraction
+     - Run 019: port registers -6.4 to +13.6 ps from the mean at SS on placement parasitics, but -44.1 ps on the extracted wires (C14). Run 020's sign-off: port skew passes at every corner
    * - C5
      - A leaf of ingress's gated clock had 14 sinks spread from x = 16 to 122 um across the west memories: 159.6 ps of clock slew at TT at ingress.entry_status[0] in run 017, against 60 ps.
      - Serious
@@ -157,7 +157,7 @@ These findings come from the reports of routed builds and their sign-off runs, n
      - Static drop of VDD 2.22% (run 013) and 2.41% (run 017) at a clock buffer in the channel between the two west memories, where the nearest M5 strap fell inside a macro halo and was left out, 9 um of M2 rail away.
      - Serious
      - M5 straps at 5.4 um in place of 10.8 um, so that no cell is more than about 3 um of rail from a strap.
-     - Sign-off's ir check on run 019, not yet run. A trial analysis of the project's own on the earlier attempt's tree read about 0.9%
+     - Run 020's sign-off: VDD 1.59% (11.2 mV) and VSS 1.32% (9.2 mV), both at the covariance memory's supply pins
    * - C7
      - pucch_chol wrote the channel h into bits 255:128 of each estimate entry from three channel registers that no unit read (survivor 102 of the draw on commit f7623b6).
      - Minor
@@ -167,7 +167,7 @@ These findings come from the reports of routed builds and their sign-off runs, n
      - The floorplan sized the die from each synthesis, so run 017's die (58,795 um²) left the outline fixed at RTL freeze and failed the die-area goal.
      - Minor
      - The die is set to 286.524 x 204.660 um in flow/config.mk.
-     - Run 019's floorplan (2_floorplan.txt, ``make check-floorplan``). Sign-off's goals check has not run on it
+     - Run 019's floorplan (2_floorplan.txt, ``make check-floorplan``). Run 020's sign-off: the die-area goal passes at 58,640 um²
    * - C9
      - clk entered at x = 47 um, and the tree spent about 90 ps of wire on the way to its root (run 017). The moved pin was then placed with its shape centred on the die edge, half outside the die.
      - Minor
@@ -184,7 +184,17 @@ These findings come from the reports of routed builds and their sign-off runs, n
      - The testbench checks, under ``make sim`` and in CI, the symbol bit of every DMRS RE handed from ingress to channel estimation and that no DMRS RE waits while the symbol counter moves. The mutant still survives, with the reason in :doc:`verification`.
      - ``make sim`` (ten runs), CI
    * - C12
-     - The placed timing of run 019 misses the placed goal (-60.9 ps against -47 ps) on combine.scrambling_context[1] to combine.running1[48], through the fanout tree of the scrambling context. A build whose clk pin sat 12 nm away placed at -26.7 ps on the same path.
+     - The placed timing of run 019 misses the placed goal (-60.9 ps against -47 ps, TNS -636.5 ps) on combine.scrambling_context[1] to combine.running1[48]. Each bit of combine's context index drives about 230 selects of the twelve-entry context table in pucch_regs, across the die through three placement buffers (about 350 ps of wire and buffering). The selection takes about 265 ps more, and the selected states went straight back into combine's running states in the same cycle. A build whose clk pin sat 12 nm away placed at -26.7 ps on the same path.
      - Minor
-     - Open: a kept copy of the scrambling context for each group of running sums, as the control copies of chol and search.
-     - Run 019's 4_place.txt
+     - pucch_regs registers the selected scrambling states beside the table, one cycle behind the index, behind a clock gate that is open while any context is taken. Combine loads them at least three cycles after its index changes, so the cycles at the ports are unchanged.
+     - Placement of commit 1f01711 at SS with an ideal clock (4_place.txt and the flow's timing on its database): +60.0 ps from the index into the register and +597.6 ps from the register into combine.running. ``make sim`` with unchanged cycle counts, and CI's bench, mutants and coverage
+   * - C13
+     - With C12 fixed, the placement of commit 1f01711 placed at -82.0 ps against -47 ps (TNS -1,627.3 ps) on ingress.pilot_valid to ingress.pilot_sample[26]. The flop drove the enables of the 128 sample flops as well as the handshake into chest (22 fF, 165 ps from clock to output). Run 019 had the same flop 21.6 ps short into chest.entries[0].
+     - Minor
+     - pilot_valid has a kept copy for the enables of each half of the sample (see Control copies in :doc:`specification`).
+     - Placement of commit a24c742: WNS -1.8 ps and TNS -1.8 ps, on the reset gate path to m_axis_tvalid (S6). The sample enables have +368.8 ps, ingress.pilot_valid to chest.entries +103.0 ps and the scrambling index +35.6 ps. Note that regs.queue_prb_last to ingress.write_bank went from -47.7 to +189.6 ps between the two placements with no change to its logic, so the figure of a single placement is not a stable measure of one path
+   * - C14
+     - The port taps were timed on placement parasitics, and on the extracted wires of run 019 the west ingress tap clocked 19 input registers 44.1 ps ahead of the mean register clock at SS. The same early clock missed hold into the ingress FIFO by 3.8 ps at FF. The swap ECO also passed its hold margin and setup guard in seconds to commands that take picoseconds, so both were zero.
+     - Serious
+     - The swap ECO measures the port registers on the extracted wires and puts each tap whose registers are more than 20 ps early, with its leaf, in RVT. The margin and the guard are passed in picoseconds.
+     - Run 020: port registers -20.0 to +13.4 ps at SS on the flow's extraction, and sign-off's hold and port skew pass at every corner
