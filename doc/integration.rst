@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-pucch_rx is delivered as one hardened block, and the uplink accelerator places four copies of it, one per cell group, each fed with four beam-space streams of its own. The copies are identical: one GDS, LEF, netlist and set of timing views serves all four. Each copy has its own ports, reset and scan chains, and the copies share only the clock and the supplies. The figures below are those of run 017 (runs/017-copies-and-register-names.rst) unless another run is named.
+pucch_rx is delivered as one hardened block, and the uplink accelerator places four copies of it, one per cell group, each fed with four beam-space streams of its own. The copies are identical: one GDS, LEF, netlist and set of timing views serves all four. Each copy has its own ports, reset and scan chains, and the copies share only the clock and the supplies. The figures below are those of run 020 (runs/020-port-taps-and-signoff.rst), the build of the swap ECO at commit 679b20e on run 019's routed database, unless another run is named.
 
 Outline and placement
 ---------------------
 
-The block is a rectangle of 286.902 x 204.930 um (58,795 um²) with its origin at the south-west corner. This is 0.378 um wider and 0.270 um taller than the outline that the specification fixes at RTL freeze (286.524 x 204.660 um), because the floorplan sizes the core from each synthesis, and run 017's synthesis differs from the first. The integrating level must reserve the outline of the LEF that it is given.
+The block is a rectangle of 286.524 x 204.660 um (58,640 um²) with its origin at the south-west corner, the outline that the specification fixes at RTL freeze. The floorplan sets the die to it, and sign-off's goal holds it.
 
 Inside the block, a margin of 2.16 um on every side and a halo of 2.16 um around each memory keep cells off the edges, and partial blockages hold the three memory pin channels at 50% density. None of this reaches the parent. The LEF abstract obstructs every layer from M1 to M9 over the whole outline, so the parent cannot route across the block and must reach each pin from outside on the pin's own layer. Each copy should be given a placement halo of 2.16 um (eight rows), as the block gives its own memories, so that the parent's cells and taps stay clear of the pin edges.
 
@@ -15,7 +15,7 @@ A copy may be placed in R0, MY, MX or R180. Rotation by 90 degrees is not allowe
 Pins
 ----
 
-Ingress enters on the west edge and egress leaves on the east edge, both in the upper quarter of the block's height. The clock, ``scan_en`` and ``scan_in`` are within 3.1 um of the south-west corner, ``scan_out`` is near x = 97 um and ``rst_n`` near x = 144 um. The table below is generated from build/flow/views/pucch_rx.lef by ``python3 scripts/pins_table.py build/flow/views/pucch_rx.lef --update doc/integration.rst`` and must not be edited by hand. The LEF gives each pin's exact position.
+Ingress enters on the west edge and egress leaves on the east edge, both in the upper quarter of the block's height. ``scan_in`` and ``scan_en`` are within 3 um of the south-west corner, ``scan_out`` is near x = 97 um, ``clk`` is at x = 150.012 um, below the middle of the registers, and ``rst_n`` is near x = 165 um. The table below is generated from build/flow/views/pucch_rx.lef by ``python3 scripts/pins_table.py build/flow/views/pucch_rx.lef --update doc/integration.rst`` and must not be edited by hand. The LEF gives each pin's exact position.
 
 .. pins table begin
 
@@ -57,21 +57,21 @@ VDD  M9     13       1.6    10.76 to 269.96  21.6   2.151 to 202.509
 Clock
 -----
 
-``clk`` is the only clock, at 941 ps in functional mode and 10 ns in shift mode. Inside the block the pin drives two wire buffers (BUFx12f) and then a tree of 1,654 clock buffers under a BUFx16f root, with every register and memory clock pin as a sink. The insertion delay from the ``clk`` pin to the block's registers was measured with OpenSTA on the final database and its extracted parasitics, with the clock propagated and the SDC of the functional mode. Each figure is the clock arrival in ps midway between the early and the late path, which is the measure that the port budgets use.
+``clk`` is the only clock, at 941 ps in functional mode and 10 ns in shift mode. Inside the block the pin drives a BUFx16f root, and every register and memory clock pin is a sink of one tree. Every clock gate hangs one gate below the root, the six memory clock pins take taps of the ungated tree that clock them ahead of the registers, and the leaves of the ingress input registers take taps of their own. The insertion delay from the ``clk`` pin was measured by ``make clock-insertion`` (scripts/clock_insertion.tcl), which reads the final database, the cell Liberty of one corner with the typical memory views, the functional SDC and the SPEF in an OpenROAD session for each corner. Each figure is the clock arrival in ps midway between the early and the late path, which is the measure that the port budgets use.
 
-======  ==================  =================  ===============  =================  =======================
-Corner  Mean register       Earliest register  Latest register  Memory clock pins  Liberty view, min / max
-======  ==================  =================  ===============  =================  =======================
-SS      503.1               439.3              604.5            561.2 to 584.6     426.8 / 616.1
-TT      387.9               335.9              475.5            439.6 to 460.8
-FF      323.1               277.8              402.6            371.9 to 392.7     270.8 / 410.0
-======  ==================  =================  ===============  =================  =======================
+======  =============  =================  ===============  =================  =======================
+Corner  Mean register  Earliest register  Latest register  Memory clock pins  Liberty view, min / max
+======  =============  =================  ===============  =================  =======================
+SS      336.8          281.3              394.0            293.6 to 313.7     247.3 / 376.6
+TT      254.6          215.2              300.0            227.8 to 247.0
+FF      208.9          179.4              249.3            190.1 to 208.6     164.5 / 243.7
+======  =============  =================  ===============  =================  =======================
 
-The memory clock pins are sinks whose load comes from the typical-only SRAM views at every corner, so their arrivals are estimates. The last column gives the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` that OpenSTA wrote into pucch_rx_slow.lib and pucch_rx_fast.lib, and no view is built at TT. The earliest registers are in pucch_chest (chest.job_d1_re), and the latest is ingress.entry_context[1] at every corner. The memories' clock pins are fed by buffers of their own beside the nearest register leaf, and arrive 58 to 82 ps after the mean at SS.
+The memory clock pins are sinks whose load comes from the typical-only SRAM views at every corner, so their arrivals are estimates. The last column gives the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` that OpenSTA wrote into pucch_rx_func_ss.lib and pucch_rx_func_ff.lib, and no view is built at TT. The earliest register is combine.soft_values[349] at SS and TT, the latest regs.context_scrambling1[47] at SS and TT and sched.hops_consumed[0] at FF. The memories' clock pins take taps of their own and arrive 23 to 43 ps ahead of the mean at SS, because their data leaves 218 ps after their clock and their inputs ask 50 ps of hold.
 
-Every port budget counts from the mean register arrival. The SDC names, with ``-reference_pin``, the register whose clock arrives nearest that mean at every corner, so an input delay of 376 ps means that the data reaches the pin at most 376 ps after the clock edge reaches the block's registers on average. The registers behind the stream ports must sit within 5% of the period (47 ps) of that mean at every corner, and sign-off's clocks check measured at most 42.5 ps in run 013.
+Every port budget counts from the mean register arrival. The SDC names, with ``-reference_pin``, the register whose clock arrives nearest that mean at every corner, so an input delay of 376 ps means that the data reaches the pin at most 376 ps after the clock edge reaches the block's registers on average. The 137 registers behind the stream ports must sit within 5% of the period (47 ps) of that mean at every corner. They lie within -15.9 to +14.1 ps of it at SS, -9.3 to +14.6 ps at TT and -8.5 to +14.7 ps at FF, and sign-off's clocks check passes port skew at every corner.
 
-The parent must therefore balance its own tree against the block's mean register arrival and not against the ``clk`` pin. A parent register that launches into the block, or captures from it, must see its clock edge when the block's registers do, so the parent's tree delivers ``clk`` to the block pin earlier than to its own sinks by the mean insertion delay above. Any difference between that arrival and the parent register's clock is taken directly from the port budget. The block's insertion delay falls from 503.1 ps at SS to 323.1 ps at FF, and the parent's tree need not scale in the same ratio, so the balance must be checked at both corners.
+The parent must therefore balance its own tree against the block's mean register arrival and not against the ``clk`` pin. A parent register that launches into the block, or captures from it, must see its clock edge when the block's registers do, so the parent's tree delivers ``clk`` to the block pin earlier than to its own sinks by the mean insertion delay above. Any difference between that arrival and the parent register's clock is taken directly from the port budget. The block's insertion delay falls from 336.8 ps at SS to 208.9 ps at FF, and the parent's tree need not scale in the same ratio, so the balance must be checked at both corners.
 
 Port budgets
 ------------
@@ -118,11 +118,24 @@ Step   Ports                                                    Behaviour
 Power
 -----
 
-Each rail has 13 supply pins on M9, stripes of 1.6 um running north to south over the core from y = 2.151 to 202.779 um at a pitch of 21.6 um, with VSS at x = 7.56 + 21.6k um and VDD at x = 10.76 + 21.6k um (k = 0 to 12, stripe centres, also in the pin table above). The parent reaches them either with M9 straps of its own lying on the stripes, in which case each copy's x origin must sit on the parent's M9 pitch of 21.6 um at the offset that puts each rail on its own straps, or from horizontal straps on the Pad layer through V9 vias, since the abstract leaves the Pad layer free.
+Each rail has 13 supply pins on M9, stripes of 1.6 um running north to south over the core from y = 2.151 um to about 202.5 um at a pitch of 21.6 um, with VSS at x = 7.56 + 21.6k um and VDD at x = 10.76 + 21.6k um (k = 0 to 12, stripe centres, also in the pin table above). The parent reaches them either with M9 straps of its own lying on the stripes, in which case each copy's x origin must sit on the parent's M9 pitch of 21.6 um at the offset that puts each rail on its own straps, or from horizontal straps on the Pad layer through V9 vias, since the abstract leaves the Pad layer free.
 
 The specification's static IR drop limit is 2% of the supply on each rail, and the drops of the block and the parent add. Sign-off measured the block with the macros counted at 8 mW for each RE bank, 5 mW for the estimate memory and 3 mW for the covariance memory.
 
-Run 017's sign-off measured VDD at 2.41% (16.9 mV) at clkbuf_1_0__f_regs.gate.gated_clk, a clock buffer at (50.0, 134.2) um in the channel between the two west memories, with the supplies ideal at the block's M9 pins. VSS passed, and the check prints no figure for a rail that passes. The block alone therefore exceeds the 2% on VDD and leaves the parent nothing. Run 013 measured 2.22% at a clock buffer in the same channel. Run 019 lays the M5 straps at 5.4 um in place of 10.8 um, because the nearest strap of that channel fell inside a macro halo and was left out (runs/019-clock-tree-and-grid.rst), and its drop has not been measured by sign-off yet.
+Sign-off's static analysis of run 020, with the supplies ideal at the block's M9 pins, gives a worst drop of 11.2 mV (1.59%) on VDD and 9.2 mV (1.32%) on VSS, both at the supply pins of the covariance memory near the south edge. The block therefore leaves 0.41% on VDD and 0.68% on VSS of the 2% to the parent's grid. The drop of the M5 straps was the limit in runs 013 and 017 (VDD 2.22% and 2.41% at a clock buffer between the west memories), and the straps are now laid at a pitch of 5.4 um.
+
+Power at TT comes from ``make power`` on the final netlist and SPEF, with the activity of the testbench's sustained one-PRB workload and of its idle window (runs/power-020.txt).
+
+============================  ========  =========
+Window                        Idle mW   Load mW
+============================  ========  =========
+Standard cells, internal      2.310     39.021
+Standard cells, switching     1.081     22.988
+Standard cells, leakage       0.151     0.116
+Standard cells, total         3.542     62.125
+============================  ========  =========
+
+The idle window keeps the clock running with the block started and no traffic, and the standard cells then draw 5.7% of their full-load power. The memories are counted at the specification's figures, 8 mW for each RE bank, 5 mW for the estimate memory and 3 mW for the covariance memory, 40.0 mW in all, which makes 102.1 mW at full load. Sign-off's power check read 120.0 mW.
 
 Views
 -----
@@ -162,11 +175,12 @@ The GDS is the one that the final stage streamed with KLayout and the kit's laye
 What was run
 ------------
 
-On run 017's final database, netlist and SPEF (the build of commit 8901312):
+On the final database of run 020, by ``make signoff`` at commit 679b20e:
 
-- ``make power THREADS=3`` (scripts/power/power.sh at commit 8c1000d): gate-level build, the ``test=workload`` run at 941 ps, and power at TT for both windows, which passed. The report is excerpted in runs/power-017.txt. The check's failing inputs (scripts/power/negative.sh) all failed as they must.
-- OpenROAD sessions at SS, TT and FF, one corner each, that read build/flow/6_final.odb, the cell Liberty of the corner with the typical memory views, flow/constraints/pucch_rx.sdc with the tree marked as built, and build/flow/6_final.spef, and printed the clock arrival of every register and memory clock pin.
+- ``make views`` and ``make check-views``, which read back all 11 views and found the 155 ports in agreement.
+- The whole sign-off (build/flow/logs/signoff.log, figures in runs/signoff.csv), which ended SIGNOFF FAIL on clock slew at TT alone (15 pins up to 83.8 ps), with every other check passing. The IR drop figures above come from it.
+- ``make power``: gate-level build, the ``test=workload`` run at 941 ps and power at TT for both windows (runs/power-020.txt). The check's failing inputs (scripts/power/negative.sh) all failed as they must.
+- ``make clock-insertion`` at SS, TT and FF, and ``make scan-shift``, which shifted data through all eight chains without a mismatch.
 - ``python3 scripts/pins_table.py`` on build/flow/views/pucch_rx.lef.
-- ``make scan-shift`` on the final netlist, which shifted data through all eight chains without a mismatch.
 
-A whole sign-off ran later on the same final database, by ``make signoff`` at commit 32bc9e3 (runs/017-signoff.txt), and the IR drop figures above come from it. Nothing was run at the level of the accelerator: neither the parent's tree against the block's insertion delay, nor four copies timed together, nor the drop of the parent's grid. Power was measured at TT only, from a run without cell delays, so glitch power is left out. The memories' power and the arrivals at their clock pins rest on typical-only views and are estimates.
+Nothing was run at the level of the accelerator: neither the parent's tree against the block's insertion delay, nor four copies timed together, nor the drop of the parent's grid. Power was measured at TT only, from a run without cell delays, so glitch power is left out. The memories' power and the arrivals at their clock pins rest on typical-only views and are estimates.
