@@ -61,7 +61,8 @@ if {!$::env(ECO_REPAIR)} {
 
 # clock slew at TT on the repaired database
 # The router can stop with DRT-1231 on a pin of an untouched net that keeps its wires, so the ECO starts
-# again from the repaired database with the wires of the nets on those pins removed too.
+# again from the repaired database with the wires of the nets on those pins removed too. After four
+# tries the repaired database passes on without the slew ECO, and sign-off's clocks check judges it.
 if {$::env(ECO_REPAIR)} {
   file copy -force $out/5_eco.odb $out/5_eco_repaired.odb
   set ::env(ECO_REROUTE_PINS) {}
@@ -76,11 +77,14 @@ if {$::env(ECO_REPAIR)} {
         lappend pins $pin
       }
     }
+    file copy -force $out/5_eco_repaired.odb $out/5_eco.odb
     if {$attempt >= 4 || ![llength $pins]} {
-      error "clock slew ECO: $message"
+      set report [open $reports/5_eco.txt a]
+      puts $report "clock slew ECO stopped after $attempt tries ($message), so the database passes on without it"
+      close $report
+      break
     }
     set ::env(ECO_REROUTE_PINS) [concat $::env(ECO_REROUTE_PINS) $pins]
-    file copy -force $out/5_eco_repaired.odb $out/5_eco.odb
   }
   file delete $out/5_eco_repaired.odb
 }
