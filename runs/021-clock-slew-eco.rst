@@ -30,16 +30,17 @@ The ECO report (5_eco.txt)::
 Detailed routing
 ----------------
 
-The router treats the incremental route as a new route of the whole block: iteration 0 visits every region, reaches 45 GB, and left 823 violations, then 540 after iteration 1. Twice it stopped with DRT-1231 on a pin of a net that the ECO had not touched::
+The router treats the incremental route as a new route of the whole block: iteration 0 visits every region, reaches 45 GB and leaves 823 violations, and iteration 1 leaves 540, at about 16 minutes an iteration on 8 threads. Three times it stopped with DRT-1231 on a pin of a net that the ECO had not touched::
 
   [ERROR DRT-1231] Pin chest.entries\[0\].entry\[97\]$_DFF_P_/SE does not have access point
   [ERROR DRT-1231] Pin search.lanes\[0\].tree.margin_third\[2\]\[33\]$_DFF_P_/SI does not have access point
+  [ERROR DRT-1231] Pin search.lanes\[0\].tree.margin_third\[2\]\[32\]$_DFF_P_/SE does not have access point
 
-The first stop came in iteration 0 of the first try, the second in iteration 2 of the second. eco.tcl reads the router's log after each stop and starts the ECO again from the repaired database with the nets on the named pins unrouted too, at most four times. Each try costs about 10 minutes before routing and 16 minutes an iteration on 8 threads, and the process peaked at about 48 GB with 3 GB in swap.
+The first stop came in iteration 0 of the first try, and the other two in iteration 2 of the second and third tries, on neighbouring flops of the search. Why those pins lost their access points was not found. eco.tcl reads the router's log after each stop and starts the ECO again from the repaired database with the nets on the named pins unrouted too. Each try repeated iterations 0 and 1 exactly, so each new pin cost about 45 minutes, and the process peaked at about 48 GB with 3 GB in swap. The run was stopped in its fourth try, and no final database was written. The build folder keeps run 020's final database and views.
 
-The third try, with both nets unrouted from the start, repeated iteration 0 exactly (823 violations) and was still routing when this record was written, so the run has no result yet.
+Since a stop of the router no longer ends the build (commit 04df9b9), eco.tcl passes the repaired database on without the slew ECO after four tries and says so in 5_eco.txt, and sign-off's clocks check judges the slew.
 
 Not run
 -------
 
-The run has no final database, so neither the flow's timing after the ECO nor sign-off's clocks check has measured the split nets. The figures of the report above are estimates at TT before routing, with the new nets on placement parasitics. The cause lies in the tree, which hangs registers on nets above the leaves and puts up to 30 sinks on a leaf, and the next rebuild should fix it there rather than by an ECO that reroutes the whole block.
+The run has no final database, so neither the flow's timing after the ECO nor sign-off's clocks check measured the split nets. The figures of the report above are estimates at TT before routing, with the new nets on placement parasitics. The cause lies in the tree, which hangs registers on nets above the leaves and puts up to 30 sinks on a leaf, and the next rebuild should fix it there rather than by an ECO whose route reworks the whole block. The leaves can be bounded by their load as well as by count and distance, and no register should hang on a net above the leaves.

@@ -6,7 +6,7 @@ pucch_rx is a four-stream NR PUCCH format 2 receiver with interference-rejection
 
 The block is **not signed off**. The latest whole sign-off ran on run 020, the swap ECO of commit 679b20e on run 019's routed database (`make signoff` at 679b20e, runs/020-port-taps-and-signoff.rst), and ended **SIGNOFF FAIL** on one item: 15 of 21,170 register clock pins exceed the 60 ps clock slew limit at TT, up to 83.8 ps at chest.pushed. Every other check passes, setup (+27.8 ps at SS), hold at every corner (+3.2 ps at FF), port skew, static IR drop (VDD 1.59%, VSS 1.32%) and the die-area goal among them. The own checks of that run pass.
 
-The ECO stage now splits the clock nets of those pins (run 021, runs/021-clock-slew-eco.rst), but its incremental detailed route, which reworks the whole block, stopped twice on pins of untouched nets without an access point (DRT-1231) and has not finished a build. Main also carries an RTL change made after run 020's build for the placed goal (commit d1dbe5d), so a clean rebuild of main, its whole sign-off and the release are the next steps.
+The ECO stage now splits the clock nets of those pins (run 021, runs/021-clock-slew-eco.rst), but its incremental detailed route, which reworks the whole block, stopped three times on pins of untouched nets without an access point (DRT-1231), and the run was stopped without a final database. Main also carries an RTL change made after run 020's build for the placed goal (commit d1dbe5d), so a clean rebuild of main, its whole sign-off and the release are the next steps.
 
 ## Targets and results
 
@@ -44,7 +44,7 @@ RTL freeze: the RTL was frozen at commit 5554947. Each change since has its reas
 Closed: the specification and interface, the bit-exact model, the full RTL at L = 1, the top-level bench (ten runs, bit-exact against the model, with the DMRS handshake and scrambling-state checks of `make sim`), mutants and coverage on the RTL (both in CI), the constraints of both modes, the flow from synthesis to a routed database without router violations, fill, GDS and the hand-off views, and on run 020's whole sign-off every check but clocks' slew item: lock, size, design, bench, structure, coverage, placement, equiv, mutants, gatesim, lvs, grid, rtl, drc, power, electrical, parasitics, corners, crossings, exceptions, constrained, sdc, macros, routing, slack, ir, goals and the port-skew items of clocks. The own checks passed on run 020: floorplan and scan targets, scan shift through all eight chains, the four-state reset simulation, the own power check (5.7% of full load) and check-views, each with its failing cases.
 
 Open, every sign-off miss being listed in signoff/pending:
-- Clock slew at TT: 15 pins up to 83.8 ps against 60 ps (run 020). The ECO stage splits those nets (run 021), but its detailed route did not finish. The cause lies in the tree: a register hangs on a trunk net, another on a mid-level net, and leaves carry up to 30 sinks. The next rebuild should bound the leaves by load as well as by count and distance, and keep registers off the nets above the leaves.
+- Clock slew at TT: 15 pins up to 83.8 ps against 60 ps (run 020). The ECO stage splits those nets (run 021), but its detailed route stopped three times on DRT-1231 and the run was stopped, so after four tries the ECO now passes the database on without the split. The cause lies in the tree: a register hangs on a trunk net, another on a mid-level net, and leaves carry up to 30 sinks. The next rebuild should bound the leaves by load as well as by count and distance, and keep registers off the nets above the leaves.
 - Main's RTL (d1dbe5d) differs from run 020's build by the placed-timing fixes, so the next step is a rebuild of main from a clean checkout, its whole sign-off, and release 1.0 once that passes.
 - Detailed routing peaks at 47.5 GB of the machine's 48 GB on 8 threads, and the ECO's route reached about 48 GB with 3 GB of swap, so issue 12's memory item is not met.
 - The registered scrambling states rest on combine loading them at least three cycles after its index changes. `make sim` checks every load, and a copy that lags by three cycles fails, while a copy that lags by two passes, so the design has no spare cycle there.
