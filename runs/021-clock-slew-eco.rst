@@ -43,4 +43,4 @@ Since a stop of the router no longer ends the build (commit 04df9b9), eco.tcl pa
 Not run
 -------
 
-The run has no final database, so neither the flow's timing after the ECO nor sign-off's clocks check measured the split nets. The figures of the report above are estimates at TT before routing, with the new nets on placement parasitics. The cause lies in the tree, which hangs registers on nets above the leaves and puts up to 30 sinks on a leaf, and the next rebuild should fix it there rather than by an ECO whose route reworks the whole block. The leaves can be bounded by their load as well as by count and distance, and no register should hang on a net above the leaves.
+The run has no final database, so neither the flow's timing after the ECO nor sign-off's clocks check measured the split nets. The figures of the report above are estimates at TT before routing, with the new nets on placement parasitics. The cause lies in the tree, which hangs registers on nets above the leaves and puts up to 30 sinks on a leaf, and the next rebuild should fix it there rather than by an ECO whose route reworks the whole block. A session on run 019's tree database (4_cts.odb) shows chest.pushed already on net4117 there, a net of the third level of the ungated tree that the tree builder gave to a lone register beside four leaf buffers. The tree stage can give such registers a buffer at their pin, as it does for the memories, before anything is routed, and the leaves can be bounded by their load as well as by count and distance.
