@@ -35,7 +35,7 @@ Figures come from run 020's whole sign-off (`make signoff` at commit 679b20e, fi
 | Gate simulation, equivalence | every bench run on the netlists; RTL, synthesized and final netlists equal | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 | 020 sign-off | 679b20e |
 | DRC, LVS | no marker beyond a stock block's; clean | drc 3 of 3, lvs 7 of 7 | 020 sign-off | 679b20e |
 | Idle power | at most 15% of full load at TT | idle 3.542 mW, full load 62.125 mW of standard cells, 5.7%; with the macros at the specification's figures 102.1 mW (runs/power-020.txt); sign-off power passes (120.0 mW) | 020 | 679b20e |
-| CI | about 20 minutes | `.ci/run` in a clean clone with an empty HOME: 773 s on six cores beside the ECO run, on the tree of main's RTL merge (d1dbe5d has the same content) | rehearsal | 9e04514 |
+| CI | about 20 minutes | `.ci/run` in a clean clone with an empty HOME: 614 s on the machine's 15 cores, passing | rehearsal | ef41674 |
 
 ## Status
 
