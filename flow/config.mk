@@ -65,10 +65,14 @@ SCAN_OUT_GATE = AND2x2_ASAP7_75t_L
 # clock tree and repair
 CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 CTS_BUFFERS   = BUFx12_ASAP7_75t_L
-# leaves of 30 sinks within 40 um: on run 019's placement the ungated registers came 15 ps earlier than
-# with 20 within 50, at the same insertion of the gated ones
-CTS_CLUSTER_SIZE = 30
-CTS_CLUSTER_DIAMETER = 40
+# leaves of 16 sinks within 20 um: run 020's routed leaves of 30 sinks within 40 um clocked up to 66.5 ps
+# at TT against the 60 ps limit (regs' context gates), and on run 019's placement 16 within 20 left the
+# mean register clock 6 ps later than 30 within 40 and the worst skew 13 ps smaller
+CTS_CLUSTER_SIZE = 16
+CTS_CLUSTER_DIAMETER = 20
+# registers of a leaf whose clock edge at SS exceeds this on the placement's wires get a leaf buffer of
+# their own (the routed wires of run 020 read up to 50% more than the placement's at dense leaves)
+CTS_LEAF_SLEW_PS = 40
 # memory clock pins arrive this much ahead of the mean register clock at SS
 MEMORY_CLOCK_LEAD_PS = 50
 # port registers later than this against the mean register clock at SS are clocked earlier
@@ -102,9 +106,10 @@ ECO_REPAIR = 2
 # this many rounds
 ECO_SWAP_SETUP_GUARD_PS = 40
 ECO_SWAP_ROUNDS = 20
-# sign-off holds register clock pins to 60 ps at TT, and its figure equalled the flow's on run 020, so the
-# clock slew ECO aims 10% lower
-ECO_SLEW_TARGET_PS = 54
+# sign-off holds register clock pins to 60 ps at TT, and its figure equalled the flow's to 0.001 ps on
+# run 020 (83.765 ps at chest.pushed), so the clock slew ECO, whose detailed route reworks the whole
+# block, acts only on pins within 2 ps of the limit
+ECO_SLEW_TARGET_PS = 58
 TYPICAL_LIBS  = $(call cell_libs,TT)
 
 # finishing

@@ -112,6 +112,82 @@ for {set index 0} {$index < $remove} {incr index} {
 }
 estimate_parasitics -placement
 
+# registers above the leaves
+# the tree builder hangs a few registers on nets that also drive the next level's buffers, where they see
+# the whole net's wire: run 020's sign-off had chest.pushed on a third-level net of the ungated tree that
+# spans 140 um (83.8 ps of clock edge at TT) and combine.soft_values[349] on the first net behind combine's
+# output gate (72.3 ps). The registers of each such net move to a leaf buffer of their own, placed at
+# their centre and fed from that net. So do the registers of a leaf whose clock edge at SS on the
+# placement's wires exceeds CTS_LEAF_SLEW_PS: on run 019's placement a third-level buffer of sched's gate
+# clocked six registers 17 um away at 56 ps at TT (61 ps at SS), and a leaf of egress's gate three
+# registers 18 um away at 63 ps at TT, while its sinks within 10 um saw under 36 ps.
+set leaf_master [[ord::get_db] findMaster $::env(CTS_BUFFERS)]
+proc sink_pin {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+set nets [list $clock_net]
+set seen [dict create [$clock_net getName] 1]
+set moved 0
+set leaf_index 0
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set registers {}
+  set branches 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      incr branches
+      foreach output [$inst getITerms] {
+        set next [$output getNet]
+        if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $seen [$next getName]]} {
+          dict set seen [$next getName] 1
+          lappend nets $next
+        }
+      }
+    } elseif {[string match SDFH* $master] || [string match DFF* $master]} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $registers] == 0} continue
+  if {$branches == 0} {
+    # a leaf: only its registers whose clock edge the placement's wires put above the limit move
+    set far {}
+    foreach iterm $registers {
+      if {[get_property [get_pins [sink_pin $iterm]] slew_max] > $::env(CTS_LEAF_SLEW_PS)} {
+        lappend far $iterm
+      }
+    }
+    if {[llength $far] == 0} continue
+    set registers $far
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set leaf [odb::dbInst_create $block $leaf_master clkbuf_regs_$leaf_index]
+  set leaf_net [odb::dbNet_create $block clknet_regs_$leaf_index]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm A] connect $net
+  [$leaf findITerm Y] connect $leaf_net
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  $leaf setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+  $leaf setPlacementStatus PLACED
+  puts "registers above the leaves: [llength $registers] on [$net getName] ($branches branches) moved to clkbuf_regs_$leaf_index"
+  incr moved [llength $registers]
+  incr leaf_index
+}
+puts "registers above the leaves: $moved on $leaf_index nets"
+estimate_parasitics -placement
+
 # memory clocks
 # each memory gets a buffer of its own, fed from a net of the ungated tree and placed beside that net's
 # driver, so that its pin sees the mean register arrival less MEMORY_CLOCK_LEAD_PS at SS. The macro asks
