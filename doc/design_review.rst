@@ -198,3 +198,8 @@ These findings come from the reports of routed builds and their sign-off runs, n
      - Serious
      - The swap ECO measures the port registers on the extracted wires and puts each tap whose registers are more than 20 ps early, with its leaf, in RVT. The margin and the guard are passed in picoseconds.
      - Run 020: port registers -20.0 to +13.4 ps at SS on the flow's extraction, and sign-off's hold and port skew pass at every corner
+   * - C15
+     - Run 020's sign-off: 15 of 21,170 register clock pins over the 60 ps clock slew limit at TT, up to 83.8 ps. chest.pushed hung on a third-level net of the ungated tree that spans about 140 um, combine.soft_values[349] on the first net behind combine's output gate (72.3 ps), and the farthest flops of leaves of 30 sinks in regs' context gates saw 60 to 66.5 ps. A split of those nets in the ECO stage reworked the whole block in detailed routing and stopped three times on DRT-1231 (run 021).
+     - Serious
+     - The tree stage bounds leaves to 16 sinks within 20 um, and gives a BUFx12 of their own to the registers of nets above the leaves and to those of a leaf whose clock edge exceeds 40 ps at SS on the placement's estimate (13 registers on 8 nets in run 022).
+     - Run 022: @@C15@@
