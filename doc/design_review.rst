@@ -202,4 +202,9 @@ These findings come from the reports of routed builds and their sign-off runs, n
      - Run 020's sign-off: 15 of 21,170 register clock pins over the 60 ps clock slew limit at TT, up to 83.8 ps. chest.pushed hung on a third-level net of the ungated tree that spans about 140 um, combine.soft_values[349] on the first net behind combine's output gate (72.3 ps), and the farthest flops of leaves of 30 sinks in regs' context gates saw 60 to 66.5 ps. A split of those nets in the ECO stage reworked the whole block in detailed routing and stopped three times on DRT-1231 (run 021).
      - Serious
      - The tree stage bounds leaves to 16 sinks within 20 um, and gives a BUFx12 of their own to the registers of nets above the leaves and to those of a leaf whose clock edge exceeds 40 ps at SS on the placement's estimate (13 registers on 8 nets in run 022).
-     - Run 022: @@C15@@
+     - Run 022: sign-off's clocks check passes clock slew at TT in both modes, 32.1 ps at the worst of 21,297 register clock pins (combine.running0[58]); the tree stage's log lists the moved registers
+   * - C16
+     - The scan stage joins each scan_in port straight to the first flop of its chain. In runs 019 and 020 hold repair had put a buffer on every scan_in path, but in run 022 scan_in[4] met the repair's margin before routing and kept none: sign-off failed port_buffers on it, and hold into chol.loader.estimate[50]/SI missed by 24.1 ps at SS (9.6 ps at FF), since the routed chol leaf clocks that flop 32 ps after the port budget's reference. The flow's own session read -10.3 ps, because it counts the scan port budgets from a mean register clock 14 ps later than sign-off's shift mode does.
+     - Serious
+     - The ECO stage gives every input port that meets logic directly a buffer beside its pin, with only the changed nets routed again (eco_ports.tcl). The swap ECO clocks the capture side of a path that has no cell to swap earlier: the flop to RVT, then the clock cells above it to SLVT from the leaf up, to 30 ps of hold in the flow's session.
+     - Run 023: @@C16@@
