@@ -187,6 +187,67 @@ for {set round 1} {$round <= $rounds} {incr round} {
   flush $report
 }
 
+# capture side
+# A path from a port straight into a flop has no cell to swap: run 022's chain 4 enters at
+# chol.loader.estimate[50]/SI from scan_in[4] with nothing between, and routed wires left it at -10.3 ps
+# at SS. Such an endpoint's flop goes to RVT, whose SI hold time is shorter, and if the path is still
+# under the margin the leaf buffer that clocks it goes to SLVT, which clocks it earlier. Each swap is
+# taken back if it takes setup below its floor or the worst hold below the path's own slack.
+proc faster {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavor]} {
+    set cells [get_lib_cells -quiet */${stem}SL]
+    if {[llength $cells]} {
+      return [lindex $cells 0]
+    }
+  }
+  return ""
+}
+
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
+  set drivers 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_driver] && ![$pin is_top_level_port]} {
+      incr drivers
+    }
+  }
+  if {$drivers == 0} {
+    lappend endpoints [get_full_name [get_property $path endpoint]]
+  }
+}
+foreach endpoint $endpoints {
+  set pin [get_pins $endpoint]
+  set flop [get_cells -of_objects $pin]
+  set clock_pin [get_pins -of_objects $flop -filter "is_clock"]
+  set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction==output"]]
+  set slack [get_property $pin slack_min]
+  foreach {cell target_of} [list $flop slower $leaf faster] {
+    if {$slack >= $margin} break
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if {[dict exists $swapped $name]} continue
+    set target [$target_of $master]
+    if {$target eq ""} continue
+    set hold_before [worst min]
+    replace_cell $cell $target
+    set new_slack [get_property $pin slack_min]
+    set setup [worst max]
+    set hold [worst min]
+    if {$setup < $setup_floor || $new_slack <= $slack || ($hold < $hold_before && $hold * 1e12 < $new_slack)} {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      puts $report [format "capture side of %s: %s to %s taken back, slack %.1f ps, setup %.1f ps" $endpoint $name \
+        [get_name $target] $new_slack [expr {$setup * 1e12}]]
+      continue
+    }
+    dict set swapped $name $master
+    puts $report [format "capture side of %s: %s to %s, slack %.1f to %.1f ps" $endpoint $name [get_name $target] \
+      $slack $new_slack]
+    set slack $new_slack
+  }
+}
+flush $report
+
 set setup [worst max]
 set hold [worst min]
 puts $report [format "swap ECO: %d cells swapped, after setup %.1f ps, hold %.1f ps" [dict size $swapped] \
