@@ -105,6 +105,10 @@ ECO_REPAIR = 2
 # a cell is swapped only where its output has this much setup slack at SS, and the swaps stop after
 # this many rounds
 ECO_SWAP_SETUP_GUARD_PS = 40
+# an endpoint under the hold margin whose path has no cell to swap (a port straight into a flop) is
+# clocked earlier by swaps on its clock path until it has this much hold slack: sign-off's shift mode
+# counts the scan port budgets from a mean register clock 12 to 14 ps earlier than the flow's (run 022)
+ECO_CAPTURE_MARGIN_PS = 30
 ECO_SWAP_ROUNDS = 20
 # sign-off holds register clock pins to 60 ps at TT, and its figure equalled the flow's to 0.001 ps on
 # run 020 (83.765 ps at chest.pushed), so the clock slew ECO, whose detailed route reworks the whole

@@ -188,11 +188,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 
 # capture side
-# A path from a port straight into a flop has no cell to swap: run 022's chain 4 enters at
-# chol.loader.estimate[50]/SI from scan_in[4] with nothing between, and routed wires left it at -10.3 ps
-# at SS. Such an endpoint's flop goes to RVT, whose SI hold time is shorter, and if the path is still
-# under the margin the leaf buffer that clocks it goes to SLVT, which clocks it earlier. Each swap is
-# taken back if it takes setup below its floor or the worst hold below the path's own slack.
+# A path from a port straight into a flop has no cell to swap: run 022's scan chain 4 enters at
+# chol.loader.estimate[50]/SI from scan_in[4] with nothing between, and the routed wires left it at
+# -10.3 ps at SS in this session and -24.1 ps in sign-off's shift mode at SS (-9.6 ps at FF), whose port
+# budgets count from a mean register clock 14 ps earlier than this session's. Such an endpoint's flop
+# goes to RVT, whose SI hold time is shorter, and then the cells of its clock path go to SLVT one at a
+# time from the leaf up, which clocks it earlier, until its slack reaches ECO_CAPTURE_MARGIN_PS. The
+# walk stops below a cell that clocks more than a quarter of the registers, since that moves the mean
+# register clock with the endpoint. A swap is taken back if it takes setup below its floor or the worst
+# hold below the path's own slack.
+set capture_margin $::env(ECO_CAPTURE_MARGIN_PS)
+
 proc faster {master} {
   if {[regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavor]} {
     set cells [get_lib_cells -quiet */${stem}SL]
@@ -201,6 +207,57 @@ proc faster {master} {
     }
   }
   return ""
+}
+
+# register clock pins below a clock cell
+proc registers_below {inst} {
+  set count 0
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master] || [string match ICG* $master]} {
+        if {[[$iterm getMTerm] getName] ni {A CLK}} continue
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[string match SDFH* $master] || [string match DFF* $master]} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# the cells of a flop's clock path, from the leaf up
+proc clock_path {flop} {
+  set cells {}
+  set pin [get_pins -of_objects $flop -filter "is_clock"]
+  while {1} {
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {![llength $drivers]} break
+    set cell [get_cells -of_objects $drivers]
+    set master [get_property $cell ref_name]
+    if {[string match BUF* $master]} {
+      set pin [get_pins -of_objects $cell -filter "direction==input"]
+    } elseif {[string match ICG* $master]} {
+      set pin [get_pins -of_objects $cell -filter "lib_pin_name==CLK"]
+    } else {
+      break
+    }
+    lappend cells $cell
+  }
+  return $cells
 }
 
 set endpoints {}
@@ -216,14 +273,19 @@ foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_c
     lappend endpoints [get_full_name [get_property $path endpoint]]
   }
 }
+set quarter [expr {[llength [all_registers -edge_triggered]] / 4}]
 foreach endpoint $endpoints {
   set pin [get_pins $endpoint]
   set flop [get_cells -of_objects $pin]
-  set clock_pin [get_pins -of_objects $flop -filter "is_clock"]
-  set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction==output"]]
   set slack [get_property $pin slack_min]
-  foreach {cell target_of} [list $flop slower $leaf faster] {
-    if {$slack >= $margin} break
+  set candidates [list [list $flop slower]]
+  foreach cell [clock_path $flop] {
+    if {[registers_below [sta::sta_to_db_inst $cell]] > $quarter} break
+    lappend candidates [list $cell faster]
+  }
+  foreach candidate $candidates {
+    if {$slack >= $capture_margin} break
+    lassign $candidate cell target_of
     set name [get_full_name $cell]
     set master [get_property $cell ref_name]
     if {[dict exists $swapped $name]} continue
@@ -241,8 +303,8 @@ foreach endpoint $endpoints {
       continue
     }
     dict set swapped $name $master
-    puts $report [format "capture side of %s: %s to %s, slack %.1f to %.1f ps" $endpoint $name [get_name $target] \
-      $slack $new_slack]
+    puts $report [format "capture side of %s: %s to %s, slack %.1f to %.1f ps, setup %.1f ps" $endpoint $name \
+      [get_name $target] $slack $new_slack [expr {$setup * 1e12}]]
     set slack $new_slack
   }
 }
