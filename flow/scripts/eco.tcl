@@ -59,16 +59,19 @@ if {!$::env(ECO_REPAIR)} {
     flow/scripts/eco_repair.tcl >@ stdout 2>@ stderr
 }
 
-# clock slew at TT on the repaired database
-# The router can stop with DRT-1231 on a pin of an untouched net that keeps its wires, so the ECO starts
-# again from the repaired database with the wires of the nets on those pins removed too. After four
-# tries the repaired database passes on without the slew ECO, and sign-off's clocks check judges it.
-if {$::env(ECO_REPAIR)} {
+# routed ECOs on the repaired database: input port buffers (eco_ports.tcl), then clock slew at TT
+# (eco_slew.tcl). Each writes 5_eco.odb only if it changes something. The router can stop with DRT-1231
+# on a pin of an untouched net that keeps its wires, so an ECO starts again from the database before it
+# with the wires of the nets on those pins removed too. After four tries the database passes on without
+# that ECO, and sign-off judges it.
+proc routed_eco {script label} {
+  global out reports
   file copy -force $out/5_eco.odb $out/5_eco_repaired.odb
   set ::env(ECO_REROUTE_PINS) {}
+  set log_file $out/logs/5_[file rootname [file tail $script]].log
   for {set attempt 1} {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) \
-      -log $out/logs/5_eco_slew.log flow/scripts/eco_slew.tcl >@ stdout 2>@ stderr} message]} {incr attempt} {
-    set file [open $out/logs/5_eco_slew.log]
+      -log $log_file $script >@ stdout 2>@ stderr} message]} {incr attempt} {
+    set file [open $log_file]
     set log [read $file]
     close $file
     set pins {}
@@ -80,12 +83,16 @@ if {$::env(ECO_REPAIR)} {
     file copy -force $out/5_eco_repaired.odb $out/5_eco.odb
     if {$attempt >= 4 || ![llength $pins]} {
       set report [open $reports/5_eco.txt a]
-      puts $report "clock slew ECO stopped after $attempt tries ($message), so the database passes on without it"
+      puts $report "$label stopped after $attempt tries ($message), so the database passes on without it"
       close $report
       break
     }
     set ::env(ECO_REROUTE_PINS) [concat $::env(ECO_REROUTE_PINS) $pins]
   }
   file delete $out/5_eco_repaired.odb
+}
+if {$::env(ECO_REPAIR)} {
+  routed_eco flow/scripts/eco_ports.tcl "port buffer ECO"
+  routed_eco flow/scripts/eco_slew.tcl "clock slew ECO"
 }
 puts [exec cat $reports/5_eco.txt]
