@@ -119,9 +119,9 @@ $(OUT)/5_route.odb: $(STAMPS)/route
 	$(OPENROAD) -log $(LOGS)/5_route.log flow/scripts/route.tcl
 
 $(STAMPS)/eco: $(OUT)/5_route.odb FORCE
-	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/propagated.tcl flow/scripts/routed_session.tcl flow/scripts/eco.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_swap.tcl flow/scripts/eco_slew.tcl flow/scripts/eco_ports.tcl flow/scripts/port_registers.tcl,\
+	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/propagated.tcl flow/scripts/routed_session.tcl flow/scripts/eco.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_swap.tcl flow/scripts/eco_slew.tcl flow/scripts/port_registers.tcl,\
 	  $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ECO_REPAIR) $(ECO_HOLD_MARGIN_PS) $(PORT_CLOCK_LIMIT_PS) $(ECO_SLEW_TARGET_PS) $(TYPICAL_LIBS) $(ECO_SWAP_SETUP_GUARD_PS) $(ECO_CAPTURE_MARGIN_PS) $(ECO_SWAP_ROUNDS) $(MAX_UTILIZATION) $(SLEW_MARGIN_PCT) \
-	  $(ROUTE_ITERATIONS) $(DONT_USE) $(PASS_BUFFER))
+	  $(ROUTE_ITERATIONS) $(DONT_USE))
 
 $(OUT)/5_eco.odb: $(STAMPS)/eco
 	$(OPENROAD) -log $(LOGS)/5_eco.log flow/scripts/eco.tcl

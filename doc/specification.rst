@@ -178,7 +178,7 @@ The registers on the data ports must lie within 5% of the period (47 ps) of the 
 
 rst_n passes the two-stage synchronizer pucch_rst_sync, which is the only register with an asynchronous input and is not in a scan chain. No other register has an asynchronous reset, so every other register has a scan equivalent. While the synchronized reset is asserted, one gate at each port holds s_axis_tready and m_axis_tvalid low. The second stage of the synchronizer drives two buffers only: one for the reset inputs of those two port gates and one for the rest of the design, so the port gates sit at the root of the reset tree that repair builds, not at its leaves. rst_n itself enters through a buffer ahead of the first stage, and each scan_out port is driven by a buffer behind the AND gate that holds it low outside shift, so that every port that switches has a buffer.
 
-Scan uses eight chains of equal length, stitched after the clock tree. The flops of one clock leaf stay together in a chain, because a shift between flops of different branches sees their skew and the 5% derate on each branch. The leaves are ordered by location: the core is cut into eight vertical stripes with equal numbers of flops, and each chain climbs the west half of its stripe and comes back down the east half, so that it starts and ends near its pins on the south edge. Each chain leaves through an AND gate with scan_en, which holds scan_out low in functional mode. Every flop except the two of the synchronizer is a scan flop (SDFH, which has only an inverted output, so a chain inverts at each stage). Each scan_in port joins its chain's first flop directly, so the ECO stage gives every input port that meets logic with no buffer a BUFx2 beside its pin on the routed database, with only the changed nets routed again; in run 022 hold repair had left scan_in[4] without one. A hold path that has no cell to swap, such as a scan_in port into its first flop, is repaired on the capture side: the flop goes to RVT, whose SI hold time is shorter, and the clock cells above it go to SLVT from the leaf up, until the path has 30 ps of hold in the flow's session, since sign-off's shift mode counts the scan port budgets from a mean register clock 12 to 14 ps earlier than the flow does.
+Scan uses eight chains of equal length, stitched after the clock tree. The flops of one clock leaf stay together in a chain, because a shift between flops of different branches sees their skew and the 5% derate on each branch. The leaves are ordered by location: the core is cut into eight vertical stripes with equal numbers of flops, and each chain climbs the west half of its stripe and comes back down the east half, so that it starts and ends near its pins on the south edge. Each chain leaves through an AND gate with scan_en, which holds scan_out low in functional mode. Every flop except the two of the synchronizer is a scan flop (SDFH, which has only an inverted output, so a chain inverts at each stage). Each scan_in port enters its chain through a BUFx2 placed beside the chain's first flop. Without it, the port met the flop directly wherever hold repair added no buffer (scan_in[4] in run 022), which fails sign-off's port buffers, and a buffer added by an ECO on the routed database could not be routed (run 023). A hold path that has no cell to swap, such as a scan_in port into its first flop, is repaired on the capture side: the flop goes to RVT, whose SI hold time is shorter, and the clock cells above it go to SLVT from the leaf up, until the path has 30 ps of hold in the flow's session, since sign-off's shift mode counts the scan port budgets from a mean register clock 12 to 14 ps earlier than the flow does.
 
 A stage budget at the slow corner leaves about 718 ps of logic after routing: 941 ps less 28 ps of uncertainty, about 50 ps of OCV, about 115 ps for the scan flip-flop and 30 ps of skew. Synthesis should see no stage over about 620 ps. Every multiplier of 12 bits or more has two stages. The FHT has one butterfly stage a cycle, and the max trees one compare-select level a cycle, because two of either measured over 700 ps at the slow corner. The running-maximum loop holds a single compare-select between registers.
 

@@ -59,11 +59,10 @@ if {!$::env(ECO_REPAIR)} {
     flow/scripts/eco_repair.tcl >@ stdout 2>@ stderr
 }
 
-# routed ECOs on the repaired database: input port buffers (eco_ports.tcl), then clock slew at TT
-# (eco_slew.tcl). Each writes 5_eco.odb only if it changes something. The router can stop with DRT-1231
-# on a pin of an untouched net that keeps its wires, so an ECO starts again from the database before it
-# with the wires of the nets on those pins removed too. After four tries the database passes on without
-# that ECO, and sign-off judges it.
+# routed ECO on the repaired database: clock slew at TT (eco_slew.tcl), which writes 5_eco.odb only if
+# it changes something. The router can stop with DRT-1231 on a pin of an untouched net that keeps its
+# wires, so an ECO starts again from the database before it with the wires of the nets on those pins
+# removed too. After four tries the database passes on without that ECO, and sign-off judges it.
 proc routed_eco {script label} {
   global out reports
   file copy -force $out/5_eco.odb $out/5_eco_repaired.odb
@@ -92,7 +91,6 @@ proc routed_eco {script label} {
   file delete $out/5_eco_repaired.odb
 }
 if {$::env(ECO_REPAIR)} {
-  routed_eco flow/scripts/eco_ports.tcl "port buffer ECO"
   routed_eco flow/scripts/eco_slew.tcl "clock slew ECO"
 }
 puts [exec cat $reports/5_eco.txt]

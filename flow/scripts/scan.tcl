@@ -96,7 +96,16 @@ set removed {}
 set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set order [lindex $orders $chain]
-  set previous [port_net $block scan_in\[$chain\]]
+  # scan_in enters through a buffer beside the chain's first flop, so that the port meets no flop
+  # directly (run 022: hold repair left scan_in[4] without one, which failed sign-off's port buffers)
+  set port_net [port_net $block scan_in\[$chain\]]
+  set input_buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(PASS_BUFFER) 0]] scan_in_buffer_$chain]
+  lassign [[lindex $order 0] getLocation] x y
+  $input_buffer setLocation $x $y
+  $input_buffer setPlacementStatus PLACED
+  set previous [odb::dbNet_create $block scan_in_buffered_$chain]
+  [$input_buffer findITerm [lindex $::env(PASS_BUFFER) 1]] connect $port_net
+  [$input_buffer findITerm [lindex $::env(PASS_BUFFER) 2]] connect $previous
   foreach inst $order {
     set input [$inst findITerm SI]
     $input disconnect
