@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-pucch_rx is delivered as one hardened block, and the uplink accelerator places four copies of it, one per cell group, each fed with four beam-space streams of its own. The copies are identical: one GDS, LEF, netlist and set of timing views serves all four. Each copy has its own ports, reset and scan chains, and the copies share only the clock and the supplies. The figures below are those of run 020 (runs/020-port-taps-and-signoff.rst), the build of the swap ECO at commit 679b20e on run 019's routed database, unless another run is named.
+pucch_rx is delivered as one hardened block, and the uplink accelerator places four copies of it, one per cell group, each fed with four beam-space streams of its own. The copies are identical: one GDS, LEF, netlist and set of timing views serves all four. Each copy has its own ports, reset and scan chains, and the copies share only the clock and the supplies. The figures below are those of run 022 (runs/022-leaf-bounds-rebuild.rst), a clean rebuild of main at commit 317814b, unless another run is named. Run 022 is not signed off: sign-off failed on scan_in[4] alone (no buffer at the port, and a hold miss on its path into the first flop of scan chain 4), which the scan stage now fixes before routing, so the next build moves no pin and changes the clock figures below only by that buffer.
 
 Outline and placement
 ---------------------
@@ -25,22 +25,23 @@ measured from the south-west corner (y on the west and east edges, x on the sout
 =================  ======  =====  =====  ====  =======  =======
 Port               Dir     Edge   Layer  Pins  From     To
 =================  ======  =====  =====  ====  =======  =======
-``s_axis_tdata``   input   west   M6     15    141.712  165.776
-``s_axis_tdata``   input   west   M4     49    148.524  181.644
-``s_axis_tuser``   input   west   M6     1     167.056  167.056
-``s_axis_tlast``   input   west   M4     1     171.564  171.564
-``s_axis_tvalid``  input   west   M4     1     177.612  177.612
-``s_axis_tready``  output  west   M4     1     181.452  181.452
-``m_axis_tvalid``  output  east   M6     1     174.864  174.864
-``m_axis_tdata``   output  east   M4     64    175.404  186.156
-``m_axis_tready``  input   east   M4     1     175.596  175.596
-``m_axis_tuser``   output  east   M4     1     179.628  179.628
-``m_axis_tlast``   output  east   M4     1     180.876  180.876
+``s_axis_tdata``   input   west   M4     40    137.676  159.468
+``s_axis_tdata``   input   west   M6     24    138.384  147.600
+``s_axis_tuser``   input   west   M4     1     158.796  158.796
+``s_axis_tlast``   input   west   M4     1     159.852  159.852
+``s_axis_tready``  output  west   M4     1     160.044  160.044
+``s_axis_tvalid``  input   west   M4     1     160.140  160.140
+``m_axis_tvalid``  output  east   M6     1     169.104  169.104
+``m_axis_tready``  input   east   M6     1     169.872  169.872
+``m_axis_tdata``   output  east   M6     12    170.896  175.120
+``m_axis_tuser``   output  east   M6     1     171.152  171.152
+``m_axis_tlast``   output  east   M6     1     174.480  174.480
+``m_axis_tdata``   output  east   M4     52    175.212  182.700
 ``scan_in``        input   south  M5     8     0.780    1.452
 ``scan_en``        input   south  M5     1     2.988    2.988
 ``scan_out``       output  south  M5     8     96.876   97.548
 ``clk``            input   south  M5     1     150.012  150.012
-``rst_n``          input   south  M5     1     164.940  164.940
+``rst_n``          input   south  M5     1     163.596  163.596
 =================  ======  =====  =====  ====  =======  =======
 
 Supply pins run north to south over the core. Positions are stripe centres in x.
@@ -62,16 +63,16 @@ Clock
 ======  =============  =================  ===============  =================  =======================
 Corner  Mean register  Earliest register  Latest register  Memory clock pins  Liberty view, min / max
 ======  =============  =================  ===============  =================  =======================
-SS      336.8          281.3              394.0            293.6 to 313.7     247.3 / 376.6
-TT      254.6          215.2              300.0            227.8 to 247.0
-FF      208.9          179.4              249.3            190.1 to 208.6     164.5 / 243.7
+SS      360.1          317.5              444.0            307.8 to 322.5     277.0 / 427.1
+TT      272.9          241.1              339.1            237.5 to 247.3
+FF      224.1          198.2              280.8            197.7 to 207.4     183.5 / 276.5
 ======  =============  =================  ===============  =================  =======================
 
-The memory clock pins are sinks whose load comes from the typical-only SRAM views at every corner, so their arrivals are estimates. The last column gives the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` that OpenSTA wrote into pucch_rx_func_ss.lib and pucch_rx_func_ff.lib, and no view is built at TT. The earliest register is combine.soft_values[349] at SS and TT, the latest regs.context_scrambling1[47] at SS and TT and sched.hops_consumed[0] at FF. The memories' clock pins take taps of their own and arrive 23 to 43 ps ahead of the mean at SS, because their data leaves 218 ps after their clock and their inputs ask 50 ps of hold.
+The memory clock pins are sinks whose load comes from the typical-only SRAM views at every corner, so their arrivals are estimates. The last column gives the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` that OpenSTA wrote into pucch_rx_func_ss.lib and pucch_rx_func_ff.lib, and no view is built at TT. The earliest register is chest.least_im[1] at SS and combine.soft_values[199] at TT and FF, and the latest regs.context_dmrs1[611] at every corner. The memories' clock pins take taps of their own and arrive 38 to 52 ps ahead of the mean at SS, because their data leaves 218 ps after their clock and their inputs ask 50 ps of hold.
 
-Every port budget counts from the mean register arrival. The SDC names, with ``-reference_pin``, the register whose clock arrives nearest that mean at every corner, so an input delay of 376 ps means that the data reaches the pin at most 376 ps after the clock edge reaches the block's registers on average. The 137 registers behind the stream ports must sit within 5% of the period (47 ps) of that mean at every corner. They lie within -15.9 to +14.1 ps of it at SS, -9.3 to +14.6 ps at TT and -8.5 to +14.7 ps at FF, and sign-off's clocks check passes port skew at every corner.
+Every port budget counts from the mean register arrival. The SDC names, with ``-reference_pin``, the register whose clock arrives nearest that mean at every corner, so an input delay of 376 ps means that the data reaches the pin at most 376 ps after the clock edge reaches the block's registers on average. The 137 registers behind the stream ports must sit within 5% of the period (47 ps) of that mean at every corner. They lie within -10.0 to +30.1 ps of it at SS, -6.7 to +26.7 ps at TT and -5.4 to +25.1 ps at FF, and sign-off's clocks check passes port skew at every corner.
 
-The parent must therefore balance its own tree against the block's mean register arrival and not against the ``clk`` pin. A parent register that launches into the block, or captures from it, must see its clock edge when the block's registers do, so the parent's tree delivers ``clk`` to the block pin earlier than to its own sinks by the mean insertion delay above. Any difference between that arrival and the parent register's clock is taken directly from the port budget. The block's insertion delay falls from 336.8 ps at SS to 208.9 ps at FF, and the parent's tree need not scale in the same ratio, so the balance must be checked at both corners.
+The parent must therefore balance its own tree against the block's mean register arrival and not against the ``clk`` pin. A parent register that launches into the block, or captures from it, must see its clock edge when the block's registers do, so the parent's tree delivers ``clk`` to the block pin earlier than to its own sinks by the mean insertion delay above. Any difference between that arrival and the parent register's clock is taken directly from the port budget. The block's insertion delay falls from 360.1 ps at SS to 224.1 ps at FF, and the parent's tree need not scale in the same ratio, so the balance must be checked at both corners.
 
 Port budgets
 ------------
@@ -122,20 +123,20 @@ Each rail has 13 supply pins on M9, stripes of 1.6 um running north to south ove
 
 The specification's static IR drop limit is 2% of the supply on each rail, and the drops of the block and the parent add. Sign-off measured the block with the macros counted at 8 mW for each RE bank, 5 mW for the estimate memory and 3 mW for the covariance memory.
 
-Sign-off's static analysis of run 020, with the supplies ideal at the block's M9 pins, gives a worst drop of 11.2 mV (1.59%) on VDD and 9.2 mV (1.32%) on VSS, both at the supply pins of the covariance memory near the south edge. The block therefore leaves 0.41% on VDD and 0.68% on VSS of the 2% to the parent's grid. The drop of the M5 straps was the limit in runs 013 and 017 (VDD 2.22% and 2.41% at a clock buffer between the west memories), and the straps are now laid at a pitch of 5.4 um.
+Sign-off's static analysis of run 022, with the supplies ideal at the block's M9 pins, gives a worst drop of 11.2 mV (1.59%) on VDD and 9.2 mV (1.32%) on VSS, both at the supply pins of the covariance memory near the south edge. The block therefore leaves 0.41% on VDD and 0.68% on VSS of the 2% to the parent's grid. The drop of the M5 straps was the limit in runs 013 and 017 (VDD 2.22% and 2.41% at a clock buffer between the west memories), and the straps are now laid at a pitch of 5.4 um.
 
-Power at TT comes from ``make power`` on the final netlist and SPEF, with the activity of the testbench's sustained one-PRB workload and of its idle window (runs/power-020.txt).
+Power at TT comes from ``make power`` on the final netlist and SPEF, with the activity of the testbench's sustained one-PRB workload and of its idle window (runs/power-022.txt).
 
 ============================  ========  =========
 Window                        Idle mW   Load mW
 ============================  ========  =========
-Standard cells, internal      2.310     39.021
-Standard cells, switching     1.081     22.988
-Standard cells, leakage       0.151     0.116
-Standard cells, total         3.542     62.125
+Standard cells, internal      2.570     42.281
+Standard cells, switching     1.109     23.723
+Standard cells, leakage       0.158     0.121
+Standard cells, total         3.837     66.125
 ============================  ========  =========
 
-The idle window keeps the clock running with the block started and no traffic, and the standard cells then draw 5.7% of their full-load power. The memories are counted at the specification's figures, 8 mW for each RE bank, 5 mW for the estimate memory and 3 mW for the covariance memory, 40.0 mW in all, which makes 102.1 mW at full load. Sign-off's power check read 120.0 mW.
+The idle window keeps the clock running with the block started and no traffic, and the standard cells then draw 5.8% of their full-load power. The memories are counted at the specification's figures, 8 mW for each RE bank, 5 mW for the estimate memory and 3 mW for the covariance memory, 40.0 mW in all, which makes 106.1 mW at full load. Sign-off's power check read 124.0 mW. The clock tree takes 15.7 mW of the full load (run 020: 12.0 mW), since its leaves now hold 16 sinks within 20 um and the tree has 1,214 of them, which keeps every register clock edge under 60 ps at TT.
 
 Views
 -----
@@ -175,11 +176,11 @@ The GDS is the one that the final stage streamed with KLayout and the kit's laye
 What was run
 ------------
 
-On the final database of run 020, by ``make signoff`` at commit 679b20e:
+On the final database of run 022, by ``make signoff`` at commit 317814b:
 
 - ``make views`` and ``make check-views``, which read back all 11 views and found the 155 ports in agreement.
-- The whole sign-off (build/flow/logs/signoff.log, figures in runs/signoff.csv), which ended SIGNOFF FAIL on clock slew at TT alone (15 pins up to 83.8 ps), with every other check passing. The IR drop figures above come from it.
-- ``make power``: gate-level build, the ``test=workload`` run at 941 ps and power at TT for both windows (runs/power-020.txt). The check's failing inputs (scripts/power/negative.sh) all failed as they must.
+- The whole sign-off (runs/022-signoff.txt, figures in runs/signoff.csv), which ended SIGNOFF FAIL on scan_in[4] alone: port_buffers, and hold on its path into chol.loader.estimate[50]/SI (-24.1 ps at SS, -14.2 ps at TT, -9.6 ps at FF), with every other check passing. The IR drop figures above come from it.
+- ``make power``: gate-level build, the ``test=workload`` run at 941 ps and power at TT for both windows (runs/power-022.txt). The check's failing inputs (scripts/power/negative.sh) all failed as they must.
 - ``make clock-insertion`` at SS, TT and FF, and ``make scan-shift``, which shifted data through all eight chains without a mismatch.
 - ``python3 scripts/pins_table.py`` on build/flow/views/pucch_rx.lef.
 

@@ -73,7 +73,7 @@ Global-route wire (m)                           1.046       1.066       logs/5_g
 Detailed routing and ECO
 ------------------------
 
-Detailed routing converged in seven iterations (29,395, 3,423, 1,748, 41, 7, 7 and 0 violations) in 1 h 9 min on 8 threads, with a peak of 48.2 GB for the process (logs/resources.txt), against 47.5 GB in run 019. The router's memory is taken before its first iteration, while it reads the guides (42 GB there), so the peak is still at the machine's limit and nothing else can run beside it.
+Detailed routing converged in seven iterations (29,395, 3,423, 1,748, 41, 7, 7 and 0 violations) in 1 h 9 min on 8 threads, with a peak of 48.2 GB for the process (logs/resources.txt), against 47.5 GB in run 019. The peak is still at the machine's limit, and nothing else can run beside it. The log of run 023's ECO route, on the same database, shows where the memory goes: 5.3 GB once the guides are read, and 44.8 to 47.4 GB within each iteration on 8 threads, so the workers of the iterations take it.
 
 The ECO stage (5_eco.txt)::
 
@@ -123,7 +123,10 @@ Hold buffers (tree, global route)           2,128 + 362                  2,921 +
 Detailed routing peak                       47.5 GB (run 019)            48.2 GB
 IR drop VDD / VSS                           1.59% / 1.32%                1.59% / 1.32%
 Power (sign-off)                            120.0 mW                     124.0 mW
+Clock tree power at TT, full load           12.0 mW                      15.7 mW
 Cell area                                   19,025 um2                   19,308 um2
 ==========================================  ===========================  ===========================
+
+The tighter leaves cost clock power: the tree has 1,214 leaf buffers, and the clock group of the load window's report_power rose from 12.0 to 15.7 mW (runs/power-020.txt, runs/power-022.txt), while the idle share stayed at 5.8% of full load. The routed picture is runs/images/022-routed.png (flow/scripts/image.py on 6_final.def, signal layers M2 to M7).
 
 The next step is run 023: the ECO stage on this routed database with a buffer at each input port that meets logic directly, and with the capture side of a path that has no cell to swap clocked earlier.
