@@ -15,15 +15,21 @@ set margin $::env(ECO_HOLD_MARGIN_PS)
 set setup_guard $::env(ECO_SWAP_SETUP_GUARD_PS)
 set rounds $::env(ECO_SWAP_ROUNDS)
 
-# the slower version of a cell, or nothing: SLVT and LVT cells go to RVT
-proc slower {master} {
-  if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavor]} {
-    set cells [get_lib_cells -quiet */${stem}R]
+# another threshold-voltage version of a cell, or nothing: the version named by flavor (R, L or SL)
+# where the cell is one of the versions in from
+proc version {master from flavor} {
+  if {[regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem current] && $current in $from} {
+    set cells [get_lib_cells -quiet */${stem}${flavor}]
     if {[llength $cells]} {
       return [lindex $cells 0]
     }
   }
   return ""
+}
+
+# the slower version of a cell, or nothing: SLVT and LVT cells go to RVT
+proc slower {master} {
+  return [version $master {SL L} R]
 }
 
 proc worst {kind} {
@@ -199,14 +205,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
 # hold below the path's own slack.
 set capture_margin $::env(ECO_CAPTURE_MARGIN_PS)
 
+# the fastest version of a cell, or nothing: LVT and RVT cells go to SLVT
 proc faster {master} {
-  if {[regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavor]} {
-    set cells [get_lib_cells -quiet */${stem}SL]
-    if {[llength $cells]} {
-      return [lindex $cells 0]
-    }
-  }
-  return ""
+  return [version $master {L R} SL]
 }
 
 # register clock pins below a clock cell
