@@ -37,4 +37,21 @@ Fix
 
 The buffer now comes in the scan stage, before anything is routed (flow/scripts/scan.tcl, commit 7e2fde2): each scan_in port enters its chain through a BUFx2 placed beside the chain's first flop. The routed port-buffer ECO is removed. The capture-side swaps stay in the swap ECO for any other path that has no cell to swap.
 
-@@T023@@
+Trial of the scan-stage buffer
+------------------------------
+
+``make groute`` in a clone of commit 7e2fde2, with a copy of run 022's build up to its tree database (4_cts.odb), so that the scan stage and everything after it ran again on run 022's placement and tree, on 8 threads:
+
+==============================================  ==============  ==============
+Figure                                          Run 022         Trial
+==============================================  ==============  ==============
+Hold endpoints / buffers after the tree         2,723 / 2,921   2,723 / 2,919
+Setup / hold after repair (ps)                  +22.9 / +9.9    +22.9 / +9.9
+Setup / hold before repair at global route      -207.4 / -31.1  -201.6 / -37.0
+Hold buffers at global route                    369             481
+Setup / hold after global route (ps)            +15.9 / +9.1    +16.5 / +9.9
+Global-route overflow                           0               0
+Global-route wire (m)                           1.066           1.066
+==============================================  ==============  ==============
+
+Every scan_in port now meets a buffer: scan_in[3] and scan_in[4] their own scan_in_buffer, and scan_in[0] and scan_in[7] a hold or wire buffer that repair put ahead of theirs. Detailed routing, the ECO, the final stage and sign-off were not run on it, so neither the port buffer item nor the hold figure of the path into chain 4 has been judged by sign-off.
