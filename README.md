@@ -51,7 +51,6 @@ Open, every sign-off miss being listed in signoff/pending:
 - Clock skew between communicating sinks: on run 022's extracted wires the registers span 317.5 to 444.0 ps at SS around a mean of 360.1 ps, and 3,290 hold buffers were needed (2,490 in run 019).
 - The design is about 2.4 times the planned 50,000 cells (runs/002).
 - Four drawn mutants survive on the current RTL, which the bars allow, each worked out in doc/verification.rst: the normalizer's high limit, the clock gates' test enable, the egress status queue's full flag and ingress's pilot_symbol load.
-- `duplicates` on this session's change names flow/scripts/eco_swap.tcl's procedures slower and faster, which share their shape.
 - Release 1.0 waits for closure.
 
 ## Layout
