@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-pucch_rx is delivered as one hardened block, and the uplink accelerator places four copies of it, one per cell group, each fed with four beam-space streams of its own. The copies are identical: one GDS, LEF, netlist and set of timing views serves all four. Each copy has its own ports, reset and scan chains, and the copies share only the clock and the supplies. The figures below are those of run 022 (runs/022-leaf-bounds-rebuild.rst), a clean rebuild of main at commit 317814b, unless another run is named. Run 022 is not signed off: sign-off failed on scan_in[4] alone (no buffer at the port, and a hold miss on its path into the first flop of scan chain 4), which the scan stage now fixes before routing, so the next build moves no pin and changes the clock figures below only by that buffer.
+pucch_rx is delivered as one hardened block, and the uplink accelerator places four copies of it, one per cell group, each fed with four beam-space streams of its own. The copies are identical: one GDS, LEF, netlist and set of timing views serves all four. Each copy has its own ports, reset and scan chains, and the copies share only the clock and the supplies. The figures below are those of run 022 (runs/022-leaf-bounds-rebuild.rst), a clean rebuild of main at commit 317814b, unless another run is named. Run 022 is not signed off: sign-off failed on scan_in[4] alone (no buffer at the port, and a hold miss on its path into the first flop of scan chain 4), which the scan stage now fixes before routing, so the next build, which starts again from the scan stage, moves no pin; its tree is the same, and its clock figures can differ from those below by the ECO's threshold-voltage swaps.
 
 Outline and placement
 ---------------------
