@@ -35,7 +35,7 @@ Figures come from run 022's whole sign-off (`make signoff` at commit 317814b, a 
 | Gate simulation, equivalence | every bench run on the netlists; RTL, synthesized and final netlists equal | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 | 022 sign-off | 317814b |
 | DRC, LVS | no marker beyond a stock block's; clean | drc 3 of 3, lvs 7 of 7 | 022 sign-off | 317814b |
 | Idle power | at most 15% of full load at TT | idle 3.837 mW, full load 66.125 mW of standard cells, 5.8%; sign-off power passes (124.0 mW) | 022 | 317814b |
-| CI | about 20 minutes | `.ci/run` in a clean clone with an empty HOME: 849 s on the machine's 15 cores, passing, with a global-route trial and an ECO test running beside it | rehearsal | 7e2fde2 |
+| CI | about 20 minutes | `.ci/run` in a clean clone with an empty HOME: 874 s on the machine's 15 cores, passing, with a sign-off check running beside it | rehearsal | 6a9e67b |
 
 ## Status
 
