@@ -2,11 +2,11 @@
 
 pucch_rx is a four-stream NR PUCCH format 2 receiver with interference-rejection combining, hardened as one flat ASAP7 block at 941 ps (1.0625 GHz). It takes beam-space resource elements on a 64-bit AXI4-Stream input, estimates the channel and the residual interference covariance on the DMRS, solves per-PRB IRC weights with one shared Cholesky engine, combines the data resource elements, and decodes 3 to 11 UCI bits by a search over every codeword of the (32,K) Reed-Muller code. LLRs and acknowledgements leave on a 64-bit AXI4-Stream output. Six SRAM macros hold the received samples, the per-PRB estimates and weights, and the covariance sums.
 
-![routed block of run 022](runs/images/022-routed.png)
+![routed block of run 024](runs/images/024-routed.png)
 
-The block is **not signed off**. The latest whole sign-off ran on run 022, a clean rebuild of main at commit 317814b (`make signoff`, runs/022-leaf-bounds-rebuild.rst), and ended **SIGNOFF FAIL** on one path and one port: scan_in[4] meets the first flop of scan chain 4 with no buffer between, so sign-off's port_buffers item fails and hold on that path misses by 24.1 ps at SS, 14.2 ps at TT and 9.6 ps at FF in both modes. Both misses are listed in signoff/pending. Every other check passes, clock slew at TT among them (32.1 ps against 60 ps, 83.8 ps in run 020), with setup +11.9 ps, port skew, static IR drop (VDD 1.59%, VSS 1.32%) and the die-area goal. The own checks of run 022 pass.
+The block is **not yet signed off**. Run 024, a clean rebuild of main at commit d76c233 (`make signoff`, runs/024-scan-in-buffer-rebuild.rst), passes every sign-off check: its whole sign-off ended SIGNOFF FAIL only because the two pending rows of run 022's scan_in[4] misses now pass underneath, and with those rows removed (commit 8b922d5) slack (36 of 36) and electrical (13 of 13) pass on the same build, with hold +2.1 ps at FF and setup +14.5 ps at SS. A whole sign-off that ends SIGNOFF PASS and the release run (release 1.0) have not been run yet. The own checks of run 024 pass. The CI rehearsal of commit 8b922d5 passed.
 
-An ECO for that port on run 022's routed database (run 023, runs/023-scan-port-eco.rst) clocked the capture side earlier, but its buffer at the port could not be routed: the incremental detailed route stayed at 524 violations and stopped on DRT-1231, as in run 021. The scan stage now puts a buffer at each scan_in port before routing (commit 7e2fde2), and a rebuild from the scan stage and its whole sign-off are the next steps.
+Figures in the table below are from run 022 unless a row names run 024.
 
 ## Targets and results
 
@@ -14,14 +14,14 @@ Figures come from run 022's whole sign-off (`make signoff` at commit 317814b, a 
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS, TT and FF, both modes | 941 ps (10 ns in shift), slack at least 0 | passes every corner and mode, +11.9 ps | 022 sign-off | 317814b |
-| Hold at SS, TT and FF, both modes | slack at least 0 | **missed on one path**: scan_in[4] into chol.loader.estimate[50]/SI, -24.1 ps at SS, -14.2 at TT, -9.6 at FF; every other endpoint passes | 022 sign-off | 317814b |
+| Setup at SS, TT and FF, both modes | 941 ps (10 ns in shift), slack at least 0 | passes every corner and mode, +14.5 ps | 024 sign-off | d76c233 |
+| Hold at SS, TT and FF, both modes | slack at least 0 | passes: +2.1 ps at FF (scan_in[1]), +8.8 at TT, +17.0 at SS; run 022 missed by 24.1 ps at scan_in[4] | 024 sign-off | d76c233 |
 | Hold buffers | a small fraction of run 017's 10,148 | 3,290 (2,921 after the tree, 369 at global route), then 90 Vt swaps in the ECO | 022 | 317814b |
 | Port registers against the mean register clock | within 47.05 ps at every corner | passes; at most 32.5 ps at SS, 26.7 at TT, 25.1 at FF | 022 sign-off | 317814b |
 | Clock insertion | about 300 ps planned | mean register arrival 360.1 ps at SS (317.5 to 444.0), 272.9 at TT, 224.1 at FF; memories 38 to 52 ps ahead of the mean at SS (`make clock-insertion`) | 022 | 317814b |
 | Clock slew | 60 ps at TT | passes: 32.1 ps at the worst of 21,297 register clock pins (run 020: 83.8 ps) | 022 sign-off | 317814b |
 | Static IR drop | 2% per rail | VDD 1.59% (11.2 mV), VSS 1.32% (9.2 mV), both at the covariance memory's supply pins | 022 sign-off | 317814b |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at each switching port | **port buffers missed** at scan_in[4]; the other 12 electrical items pass | 022 sign-off | 317814b |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at each switching port | passes: 0 ports without a buffer, 13 of 13 items | 024 sign-off | d76c233 |
 | Placed WNS, ideal clock | within 5% of 941 ps (-47 ps) | -1.8 ps (TNS -1.8 ps), on the reset gate path to m_axis_tvalid | 022 | 317814b |
 | Sustained one-PRB traffic (bench_uci_cycles) | at most 32 cycles per UCI | 32 | 022 sign-off bench, CI | 317814b |
 | Ingress stall during 16-PRB hopping traffic | 0 cycles | 0 | 022 sign-off bench, CI | 317814b |
@@ -44,14 +44,13 @@ RTL freeze: the RTL was frozen at commit 5554947. Each change since has its reas
 Closed: the specification and interface, the bit-exact model, the full RTL at L = 1, the top-level bench (ten runs, bit-exact against the model, with the DMRS handshake and scrambling-state checks of `make sim`), mutants and coverage on the RTL (both in CI), the constraints of both modes, the flow from synthesis to a routed database without router violations, fill, GDS and the hand-off views, and on run 022's whole sign-off every check but the port-buffer item of electrical and the hold items of slack: lock, size, design, bench, structure, coverage, placement, equiv, mutants, gatesim, lvs, grid, rtl, drc, power, parasitics, corners, crossings, exceptions, constrained, sdc, macros, routing, ir, goals, clocks (slew and port skew) and the setup items of slack. The own checks passed on run 022: floorplan and scan targets, scan shift through all eight chains, the four-state reset simulation, the own power check (5.8% of full load) and check-views, each with its failing cases.
 
 Open, every sign-off miss being listed in signoff/pending:
-- scan_in[4] (run 022): the port meets chain 4's first flop with no buffer (electrical, port_buffers), and hold on that path misses by 24.1 ps at SS, 14.2 ps at TT and 9.6 ps at FF. Hold repair had put a buffer on every scan_in path in runs 019 and 020 but not here, and sign-off's shift mode counts the scan port budget from a mean register clock 14 ps earlier than the flow's session. The scan stage now buffers every scan_in port before routing (commit 7e2fde2), and the swap ECO clocks the capture side of such a path earlier (commit dee6696; +19.6 ps in the flow's session on run 022's database, run 023). Neither is yet built to a final database: a rebuild from the scan stage (about 2 h to the final database on 8 threads) and its whole sign-off come next, then release 1.0.
+- Release 1.0 and a whole sign-off ending SIGNOFF PASS: run 024 passes every check (the whole run plus the focused slack and electrical run after the pending rows were removed), but no single whole run has yet printed SIGNOFF PASS.
 - A buffer added on the routed database cannot be routed on this block: the ECO's incremental detailed route reworks the whole die (about 18 min an iteration, 47 GB), its violations do not fall (525, then 524 in run 023), and it stops on DRT-1231 at pins of untouched nets (runs 021 and 023). Why those pins lose their access points was not found. The flow therefore fixes such cases before routing.
-- Detailed routing peaks at 48.2 GB of the machine's 48 GB on 8 threads (run 022). Run 023's log shows that the iterations' workers take the memory (5.3 GB before iteration 0, about 47 GB within it), so fewer threads should lower the peak; this was not tried, and issue 12's memory item is not met.
+- Detailed routing peaks at 48.2 GB of the machine's 48 GB on 8 threads (run 022; 47.5 GB in the router, 48.7 GB process peak in run 024). Run 023's log shows that the iterations' workers take the memory (5.3 GB before iteration 0, about 47 GB within it), so fewer threads should lower the peak; this was not tried, and issue 12's memory item is not met.
 - The registered scrambling states rest on combine loading them at least three cycles after its index changes. `make sim` checks every load, and a copy that lags by three cycles fails, while a copy that lags by two passes, so the design has no spare cycle there.
 - Clock skew between communicating sinks: on run 022's extracted wires the registers span 317.5 to 444.0 ps at SS around a mean of 360.1 ps, and 3,290 hold buffers were needed (2,490 in run 019).
 - The design is about 2.4 times the planned 50,000 cells (runs/002).
 - Four drawn mutants survive on the current RTL, which the bars allow, each worked out in doc/verification.rst: the normalizer's high limit, the clock gates' test enable, the egress status queue's full flag and ingress's pilot_symbol load.
-- Release 1.0 waits for closure.
 
 ## Layout
 
