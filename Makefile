@@ -218,6 +218,7 @@ ci:
 	$(MAKE) ci-flow
 	signoff run signoff/pucch_rx.toml --early $(OUT)/4_1_global_place.odb
 	$(MAKE) check-floorplan
+	tests/cases/excerpt/run.sh
 
 check-final: $(OUT)/6_final.odb
 	FLOORPLAN_DB=$(OUT)/2_floorplan.odb PLACED_DB=$< openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
@@ -256,6 +257,7 @@ own-cases:
 	scripts/xprop/run_cases.sh
 	scripts/power/negative.sh
 	PYTHON_EXE=$(PYTHON_EXE) scripts/views/run_cases.sh
+	tests/cases/excerpt/run.sh
 
 # full sign-off
 # every check runs even when an earlier one fails, and the target fails if any of them did
