@@ -206,5 +206,5 @@ These findings come from the reports of routed builds and their sign-off runs, n
    * - C16
      - The scan stage joins each scan_in port straight to the first flop of its chain. In runs 019 and 020 hold repair had put a buffer on every scan_in path, but in run 022 scan_in[4] met the repair's margin before routing and kept none: sign-off failed port_buffers on it, and hold into chol.loader.estimate[50]/SI missed by 24.1 ps at SS (9.6 ps at FF), since the routed chol leaf clocks that flop 32 ps after the port budget's reference. The flow's own session read -10.3 ps, because it counts the scan port budgets from a mean register clock 14 ps later than sign-off's shift mode does.
      - Serious
-     - The ECO stage gives every input port that meets logic directly a buffer beside its pin, with only the changed nets routed again (eco_ports.tcl). The swap ECO clocks the capture side of a path that has no cell to swap earlier: the flop to RVT, then the clock cells above it to SLVT from the leaf up, to 30 ps of hold in the flow's session.
-     - Run 023: the capture-side swaps took the path from -10.3 to +19.6 ps in the flow's session on run 022's routed database, not judged by sign-off; the routed port buffer could not be routed. The scan-stage buffer passed a trial from the scan stage to global routing on run 022's tree (every scan_in port meets a buffer, setup +16.5 ps, no overflow). Sign-off on a build with it has not run
+     - The scan stage enters each chain from its scan_in port through a BUFx2 placed beside the chain's first flop (scan.tcl), so every scan_in port meets a buffer before routing whatever hold repair does; a port buffer added by an ECO on the routed database could not be routed (run 023). The swap ECO clocks the capture side of a path that has no cell to swap earlier: the flop to RVT, then the clock cells above it to SLVT from the leaf up, to 30 ps of hold in the flow's session.
+     - Run 023: the capture-side swaps took the path from -10.3 to +19.6 ps in the flow's session on run 022's routed database, not judged by sign-off; the routed port buffer could not be routed. The scan-stage buffer passed a trial from the scan stage to global routing on run 022's tree (every scan_in port meets a buffer, setup +16.5 ps, no overflow). Runs 024 and 025, clean rebuilds with the scan-stage buffer: sign-off's electrical check finds no port without a buffer, and hold passes at every corner, +2.1 ps at FF at worst (scan_in[1]); run 025's whole sign-off ends SIGNOFF PASS

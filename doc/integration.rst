@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-pucch_rx is delivered as one hardened block, and the uplink accelerator places four copies of it, one per cell group, each fed with four beam-space streams of its own. The copies are identical: one GDS, LEF, netlist and set of timing views serves all four. Each copy has its own ports, reset and scan chains, and the copies share only the clock and the supplies. The figures below are those of run 022 (runs/022-leaf-bounds-rebuild.rst), a clean rebuild of main at commit 317814b, unless another run is named. Run 022 is not signed off: sign-off failed on scan_in[4] alone (no buffer at the port, and a hold miss on its path into the first flop of scan chain 4), which the scan stage now fixes before routing, so the next build, which starts again from the scan stage, moves no pin; its tree is the same, and its clock figures can differ from those below by the ECO's threshold-voltage swaps.
+pucch_rx is delivered as one hardened block, and the uplink accelerator places four copies of it, one per cell group, each fed with four beam-space streams of its own. The copies are identical: one GDS, LEF, netlist and set of timing views serves all four. Each copy has its own ports, reset and scan chains, and the copies share only the clock and the supplies. The figures below are those of run 025 (runs/025-release-build.rst), a clean ``make signoff`` of main at commit 69b6424, unless another run is named. Run 025 is the build that release 1.0 was signed off on; it repeats run 024 (commit d76c233, the same flow inputs) figure for figure.
 
 Outline and placement
 ---------------------
@@ -63,14 +63,14 @@ Clock
 ======  =============  =================  ===============  =================  =======================
 Corner  Mean register  Earliest register  Latest register  Memory clock pins  Liberty view, min / max
 ======  =============  =================  ===============  =================  =======================
-SS      360.1          317.5              444.0            307.8 to 322.5     277.0 / 427.1
-TT      272.9          241.1              339.1            237.5 to 247.3
-FF      224.1          198.2              280.8            197.7 to 207.4     183.5 / 276.5
+SS      362.1          318.7              444.9            314.9 to 327.7     283.7 / 427.9
+TT      274.5          240.0              339.7            244.1 to 253.1
+FF      225.6          196.9              281.6            200.6 to 212.9     182.1 / 277.2
 ======  =============  =================  ===============  =================  =======================
 
-The memory clock pins are sinks whose load comes from the typical-only SRAM views at every corner, so their arrivals are estimates. The last column gives the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` that OpenSTA wrote into pucch_rx_func_ss.lib and pucch_rx_func_ff.lib, and no view is built at TT. The earliest register is chest.least_im[1] at SS and combine.soft_values[199] at TT and FF, and the latest regs.context_dmrs1[611] at every corner. The memories' clock pins take taps of their own and arrive 38 to 52 ps ahead of the mean at SS, because their data leaves 218 ps after their clock and their inputs ask 50 ps of hold.
+The memory clock pins are sinks whose load comes from the typical-only SRAM views at every corner, so their arrivals are estimates. The last column gives the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` that OpenSTA wrote into pucch_rx_func_ss.lib and pucch_rx_func_ff.lib, and no view is built at TT. The earliest register is combine.soft_values[132] at every corner, and the latest regs.context_dmrs1[610] at SS and TT and regs.context_dmrs0[547] at FF. The memories' clock pins take taps of their own and arrive 34 to 47 ps ahead of the mean at SS, because their data leaves 218 ps after their clock and their inputs ask 50 ps of hold.
 
-Every port budget counts from the mean register arrival. The SDC names, with ``-reference_pin``, the register whose clock arrives nearest that mean at every corner, so an input delay of 376 ps means that the data reaches the pin at most 376 ps after the clock edge reaches the block's registers on average. The 137 registers behind the stream ports must sit within 5% of the period (47 ps) of that mean at every corner. They lie within -10.0 to +30.1 ps of it at SS, -6.7 to +26.7 ps at TT and -5.4 to +25.1 ps at FF, and sign-off's clocks check passes port skew at every corner.
+Every port budget counts from the mean register arrival. The SDC names, with ``-reference_pin``, the register whose clock arrives nearest that mean at every corner, so an input delay of 376 ps means that the data reaches the pin at most 376 ps after the clock edge reaches the block's registers on average. The 137 registers behind the stream ports must sit within 5% of the period (47 ps) of that mean at every corner. They lie within -12.5 to +23.1 ps of it at SS, -8.8 to +19.9 ps at TT and -7.3 to +18.4 ps at FF (``make clock-insertion``), and sign-off's clocks check passes port skew at every corner, at most 29.0 ps at SS.
 
 The parent must therefore balance its own tree against the block's mean register arrival and not against the ``clk`` pin. A parent register that launches into the block, or captures from it, must see its clock edge when the block's registers do, so the parent's tree delivers ``clk`` to the block pin earlier than to its own sinks by the mean insertion delay above. Any difference between that arrival and the parent register's clock is taken directly from the port budget. The block's insertion delay falls from 360.1 ps at SS to 224.1 ps at FF, and the parent's tree need not scale in the same ratio, so the balance must be checked at both corners.
 
@@ -123,20 +123,20 @@ Each rail has 13 supply pins on M9, stripes of 1.6 um running north to south ove
 
 The specification's static IR drop limit is 2% of the supply on each rail, and the drops of the block and the parent add. Sign-off measured the block with the macros counted at 8 mW for each RE bank, 5 mW for the estimate memory and 3 mW for the covariance memory.
 
-Sign-off's static analysis of run 022, with the supplies ideal at the block's M9 pins, gives a worst drop of 11.2 mV (1.59%) on VDD and 9.2 mV (1.32%) on VSS, both at the supply pins of the covariance memory near the south edge. The block therefore leaves 0.41% on VDD and 0.68% on VSS of the 2% to the parent's grid. The drop of the M5 straps was the limit in runs 013 and 017 (VDD 2.22% and 2.41% at a clock buffer between the west memories), and the straps are now laid at a pitch of 5.4 um.
+Sign-off's static analysis of run 025, with the supplies ideal at the block's M9 pins, gives a worst drop of 11.2 mV (1.594%) on VDD and 9.2 mV (1.318%) on VSS, both at the supply pins of the covariance memory near the south edge. The block therefore leaves 0.41% on VDD and 0.68% on VSS of the 2% to the parent's grid. The drop of the M5 straps was the limit in runs 013 and 017 (VDD 2.22% and 2.41% at a clock buffer between the west memories), and the straps are now laid at a pitch of 5.4 um.
 
-Power at TT comes from ``make power`` on the final netlist and SPEF, with the activity of the testbench's sustained one-PRB workload and of its idle window (runs/power-022.txt).
+Power at TT comes from ``make power`` on the final netlist and SPEF, with the activity of the testbench's sustained one-PRB workload and of its idle window (runs/power-025.txt).
 
 ============================  ========  =========
 Window                        Idle mW   Load mW
 ============================  ========  =========
-Standard cells, internal      2.570     42.281
-Standard cells, switching     1.109     23.723
+Standard cells, internal      2.570     42.289
+Standard cells, switching     1.112     23.736
 Standard cells, leakage       0.158     0.121
-Standard cells, total         3.837     66.125
+Standard cells, total         3.841     66.147
 ============================  ========  =========
 
-The idle window keeps the clock running with the block started and no traffic, and the standard cells then draw 5.8% of their full-load power. The memories are counted at the specification's figures, 8 mW for each RE bank, 5 mW for the estimate memory and 3 mW for the covariance memory, 40.0 mW in all, which makes 106.1 mW at full load. Sign-off's power check read 124.0 mW. The clock tree takes 15.7 mW of the full load (run 020: 12.0 mW), since its leaves now hold 16 sinks within 20 um and the tree has 1,214 of them, which keeps every register clock edge under 60 ps at TT.
+The idle window keeps the clock running with the block started and no traffic, and the standard cells then draw 5.8% of their full-load power. The memories are counted at the specification's figures, 8 mW for each RE bank, 5 mW for the estimate memory and 3 mW for the covariance memory, 40.0 mW in all, which makes 106.1 mW at full load. Sign-off's power check read 124.06 mW. The clock tree takes 15.75 mW of the full load (run 020: 12.0 mW), since its leaves now hold 16 sinks within 20 um and the tree has 1,214 of them, which keeps every register clock edge under 60 ps at TT.
 
 Views
 -----
@@ -176,12 +176,13 @@ The GDS is the one that the final stage streamed with KLayout and the kit's laye
 What was run
 ------------
 
-On the final database of run 022, by ``make signoff`` at commit 317814b:
+On the final database of run 025, by ``make signoff`` at commit 69b6424 in an empty build folder:
 
 - ``make views`` and ``make check-views``, which read back all 11 views and found the 155 ports in agreement.
-- The whole sign-off (runs/022-signoff.txt, figures in runs/signoff.csv), which ended SIGNOFF FAIL on scan_in[4] alone: port_buffers, and hold on its path into chol.loader.estimate[50]/SI (-24.1 ps at SS, -14.2 ps at TT, -9.6 ps at FF), with every other check passing. The IR drop figures above come from it.
-- ``make power``: gate-level build, the ``test=workload`` run at 941 ps and power at TT for both windows (runs/power-022.txt). The check's failing inputs (scripts/power/negative.sh) all failed as they must.
-- ``make clock-insertion`` at SS, TT and FF, and ``make scan-shift``, which shifted data through all eight chains without a mismatch.
+- The whole sign-off (runs/025-signoff.txt, figures in runs/signoff.csv), which ended SIGNOFF PASS with 28 checks passed. The IR drop and port skew figures above come from it, and its worst paths of each mode and corner are in runs/025-paths.txt.
+- ``signoff run signoff/pucch_rx.toml --release`` on the same build, for release 1.0 (runs/025-release-build.rst).
+- ``make power``: gate-level build, the ``test=workload`` run at 941 ps and power at TT for both windows (runs/power-025.txt). The check's failing inputs (scripts/power/negative.sh) all failed as they must.
+- ``make clock-insertion`` at SS, TT and FF (runs/025-clock-insertion.txt), and ``make scan-shift``, which shifted data through all eight chains without a mismatch.
 - ``python3 scripts/pins_table.py`` on build/flow/views/pucch_rx.lef.
 
 Nothing was run at the level of the accelerator: neither the parent's tree against the block's insertion delay, nor four copies timed together, nor the drop of the parent's grid. Power was measured at TT only, from a run without cell delays, so glitch power is left out. The memories' power and the arrivals at their clock pins rest on typical-only views and are estimates.
