@@ -2,53 +2,51 @@
 
 pucch_rx is a four-stream NR PUCCH format 2 receiver with interference-rejection combining, hardened as one flat ASAP7 block at 941 ps (1.0625 GHz). It takes beam-space resource elements on a 64-bit AXI4-Stream input, estimates the channel and the residual interference covariance on the DMRS, solves per-PRB IRC weights with one shared Cholesky engine, combines the data resource elements, and decodes 3 to 11 UCI bits by a search over every codeword of the (32,K) Reed-Muller code. LLRs and acknowledgements leave on a 64-bit AXI4-Stream output. Six SRAM macros hold the received samples, the per-PRB estimates and weights, and the covariance sums.
 
-![routed block of run 024](runs/images/024-routed.png)
+![routed block of runs 024 and 025](runs/images/024-routed.png)
 
-The block is **not yet signed off**. Run 024, a clean rebuild of main at commit d76c233 (`make signoff`, runs/024-scan-in-buffer-rebuild.rst), passes every sign-off check: its whole sign-off ended SIGNOFF FAIL only because the two pending rows of run 022's scan_in[4] misses now pass underneath, and with those rows removed (commit 8b922d5) slack (36 of 36) and electrical (13 of 13) pass on the same build, with hold +2.1 ps at FF and setup +14.5 ps at SS. A whole sign-off that ends SIGNOFF PASS and the release run (release 1.0) have not been run yet. The own checks of run 024 pass. The CI rehearsal of commit 8b922d5 passed.
-
-Figures in the table below are from run 022 unless a row names run 024.
+The block is **signed off**. Run 025, a clean rebuild of main at commit 69b6424 on a fresh machine (`make signoff`, runs/025-release-build.rst), ended its whole sign-off in SIGNOFF PASS with 28 checks passed (runs/025-signoff.txt), and its own checks pass. Release 1.0 is that build: `signoff run signoff/pucch_rx.toml --release` on it, at commit 045e6c4, ended SIGNOFF PASS with 29 checks passed, the record among them (runs/025-release.txt). No sign-off miss is open; the open items below are the project's own. The routed picture above is run 024's, which run 025's drawing equals byte for byte.
 
 ## Targets and results
 
-Figures come from run 022's whole sign-off (`make signoff` at commit 317814b, a clean rebuild of main from synthesis, figures in runs/signoff.csv) and its own checks, unless another run is named. Timing is at SS, 0.63 V, 100 C with 5% OCV and 28 ps of setup uncertainty, and hold also at TT and FF with 8 ps.
+Figures come from run 025's whole sign-off (`make signoff` at commit 69b6424, a clean rebuild of main from synthesis, figures in runs/signoff.csv, worst paths in runs/025-paths.txt) and its own checks, unless another run is named. Timing is at SS, 0.63 V, 100 C with 5% OCV and 28 ps of setup uncertainty, and hold also at TT and FF with 8 ps.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS, TT and FF, both modes | 941 ps (10 ns in shift), slack at least 0 | passes every corner and mode, +14.5 ps | 024 sign-off | d76c233 |
-| Hold at SS, TT and FF, both modes | slack at least 0 | passes: +2.1 ps at FF (scan_in[1]), +8.8 at TT, +17.0 at SS; run 022 missed by 24.1 ps at scan_in[4] | 024 sign-off | d76c233 |
-| Hold buffers | a small fraction of run 017's 10,148 | 3,290 (2,921 after the tree, 369 at global route), then 90 Vt swaps in the ECO | 022 | 317814b |
-| Port registers against the mean register clock | within 47.05 ps at every corner | passes; at most 32.5 ps at SS, 26.7 at TT, 25.1 at FF | 022 sign-off | 317814b |
-| Clock insertion | about 300 ps planned | mean register arrival 360.1 ps at SS (317.5 to 444.0), 272.9 at TT, 224.1 at FF; memories 38 to 52 ps ahead of the mean at SS (`make clock-insertion`) | 022 | 317814b |
-| Clock slew | 60 ps at TT | passes: 32.1 ps at the worst of 21,297 register clock pins (run 020: 83.8 ps) | 022 sign-off | 317814b |
-| Static IR drop | 2% per rail | VDD 1.59% (11.2 mV), VSS 1.32% (9.2 mV), both at the covariance memory's supply pins | 022 sign-off | 317814b |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at each switching port | passes: 0 ports without a buffer, 13 of 13 items | 024 sign-off | d76c233 |
-| Placed WNS, ideal clock | within 5% of 941 ps (-47 ps) | -1.8 ps (TNS -1.8 ps), on the reset gate path to m_axis_tvalid | 022 | 317814b |
-| Sustained one-PRB traffic (bench_uci_cycles) | at most 32 cycles per UCI | 32 | 022 sign-off bench, CI | 317814b |
-| Ingress stall during 16-PRB hopping traffic | 0 cycles | 0 | 022 sign-off bench, CI | 317814b |
-| Cells | about 50,000 planned, at most 150,000 by the locked size | 118,586 in synthesis (111,558 logic, 21,297 flops) | 022 | 317814b |
-| Outline | 1.4:1, 46% starting utilization, die area 58,630 to 58,650 um² | die 286.524 x 204.660 um (58,640 um²); the goal passes | 022 sign-off | 317814b |
-| Global-route overflow | 0 | 0 | 022 | 317814b |
-| Detailed routing | no violations, well inside the machine's 48 GB | 0 after seven iterations, 1 h 9 min on 8 threads, but 48.2 GB peak; an ECO route on the same database took 44.8 to 47.4 GB within each iteration and 5.3 GB before them | 022; 023 | 317814b; 2a795a5 |
-| Signal layers, SLVT share | M1 to M7, at most 35% SLVT | M2 to M7 (routing passes), SLVT 3.1% of cells (check-final) | 022 | 317814b |
-| Scan | eight chains within 5% | 8 chains of 2,661 and 2,662 flops, all eight shift without mismatch on the final netlist | 022 check-final, scan-shift | 317814b |
-| Reset | no control output unknown after reset | 0 unknown samples in 620 cycles on the synthesized netlist | 022 xprop | 317814b |
-| Gate simulation, equivalence | every bench run on the netlists; RTL, synthesized and final netlists equal | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 | 022 sign-off | 317814b |
-| DRC, LVS | no marker beyond a stock block's; clean | drc 3 of 3, lvs 7 of 7 | 022 sign-off | 317814b |
-| Idle power | at most 15% of full load at TT | idle 3.837 mW, full load 66.125 mW of standard cells, 5.8%; sign-off power passes (124.0 mW) | 022 | 317814b |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (runs/025-signoff.txt) | 025 sign-off | 69b6424 |
+| Setup at SS, TT and FF, both modes | 941 ps (10 ns in shift), slack at least 0 | passes every corner and mode, +14.5 ps at SS (chol.rsqrt_staged to chol.update_one_re_b[8]) | 025 sign-off | 69b6424 |
+| Hold at SS, TT and FF, both modes | slack at least 0 | passes: +2.1 ps at FF (scan_in[1]), +8.8 at TT, +17.0 at SS (runs/025-paths.txt) | 025 sign-off | 69b6424 |
+| Hold buffers | a small fraction of run 017's 10,148 | 3,400 (2,919 after the tree, 481 at global route), then 108 Vt swaps in the ECO | 025 | 69b6424 |
+| Port registers against the mean register clock | within 47.05 ps at every corner | passes; at most 29.0 ps at SS, 19.9 at TT, 18.4 at FF | 025 sign-off | 69b6424 |
+| Clock insertion | about 300 ps planned | mean register arrival 362.1 ps at SS (318.7 to 444.9), 274.5 at TT, 225.6 at FF; memories 34 to 47 ps ahead of the mean at SS (runs/025-clock-insertion.txt) | 025 | 69b6424 |
+| Clock slew | 60 ps at TT | passes: 31.8 ps (run 020: 83.8 ps) | 025 sign-off | 69b6424 |
+| Static IR drop | 2% per rail | VDD 1.594% (11.16 mV), VSS 1.318% (9.23 mV), both at the covariance memory's supply pins | 025 sign-off | 69b6424 |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at each switching port | passes: 0 ports without a buffer, 13 of 13 items | 025 sign-off | 69b6424 |
+| Placed WNS, ideal clock | within 5% of 941 ps (-47 ps) | -1.8 ps (TNS -1.8 ps), on the reset gate path to m_axis_tvalid | 025 | 69b6424 |
+| Sustained one-PRB traffic (bench_uci_cycles) | at most 32 cycles per UCI | 32 | 025 sign-off bench, CI | 69b6424 |
+| Ingress stall during 16-PRB hopping traffic | 0 cycles | 0 | 025 sign-off bench, CI | 69b6424 |
+| Cells | about 50,000 planned, at most 150,000 by the locked size | 118,586 in synthesis (111,558 logic, 21,297 flops), 122,423 routed | 025 | 69b6424 |
+| Outline | 1.4:1, 46% starting utilization, die area 58,630 to 58,650 um² | die 286.524 x 204.660 um (58,640 um²); the goal passes | 025 sign-off | 69b6424 |
+| Global-route overflow | 0 | 0 | 025 | 69b6424 |
+| Detailed routing | no violations, well inside the machine's 48 GB | 0 violations, 1 h 11 min on 8 threads, but 47.7 GB router peak and 48.9 GB process peak: not well inside (open) | 025 | 69b6424 |
+| Signal layers, SLVT share | M1 to M7, at most 35% SLVT | M2 to M7 (routing passes), SLVT 3.1% of cells (check-final) | 025 | 69b6424 |
+| Scan | eight chains within 5% | 8 chains of 2,661 and 2,662 flops, all eight shift without mismatch on the final netlist | 025 check-final, scan-shift | 69b6424 |
+| Reset | no control output unknown after reset | 0 unknown samples in 620 cycles on the synthesized netlist | 025 xprop | 69b6424 |
+| Gate simulation, equivalence | every bench run on the netlists; RTL, synthesized and final netlists equal | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 | 025 sign-off | 69b6424 |
+| DRC, LVS | no marker beyond a stock block's; clean | drc 3 of 3, lvs 7 of 7 | 025 sign-off | 69b6424 |
+| Idle power | at most 15% of full load at TT | idle 3.841 mW, full load 66.147 mW of standard cells, 5.8% (runs/power-025.txt); sign-off power passes (124.06 mW) | 025 | 69b6424 |
 | CI | about 20 minutes | `.ci/run` in a clean clone with an empty HOME: 874 s on the machine's 15 cores, passing, with a sign-off check running beside it | rehearsal | 6a9e67b |
 
 ## Status
 
 RTL freeze: the RTL was frozen at commit 5554947. Each change since has its reason from a report: pucch_regs keeps the first beat of a configuration packet in first_hold (commit 21fa299, run 011's placement), the register names pair with the netlist (commit c542d31, runs/015), controls with many loads have kept copies (commit f7623b6, runs/017), pucch_chol's channel registers, which no unit read, are removed (commit eeb3874, survivor 102), the finer clock gates take the free clock so that every gated register is one gate below the root (commit 3f09585, run 017's tree), and pucch_regs registers combine's scrambling states while ingress keeps copies of pilot_valid (commits 1f01711 and a24c742, run 019's placement, merged at d1dbe5d and first built in run 022). The interface is unchanged, and the outline is the one fixed at RTL freeze: a die of 286.524 x 204.660 um (58,640 um²) with a core of 282.204 x 200.340 um.
 
-Closed: the specification and interface, the bit-exact model, the full RTL at L = 1, the top-level bench (ten runs, bit-exact against the model, with the DMRS handshake and scrambling-state checks of `make sim`), mutants and coverage on the RTL (both in CI), the constraints of both modes, the flow from synthesis to a routed database without router violations, fill, GDS and the hand-off views, and on run 022's whole sign-off every check but the port-buffer item of electrical and the hold items of slack: lock, size, design, bench, structure, coverage, placement, equiv, mutants, gatesim, lvs, grid, rtl, drc, power, parasitics, corners, crossings, exceptions, constrained, sdc, macros, routing, ir, goals, clocks (slew and port skew) and the setup items of slack. The own checks passed on run 022: floorplan and scan targets, scan shift through all eight chains, the four-state reset simulation, the own power check (5.8% of full load) and check-views, each with its failing cases.
+Closed: the specification and interface, the bit-exact model, the full RTL at L = 1, the top-level bench (ten runs, bit-exact against the model, with the DMRS handshake and scrambling-state checks of `make sim`), mutants and coverage on the RTL (both in CI), the constraints of both modes, the flow from synthesis to a routed database without router violations, fill, GDS and the hand-off views, and run 025's whole sign-off, every check passing: lock, size, design, bench, structure, coverage, placement, equiv, mutants, gatesim, lvs, grid, rtl, drc, power, parasitics, corners, crossings, exceptions, constrained, sdc, macros, routing, ir, goals, clocks, electrical and slack (frozen, antenna, rebuilt, levels, faults and record have nothing to judge in that run; runs/signoff.csv is its record, equal to run 024's). The own checks passed on run 025: floorplan and scan targets (check-final 23 of 23), scan shift through all eight chains, the four-state reset simulation, the own power check (5.8% of full load), clock insertion at SS, TT and FF, and check-views, each with its failing cases. signoff/pending is empty.
 
-Open, every sign-off miss being listed in signoff/pending:
-- Release 1.0 and a whole sign-off ending SIGNOFF PASS: run 024 passes every check (the whole run plus the focused slack and electrical run after the pending rows were removed), but no single whole run has yet printed SIGNOFF PASS.
-- A buffer added on the routed database cannot be routed on this block: the ECO's incremental detailed route reworks the whole die (about 18 min an iteration, 47 GB), its violations do not fall (525, then 524 in run 023), and it stops on DRT-1231 at pins of untouched nets (runs 021 and 023). Why those pins lose their access points was not found. The flow therefore fixes such cases before routing.
-- Detailed routing peaks at 48.2 GB of the machine's 48 GB on 8 threads (run 022; 47.5 GB in the router, 48.7 GB process peak in run 024). Run 023's log shows that the iterations' workers take the memory (5.3 GB before iteration 0, about 47 GB within it), so fewer threads should lower the peak; this was not tried, and issue 12's memory item is not met.
+Open:
+- Detailed routing peaks at 47.7 GB in the router and 48.9 GB in the process on 8 threads, of the machine's 48 GB (run 025; 47.5 and 48.7 GB in run 024), so `make signoff` must run alone on the machine and issue 12's memory item (every stage well inside the memory) is not met. Run 023's log shows that the iterations' workers take the memory (5.3 GB before iteration 0, about 47 GB within it), so fewer threads should lower the peak; this was not tried, because the recorded results come from 8 threads and a rebuild with another count takes a whole session.
+- A buffer added on the routed database cannot be routed on this block: the ECO's incremental detailed route reworks the whole die (about 18 min an iteration, 47 GB), its violations do not fall (525, then 524 in run 023), and it stops on DRT-1231 at pins of untouched nets (runs 021 and 023). Why those pins lose their access points was not found. The flow therefore fixes such cases before routing, and the routed ECO is limited to threshold-voltage swaps.
 - The registered scrambling states rest on combine loading them at least three cycles after its index changes. `make sim` checks every load, and a copy that lags by three cycles fails, while a copy that lags by two passes, so the design has no spare cycle there.
-- Clock skew between communicating sinks: on run 022's extracted wires the registers span 317.5 to 444.0 ps at SS around a mean of 360.1 ps, and 3,290 hold buffers were needed (2,490 in run 019).
+- Clock skew between communicating sinks: the registers span 318.7 to 444.9 ps at SS around a mean of 362.1 ps (run 025), above the aim of about 60 ps between communicating sinks, and 3,400 hold buffers were needed (2,490 in run 019, 10,148 in run 017).
 - The design is about 2.4 times the planned 50,000 cells (runs/002).
 - Four drawn mutants survive on the current RTL, which the bars allow, each worked out in doc/verification.rst: the normalizer's high limit, the clock gates' test enable, the egress status queue's full flag and ingress's pilot_symbol load.
 
@@ -62,7 +60,7 @@ model/          bit-exact reference model and the case generator
 tests/cases/    generated bench inputs, and small netlists and scripts that the own checks must fail on
 tests/unit/     unit benches
 flow/           constraints and the Yosys and OpenROAD scripts, one per stage
-scripts/        floorplan and scan target check, scan shift, four-state reset and power checks
+scripts/        floorplan and scan target check, scan shift, four-state reset and power checks, clock insertion, pin table, sign-off excerpt
 signoff/        sign-off configuration, locked limits and pending items
 runs/           run table and run records
 ```
@@ -73,10 +71,11 @@ The project needs GNU make, Python 3, Yosys with read_slang, OpenROAD with OpenS
 
 | Command | Does |
 |---|---|
-| `make ci` | The test command: sign-off of lock, design, bench, mutants and coverage, `make sim` (the bench with its checks inside ingress), the flow through global placement with its checks, early sign-off on the placed database, and the floorplan check |
+| `make ci` | The test command: sign-off of lock, design, bench, mutants and coverage, `make sim` (the bench with its checks inside ingress), the flow through global placement with its checks, early sign-off on the placed database, the floorplan check and the cases of the sign-off excerpt script |
 | `make views` | Every stage from synthesis to the routed database, GDS and the hand-off views in build/flow/views (`make view-database`, `view-netlist`, `view-lef`, `view-liberty`, `view-spef`, `view-sdc` and `view-gds` build one kind); `make check-views` reads them back; `make final-image` draws the routed signal layers |
 | `make signoff` | `make views`, then the whole sign-off with `--record` in the background while the own checks run (check-final, scan-shift, xprop, power, clock-insertion, check-views, own-cases); the sign-off log is printed at the end |
 | `make clock-insertion` | The clock arrival at the registers, the memories and the port registers at SS, TT and FF, one OpenROAD session a corner, for the integration notes |
+| `python3 scripts/signoff_excerpt.py build/signoff/pucch_rx` | Prints the worst setup and hold paths of each mode and corner and the worst IR drop instance of each rail from a sign-off run's reports, for the run records (its failing cases: tests/cases/excerpt/run.sh, in `make own-cases`) |
 | `make cases` | Regenerates tests/cases from the model |
 | `make sim` | Builds the bench with Verilator and runs every case |
 
