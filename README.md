@@ -34,7 +34,7 @@ Figures come from run 025's whole sign-off (`make signoff` at commit 69b6424, a 
 | Gate simulation, equivalence | every bench run on the netlists; RTL, synthesized and final netlists equal | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 | 025 sign-off | 69b6424 |
 | DRC, LVS | no marker beyond a stock block's; clean | drc 3 of 3, lvs 7 of 7 | 025 sign-off | 69b6424 |
 | Idle power | at most 15% of full load at TT | idle 3.841 mW, full load 66.147 mW of standard cells, 5.8% (runs/power-025.txt); sign-off power passes (124.06 mW) | 025 | 69b6424 |
-| CI | about 20 minutes | `.ci/run` in a clean clone with an empty HOME: 874 s on the machine's 15 cores, passing, with a sign-off check running beside it | rehearsal | 6a9e67b |
+| CI | about 20 minutes | `.ci/run` in a clean clone with an empty HOME: 616 s on the machine's 15 cores, passing | rehearsal | 3374e8c |
 
 ## Status
 
