@@ -6,8 +6,7 @@ include flow/config.mk
 
 TOP      = pucch_rx
 L       ?= 1
-# the recorded runs use eight threads, which keeps detailed routing well inside the machine's 48 GB
-# (twelve threads peaked at 47.6 GB in run 017)
+# the recorded runs use eight threads; the detailed router's memory does not depend on the count (runs/027)
 THREADS  = 8
 OUT     ?= build/flow$(if $(filter-out 1,$(L)),/L$(L))
 REPORTS  = $(OUT)/reports
@@ -16,9 +15,9 @@ STAMPS   = $(OUT)/stamps
 SDC      = flow/constraints/pucch_rx.sdc
 DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-YOSYS    = TMPDIR=/tmp yosys
-OPENROAD = /usr/bin/time -a -o $(LOGS)/resources.txt -f "%C: peak %M kB, %e s" \
-           openroad -no_init -no_splash -exit -threads $(THREADS)
+RESOURCES = /usr/bin/time -a -o $(LOGS)/resources.txt -f "%C: peak %M kB, %e s"
+YOSYS    = TMPDIR=/tmp $(RESOURCES) yosys
+OPENROAD = $(RESOURCES) openroad -no_init -no_splash -exit -threads $(THREADS)
 
 export TOP OUT REPORTS SDC DESIGN_FILES THREADS
 export MASKS_PER_CYCLE = $(L)
@@ -113,10 +112,16 @@ $(OUT)/5_groute.odb: $(STAMPS)/groute
 	$(OPENROAD) -log $(LOGS)/5_groute.log flow/scripts/groute.tcl
 
 $(STAMPS)/route: $(OUT)/5_groute.odb FORCE
-	$(call inputs,$< flow/scripts/corners.tcl flow/scripts/route.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ITERATIONS))
+	$(call inputs,$< flow/scripts/corners.tcl flow/scripts/route.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ITERATIONS) $(ROUTE_MALLOC) $(ROUTE_MALLOC_CONF))
 
+# the detailed router keeps every worker of a batch, a quarter of the die, until the batch ends (33 GB of
+# live blocks at the first batch, at any thread count), and glibc kept the freed blocks of each batch in
+# its arenas, so the process grew to 48.9 GB (run 025). jemalloc hands them back within seconds (runs/027)
+ROUTE_MALLOC = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTE_MALLOC_CONF = background_thread:true
 $(OUT)/5_route.odb: $(STAMPS)/route
-	$(OPENROAD) -log $(LOGS)/5_route.log flow/scripts/route.tcl
+	@test -f $(ROUTE_MALLOC) || { echo "$(ROUTE_MALLOC) is missing (Debian package libjemalloc2)" >&2; exit 1; }
+	LD_PRELOAD=$(ROUTE_MALLOC) MALLOC_CONF=$(ROUTE_MALLOC_CONF) $(OPENROAD) -log $(LOGS)/5_route.log flow/scripts/route.tcl
 
 $(STAMPS)/eco: $(OUT)/5_route.odb FORCE
 	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/propagated.tcl flow/scripts/routed_session.tcl flow/scripts/eco.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_swap.tcl flow/scripts/eco_slew.tcl flow/scripts/port_registers.tcl,\
@@ -264,7 +269,7 @@ own-cases:
 # the sign-off run goes on in the background while the own checks run, and its log is printed at the end
 signoff: views
 	status=0; \
-	signoff run signoff/pucch_rx.toml -j $(THREADS) --record > $(LOGS)/signoff.log 2>&1 & run=$$!; \
+	$(RESOURCES) signoff run signoff/pucch_rx.toml -j $(THREADS) --record > $(LOGS)/signoff.log 2>&1 & run=$$!; \
 	for check in check-final scan-shift xprop power clock-insertion check-views own-cases; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
@@ -274,6 +279,27 @@ signoff: views
 
 clean-flow:
 	rm -rf $(OUT)
+
+# detailed routing of a copy of the global-routed database, with a probe that samples the resident size
+# and the live heap blocks by size (runs/027); MEMORY_MALLOC=glibc leaves jemalloc out, and then the
+# arena probe also samples glibc's free blocks
+MEMORY_OUT ?= build/memory/$(MEMORY_MALLOC)-$(MEMORY_THREADS)
+MEMORY_MALLOC ?= jemalloc
+MEMORY_THREADS ?= $(THREADS)
+MEMORY_ITERATIONS ?= 1
+.PHONY: route-memory
+route-memory: $(OUT)/5_groute.odb
+	rm -rf $(MEMORY_OUT)
+	mkdir -p $(MEMORY_OUT)/reports $(MEMORY_OUT)/logs
+	cp $< $(MEMORY_OUT)/5_groute.odb
+	gcc -O2 -shared -fPIC -o $(MEMORY_OUT)/heap_classes.so scripts/memory/heap_classes.c -ldl -lpthread
+	gcc -O2 -shared -fPIC -o $(MEMORY_OUT)/heap_arenas.so scripts/memory/heap_arenas.c -lpthread
+	OUT=$(MEMORY_OUT) REPORTS=$(MEMORY_OUT)/reports ROUTE_ITERATIONS=$(MEMORY_ITERATIONS) \
+	  HEAP_PROBE_DIR=$(MEMORY_OUT) HEAP_PROBE_EXE=openroad.bin HEAP_PROBE_INTERVAL=5 MALLOC_CONF=$(ROUTE_MALLOC_CONF) \
+	  LD_PRELOAD="$(MEMORY_OUT)/heap_classes.so $(if $(filter glibc,$(MEMORY_MALLOC)),$(MEMORY_OUT)/heap_arenas.so,$(ROUTE_MALLOC))" \
+	  /usr/bin/time -o $(MEMORY_OUT)/logs/resources.txt -f "peak %M kB, %e s" \
+	  openroad -no_init -no_splash -exit -threads $(MEMORY_THREADS) -log $(MEMORY_OUT)/logs/5_route.log flow/scripts/route.tcl
+	cat $(MEMORY_OUT)/logs/resources.txt
 
 # cases and simulation
 .PHONY: cases sim
