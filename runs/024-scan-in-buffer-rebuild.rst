@@ -37,7 +37,7 @@ the Verilator builds of scan-shift and power did not compile): check-final 23 of
 of 2,661 and 2,662 flops), xprop PASS (620 cycles, 0 unknown), power PASS (idle 3.841 mW, full load 66.147 mW,
 5.8%), check-views PASS (11 views), own-cases all as expected.
 
-Open: the detailed router still peaks at 47.5 GB of the machine's 48 GB on 8 threads (issue 12, item 8);
+Open: the detailed router still peaks at 47.5 GB of the machine's 48 GB on 8 threads, so the rebuild's memory is not well inside the machine;
 fewer threads were not tried. Release 1.0 waits for a whole sign-off that ends SIGNOFF PASS.
 
 Files: runs/images/024-routed.png (signal layers M2 to M7), runs/power-024.txt, runs/signoff.csv (the

@@ -46,7 +46,7 @@ runs/025-clock-insertion.txt, runs/power-025.txt.
 Release
 -------
 
-``signoff run signoff/pucch_rx.toml --release -j 8 --out /var/cache/pucch_rx/so-release`` at commit 045e6c4,
+``signoff run signoff/pucch_rx.toml --release -j 8`` with ``--out`` set to a folder of its own beside the build (so-release) at commit 045e6c4,
 on run 025's build (the design and flow files of 69b6424), took 61 min and ended
 ``SIGNOFF PASS pucch_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
 (runs/025-release.txt). Beyond the whole run it compared every recorded figure with runs/signoff.csv
@@ -56,5 +56,5 @@ Open
 ----
 
 Detailed routing still peaks at 47.7 GB in the router and 48.9 GB in the process of the machine's 48 GB
-on 8 threads (issue 12, item 8). Fewer threads were not tried: a rebuild with them takes the session's
+on 8 threads, so the rebuild's memory is not well inside the machine. Fewer threads were not tried: a rebuild with them takes the session's
 remaining time, and a change of the thread count changes the recorded results.

@@ -216,7 +216,7 @@ report=$out/power_report.txt
   echo
   echo "netlist     $netlist"
   echo "parasitics  ${spef:-none, so these are not the sign-off figures}"
-  echo "activity    $activity"
+  echo "activity    $(realpath -s --relative-to="$PWD" "$activity")"
   echo
   echo "Standard cells"
   echo
