@@ -114,9 +114,9 @@ $(OUT)/5_groute.odb: $(STAMPS)/groute
 $(STAMPS)/route: $(OUT)/5_groute.odb FORCE
 	$(call inputs,$< flow/scripts/corners.tcl flow/scripts/route.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ITERATIONS) $(ROUTE_MALLOC) $(ROUTE_MALLOC_CONF))
 
-# the detailed router keeps every worker of a batch, a quarter of the die, until the batch ends (33 GB of
-# live blocks at the first batch, at any thread count), and glibc kept the freed blocks of each batch in
-# its arenas, so the process grew to 48.9 GB (run 025). jemalloc hands them back within seconds (runs/027)
+# the detailed router keeps every worker of a batch until the batch ends, at any thread count, and glibc
+# kept the freed blocks of each batch in its arenas, so the process grew to 48.9 GB (run 025) where at most
+# 42 GB were live. jemalloc hands them back within seconds (runs/027)
 ROUTE_MALLOC = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ROUTE_MALLOC_CONF = background_thread:true
 $(OUT)/5_route.odb: $(STAMPS)/route

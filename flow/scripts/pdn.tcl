@@ -22,7 +22,9 @@ add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 0.096 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
-add_pdn_connect -grid core -layers {M1 M2}
+# one V1 cut every 0.54 um of rail: the default array put a cut every 0.04 um, 4.8 million in all, and the
+# detailed router kept them in every worker, a third of its memory (run 027)
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.54 0.054}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # M6 reaches M8 through M7 straps: run 011's stacks from M5 to M8 left M6 pads 1.6 um tall (M6.W.2, 117)
