@@ -163,9 +163,9 @@ Covariance memory      fakeram7_128x64        16.72 x 21.60     South edge, cent
 
 Every macro has its pins on one edge. The banks stand in two pairs whose pin edges face each other across a 20 um channel, and the pairs stand back to back. The two south memories are mirrored so that their pins face the centre. A partial blockage keeps the cell density in each pin channel at 50%, and a halo of 2.16 um keeps rows and taps off every macro. The ingress and the rings sit west of the centre, the Cholesky engine and combining in the middle, and the search and egress in the east, where cells of the search are padded by one site to keep the densest part of the block routable.
 
-Ingress pins are on the west edge and egress pins on the east edge, on M4 and M6. Clock, reset and scan pins are on the south edge on M5 and M7, clear of the two south memories. Signals route on M2 to M7, and the clock on M4 to M7.
+Ingress pins are on the west edge and egress pins on the east edge, on M4 and M6. Clock, reset and scan pins are on the south edge on M5 and M7, clear of the two south memories. Signals route on M2 to M7, and the clock on M4 to M7. Detailed routing runs with the jemalloc allocator preloaded, because glibc kept the blocks that each batch of the router's workers freed and the process grew past its live memory, to 48.9 GB in run 025 (runs/027).
 
-The power grid has M1 and M2 rails on every row, M5 straps of 0.216 um at a pitch of 5.4 um, M6 straps of 0.576 um at a pitch of 10.8 um, M7 straps of 0.544 um and M8 straps of 1.6 um at a pitch of 10.8 um, and M9 straps of 1.6 um at a pitch of 21.6 um, where the block pins are. The static drop limit of 2% per rail (14 mV) sets these sizes. With the block's full-load power of about 124 mW fed over the M9 pins, the grid of run 012 (M5 at 0.12 um, M6 at 0.288 um, M7 and M8 at 21.6 um) dropped 3.11%. Regridded on the same routed database for a trial, wider M6 straps and M7 at 10.8 um gave 2.07%, and this grid gave 1.72% on VDD. Current climbs from M6 to M8 through the M7 straps, since via stacks from M5 straight to M8 leave M6 pads taller than the 0.64 um that M6 allows and M7 pads too small to enclose their cuts. The vias from M6 to M7, M7 to M8 and M8 to M9 use explicit cut pitches, since the default arrays break the cut spacing rules. Each macro's M4 supply stripes are picked up by M5 straps at a pitch of 2.16 um. The M5 pitch is set by the rails, not by the upper grid: a rail of 0.018 um is about 46 ohm per um on M2, and a core strap that falls inside a macro halo is left out, so a cell in a macro channel could sit 9 um of rail from the nearest strap. At 10.8 um, two clock buffers there dropped 15.5 mV (2.22%, run 013), and at 5.4 um no cell is more than about 3 um from a strap. On the released build (run 025) sign-off's static analysis gives 1.594% on VDD and 1.318% on VSS, both at the covariance memory's supply pins.
+The power grid has M1 and M2 rails on every row, joined by one V1 cut every 0.54 um, M5 straps of 0.216 um at a pitch of 5.4 um, M6 straps of 0.576 um at a pitch of 10.8 um, M7 straps of 0.544 um and M8 straps of 1.6 um at a pitch of 10.8 um, and M9 straps of 1.6 um at a pitch of 21.6 um, where the block pins are. The static drop limit of 2% per rail (14 mV) sets these sizes. With the block's full-load power of about 124 mW fed over the M9 pins, the grid of run 012 (M5 at 0.12 um, M6 at 0.288 um, M7 and M8 at 21.6 um) dropped 3.11%. Regridded on the same routed database for a trial, wider M6 straps and M7 at 10.8 um gave 2.07%, and this grid gave 1.72% on VDD. Current climbs from M6 to M8 through the M7 straps, since via stacks from M5 straight to M8 leave M6 pads taller than the 0.64 um that M6 allows and M7 pads too small to enclose their cuts. The vias from M6 to M7, M7 to M8 and M8 to M9 use explicit cut pitches, since the default arrays break the cut spacing rules. The rails use one as well, because the default array put a V1 cut every 0.04 um, 4.8 million cuts, and the detailed router holds the fixed shapes of every worker of a batch in memory, which took about 40% of its live memory (runs/027). With a cut every 0.54 um no cell pin is more than 0.27 um of M1 rail from a cut. Each macro's M4 supply stripes are picked up by M5 straps at a pitch of 2.16 um. The M5 pitch is set by the rails, not by the upper grid: a rail of 0.018 um is about 46 ohm per um on M2, and a core strap that falls inside a macro halo is left out, so a cell in a macro channel could sit 9 um of rail from the nearest strap. At 10.8 um, two clock buffers there dropped 15.5 mV (2.22%, run 013), and at 5.4 um no cell is more than about 3 um from a strap. On the released build (run 025) sign-off's static analysis gives 1.594% on VDD and 1.318% on VSS, both at the covariance memory's supply pins.
 
 Clock, reset and test
 ---------------------
