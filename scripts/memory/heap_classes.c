@@ -1,13 +1,9 @@
 #define _GNU_SOURCE
 #include <dlfcn.h>
 #include <malloc.h>
-#include <pthread.h>
 #include <stdint.h>
-#include <stdio.h>
-#include <stdlib.h>
-#include <string.h>
-#include <time.h>
-#include <unistd.h>
+
+#include "probe_sampler.h"
 
 #define SLOTS 512
 #define CLASSES 48
@@ -172,81 +168,35 @@ void _ZdaPvmSt11align_val_t(void *pointer, size_t size, size_t alignment) { (voi
 void _ZdlPvRKSt9nothrow_t(void *pointer, const void *tag) { (void)tag; free(pointer); }
 void _ZdaPvRKSt9nothrow_t(void *pointer, const void *tag) { (void)tag; free(pointer); }
 
-static long resident_kb(void)
-{
-  long pages = 0;
-  long resident = -1;
-  FILE *statm = fopen("/proc/self/statm", "r");
-  if (statm == NULL)
-    return -1;
-  if (fscanf(statm, "%ld %ld", &pages, &resident) != 2)
-    resident = -1;
-  fclose(statm);
-  return resident < 0 ? -1 : resident * (sysconf(_SC_PAGESIZE) / 1024);
-}
-
 // live memory by block size: under 256 B, 4 KiB, 64 KiB, 1 MiB, 32 MiB, and above
 static const int group_limit[] = {8, 12, 16, 20, 25, CLASSES};
 #define GROUPS 6
 
-static FILE *output;
-static int interval = 10;
-
-static void *sample(void *unused)
+static void columns(FILE *output)
 {
-  struct timespec start;
-  struct timespec now;
-  (void)unused;
-  clock_gettime(CLOCK_MONOTONIC, &start);
-  for (;;) {
-    int64_t bytes[GROUPS] = {0};
-    int64_t blocks[GROUPS] = {0};
-    for (int index = 0; index < SLOTS; index++) {
-      int group = 0;
-      for (int class = 0; class < CLASSES; class++) {
-        while (class >= group_limit[group])
-          group++;
-        bytes[group] += __atomic_load_n(&live_bytes[index][class], __ATOMIC_RELAXED);
-        blocks[group] += __atomic_load_n(&live_blocks[index][class], __ATOMIC_RELAXED);
-      }
+  int64_t bytes[GROUPS] = {0};
+  int64_t blocks[GROUPS] = {0};
+  for (int index = 0; index < SLOTS; index++) {
+    int group = 0;
+    for (int class = 0; class < CLASSES; class++) {
+      while (class >= group_limit[group])
+        group++;
+      bytes[group] += __atomic_load_n(&live_bytes[index][class], __ATOMIC_RELAXED);
+      blocks[group] += __atomic_load_n(&live_blocks[index][class], __ATOMIC_RELAXED);
     }
-    clock_gettime(CLOCK_MONOTONIC, &now);
-    fprintf(output, "%ld %ld", (long)(now.tv_sec - start.tv_sec), resident_kb());
-    for (int group = 0; group < GROUPS; group++)
-      fprintf(output, " %lld", (long long)(bytes[group] / 1024));
-    for (int group = 0; group < GROUPS; group++)
-      fprintf(output, " %lld", (long long)blocks[group]);
-    fprintf(output, "\n");
-    fflush(output);
-    sleep(interval);
   }
-  return NULL;
+  for (int group = 0; group < GROUPS; group++)
+    fprintf(output, " %lld", (long long)(bytes[group] / 1024));
+  for (int group = 0; group < GROUPS; group++)
+    fprintf(output, " %lld", (long long)blocks[group]);
 }
 
 __attribute__((constructor)) static void start(void)
 {
-  const char *directory = getenv("HEAP_PROBE_DIR");
-  const char *exe = getenv("HEAP_PROBE_EXE");
-  char self[4096];
-  char path[4200];
-  pthread_t thread;
-  ssize_t length = readlink("/proc/self/exe", self, sizeof(self) - 1);
   if (real_malloc == NULL)
     resolve();
-  if (directory == NULL || exe == NULL || length <= 0)
-    return;
-  self[length] = '\0';
-  if (strstr(self, exe) == NULL)
-    return;
-  if (getenv("HEAP_PROBE_INTERVAL") != NULL)
-    interval = atoi(getenv("HEAP_PROBE_INTERVAL"));
-  snprintf(path, sizeof(path), "%s/classes.%d.txt", directory, (int)getpid());
-  output = fopen(path, "w");
-  if (output == NULL)
-    return;
-  fprintf(output, "seconds resident_kb kb_under_256B kb_under_4K kb_under_64K kb_under_1M kb_under_32M kb_above"
-                  " blocks_under_256B blocks_under_4K blocks_under_64K blocks_under_1M blocks_under_32M blocks_above\n");
-  fflush(output);
-  pthread_create(&thread, NULL, sample, NULL);
-  pthread_detach(thread);
+  start_sampler("classes",
+                "kb_under_256B kb_under_4K kb_under_64K kb_under_1M kb_under_32M kb_above"
+                " blocks_under_256B blocks_under_4K blocks_under_64K blocks_under_1M blocks_under_32M blocks_above",
+                columns);
 }
