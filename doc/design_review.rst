@@ -177,7 +177,7 @@ These findings come from the reports of routed builds and their sign-off runs, n
      - Detailed routing peaked at 47.6 GB on 12 threads, the buffer ECO ran out of memory beside other runs, and the Makefile's default of 4 threads was not what the recorded runs used.
      - Minor
      - THREADS is pinned to 8, and every stage records its peak memory and time in logs/resources.txt. The router keeps every worker of a batch until the batch ends, at any thread count, the rails' 4.8 million V1 cuts took about 40% of that, and glibc kept what each batch freed (run 027), so the rails have one V1 cut every 0.54 um and detailed routing runs with jemalloc.
-     - Run 019 peaked at 47.5 GB on 8 threads, and a clean rebuild of release 1.0 was killed at 49.0 GB (run 026). Run 028: detailed routing peaked at 30.6 GB and no stage passed 36 GB (runs/028-resources.txt)
+     - Run 019 peaked at 47.5 GB on 8 threads, and a clean rebuild of release 1.0 was killed at 49.0 GB (run 026). Runs 028 and 029: detailed routing peaked at 30.6 and 30.7 GB and no stage passed 36 GB (runs/028-resources.txt, runs/029-resources.txt)
    * - C11
      - A mutant that inverts the load condition of ``pilot_symbol`` in pucch_ingress survives, because it shows only when a DMRS RE waits three cycles or more while its symbol ends, and no run reaches that.
      - Minor

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-pucch_rx is delivered as one hardened block, and the uplink accelerator places four copies of it, one per cell group, each fed with four beam-space streams of its own. The copies are identical: one GDS, LEF, netlist and set of timing views serves all four. Each copy has its own ports, reset and scan chains, and the copies share only the clock and the supplies. The figures below are those of run 025 (runs/025-release-build.rst), a clean ``make signoff`` of main at commit 69b6424, unless another run is named. Run 025 is the build that release 1.0 was signed off on; it repeats run 024 (commit d76c233, the same flow inputs) figure for figure.
+pucch_rx is delivered as one hardened block, and the uplink accelerator places four copies of it, one per cell group, each fed with four beam-space streams of its own. The copies are identical: one GDS, LEF, netlist and set of timing views serves all four. Each copy has its own ports, reset and scan chains, and the copies share only the clock and the supplies. The figures below are those of run 029 (runs/029-release-build.rst), a clean ``make signoff`` at commit 04905d8, unless another run is named. Run 029 is the build that release 1.0.1 was signed off on. It repeats run 028 (commit 19a666b, the same flow inputs) figure for figure, and run 028 has release 1.0's final netlist and SPEF, built by run 025 at commit 69b6424; only the rails' V1 cuts differ from release 1.0.
 
 Outline and placement
 ---------------------
@@ -123,9 +123,9 @@ Each rail has 13 supply pins on M9, stripes of 1.6 um running north to south ove
 
 The specification's static IR drop limit is 2% of the supply on each rail, and the drops of the block and the parent add. Sign-off measured the block with the macros counted at 8 mW for each RE bank, 5 mW for the estimate memory and 3 mW for the covariance memory.
 
-Sign-off's static analysis of run 028, with the supplies ideal at the block's M9 pins, gives a worst drop of 11.2 mV (1.596%) on VDD and 9.2 mV (1.319%) on VSS, both at the supply pins of the covariance memory near the south edge. The block therefore leaves 0.40% on VDD and 0.68% on VSS of the 2% to the parent's grid. The drop of the M5 straps was the limit in runs 013 and 017 (VDD 2.22% and 2.41% at a clock buffer between the west memories), and the straps are now laid at a pitch of 5.4 um.
+Sign-off's static analysis of run 029, with the supplies ideal at the block's M9 pins, gives a worst drop of 11.2 mV (1.596%) on VDD and 9.2 mV (1.319%) on VSS, both at the supply pins of the covariance memory near the south edge. The block therefore leaves 0.40% on VDD and 0.68% on VSS of the 2% to the parent's grid. The drop of the M5 straps was the limit in runs 013 and 017 (VDD 2.22% and 2.41% at a clock buffer between the west memories), and the straps are now laid at a pitch of 5.4 um.
 
-Power at TT comes from ``make power`` on the final netlist and SPEF, with the activity of the testbench's sustained one-PRB workload and of its idle window (runs/power-028.txt).
+Power at TT comes from ``make power`` on the final netlist and SPEF, with the activity of the testbench's sustained one-PRB workload and of its idle window (runs/power-029.txt).
 
 ============================  ========  =========
 Window                        Idle mW   Load mW
@@ -176,13 +176,14 @@ The GDS is the one that the final stage streamed with KLayout and the kit's laye
 What was run
 ------------
 
-On the final database of run 028, by ``make signoff`` at commit 19a666b in an empty build folder:
+On the final database of run 029, by ``make signoff`` at commit 04905d8 in an empty build folder:
 
 - ``make views`` and ``make check-views``, which read back all 11 views and found the 155 ports in agreement.
-- The whole sign-off (runs/028-signoff.txt, figures in runs/signoff.csv), which ended SIGNOFF PASS with 28 checks passed. The IR drop and port skew figures above come from it, and its worst paths of each mode and corner are in runs/028-paths.txt.
-- ``make power``: gate-level build, the ``test=workload`` run at 941 ps and power at TT for both windows (runs/power-028.txt). The check's failing inputs (scripts/power/negative.sh) all failed as they must.
-- ``make clock-insertion`` at SS, TT and FF (runs/028-clock-insertion.txt), and ``make scan-shift``, which shifted data through all eight chains without a mismatch.
+- The whole sign-off (runs/029-signoff.txt, figures in runs/signoff.csv), which ended SIGNOFF PASS with 27 checks passed, lock not applicable since the checkout had no locked copy beside it. The IR drop and port skew figures above come from it, and its worst paths of each mode and corner are in runs/029-paths.txt.
+- ``signoff run signoff/pucch_rx.toml --release`` on the same build, for release 1.0.1 (runs/029-release.txt), which compared the lock as well.
+- ``make power``: gate-level build, the ``test=workload`` run at 941 ps and power at TT for both windows (runs/power-029.txt). The check's failing inputs (scripts/power/negative.sh) all failed as they must.
+- ``make clock-insertion`` at SS, TT and FF (runs/029-clock-insertion.txt), and ``make scan-shift``, which shifted data through all eight chains without a mismatch.
 
-Run 028's final netlist and SPEF equal run 025's apart from the SPEF header, so the clock, port and power figures are release 1.0's. The pin table was made by ``python3 scripts/pins_table.py`` on run 025's LEF, which equals run 028's byte for byte.
+Run 029's sign-off figures, worst paths, clock arrivals, power report and routed picture equal run 028's, and run 028's final netlist and SPEF equal run 025's apart from the SPEF header, so the clock, port and power figures are release 1.0's. The pin table was made by ``python3 scripts/pins_table.py`` on run 025's LEF, which equals run 028's byte for byte; on run 029's LEF the script writes the same table again.
 
 Nothing was run at the level of the accelerator: neither the parent's tree against the block's insertion delay, nor four copies timed together, nor the drop of the parent's grid. Power was measured at TT only, from a run without cell delays, so glitch power is left out. The memories' power and the arrivals at their clock pins rest on typical-only views and are estimates.

@@ -12,8 +12,9 @@ where noted. A probe preloaded into OpenROAD samples the process every 5 s:
 
 ``make route-memory`` repeats such a run (``MEMORY_MALLOC=glibc`` or ``jemalloc``, ``MEMORY_THREADS``), and
 the traces are in runs/027-glibc-8.txt, runs/027-glibc-4.txt, runs/027-jemalloc-8.txt and
-runs/027-jemalloc-8-no-rail-cuts.txt. The glibc runs carried heap_arenas.c alone and the jemalloc runs
-heap_classes.c alone. scripts/memory/rail_cuts.tcl counts the rails' V1 cuts and writes the copy without them.
+runs/027-jemalloc-8-no-rail-cuts.txt. The glibc runs here carried heap_arenas.c alone and the jemalloc runs
+heap_classes.c alone; ``make route-memory`` preloads heap_classes.c in both cases, and heap_arenas.c as well
+with glibc. heap_classes.c holds only its counters, no memory for each block. scripts/memory/rail_cuts.tcl counts the rails' V1 cuts and writes the copy without them.
 
 Live memory follows the batches, not the threads
 ------------------------------------------------
