@@ -54,7 +54,7 @@ RTL freeze: the RTL was frozen at commit 5554947. Each change since has its reas
 Closed: the specification and interface, the bit-exact model, the full RTL at L = 1, the top-level bench (ten runs, bit-exact against the model, with the DMRS handshake and scrambling-state checks of `make sim`), mutants and coverage on the RTL (both in CI), the constraints of both modes, the flow from synthesis to a routed database without router violations, fill, GDS and the hand-off views, and run 029's whole sign-off, every check passing: lock (in the release run), size, design, bench, structure, coverage, placement, equiv, mutants, gatesim, lvs, grid, rtl, drc, power, parasitics, corners, crossings, exceptions, constrained, sdc, macros, routing, ir, goals, clocks, electrical and slack (frozen, antenna, rebuilt, levels, faults and record have nothing to judge in that run; runs/signoff.csv is its record, equal to runs 024, 025 and 028's). The rebuild's memory: every stage of `make signoff` stays under 36 GB on 8 threads (runs 028 and 029). The own checks passed on run 029: floorplan and scan targets (check-final 23 of 23), scan shift through all eight chains, the four-state reset simulation, the own power check (5.8% of full load), clock insertion at SS, TT and FF, and check-views, each with its failing cases. signoff/pending is empty.
 
 Open:
-- The rebuild's memory is closed for this design and machine, with a margin that rests on the router's batches: detailed routing peaks at 30.7 GB (run 029), the sign-off run at 15.5 GB and every other stage under 5 GB, of the machine's 48 GB. A clean rebuild of release 1.0 was killed at 49.0 GB (run 026); the cause and the fix are in runs/027 and above. The router still keeps each batch of workers until the batch ends, and the last batch of iteration 0 is the largest, so a denser design or a slower allocator would grow again toward that peak; `make route-memory` repeats the measurement. Two builds still should not share the machine during detailed routing.
+- The rebuild fits in the machine's memory (closed above), but its margin rests on the router's batches: detailed routing peaks at 30.7 GB (run 029), the sign-off run at 15.5 GB and every other stage under 5 GB, of the machine's 48 GB. A clean rebuild of release 1.0 was killed at 49.0 GB (run 026); the cause and the fix are in runs/027 and above. The router still keeps each batch of workers until the batch ends, and the last batch of iteration 0 is the largest, so a denser design or a slower allocator would grow again toward that peak; `make route-memory` repeats the measurement. Two builds still should not share the machine during detailed routing.
 - A buffer added on the routed database cannot be routed on this block: the ECO's incremental detailed route reworks the whole die (about 18 min an iteration, 47 GB), its violations do not fall (525, then 524 in run 023), and it stops on DRT-1231 at pins of untouched nets (runs 021 and 023). Why those pins lose their access points was not found. The flow therefore fixes such cases before routing, and the routed ECO is limited to threshold-voltage swaps.
 - The registered scrambling states rest on combine loading them at least three cycles after its index changes. `make sim` checks every load, and a copy that lags by three cycles fails, while a copy that lags by two passes, so the design has no spare cycle there.
 - Clock skew between communicating sinks: the registers span 318.7 to 444.9 ps at SS around a mean of 362.1 ps (run 029), above the aim of about 60 ps between communicating sinks, and 3,400 hold buffers were needed (2,490 in run 019, 10,148 in run 017).
