@@ -65,7 +65,8 @@
       "+test=mixed",
       "+test=hopping",
       "+test=workload",
-      "+test=random"
+      "+test=random",
+      "+test=pauses"
     ]
   },
   "spec": "doc/specification.rst",

@@ -144,11 +144,13 @@ class Case:
             return self.random.randint(1, self.gap_longest)
         return 0
 
-    def beats(self, words, user, gaps=True, later_user=None, close=True):
+    def beats(self, words, user, gaps=True, later_user=None, close=True, pauses=None):
+        pauses = pauses or {}
         for index, word in enumerate(words):
             last = close and index == len(words) - 1
             flag = user if index == 0 or later_user is None else later_user
             gap = self.gap() if gaps else 0
+            gap += pauses.get(index, 0)
             self.ops.append((OP_BEAT, (gap << 2) | (int(last) << 1) | flag, word & MASK64))
             self.cycles += gap + 1
 
@@ -190,8 +192,8 @@ class Case:
         for words_out in self.block.results[made:]:
             self.results.append((self.segment, words_out, max(need, 1)))
 
-    def packet(self, user, words, gaps=True, later_user=None):
-        self.beats(words, user, gaps, later_user)
+    def packet(self, user, words, gaps=True, later_user=None, pauses=None):
+        self.beats(words, user, gaps, later_user, pauses=pauses)
         self.feed(user, words)
 
     def reset(self, length, trigger):
@@ -231,10 +233,10 @@ class Case:
         self.last_message = message
         return model.data_beats(symbols)
 
-    def data(self, desc, symbols=None, message=None, gaps=True, later_user=None, **channel):
+    def data(self, desc, symbols=None, message=None, gaps=True, later_user=None, pauses=None, **channel):
         words = self.data_words(desc, symbols, message, **channel)
         made = len(self.block.results)
-        self.packet(0, words, gaps, later_user)
+        self.packet(0, words, gaps, later_user, pauses)
         self._count(desc, made)
         return words
 
@@ -251,10 +253,10 @@ class Case:
             self.decoded += 1
             self.bit_errors += sum(int((llrs[j] < 0) != bool(self.last_message[j])) for j in range(desc.k))
 
-    def allocation(self, desc=None, gaps=True, **channel):
+    def allocation(self, desc=None, gaps=True, pauses=None, **channel):
         desc = desc or self.random_descriptor()
         self.descriptor(desc)
-        self.data(desc, gaps=gaps, **channel)
+        self.data(desc, gaps=gaps, pauses=pauses, **channel)
         return desc
 
     def random_descriptor(self, n_prb=None, n_symb=None, hopping=None, k=None, start_crb=None, second_crb=None):
@@ -779,8 +781,86 @@ def traffic():
     case.write_files()
 
 
+def first_beat(desc, symbol, prb, subcarrier):
+    return 2 * (12 * (desc.n_prb * symbol + prb) + subcarrier)
+
+
+def pauses():
+    case = Case("pauses", 11)
+    case.ready(100)
+    case.start()
+    case.drain()
+
+    # A pause of 143 cycles or more ahead of the last RE of a PRB-hop outlasts the weight solve, so
+    # combining must wait for ingress to write that RE rather than read the bank early.
+    single = case.random_descriptor(1, 1, 0)
+    case.allocation(single, pauses={first_beat(single, 0, 0, 11): 400})
+    wide = case.random_descriptor(4, 1, 0)
+    case.allocation(wide, pauses={first_beat(wide, 0, 1, 11): 450})
+    long = case.random_descriptor(2, 2, 0)
+    case.allocation(long, pauses={first_beat(long, 1, 0, 11): 500})
+    hopped = case.random_descriptor(2, 2, 1)
+    case.allocation(hopped, pauses={first_beat(hopped, 0, 1, 11): 550, first_beat(hopped, 1, 0, 11): 600})
+
+    # between the two beats of the last RE
+    hopped = case.random_descriptor(2, 2, 1)
+    case.allocation(hopped, pauses={first_beat(hopped, 0, 0, 11): 400, first_beat(hopped, 1, 1, 11): 400,
+                                    first_beat(hopped, 0, 1, 11) + 1: 400})
+
+    # same shapes paused elsewhere
+    single = case.random_descriptor(1, 1, 0)
+    case.allocation(single, pauses={0: 500, first_beat(single, 0, 0, 10): 500})
+    wide = case.random_descriptor(4, 1, 0)
+    case.allocation(wide, pauses={first_beat(wide, 0, 2, 7): 500, first_beat(wide, 0, 3, 0): 500})
+    long = case.random_descriptor(2, 2, 0)
+    case.allocation(long, pauses={first_beat(long, 0, 1, 11): 500, first_beat(long, 1, 1, 1) + 1: 500})
+    hopped = case.random_descriptor(2, 2, 1)
+    case.allocation(hopped, pauses={first_beat(hopped, 0, 1, 10): 500, first_beat(hopped, 1, 0, 0): 500})
+
+    # pauses shorter than the weight solve
+    single = case.random_descriptor(1, 1, 0)
+    case.allocation(single, pauses={first_beat(single, 0, 0, 11): 100})
+    hopped = case.random_descriptor(2, 2, 1)
+    case.allocation(hopped, pauses={first_beat(hopped, 0, 1, 11): 100, first_beat(hopped, 1, 1, 11): 100})
+
+    expected = [model.OK] * len(case.results)
+
+    # short packets, where ingress pads the rest of the hop with zeros
+    rng = case.random
+    wide = case.random_descriptor(3, 1, 0)
+    case.descriptor(wide)
+    words = case.data_words(wide)[:first_beat(wide, 0, 1, 6)]
+    case.packet(0, words, pauses={len(words) - 1: 500})
+    hopped = case.random_descriptor(2, 2, 1)
+    case.descriptor(hopped)
+    words = case.data_words(hopped)[:first_beat(hopped, 1, 0, 4)]
+    case.packet(0, words, pauses={first_beat(hopped, 0, 1, 11): 500, len(words) - 1: 500})
+    expected += [model.SHORT, model.SHORT]
+
+    # long packets, paused ahead of the last RE and of the cut beats
+    single = case.random_descriptor(1, 1, 0)
+    case.descriptor(single)
+    words = case.data_words(single)
+    end = len(words)
+    words += [rng.getrandbits(64) for _ in range(3)]
+    case.packet(0, words, pauses={first_beat(single, 0, 0, 11): 500, end: 500})
+    long = case.random_descriptor(2, 2, 0)
+    case.descriptor(long)
+    words = case.data_words(long) + [rng.getrandbits(64) for _ in range(2)]
+    case.packet(0, words, pauses={first_beat(long, 1, 1, 11): 500})
+    expected += [model.LONG, model.LONG]
+
+    case.allocation(case.random_descriptor(1, 1, 0))
+    expected.append(model.OK)
+
+    statuses = [(words[0] >> 8) & 0xFF for _, words, _ in case.results]
+    assert statuses == expected, statuses
+    case.write_files()
+
+
 RUNS = {"shapes": shapes, "codes": codes, "errors": errors, "registers": registers, "reset": resets,
-        "large": large, "mixed": mixed, "hopping": hopping, "workload": workload, "random": traffic}
+        "large": large, "mixed": mixed, "hopping": hopping, "workload": workload, "random": traffic,
+        "pauses": pauses}
 
 
 def main(names):
