@@ -182,7 +182,7 @@ These findings come from the reports of routed builds and their sign-off runs, n
      - A mutant that inverts the load condition of ``pilot_symbol`` in pucch_ingress survives, because it shows only when a DMRS RE waits three cycles or more while its symbol ends, and no run reaches that.
      - Minor
      - The testbench checks, under ``make sim`` and in CI, the symbol bit of every DMRS RE handed from ingress to channel estimation and that no DMRS RE waits while the symbol counter moves. The mutant still survives, with the reason in :doc:`verification`.
-     - ``make sim`` (ten runs), CI
+     - ``make sim`` (eleven runs), CI
    * - C12
      - The placed timing of run 019 misses the placed goal (-60.9 ps against -47 ps, TNS -636.5 ps) on combine.scrambling_context[1] to combine.running1[48]. Each bit of combine's context index drives about 230 selects of the twelve-entry context table in pucch_regs, across the die through three placement buffers (about 350 ps of wire and buffering). The selection takes about 265 ps more, and the selected states went straight back into combine's running states in the same cycle. A build whose clk pin sat 12 nm away placed at -26.7 ps on the same path.
      - Minor
@@ -208,3 +208,21 @@ These findings come from the reports of routed builds and their sign-off runs, n
      - Serious
      - The scan stage enters each chain from its scan_in port through a BUFx2 placed beside the chain's first flop (scan.tcl), so every scan_in port meets a buffer before routing whatever hold repair does; a port buffer added by an ECO on the routed database could not be routed (run 023). The swap ECO clocks the capture side of a path that has no cell to swap earlier: the flop to RVT, then the clock cells above it to SLVT from the leaf up, to 30 ps of hold in the flow's session.
      - Run 023: the capture-side swaps took the path from -10.3 to +19.6 ps in the flow's session on run 022's routed database, not judged by sign-off; the routed port buffer could not be routed. The scan-stage buffer passed a trial from the scan stage to global routing on run 022's tree (every scan_in port meets a buffer, setup +16.5 ps, no overflow). Runs 024 and 025, clean rebuilds with the scan-stage buffer: sign-off's electrical check finds no port without a buffer, and hold passes at every corner, +2.1 ps at FF at worst (scan_in[1]); run 025's whole sign-off ends SIGNOFF PASS
+
+Findings after release
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Combining started a PRB-hop once its weights were solved, and the weights depend only on the DMRS REs, which come before the hop's last data RE (subcarrier 11 of its last symbol). A source that paused about 143 cycles or more before that RE let combining read the bank word before ingress wrote it, and the result left with status OK and wrong LLRs (release 1.0.1). The fix of R9 had the same gap.
+     - Serious
+     - Ingress pulses as it writes the last data RE of a PRB-hop, padded REs of a ``SHORT`` packet included, and combine fetches a hop's weights only while the count of hops written but not yet fetched is above zero.
+     - Run ``test=pauses``, which fails on release 1.0.1 with nine wrong LLR words in its five paused allocations

@@ -96,6 +96,8 @@ Each bank holds two RE slots of 128 words. An allocation of at most 128 data REs
 
 PRB-hops are numbered in the order in which channel estimation first writes them. PRB-hop n uses estimate entry n mod 64 and covariance entry n mod 32 (words 4(n mod 32) to 4(n mod 32)+3). A covariance entry is released when the Cholesky engine has read it, and an estimate entry when combining has read its weights.
 
+Combining reads the weights of PRB-hop n only when the Cholesky engine has solved it and ingress has written the hop's last data RE (subcarrier 11 of the hop's last symbol) into the bank. The weights depend only on the DMRS REs, which come before that RE, and a source may pause for any number of cycles inside a data packet, so a solved hop alone does not mean that its data REs are in the bank. Ingress pulses as it writes that RE, including REs that it pads into a ``SHORT`` packet, and combine counts the hops written but not yet fetched (up to 128, the bank's capacity).
+
 Covariance entry, words 0 to 3 (15-bit fields from bit 0 up, e_R in bits 63:60 of word 0 and bit 60 of word 1):
 
 ====  =========================================================
@@ -139,6 +141,7 @@ regs to seqgen              Slot, first symbol, nSymb, hopping, both lowest CRBs
 seqgen to regs              DMRS state of symbols 0 and 1, scrambling state of symbols 0 and 1 (62 bits each)
 ingress to chest            One DMRS RE: 128-bit samples, PRB (0 to 15), DMRS index in the PRB (0 to 3), symbol (0 or 1), a first-of-symbol flag, the symbol's DMRS state, nPRB, nSymb, hopping and the captured registers. Chest may hold ready low when it has no ring entry
 ingress to rebuf            Bank write of one data RE: bank, address and 128-bit word
+ingress to combine          A pulse with the bank write of the last data RE of each PRB-hop
 sched to combine            Allocation records in data-packet order: tag, status, K, nPRB, nSymb, hopping, slot base, both scrambling states, and whether the record is decoded
 combine to search           32 soft values (12 bits), K, tag, status and the decoded flag
 search to egress            Up to 11 LLRs (16 bits), K, tag, status and the decoded flag

@@ -17,6 +17,7 @@ module pucch_combine (
   input  logic [61:0]  scrambling_state0,
   input  logic [61:0]  scrambling_state1,
   input  logic [6:0]   hop_solved_count,
+  input  logic         hop_written,
   output logic         hop_consumed,
   output logic         slot_release,
   output logic         bank_req,
@@ -175,6 +176,7 @@ module pucch_combine (
   logic [5:0]         hops_left;
   logic [5:0]         hops_loaded;
   logic [5:0]         hops_started;
+  logic [7:0]         hops_written;
   logic               solved;
   logic               fetch;
   logic               fetch_return;
@@ -189,7 +191,7 @@ module pucch_combine (
 
   assign solved = hop_solved_count != hop_number;
   assign fetch = (state == COMBINE_READ) && hops_left != 6'd0 && !next_valid && !fetch_return;
-  assign est_req = fetch && solved;
+  assign est_req = fetch && solved && hops_written != 8'd0;
   assign est_addr = hop_number[5:0];
   assign bank_req = (state == COMBINE_READ) && !read_spacing && !(first_hop && hops_loaded == hops_started);
   assign bank_addr = {slot[2:1], word};
@@ -281,6 +283,30 @@ module pucch_combine (
           end
         end
       endcase
+    end
+  end
+
+  // PRB-hops whose data REs are all in the bank and whose weights are not yet fetched
+  // The weights are solved from the DMRS REs alone, so they can be ready before a paused source sends
+  // the hop's last data RE. Fetching waits for that write, which keeps every bank read behind it.
+  // Up to 128 hops fit in the bank.
+  logic hop_fetched;
+  logic written_clk;
+
+  assign hop_fetched = fetch_return & clock_enable;
+
+  pucch_icg written_gate (
+    .clk(clk),
+    .enable(rst | hop_written | hop_fetched),
+    .test_enable(scan_en),
+    .gated_clk(written_clk)
+  );
+
+  always_ff @(posedge written_clk) begin
+    if (rst) begin
+      hops_written <= '0;
+    end else begin
+      hops_written <= hops_written + 8'(hop_written) - 8'(hop_fetched);
     end
   end
 

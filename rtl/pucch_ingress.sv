@@ -71,6 +71,7 @@ module pucch_ingress (
   output logic [4:0]   pilot_soft_shift,
 
   output logic         write_valid,
+  output logic         hop_written,
   output logic [1:0]   write_bank,
   output logic [7:0]   write_addr,
   output logic [127:0] write_data
@@ -464,9 +465,11 @@ module pucch_ingress (
         pilot_valid_sample[c] <= 1'b0;
       end
       write_valid <= 1'b0;
+      hop_written <= 1'b0;
     end else begin
       state <= state_next;
       write_valid <= 1'b0;
+      hop_written <= 1'b0;
       if (pilot_valid && pilot_ready) begin
         pilot_valid <= 1'b0;
         for (int c = 0; c < SAMPLE_COPIES; c++) begin
@@ -495,6 +498,7 @@ module pucch_ingress (
         end else begin
           write_valid <= 1'b1;
         end
+        hop_written <= last_subcarrier & (~allocation_two_symbols | allocation_hopping | symbol);
         if (last_subcarrier) begin
           subcarrier <= 4'd0;
         end else begin

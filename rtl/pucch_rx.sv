@@ -165,6 +165,7 @@ module pucch_rx #(
 
   // re banks
   logic         write_valid;
+  logic         hop_written;
   logic [1:0]   write_bank;
   logic [7:0]   write_addr;
   logic [127:0] write_data;
@@ -263,6 +264,7 @@ module pucch_rx #(
     .pilot_load_floor(pilot_load_floor),
     .pilot_soft_shift(pilot_soft_shift),
     .write_valid(write_valid),
+    .hop_written(hop_written),
     .write_bank(write_bank),
     .write_addr(write_addr),
     .write_data(write_data)
@@ -505,6 +507,7 @@ module pucch_rx #(
     .scrambling_state0(scrambling_state0),
     .scrambling_state1(scrambling_state1),
     .hop_solved_count(hop_solved_count),
+    .hop_written(hop_written),
     .hop_consumed(hop_consumed),
     .slot_release(slot_release),
     .bank_req(bank_req),

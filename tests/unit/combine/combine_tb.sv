@@ -24,6 +24,7 @@ module combine_tb;
   logic [61:0]  scrambling_state0;
   logic [61:0]  scrambling_state1;
   logic [6:0]   hop_solved_count;
+  logic         hop_written = 1'b0;
   logic         hop_consumed;
   logic         slot_release;
   logic         bank_req;
@@ -117,8 +118,10 @@ module combine_tb;
           errors++;
         end
       end
+      hop_written <= 1'b0;
       if (solved < solvable && solved - consumed < 64 && cycle >= solve_at) begin
         estimates[solved % 64] <= hops[solved];
+        hop_written <= 1'b1;
         solved++;
         solve_at = cycle + (random_phase ? $urandom_range(0, 40) : 0);
       end
