@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-pucch_rx is delivered as one hardened block, and the uplink accelerator places four copies of it, one per cell group, each fed with four beam-space streams of its own. The copies are identical: one GDS, LEF, netlist and set of timing views serves all four. Each copy has its own ports, reset and scan chains, and the copies share only the clock and the supplies. The figures below are those of run 029 (runs/029-release-build.rst), a clean ``make signoff`` at commit 04905d8, unless another run is named. Run 029 is the build that release 1.0.1 was signed off on. It repeats run 028 (commit 19a666b, the same flow inputs) figure for figure, and run 028 has release 1.0's final netlist and SPEF, built by run 025 at commit 69b6424; only the rails' V1 cuts differ from release 1.0.
+pucch_rx is delivered as one hardened block, and the uplink accelerator places four copies of it, one per cell group, each fed with four beam-space streams of its own. The copies are identical: one GDS, LEF, netlist and set of timing views serves all four. Each copy has its own ports, reset and scan chains, and the copies share only the clock and the supplies. The figures below are those of run 030 (runs/030-release-build.rst), a clean ``make signoff`` at commit d0be06e, unless another run is named. Run 030 is the build that release 1.1 was signed off on.
 
 Outline and placement
 ---------------------
@@ -25,23 +25,23 @@ measured from the south-west corner (y on the west and east edges, x on the sout
 =================  ======  =====  =====  ====  =======  =======
 Port               Dir     Edge   Layer  Pins  From     To
 =================  ======  =====  =====  ====  =======  =======
-``s_axis_tdata``   input   west   M4     40    137.676  159.468
-``s_axis_tdata``   input   west   M6     24    138.384  147.600
-``s_axis_tuser``   input   west   M4     1     158.796  158.796
-``s_axis_tlast``   input   west   M4     1     159.852  159.852
-``s_axis_tready``  output  west   M4     1     160.044  160.044
-``s_axis_tvalid``  input   west   M4     1     160.140  160.140
-``m_axis_tvalid``  output  east   M6     1     169.104  169.104
-``m_axis_tready``  input   east   M6     1     169.872  169.872
-``m_axis_tdata``   output  east   M6     12    170.896  175.120
-``m_axis_tuser``   output  east   M6     1     171.152  171.152
-``m_axis_tlast``   output  east   M6     1     174.480  174.480
-``m_axis_tdata``   output  east   M4     52    175.212  182.700
+``s_axis_tdata``   input   west   M6     18    145.296  167.824
+``s_axis_tdata``   input   west   M4     46    148.236  160.332
+``s_axis_tuser``   input   west   M6     1     166.416  166.416
+``s_axis_tlast``   input   west   M6     1     168.208  168.208
+``s_axis_tready``  output  west   M6     1     168.592  168.592
+``s_axis_tvalid``  input   west   M6     1     168.720  168.720
+``m_axis_tvalid``  output  east   M4     1     175.692  175.692
+``m_axis_tdata``   output  east   M4     50    177.036  187.212
+``m_axis_tready``  input   east   M4     1     177.708  177.708
+``m_axis_tuser``   output  east   M4     1     180.780  180.780
+``m_axis_tlast``   output  east   M4     1     182.412  182.412
+``m_axis_tdata``   output  east   M6     14    187.536  190.480
 ``scan_in``        input   south  M5     8     0.780    1.452
 ``scan_en``        input   south  M5     1     2.988    2.988
-``scan_out``       output  south  M5     8     96.876   97.548
+``rst_n``          input   south  M5     1     144.012  144.012
 ``clk``            input   south  M5     1     150.012  150.012
-``rst_n``          input   south  M5     1     163.596  163.596
+``scan_out``       output  south  M5     8     150.060  150.732
 =================  ======  =====  =====  ====  =======  =======
 
 Supply pins run north to south over the core. Positions are stripe centres in x.
@@ -63,14 +63,14 @@ Clock
 ======  =============  =================  ===============  =================  =======================
 Corner  Mean register  Earliest register  Latest register  Memory clock pins  Liberty view, min / max
 ======  =============  =================  ===============  =================  =======================
-SS      362.1          318.7              444.9            314.9 to 327.7     283.7 / 427.9
-TT      274.5          240.0              339.7            244.1 to 253.1
-FF      225.6          196.9              281.6            200.6 to 212.9     182.1 / 277.2
+SS      370.8          319.5              467.1            313.1 to 333.5     283.5 / 452.5
+TT      280.3          237.9              356.6            244.0 to 261.7
+FF      230.1          193.0              296.4            201.6 to 220.2     179.0 / 293.2
 ======  =============  =================  ===============  =================  =======================
 
-The memory clock pins are sinks whose load comes from the typical-only SRAM views at every corner, so their arrivals are estimates. The last column gives the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` that OpenSTA wrote into pucch_rx_func_ss.lib and pucch_rx_func_ff.lib, and no view is built at TT. The earliest register is combine.soft_values[132] at every corner, and the latest regs.context_dmrs1[610] at SS and TT and regs.context_dmrs0[547] at FF. The memories' clock pins take taps of their own and arrive 34 to 47 ps ahead of the mean at SS, because their data leaves 218 ps after their clock and their inputs ask 50 ps of hold.
+The memory clock pins are sinks whose load comes from the typical-only SRAM views at every corner, so their arrivals are estimates. The last column gives the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` that OpenSTA wrote into pucch_rx_func_ss.lib and pucch_rx_func_ff.lib, and no view is built at TT. The earliest register is combine.soft_values[134] and the latest regs.context_dmrs1[92] at every corner. The memories' clock pins take taps of their own and arrive 37 to 58 ps ahead of the mean at SS, because their data leaves 218 ps after their clock and their inputs ask 50 ps of hold.
 
-Every port budget counts from the mean register arrival. The SDC names, with ``-reference_pin``, the register whose clock arrives nearest that mean at every corner, so an input delay of 376 ps means that the data reaches the pin at most 376 ps after the clock edge reaches the block's registers on average. The 137 registers behind the stream ports must sit within 5% of the period (47 ps) of that mean at every corner. They lie within -12.5 to +23.1 ps of it at SS, -8.8 to +19.9 ps at TT and -7.3 to +18.4 ps at FF (``make clock-insertion``), and sign-off's clocks check passes port skew at every corner, at most 29.0 ps at SS.
+Every port budget counts from the mean register arrival. The SDC names, with ``-reference_pin``, the register whose clock arrives nearest that mean at every corner, so an input delay of 376 ps means that the data reaches the pin at most 376 ps after the clock edge reaches the block's registers on average. The 137 registers behind the stream ports must sit within 5% of the period (47 ps) of that mean at every corner. They lie within -30.6 to +20.6 ps of it at SS, -22.9 to +22.5 ps at TT and -18.8 to +22.3 ps at FF (``make clock-insertion``), and sign-off's clocks check passes port skew at every corner, at most 37.3 ps at SS.
 
 The parent must therefore balance its own tree against the block's mean register arrival and not against the ``clk`` pin. A parent register that launches into the block, or captures from it, must see its clock edge when the block's registers do, so the parent's tree delivers ``clk`` to the block pin earlier than to its own sinks by the mean insertion delay above. Any difference between that arrival and the parent register's clock is taken directly from the port budget. The block's insertion delay falls from 360.1 ps at SS to 224.1 ps at FF, and the parent's tree need not scale in the same ratio, so the balance must be checked at both corners.
 
@@ -123,20 +123,20 @@ Each rail has 13 supply pins on M9, stripes of 1.6 um running north to south ove
 
 The specification's static IR drop limit is 2% of the supply on each rail, and the drops of the block and the parent add. Sign-off measured the block with the macros counted at 8 mW for each RE bank, 5 mW for the estimate memory and 3 mW for the covariance memory.
 
-Sign-off's static analysis of run 029, with the supplies ideal at the block's M9 pins, gives a worst drop of 11.2 mV (1.596%) on VDD and 9.2 mV (1.319%) on VSS, both at the supply pins of the covariance memory near the south edge. The block therefore leaves 0.40% on VDD and 0.68% on VSS of the 2% to the parent's grid. The drop of the M5 straps was the limit in runs 013 and 017 (VDD 2.22% and 2.41% at a clock buffer between the west memories), and the straps are now laid at a pitch of 5.4 um.
+Sign-off's static analysis of run 030, with the supplies ideal at the block's M9 pins, gives a worst drop of 11.2 mV (1.601%) on VDD and 9.3 mV (1.322%) on VSS, both at the supply pins of the covariance memory near the south edge. The block therefore leaves 0.40% on VDD and 0.68% on VSS of the 2% to the parent's grid. The drop of the M5 straps was the limit in runs 013 and 017 (VDD 2.22% and 2.41% at a clock buffer between the west memories), and the straps are now laid at a pitch of 5.4 um.
 
-Power at TT comes from ``make power`` on the final netlist and SPEF, with the activity of the testbench's sustained one-PRB workload and of its idle window (runs/power-029.txt).
+Power at TT comes from ``make power`` on the final netlist and SPEF, with the activity of the testbench's sustained one-PRB workload and of its idle window (runs/power-030.txt).
 
 ============================  ========  =========
 Window                        Idle mW   Load mW
 ============================  ========  =========
-Standard cells, internal      2.570     42.289
-Standard cells, switching     1.112     23.736
-Standard cells, leakage       0.158     0.121
-Standard cells, total         3.841     66.147
+Standard cells, internal      2.556     42.454
+Standard cells, switching     1.113     23.716
+Standard cells, leakage       0.159     0.121
+Standard cells, total         3.829     66.291
 ============================  ========  =========
 
-The idle window keeps the clock running with the block started and no traffic, and the standard cells then draw 5.8% of their full-load power. The memories are counted at the specification's figures, 8 mW for each RE bank, 5 mW for the estimate memory and 3 mW for the covariance memory, 40.0 mW in all, which makes 106.1 mW at full load. Sign-off's power check read 124.06 mW. The clock tree takes 15.75 mW of the full load (run 020: 12.0 mW), since its leaves now hold 16 sinks within 20 um and the tree has 1,214 of them, which keeps every register clock edge under 60 ps at TT.
+The idle window keeps the clock running with the block started and no traffic, and the standard cells then draw 5.8% of their full-load power. The memories are counted at the specification's figures, 8 mW for each RE bank, 5 mW for the estimate memory and 3 mW for the covariance memory, 40.0 mW in all, which makes 106.3 mW at full load. Sign-off's power check read 124.13 mW. The clock tree takes 15.90 mW of the full load (run 020: 12.0 mW), since its leaves now hold 16 sinks within 20 um, which keeps every register clock edge under 60 ps at TT.
 
 Views
 -----
@@ -176,14 +176,14 @@ The GDS is the one that the final stage streamed with KLayout and the kit's laye
 What was run
 ------------
 
-On the final database of run 029, by ``make signoff`` at commit 04905d8 in an empty build folder:
+On the final database of run 030, by ``make signoff`` at commit d0be06e in an empty build folder:
 
 - ``make views`` and ``make check-views``, which read back all 11 views and found the 155 ports in agreement.
-- The whole sign-off (runs/029-signoff.txt, figures in runs/signoff.csv), which ended SIGNOFF PASS with 27 checks passed, lock not applicable since the checkout had no locked copy beside it. The IR drop and port skew figures above come from it, and its worst paths of each mode and corner are in runs/029-paths.txt.
-- ``signoff run signoff/pucch_rx.toml --release`` on the same build, for release 1.0.1 (runs/029-release.txt), which compared the lock as well.
-- ``make power``: gate-level build, the ``test=workload`` run at 941 ps and power at TT for both windows (runs/power-029.txt). The check's failing inputs (scripts/power/negative.sh) all failed as they must.
-- ``make clock-insertion`` at SS, TT and FF (runs/029-clock-insertion.txt), and ``make scan-shift``, which shifted data through all eight chains without a mismatch.
+- The whole sign-off (runs/030-signoff.txt, figures in runs/signoff.csv), which ended SIGNOFF PASS with 28 checks passed, lock among them. The IR drop and port skew figures above come from it, and its worst paths of each mode and corner are in runs/030-paths.txt.
+- ``signoff run signoff/pucch_rx.toml --release`` on the same build, for release 1.1 (runs/030-release.txt).
+- ``make power``: gate-level build, the ``test=workload`` run at 941 ps and power at TT for both windows (runs/power-030.txt). The check's failing inputs (scripts/power/negative.sh) all failed as they must.
+- ``make clock-insertion`` at SS, TT and FF (runs/030-clock-insertion.txt), and ``make scan-shift``, which shifted data through all eight chains without a mismatch.
 
-Run 029's sign-off figures, worst paths, clock arrivals, power report and routed picture equal run 028's, and run 028's final netlist and SPEF equal run 025's apart from the SPEF header, so the clock, port and power figures are release 1.0's. The pin table was made by ``python3 scripts/pins_table.py`` on run 025's LEF, which equals run 028's byte for byte; on run 029's LEF the script writes the same table again.
+Release 1.1 changes the RTL of combining and ingress, so its netlist, placement, tree and routes are new. The pin table was made by ``python3 scripts/pins_table.py --update`` on run 030's LEF. Every pin keeps its edge, but the flow's pin placer sets the positions and the choice between the edge's two layers in each build, so against release 1.0.1 the ingress pins moved about 8 um north on the west edge, the egress pins about 6 to 8 um north on the east edge, rst_n and scan_out moved along the south edge, and several pins changed between M4 and M6. A parent must take the new LEF.
 
 Nothing was run at the level of the accelerator: neither the parent's tree against the block's insertion delay, nor four copies timed together, nor the drop of the parent's grid. Power was measured at TT only, from a run without cell delays, so glitch power is left out. The memories' power and the arrivals at their clock pins rest on typical-only views and are estimates.

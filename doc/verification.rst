@@ -176,6 +176,7 @@ Not covered
 - Latency of a result, other than through the throughput and stall figures.
 - Timing (R8) and floorplan (R10) items, which are covered by flow runs.
 - The symbol bit of a DMRS RE that waits in ingress for three cycles or more while its symbol ends. A surviving mutant inverts the load condition of ``pilot_symbol`` in pucch_ingress, which then reloads from the symbol counter in every cycle in which ingress waits for the first beat of an RE and in every cycle in which a DMRS RE waits for channel estimation. An RE taken at once therefore keeps the right bit, and a waiting RE is passed on with the counter's value of the cycle before. The counter moves only on the second beat of subcarrier 11 of the last PRB, and ingress stops at a DMRS RE while the one before it waits, so only the RE on subcarrier 10 of the last PRB can see the change. With a beat in every cycle the counter moves at the end of the second cycle after that RE is offered, and the mutant passes the wrong symbol only if the RE still waits in the third cycle. The RE waits while the DMRS queue of channel estimation (four entries) still holds the subcarrier-10 RE of the PRB before, which starts once the covariance job ahead of it reaches quantity 14. That job is latest when the allocation before is a one-PRB, two-symbol allocation without hopping whose first-symbol job waits for an estimate entry. The full ring also holds ingress at a DMRS RE of the next allocation, and once the entry is given the second-symbol job waits about six cycles more for the diagonal word of the entry that it merges into. Counted from the restart of ingress, the subcarrier-10 RE of the next allocation's second symbol then waits two cycles. ``test=large`` contains this sequence. A simulation search over more than 2,000 generated sequences (full rings, held and throttled egress, queued descriptors, allocations of one to sixteen PRBs), with a monitor on the DMRS handshake inside ingress, found no longer wait at subcarrier 10 and no RE passed on with a changed bit, so the mutant is not seen at the ports. The testbench checks both conditions on the DMRS handshake from pucch_ingress to pucch_chest when ``tb/run.sh`` builds it, with ``PUCCH_RX_RTL`` defined. A run fails when a DMRS RE is handed over with another symbol bit than the symbol counter held at its first beat, or when a DMRS RE still waits at the handshake in a cycle in which the counter differs from its symbol, which can first happen in its third cycle of waiting. In the ten runs other than ``test=pauses`` about 10,400 DMRS REs are handed over, and only the one RE of ``test=large`` described above is taken after the counter has moved, in its third cycle. No run reaches the condition, so the mutant still survives. Sign-off does not compile these checks, because it accepts no reference into ``dut`` and also runs the testbench on flat netlists, where these names do not exist.
+- The fetch term of combine's count of written hops. The count steps down on ``fetch_return`` ANDed with combine's registered clock enable, and that enable is always high while ``fetch_return`` is, because combine is then reading. A mutant that drops the enable from that term is therefore equivalent and would survive if drawn. The short and long packets of ``test=pauses`` check only that the block carries on after them, since their results carry no LLRs that an early read could change.
 - Saturation of covariance mantissas. For one symbol, R is a sum of outer products, so no part of an off-diagonal value exceeds the largest diagonal value, which is below 2^(13+e_R), and no rounded part exceeds 2^13. In the two-symbol merge, each stored first-symbol part is within 2^(e-1) of its exact value, where e is the first symbol's exponent, and the merged exponent is at least e. A rounded part of the merged sum is then at most 2^13 + 1 = 8193 in magnitude, so the ``sat_15`` limits of 16383 and -16384 are never reached. A surviving mutant drops the test of bits 14:0 from the upper limit of pucch_chest_normalize. That test decides only a shifted value of 0x7FFF, that is a part that rounds to 2^14, which needs a part of about twice the largest diagonal value, so the mutant changes no output. The estimate sums take another path (``sat_20`` of the exact value) and do not pass this normalizer.
 - The full flag of the egress final-status queue, which has 16 entries. A decoded allocation's status is queued at its last RE and leaves with its result header. In between, the allocation holds an RE slot (eight of them) or sits in combining (one draining, one output register), in the search (input register, two UCIs in the pipeline, result register) or in the egress result register. At most 15 statuses are therefore pending, and the flag, which clears at 16, never does. A mutant that holds it high differs only at 16 pending statuses and survives. The last stretch of ``test=errors`` keeps 15 statuses pending for most of its hold, and a status queue that loses an entry at that depth fails it.
 - The test enable of the clock gates. ``scan_en`` is held low in every run, so a test enable stuck high only opens a gate in cycles in which its enable is low. Where the gated registers are not read in those cycles, this changes power alone. A surviving mutant holds the test enable high at the operand gate of pucch_chest_products, so the operands load in every cycle. A product is used only when the tag issued with its operands reaches the end of the four-stage pipeline, so the extra loads change no product that is used and raise the power under load only.

@@ -9,16 +9,16 @@ pucch_rx,bench_load_start_ns,3651.1
 pucch_rx,bench_mixed_stall_cycles,0
 pucch_rx,bench_mixed_uci_cycles,32
 pucch_rx,bench_uci_cycles,32
-pucch_rx,cell_area_um2,19317.2
+pucch_rx,cell_area_um2,19373.7
 pucch_rx,core_area_um2,56536.7
 pucch_rx,die_area_um2,58640
 pucch_rx,excepted_endpoints,4
 pucch_rx,exceptions,3
-pucch_rx,hold_slack_ns,0.002111
+pucch_rx,hold_slack_ns,0.005026
 pucch_rx,max_delays_ns,0.941
 pucch_rx,period_ns,0.941
-pucch_rx,power_mw,124.064
-pucch_rx,setup_slack_ns,0.014484
-pucch_rx,synth_cells,118586
-pucch_rx,timed_endpoints,87050
-pucch_rx,wire_length_um,825429
+pucch_rx,power_mw,124.127
+pucch_rx,setup_slack_ns,0.033345
+pucch_rx,synth_cells,118648
+pucch_rx,timed_endpoints,87088
+pucch_rx,wire_length_um,828025
