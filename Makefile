@@ -90,7 +90,7 @@ $(OUT)/4_cts.odb: $(STAMPS)/cts
 	cat $(REPORTS)/4_cts_clock_groups.txt
 
 $(STAMPS)/scan: $(OUT)/4_cts.odb FORCE
-	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/propagated.tcl flow/scripts/scan.tcl,\
+	$(call inputs,$< $(SDC) flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/scripts/propagated.tcl flow/scripts/scan_shares.tcl flow/scripts/scan.tcl,\
 	  $(SCAN_CHAINS) $(SCAN_BAND) $(SCAN_OUT_GATE) $(PASS_BUFFER) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(DONT_USE))
 
 $(OUT)/4_scan.odb: $(STAMPS)/scan
@@ -211,6 +211,7 @@ final-image: $(REPORTS)/6_final.png
 # checks
 check-floorplan: $(OUT)/4_1_global_place.odb
 	FLOORPLAN_DB=$(OUT)/2_floorplan.odb PLACED_DB=$< SCAN_STITCHED=0 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	BUILD=$(OWN)/floorplan_settings CASES=settings FLOORPLAN_DB=$(OUT)/2_floorplan.odb PLACED_DB=$< tests/cases/floorplan/run.sh
 
 ci-flow: $(OUT)/4_1_global_place.odb
 	for mode in func shift; do \

@@ -147,8 +147,12 @@ Check                    Command                      Rule                      
 Floorplan targets        ``make check-floorplan``,    Starting utilization 46%, outline 1.4:1, macro positions and       A pin moved to the wrong edge,
                          ``make check-final``         orientation, keep-outs, pin edges, layers and tracks, supply pins  tests/cases/floorplan (SLVT
                                                       on M9, routed layers up to M7, SLVT share at most 35%, eight scan  cells, a broken chain, a wire
-                                                      chains within 5% of each other                                     on M8, a plain flop, the clk
-                                                                                                                         pin off its track)
+                                                      chains within 5% of each other. The flow's settings are held too:  on M8, a plain flop, the clk
+                                                      utilization, aspect, layers, supply pins and ``SCAN_CHAINS`` at    pin off its track, and
+                                                      8. In CI, before stitching, the scan flops of the placed database  ``SCAN_CHAINS`` at 7 in a copy
+                                                      are split by the flow's own shares (flow/scripts/scan_shares.tcl)  of the settings, with and
+                                                      into the planned chains, which must be eight within 5%;            without stitched chains; CI
+                                                      ``make check-final`` walks the stitched chains                     runs the last two)
 Scan shift               ``make scan-shift``          Eight chains traced from ``scan_in`` to ``scan_out`` through         tests/cases/scan
                                                       buffers, inverters and the scan_en gate, then shifted in
                                                       Verilator with ``scan_en`` high, each returning its input delayed
@@ -162,7 +166,7 @@ Idle power               ``make power``               Standard-cell power at TT 
                                                       ``test=workload``; idle at most 15% of full load
 =======================  ===========================  =================================================================  ===================================
 
-On the final database of run 011 (``make signoff`` from a clean clone of commit c55defb): the floorplan targets passed 23 of 23, scan shift passed on all eight chains, and the four-state reset simulation passed on the synthesized netlist. The power check failed, since ``test=workload`` mismatches on that final netlist (the memories were clocked from gated leaves), so it reported no power. In ``make own-cases`` two failing inputs of the floorplan check did not fail as expected on the routed database: the chain damage exits without its expected line, and the layer damage script crashes OpenROAD on the routed database. Both are open.
+On the final database of run 030 (``make signoff`` of commit d0be06e in an empty build folder): the floorplan targets passed 23 of 23, scan shift passed on all eight chains, the four-state reset simulation passed on the synthesized netlist, the power check gave 5.8% of full load, and in ``make own-cases`` every failing input failed on its item. The verdicts on ``SCAN_CHAINS`` and on the planned chains are newer than run 030. On run 030's databases the check passed 24 of 24 in CI's form (placed database, before stitching) and 24 of 24 on the final database, and each of the two ``SCAN_CHAINS`` cases failed on its item, with the five damaged databases still failing on theirs.
 
 Not covered
 -----------
@@ -175,6 +179,7 @@ Not covered
 - Internal arbitration and memory contents, which are visible only through result values, order and ``s_axis_tready``.
 - Latency of a result, other than through the throughput and stall figures.
 - Timing (R8) and floorplan (R10) items, which are covered by flow runs.
+- Scan stitching in CI. CI judges the chains that the flow's shares (flow/scripts/scan_shares.tcl) give the placed scan flops. A change to the stitching in flow/scripts/scan.tcl that left those shares shows only in ``make check-final``, after the clock tree.
 - The symbol bit of a DMRS RE that waits in ingress for three cycles or more while its symbol ends. A surviving mutant inverts the load condition of ``pilot_symbol`` in pucch_ingress, which then reloads from the symbol counter in every cycle in which ingress waits for the first beat of an RE and in every cycle in which a DMRS RE waits for channel estimation. An RE taken at once therefore keeps the right bit, and a waiting RE is passed on with the counter's value of the cycle before. The counter moves only on the second beat of subcarrier 11 of the last PRB, and ingress stops at a DMRS RE while the one before it waits, so only the RE on subcarrier 10 of the last PRB can see the change. With a beat in every cycle the counter moves at the end of the second cycle after that RE is offered, and the mutant passes the wrong symbol only if the RE still waits in the third cycle. The RE waits while the DMRS queue of channel estimation (four entries) still holds the subcarrier-10 RE of the PRB before, which starts once the covariance job ahead of it reaches quantity 14. That job is latest when the allocation before is a one-PRB, two-symbol allocation without hopping whose first-symbol job waits for an estimate entry. The full ring also holds ingress at a DMRS RE of the next allocation, and once the entry is given the second-symbol job waits about six cycles more for the diagonal word of the entry that it merges into. Counted from the restart of ingress, the subcarrier-10 RE of the next allocation's second symbol then waits two cycles. ``test=large`` contains this sequence. A simulation search over more than 2,000 generated sequences (full rings, held and throttled egress, queued descriptors, allocations of one to sixteen PRBs), with a monitor on the DMRS handshake inside ingress, found no longer wait at subcarrier 10 and no RE passed on with a changed bit, so the mutant is not seen at the ports. The testbench checks both conditions on the DMRS handshake from pucch_ingress to pucch_chest when ``tb/run.sh`` builds it, with ``PUCCH_RX_RTL`` defined. A run fails when a DMRS RE is handed over with another symbol bit than the symbol counter held at its first beat, or when a DMRS RE still waits at the handshake in a cycle in which the counter differs from its symbol, which can first happen in its third cycle of waiting. In the ten runs other than ``test=pauses`` about 10,400 DMRS REs are handed over, and only the one RE of ``test=large`` described above is taken after the counter has moved, in its third cycle. No run reaches the condition, so the mutant still survives. Sign-off does not compile these checks, because it accepts no reference into ``dut`` and also runs the testbench on flat netlists, where these names do not exist.
 - The fetch term of combine's count of written hops. The count steps down on ``fetch_return`` ANDed with combine's registered clock enable, and that enable is always high while ``fetch_return`` is, because combine is then reading. A mutant that drops the enable from that term is therefore equivalent and would survive if drawn. The short and long packets of ``test=pauses`` check only that the block carries on after them, since their results carry no LLRs that an early read could change.
 - Saturation of covariance mantissas. For one symbol, R is a sum of outer products, so no part of an off-diagonal value exceeds the largest diagonal value, which is below 2^(13+e_R), and no rounded part exceeds 2^13. In the two-symbol merge, each stored first-symbol part is within 2^(e-1) of its exact value, where e is the first symbol's exponent, and the merged exponent is at least e. A rounded part of the merged sum is then at most 2^13 + 1 = 8193 in magnitude, so the ``sat_15`` limits of 16383 and -16384 are never reached. A surviving mutant drops the test of bits 14:0 from the upper limit of pucch_chest_normalize. That test decides only a shifted value of 0x7FFF, that is a part that rounds to 2^14, which needs a part of about twice the largest diagonal value, so the mutant changes no output. The estimate sums take another path (``sat_20`` of the exact value) and do not pass this normalizer.

@@ -61,6 +61,10 @@ foreach name {SIGNAL_LAYERS CLOCK_LAYERS} {
   verdict [expr {[regexp {^M([1-7])$} $top]}] settings_[string tolower $name] "$name = [setting $name], top signal layer M7"
 }
 verdict [expr {[setting POWER_PIN_LAYER] eq "M9"}] settings_supply_pins "POWER_PIN_LAYER = [setting POWER_PIN_LAYER], target M9"
+# the scan target: eight chains with lengths within 5% of each other. The lengths come from SCAN_CHAINS
+# and the equal shares of flow/scripts/scan_shares.tcl alone; SCAN_BAND orders the flops inside a chain
+set chain_target 8
+verdict [expr {[setting SCAN_CHAINS] eq $chain_target}] settings_scan_chains "SCAN_CHAINS = [setting SCAN_CHAINS], target $chain_target"
 
 proc open_block {path} {
   set db [odb::dbDatabase_create]
@@ -378,7 +382,7 @@ proc chain_successor {net} {
 }
 set lengths {}
 set broken {}
-for {set index 0} {$index < 8} {incr index} {
+for {set index 0} {$index < $chain_target} {incr index} {
   set bterm [$block findBTerm scan_in\[$index\]]
   set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
   set length 0
@@ -401,16 +405,41 @@ for {set index 0} {$index < 8} {incr index} {
     lappend broken scan_in\[$index\]
   }
 }
+proc balanced {lengths} {
+  global chain_target
+  if {[llength $lengths] != $chain_target || ![llength $lengths]} {
+    return 0
+  }
+  return [expr {[tcl::mathfunc::max {*}$lengths] <= 1.05 * [tcl::mathfunc::min {*}$lengths]}]
+}
 if {[info exists ::env(SCAN_STITCHED)] && !$::env(SCAN_STITCHED)} {
-  puts "SKIP scan_chains: the chains are stitched after the clock tree, so make check-final judges them"
+  # before stitching, the chains that the flow's shares will give these scan flops are judged, and the
+  # stitched chains are walked by make check-final
+  source [file join [file dirname [info script]] .. flow scripts scan_shares.tcl]
+  set chains [setting SCAN_CHAINS]
+  set total [llength $scan_flops]
+  if {[string is integer -strict $chains] && $chains > 0} {
+    set planned [lmap share [scan_shares $total $chains] {expr {[lindex $share 1] - [lindex $share 0] + 1}}]
+  } else {
+    set planned {}
+  }
+  set ports 0
+  for {set index 0} {$index < $chain_target} {incr index} {
+    if {[$block findBTerm scan_in\[$index\]] ne "NULL" && [$block findBTerm scan_out\[$index\]] ne "NULL"} {
+      incr ports
+    }
+  }
+  set shortest [expr {[llength $planned] ? [tcl::mathfunc::min {*}$planned] : 0}]
+  set longest [expr {[llength $planned] ? [tcl::mathfunc::max {*}$planned] : 0}]
+  verdict [expr {[balanced $planned] && [tcl::mathop::+ 0 {*}$planned] == $total && $total && $ports == $chain_target}] \
+    scan_plan "[llength $planned] planned chains of $shortest to $longest flops ($total scan flops), $ports of $chain_target scan_in and scan_out pairs, target $chain_target chains within 5%"
+  puts "SKIP scan_chains: the chains are stitched after the clock tree, so make check-final walks them"
 } elseif {[llength $broken]} {
-  verdict 0 scan_chains "[llength $broken] of 8 chains do not run from scan_in to scan_out ([join $broken {, }])"
+  verdict 0 scan_chains "[llength $broken] of $chain_target chains do not run from scan_in to scan_out ([join $broken {, }])"
 } else {
-  set shortest [tcl::mathfunc::min {*}$lengths]
-  set longest [tcl::mathfunc::max {*}$lengths]
   set total [tcl::mathop::+ {*}$lengths]
-  verdict [expr {$longest <= 1.05 * $shortest && $total == [llength $scan_flops]}] scan_chains \
-    "8 chains of $lengths flops ($total of [llength $scan_flops]), lengths within 5%"
+  verdict [expr {[balanced $lengths] && $total == [llength $scan_flops]}] scan_chains \
+    "$chain_target chains of $lengths flops ($total of [llength $scan_flops]), lengths within 5%"
 }
 
 puts "$passed passed, $failed failed"

@@ -69,11 +69,11 @@ proc by_leaf_x {flops centre} {
   return [lmap entry $keyed {lindex $entry end}]
 }
 
+source flow/scripts/scan_shares.tcl
 set by_x [by_leaf_x $flops $centre]
 set orders {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set first [expr {$chain * $total / $chains}]
-  set last [expr {($chain + 1) * $total / $chains - 1}]
+foreach share [scan_shares $total $chains] {
+  lassign $share first last
   set stripe [lrange $by_x $first $last]
   set half [expr {[llength $stripe] / 2}]
   set up [leaf_order [lrange $stripe 0 [expr {$half - 1}]] $centre $band 0]

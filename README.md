@@ -85,7 +85,7 @@ The project needs GNU make, Python 3, Yosys with read_slang, OpenROAD with OpenS
 
 | Command | Does |
 |---|---|
-| `make ci` | The test command: sign-off of lock, design, bench, mutants and coverage, `make sim` (the bench with its checks inside ingress), the flow through global placement with its checks, early sign-off on the placed database, the floorplan check and the cases of the sign-off excerpt script |
+| `make ci` | The test command: sign-off of lock, design, bench, mutants and coverage, `make sim` (the bench with its checks inside ingress), the flow through global placement with its checks, early sign-off on the placed database, the floorplan check (the flow's settings, `SCAN_CHAINS` among them, and the chains that the flow's shares give the placed scan flops) with its two cases of `SCAN_CHAINS` at 7, and the cases of the sign-off excerpt script |
 | `make views` | Every stage from synthesis to the routed database, GDS and the hand-off views in build/flow/views (`make view-database`, `view-netlist`, `view-lef`, `view-liberty`, `view-spef`, `view-sdc` and `view-gds` build one kind); `make check-views` reads them back; `make final-image` draws the routed signal layers |
 | `make signoff` | `make views`, then the whole sign-off with `--record` in the background while the own checks run (check-final, scan-shift, xprop, power, clock-insertion, check-views, own-cases); the sign-off log is printed at the end |
 | `make clock-insertion` | The clock arrival at the registers, the memories and the port registers at SS, TT and FF, one OpenROAD session a corner, for the integration notes |
