@@ -77,7 +77,7 @@ The parent must therefore balance its own tree against the block's mean register
 Port budgets
 ------------
 
-The budgets come from the specification and are set in flow/constraints/pucch_rx.sdc. Clock uncertainty is 28 ps for setup and 8 ps for hold in both modes, and on-chip variation is a 5% derate on cells and wires.
+The budgets come from the specification and are set in flow/constraints/pucch_rx.sdc. Clock uncertainty is 28 ps for setup and 8 ps for hold in both modes, and on-chip variation is a 5% derate on cells and wires and a 10% derate on the memory cells, whose timing views exist only at TT, so the slacks of paths into and out of the memories are estimates.
 
 =========  =======================================================================  ===  =====  ========  ========  =================
 Interface  Ports                                                                    Dir  Mode   Max (ps)  Min (ps)  Driver or load
@@ -108,7 +108,7 @@ The reset and the start of operation are specified in :doc:`interface` (sections
 Step   Ports                                                    Behaviour
 =====  =======================================================  ============================================================================
 1      ``rst_n`` low for at least eight ``clk`` cycles          The reset takes effect on the second rising edge after ``rst_n`` falls. From that cycle ``s_axis_tready`` and ``m_axis_tvalid`` are low, every queue and memory ring is emptied and the allocations in flight are dropped
-2      ``rst_n`` high                                           The synchronized reset ends two rising edges later, and ``s_axis_tready`` can be high in the next cycle
+2      ``rst_n`` high                                           The synchronized reset ends on the second rising edge after ``rst_n`` rises, and ``s_axis_tready`` is high from the third
 3      Egress                                                   The first packet is a one-beat status packet with ``m_axis_tuser`` high, tag 255 and status ``RESET``
 4      Ingress                                                  Register writes are executed at once. Descriptors are refused with ``NOT_STARTED`` until a start packet (type 2) is accepted
 5      Ingress                                                  After the start packet's acknowledgement, descriptors and data packets are accepted
@@ -179,7 +179,7 @@ What was run
 On the final database of run 030, by ``make signoff`` at commit d0be06e in an empty build folder:
 
 - ``make views`` and ``make check-views``, which read back all 11 views and found the 155 ports in agreement.
-- The whole sign-off (runs/030-signoff.txt, figures in runs/signoff.csv), which ended SIGNOFF PASS with 28 checks passed, lock among them. The IR drop and port skew figures above come from it, and its worst paths of each mode and corner are in runs/030-paths.txt.
+- The whole sign-off (runs/030-signoff.txt, figures in runs/signoff.csv), which ended SIGNOFF PASS with 28 checks passed, lock among them. Its DRC deck ran on 122 of the die's 609 windows, the fifth that the command checks on a die of this size, and every recorded run drew the same windows, so the DRC result covers those windows only. The IR drop and port skew figures above come from it, and its worst paths of each mode and corner are in runs/030-paths.txt.
 - ``signoff run signoff/pucch_rx.toml --release`` on the same build, for release 1.1 (runs/030-release.txt).
 - ``make power``: gate-level build, the ``test=workload`` run at 941 ps and power at TT for both windows (runs/power-030.txt). The check's failing inputs (scripts/power/negative.sh) all failed as they must.
 - ``make clock-insertion`` at SS, TT and FF (runs/030-clock-insertion.txt), and ``make scan-shift``, which shifted data through all eight chains without a mismatch.

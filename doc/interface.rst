@@ -103,7 +103,7 @@ Address  Name             Bits   Reset    Use
 2        ``SOFT_SHIFT``   4:0    2        Offset of the soft-bit scaling shift, two's complement (-16 to 15)
 =======  ===============  =====  =======  ===================================================================
 
-Writes to other addresses are answered with ``BAD_ADDRESS`` and change nothing. Value bits above a register's width are ignored. The registers are captured into an allocation's context when its descriptor is accepted, so a write changes only allocations whose descriptors are accepted after it. A write accepted while allocations are in flight leaves them unchanged.
+Writes to other addresses are answered with ``BAD_ADDRESS`` and change nothing. A write or start that is refused with any other status changes nothing either. Value bits above a register's width are ignored. The registers are captured into an allocation's context when its descriptor is accepted, so a write changes only allocations whose descriptors are accepted after it. A write accepted while allocations are in flight leaves them unchanged.
 
 Data packets
 ~~~~~~~~~~~~
@@ -122,13 +122,13 @@ The values are signed 16-bit I and Q samples of streams 0 to 3. A data packet ha
 Pairing and errors
 ~~~~~~~~~~~~~~~~~~
 
-A data packet belongs to the oldest queued descriptor that has no data yet. The queue holds four descriptors. A descriptor that is rejected for a bad field, a bad length or the reserved tag still takes a queue entry as a placeholder, so that its data packet is discarded and answered under its tag.
+A data packet belongs to the oldest queued descriptor that has no data yet. The queue holds four descriptors. A descriptor that is rejected for a bad field, a bad length or the reserved tag still takes a queue entry as a placeholder, so that its data packet is discarded and answered under its tag. The data packet of a placeholder is answered with ``REJECTED`` whatever its length.
 
-When the queue is full, a descriptor is refused with ``QUEUE_FULL`` and counted as an overflow. The count saturates at 255. While the overflow count is not zero, every later descriptor is refused in the same way and counted. A data packet that finds the queue empty and the overflow count not zero is discarded up to its last beat, answered with an ``OVERFLOW`` result under tag 255, and decrements the count. A data packet that finds the queue empty and no overflow is discarded and answered with a ``NO_DESCRIPTOR`` result under tag 255.
+When the queue is full, a descriptor is refused with ``QUEUE_FULL`` and counted as an overflow. The count saturates at 255. The front end must not send more than 255 refused descriptors ahead of their data packets. While the overflow count is not zero, every later descriptor is refused in the same way and counted. A data packet that finds the queue empty and the overflow count not zero is discarded up to its last beat, answered with an ``OVERFLOW`` result under tag 255, and decrements the count. A data packet that finds the queue empty and no overflow is discarded and answered with a ``NO_DESCRIPTOR`` result under tag 255.
 
-A data packet that ends early is completed by the block with zero samples up to its length, and then answered with a ``SHORT`` result under its descriptor's tag. ``s_axis_tready`` is low while the block fills the missing beats. A data packet that is longer than its descriptor states is cut at its stated length, the rest is discarded up to its last beat, and it is answered with a ``LONG`` result. In both cases the allocation passes through the whole pipeline, so every memory entry that it took is released in order.
+A data packet that ends early is completed by the block with zero samples up to its length, and then answered with a ``SHORT`` result under its descriptor's tag. ``s_axis_tready`` is low while the block fills the missing beats. ``s_axis_tready`` can stay high for two cycles after the short packet's last beat, and beats taken then are handled after the fill. A data packet that is longer than its descriptor states is cut at its stated length, the rest is discarded up to its last beat, and it is answered with a ``LONG`` result. In both cases the allocation passes through the whole pipeline, so every memory entry that it took is released in order.
 
-A configuration packet whose first beat has bit 63 clear is discarded up to its last beat and answered with ``BAD_FIRST`` under tag 255, and nothing is queued. A packet whose first beat has bit 63 set but a later beat has it set too is answered with ``BAD_FIRST`` under the first beat's tag. A configuration packet of the wrong length is answered with ``BAD_LENGTH``. A descriptor whose first beat has bit 63 set is queued as a placeholder when it is refused for a later beat with bit 63, a wrong length, the reserved tag or a bad field. For the other types the order of precedence is ``BAD_FIRST``, ``BAD_TYPE``, ``BAD_LENGTH``, ``BAD_ADDRESS``.
+A configuration packet whose first beat has bit 63 clear is discarded up to its last beat and answered with ``BAD_FIRST`` under tag 255, and nothing is queued or counted, whatever its type field and the state of the block. A packet whose first beat has bit 63 set but a later beat has it set too is answered with ``BAD_FIRST`` under the first beat's tag. A configuration packet of the wrong length is answered with ``BAD_LENGTH``. A descriptor whose first beat has bit 63 set is queued as a placeholder when it is refused for a later beat with bit 63, a wrong length, the reserved tag or a bad field. For the other types the order of precedence is ``BAD_FIRST``, ``BAD_TYPE``, ``BAD_LENGTH``, ``BAD_ADDRESS``.
 
 After a reset the block is closed. Until a start packet is accepted, descriptors are answered with ``NOT_STARTED`` and are not queued, and data packets are discarded and answered with ``NO_DESCRIPTOR`` results. Writes are executed. The front end must send the start packet only after it has sent all data that belongs to descriptors sent before the reset. A start packet on an open block changes nothing and is acknowledged.
 
@@ -173,12 +173,12 @@ Code   Name                Meaning
 0x14   ``LONG``            Result of a data packet that was too long
 =====  ==================  ========================================================================
 
-When a descriptor has several faults, the first code that applies in this order is given: ``NOT_STARTED``, ``QUEUE_FULL``, ``BAD_FIRST``, ``BAD_LENGTH``, ``RESERVED_TAG``, ``BAD_FIELD``.
+When a descriptor has several faults, the first code that applies in this order is given (a packet whose first beat has bit 63 clear is not a descriptor): ``NOT_STARTED``, ``QUEUE_FULL``, ``BAD_FIRST``, ``BAD_LENGTH``, ``RESERVED_TAG``, ``BAD_FIELD``.
 
 Ordering
 ~~~~~~~~
 
-Results leave in the order of the data packets, and acknowledgements in the order of the configuration packets. A descriptor's acknowledgement leaves before the result of its data packet. Otherwise the interleaving of acknowledgements and results is free, and a checker must compare the two kinds as separate ordered streams.
+Results leave in the order of the data packets, and acknowledgements in the order of the configuration packets. A descriptor's acknowledgement leaves before the result of its data packet. An answer can leave before the last beat of its packet, once its outcome is known. Otherwise the interleaving of acknowledgements and results is free, and a checker must compare the two kinds as separate ordered streams.
 
 Shared resources
 ~~~~~~~~~~~~~~~~
@@ -199,9 +199,9 @@ Egress                      An acknowledgement and a result that are ready in th
 Rates
 -----
 
-Ingress can accept one beat a cycle. Sustained back-to-back one-PRB, one-symbol allocations, each descriptor directly ahead of its data, give one result every 32 cycles, which is the search time of one UCI. Larger allocations run at the ingress rate: back-to-back 16-PRB, two-symbol allocations with hopping see no ingress stall during data.
+Ingress can accept one beat a cycle. Sustained back-to-back one-PRB, one-symbol allocations, each descriptor directly ahead of its data, give one result every 32 cycles at L = 1, the search time of one UCI, and every 30 cycles at L = 2, the time that combining takes for such an allocation. Larger allocations run at the ingress rate: back-to-back 16-PRB, two-symbol allocations with hopping see no ingress stall during data.
 
 Reset
 -----
 
-``rst_n`` must be held low for at least eight clock cycles. It passes a two-stage synchronizer, and the reset takes effect two rising edges after ``rst_n`` falls. From that cycle ``s_axis_tready`` and ``m_axis_tvalid`` are low. A reset empties every queue, RE slot and ring, drops the allocations in flight, and closes the block. An ingress packet cut by the reset loses its tail under the rules above, since its remaining beats arrive as a data packet with no descriptor or as a configuration packet without bit 63. An egress packet cut by the reset ends without ``m_axis_tlast``. The first ingress beat can be accepted in the first cycle after the synchronized reset ends, and the first egress packet is the ``RESET`` status packet.
+``rst_n`` must be held low for at least eight clock cycles. It passes a two-stage synchronizer, and the reset takes effect two rising edges after ``rst_n`` falls. From that cycle ``s_axis_tready`` and ``m_axis_tvalid`` are low. A reset empties every queue, RE slot and ring, drops the allocations in flight, and closes the block. An ingress packet cut by the reset loses its tail under the rules above, since its remaining beats arrive as a data packet with no descriptor or as a configuration packet without bit 63. An egress packet cut by the reset ends without ``m_axis_tlast``. The synchronized reset ends on the second rising edge after ``rst_n`` rises, and ``s_axis_tready`` is high from the third. The first egress packet is the ``RESET`` status packet.

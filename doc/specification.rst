@@ -37,7 +37,7 @@ The DMRS of symbol l of the allocation follows TS 38.211 section 6.4.1.3.2 with 
 
 Scrambling follows TS 38.211 section 6.3.2.5.1 with c_init = n_RNTI 2^15 + n_ID, over E = 16 nPRB nSymb bits. Symbol 1 starts at bit 16 nPRB, so its state starts at n = 1600 + 16 nPRB.
 
-pucch_seqgen computes the four start states (DMRS and scrambling, two symbols) from a descriptor by jump-ahead with GF(2) matrix powers. It must deliver them within 18 cycles of the descriptor's acceptance. The states are kept in a table of twelve allocation contexts in pucch_regs. A context is taken when a descriptor is queued and released when combining has read the last RE of its allocation, and the queue entry and the allocation record carry its index. Channel estimation and combining look the states up by that index, so each allocation is descrambled with its own states however many descriptors have arrived since. Twelve contexts cover the four queued descriptors and the eight RE slots.
+pucch_seqgen computes the four start states (DMRS and scrambling, two symbols) from a descriptor by jump-ahead with GF(2) matrix powers. It must deliver them within 16 cycles of the descriptor's acceptance. The states are kept in a table of twelve allocation contexts in pucch_regs. A context is taken when a descriptor is queued and released when combining has read the last RE of its allocation, and the queue entry and the allocation record carry its index. Channel estimation and combining look the states up by that index, so each allocation is descrambled with its own states however many descriptors have arrived since. Twelve contexts cover the four queued descriptors and the eight RE slots.
 
 Channel estimation
 ------------------
@@ -116,18 +116,18 @@ Every macro has one port and no write mask. The arbitration is fixed: on a bank 
 Rates
 -----
 
-==============  ============================================================================================
+==============  =================================================================================================================================
 Unit            Required rate
-==============  ============================================================================================
+==============  =================================================================================================================================
 pucch_ingress   One beat a cycle, one RE every two cycles
 pucch_seqgen    All four states of a descriptor within 16 cycles
 pucch_chest     One DMRS RE every six cycles, and a closed PRB every 24 cycles
 pucch_chol      One PRB-hop every 24 cycles, reads and writes included (16 PRBs, two symbols, hopping)
-pucch_combine   One data RE every three cycles sustained. The plan is one RE every two cycles
+pucch_combine   One data RE every three cycles sustained, and 30 cycles for a one-PRB, one-symbol allocation. The plan is one RE every two cycles
 pucch_search    One UCI every ceil(32/L) cycles, back to back, from a double-buffered input
-==============  ============================================================================================
+==============  =================================================================================================================================
 
-A one-PRB, one-symbol allocation takes 26 ingress beats, so back-to-back traffic of that shape is bound by the search at 32 cycles a UCI. Larger allocations are bound by ingress.
+A one-PRB, one-symbol allocation takes 26 ingress beats, so back-to-back traffic of that shape is bound by the search at L = 1 (32 cycles a UCI) and by combining at L = 2 (30 cycles). Larger allocations are bound by ingress.
 
 Internal interfaces
 -------------------
@@ -149,7 +149,7 @@ regs to egress              Acknowledgements: tag, status and type
 chest, chol, combine        PRB-hop counters in sched: taken and closed (chest), solved (chol), consumed (combine)
 ==========================  ===================================================================================================
 
-Records that are not decoded (``REJECTED``, ``NO_DESCRIPTOR``, ``OVERFLOW``) pass through combine and search without work, so that results keep data-packet order. ``SHORT`` and ``LONG`` allocations are decoded in full, and egress sends only their header.
+Records that are not decoded (``REJECTED``, ``NO_DESCRIPTOR``, ``OVERFLOW``) pass through combine and search without work, at a cost of about 6 cycles each at L = 1 and 8 at L = 2, so that results keep data-packet order. ``SHORT`` and ``LONG`` allocations are decoded in full, and egress sends only their header.
 
 Floorplan
 ---------

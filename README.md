@@ -24,8 +24,8 @@ Figures come from run 030's whole sign-off (`make signoff` at commit d0be06e, a 
 |---|---|---|---|---|
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, lock among them (runs/030-signoff.txt); SIGNOFF PASS, 29 passed in the release run (runs/030-release.txt) | 030 sign-off | d0be06e |
 | Function | every bench run bit-exact against the model | 11 of 11 runs pass on the RTL, `test=pauses` among them; gatesim 22 of 22 on the netlists | 030 sign-off, CI | d0be06e |
-| Setup at SS, TT and FF, both modes | 941 ps (10 ns in shift), slack at least 0 | passes every corner and mode, +33.3 ps at SS (m_axis_tready to egress.out_gate) | 030 sign-off | d0be06e |
-| Hold at SS, TT and FF, both modes | slack at least 0 | passes: +5.0 ps at FF (search.current_tag[7] to regs.context_scrambling0[282]), +13.8 at TT, +20.4 at SS (runs/030-paths.txt) | 030 sign-off | d0be06e |
+| Setup at SS, TT and FF, both modes | 941 ps (10 ns in shift), slack at least 0 | passes every corner and mode, +33.3 ps at SS (m_axis_tready to egress.out_gate); slacks of paths into and out of the memories are estimates (typical-only views, derated by 10%), the worst at a memory input +53.1 ps at SS (estimate memory, sign-off's endpoint table) | 030 sign-off | d0be06e |
+| Hold at SS, TT and FF, both modes | slack at least 0 | passes: +5.0 ps at FF (search.current_tag[7] to regs.context_scrambling0[282]), +13.8 at TT, +20.4 at SS (runs/030-paths.txt); slacks of paths into and out of the memories are estimates (typical-only views, derated by 10%), the worst at a memory input +8.1 ps at FF (covariance memory, sign-off's endpoint table) | 030 sign-off | d0be06e |
 | Hold buffers | a small fraction of run 017's 10,148 | 4,145 (3,838 after the tree, 307 at global route), then 6 Vt swaps in the ECO | 030 | d0be06e |
 | Port registers against the mean register clock | within 47.05 ps at every corner | passes; at most 37.3 ps at SS, 25.1 at TT, 22.3 at FF | 030 sign-off | d0be06e |
 | Clock insertion | about 300 ps planned | mean register arrival 370.8 ps at SS (319.5 to 467.1), 280.3 at TT, 230.1 at FF; memories 37 to 58 ps ahead of the mean at SS (runs/030-clock-insertion.txt) | 030 | d0be06e |
@@ -45,7 +45,7 @@ Figures come from run 030's whole sign-off (`make signoff` at commit d0be06e, a 
 | Scan | eight chains within 5% | 8 chains of 2,663 flops, all eight shift without mismatch on the final netlist | 030 check-final, scan-shift | d0be06e |
 | Reset | no control output unknown after reset | 0 unknown samples in 620 cycles on the synthesized netlist | 030 xprop | d0be06e |
 | Gate simulation, equivalence | every bench run on the netlists; RTL, synthesized and final netlists equal | gatesim 22 of 22, equiv 6 of 6, rtl 7 of 7 | 030 sign-off | d0be06e |
-| DRC, LVS | no marker beyond a stock block's; clean | drc 3 of 3, lvs 7 of 7 | 030 sign-off | d0be06e |
+| DRC, LVS | no marker beyond a stock block's; clean | drc 3 of 3 on 122 of the die's 609 windows, the fifth that sign-off's deck checks on a die of this size (the same windows in every recorded run); lvs 7 of 7 | 030 sign-off | d0be06e |
 | Idle power | at most 15% of full load at TT | idle 3.829 mW, full load 66.291 mW of standard cells, 5.8% (runs/power-030.txt); sign-off power passes (124.13 mW) | 030 | d0be06e |
 | CI | about 20 minutes | `.ci/run` in a clean clone with an empty HOME: 16 min 15 s on 6 of the machine's 15 cores, beside run 030's early stages, passing | rehearsal | d0be06e |
 
@@ -53,7 +53,7 @@ Figures come from run 030's whole sign-off (`make signoff` at commit d0be06e, a 
 
 RTL freeze: the RTL was frozen at commit 5554947. Each change since has its reason from a report: pucch_regs keeps the first beat of a configuration packet in first_hold (commit 21fa299, run 011's placement), the register names pair with the netlist (commit c542d31, runs/015), controls with many loads have kept copies (commit f7623b6, runs/017), pucch_chol's channel registers, which no unit read, are removed (commit eeb3874, survivor 102), the finer clock gates take the free clock so that every gated register is one gate below the root (commit 3f09585, run 017's tree), and pucch_regs registers combine's scrambling states while ingress keeps copies of pilot_valid (commits 1f01711 and a24c742, run 019's placement, merged at d1dbe5d and first built in run 022), and combining fetches a PRB-hop's weights only once ingress has written the hop's last data RE, so that a pause of the source cannot let it read a bank word before its write (commit d0be06e, bench run pauses, first built in run 030). The interface is unchanged, and the outline is the one fixed at RTL freeze: a die of 286.524 x 204.660 um (58,640 um²) with a core of 282.204 x 200.340 um.
 
-Closed: the specification and interface, the bit-exact model, the full RTL at L = 1, the top-level bench (eleven runs, bit-exact against the model, with the DMRS handshake and scrambling-state checks of `make sim`), mutants and coverage on the RTL (both in CI), the constraints of both modes, the flow from synthesis to a routed database without router violations, fill, GDS and the hand-off views, and run 030's whole sign-off, every check passing: lock, size, design, bench, structure, coverage, placement, equiv, mutants, gatesim, lvs, grid, rtl, drc, power, parasitics, corners, crossings, exceptions, constrained, sdc, macros, routing, ir, goals, clocks, electrical and slack (frozen, antenna, rebuilt, levels, faults and record have nothing to judge in that run; runs/signoff.csv is its record). Source pauses inside a data packet: combining never reads a data RE before ingress has written it (`test=pauses`). The rebuild's memory: every stage of `make signoff` stays under 36 GB on 8 threads (runs 028, 029 and 030). The own checks passed on run 030: floorplan and scan targets (check-final 23 of 23), scan shift through all eight chains, the four-state reset simulation, the own power check (5.8% of full load), clock insertion at SS, TT and FF, and check-views, each with its failing cases. signoff/pending is empty, and tb/pending is not needed, since `test=pauses` passes.
+Closed: the specification and interface, the bit-exact model, the full RTL at L = 1, the top-level bench (eleven runs, bit-exact against the model, with the DMRS handshake and scrambling-state checks of `make sim`), mutants and coverage on the RTL (both in CI), the constraints of both modes, the flow from synthesis to a routed database without router violations, fill, GDS and the hand-off views, and run 030's whole sign-off, every check passing: lock, size, design, bench, structure, coverage, placement, equiv, mutants, gatesim, lvs, grid, rtl, drc (on 122 of the die's 609 windows), power, parasitics, corners, crossings, exceptions, constrained, sdc, macros, routing, ir, goals, clocks, electrical and slack (frozen, antenna, rebuilt, levels, faults and record have nothing to judge in that run; runs/signoff.csv is its record). Source pauses inside a data packet: combining never reads a data RE before ingress has written it (`test=pauses`). The rebuild's memory: every stage of `make signoff` stays under 36 GB on 8 threads (runs 028, 029 and 030). The own checks passed on run 030: floorplan and scan targets (check-final 23 of 23; in CI the same check holds `SCAN_CHAINS` to eight and judges the planned chains on the placed database), scan shift through all eight chains, the four-state reset simulation, the own power check (5.8% of full load), clock insertion at SS, TT and FF, and check-views, each with its failing cases. signoff/pending is empty, and tb/pending is not needed, since `test=pauses` passes.
 
 Open:
 - The rebuild fits in the machine's memory (closed above), but its margin rests on the router's batches: detailed routing peaks at 30.9 GB (run 030), the sign-off run at 16.6 GB and every other stage under 5 GB, of the machine's 48 GB. A clean rebuild of release 1.0 was killed at 49.0 GB (run 026); the cause and the fix are in runs/027 and above. The router still keeps each batch of workers until the batch ends, and the last batch of iteration 0 is the largest, so a denser design or a slower allocator would grow again toward that peak; `make route-memory` repeats the measurement. Two builds still should not share the machine during detailed routing.
