@@ -15,13 +15,9 @@ for file in "$floorplan" "$database"; do
   fi
 done
 
-expect() {
-  local fault=$1 item=$2
-  DAMAGE=$fault DAMAGE_IN=$database DAMAGE_OUT=$build/$fault.odb \
-    openroad -no_init -no_splash -exit tests/cases/floorplan/damage.tcl > "$build/$fault.damage.log" 2>&1
-  FLOORPLAN_DB=$floorplan PLACED_DB=$build/$fault.odb \
-    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > "$build/$fault.log" 2>&1
-  local code=$?
+# a case passes when the check exits with a failure and prints the FAIL line of its item
+judge() {
+  local code=$1 fault=$2 item=$3
   local line
   line=$(grep -E "^FAIL $item:" "$build/$fault.log")
   if [ $code -ne 0 ] && [ -n "$line" ]; then
@@ -30,6 +26,15 @@ expect() {
     echo "WRONG     $fault  expected FAIL $item, exit $code"
     failed=$((failed + 1))
   fi
+}
+
+expect() {
+  local fault=$1 item=$2
+  DAMAGE=$fault DAMAGE_IN=$database DAMAGE_OUT=$build/$fault.odb \
+    openroad -no_init -no_splash -exit tests/cases/floorplan/damage.tcl > "$build/$fault.damage.log" 2>&1
+  FLOORPLAN_DB=$floorplan PLACED_DB=$build/$fault.odb \
+    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > "$build/$fault.log" 2>&1
+  judge $? "$fault" "$item"
 }
 
 # a copy of the flow's settings with one setting off its target, judged on the databases as they are
@@ -43,15 +48,7 @@ expect_setting() {
   fi
   FLOW_SETTINGS=$build/$fault.mk FLOORPLAN_DB=$floorplan PLACED_DB=$database SCAN_STITCHED=$stitched \
     openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > "$build/$fault.log" 2>&1
-  local code=$?
-  local line
-  line=$(grep -E "^FAIL $item:" "$build/$fault.log")
-  if [ $code -ne 0 ] && [ -n "$line" ]; then
-    echo "ok        $fault  $line"
-  else
-    echo "WRONG     $fault  expected FAIL $item, exit $code"
-    failed=$((failed + 1))
-  fi
+  judge $? "$fault" "$item"
 }
 
 # CASES=settings runs only the cases that need no damaged database, as CI does on its placed database
