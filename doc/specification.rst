@@ -175,7 +175,7 @@ Clock, reset and test
 
 clk is the only functional clock, and shift mode runs it at 10 ns. Each unit has its own clock gate (``pucch_icg``) at the root of its subtree, and the gate's enable comes from a register beside it, computed one cycle ahead from the unit's own state and the valid signals of its inputs. The synchronized reset is ORed into every enable, so gated registers see every reset edge. Finer gates inside a unit (in chest, combine and seqgen) also take the free clock, and their enable is the unit's registered enable ANDed with their own, so that every gated register is exactly one gate below the root of the tree. Gates fed by a unit's gated clock would put their registers two gates and two subtrees deep, and the tree would have to delay every other register to match. The input registers of each unit's handshake stay on the ungated clock. The test enable of every gate is scan_en.
 
-The tree is built from a BUFx16f root with BUFx12 buffers, in clusters of up to 16 sinks within 20 um, with the wires estimated on M5. Leaves of 30 sinks within 40 um clocked their farthest flops at up to 66.5 ps at TT on run 020's routed wires, against the 60 ps limit. The tree builder also hangs a few registers on nets that drive the next level's buffers, where they see the whole net's wire (83.8 ps at TT on a third-level net in run 020), and now and then leaves a leaf buffer far from its sinks. After the tree, the registers of each net above the leaves, and the registers of a leaf whose clock edge exceeds 40 ps at SS on the placement's wires, move to a BUFx12 of their own at their centre, fed from the same net. The tree builder balances the ungated registers against the gated ones with a chain of delay buffers, which also carries the clock from the pin to the middle of the core. Its model leaves out most of the long last stage of the ungated tree, so the flow times the tree and takes every other buffer out of that chain, from the pin on, until the mean clock arrival of the ungated registers meets that of the gated ones. The six macro clock pins are taken off the clock net before the tree is built, so that the macros are not put on a tree of their own. Afterwards each macro gets its own BUFx16f, fed from the net of the ungated tree whose timed arrival brings the macro's pin 50 ps ahead of the mean register clock at SS and placed beside that net's driver, and a BUFx12 at its pin, which keeps the long wire off the pin's 25 fF. The lead is deliberate. The macro asks 50 ps of hold on its inputs and gives its data 218 ps after its clock, so an early macro clock needs no hold buffers ahead of the inputs and leaves the read paths more time, while the write paths, which start at a register and pass one multiplexer, have slack to spare. A macro pin (25 fF) hung on a leaf net itself slowed the clock edge at that leaf's flops to 129 ps at TT, against the 60 ps limit. As built in the released design (run 030, runs/030-clock-insertion.txt), the register clocks arrive 319.5 to 467.1 ps after the clk pin at SS, 370.8 ps on average, against the plan's insertion of about 300 ps, the memory clock pins 313.1 to 333.5 ps, and the worst register clock slew is 35.5 ps at TT.
+The tree is built from a BUFx16f root with BUFx12 buffers, in clusters of up to 16 sinks within 20 um, with the wires estimated on M5. Leaves of 30 sinks within 40 um clocked their farthest flops at up to 66.5 ps at TT on run 020's routed wires, against the 60 ps limit. The tree builder also hangs a few registers on nets that drive the next level's buffers, where they see the whole net's wire (83.8 ps at TT on a third-level net in run 020), and now and then leaves a leaf buffer far from its sinks. After the tree, the registers of each net above the leaves, and the registers of a leaf whose clock edge exceeds 40 ps at SS on the placement's wires, move to a BUFx12 of their own at their centre, fed from the same net. The tree builder balances the ungated registers against the gated ones with a chain of delay buffers, which also carries the clock from the pin to the middle of the core. Its model leaves out most of the long last stage of the ungated tree, so the flow times the tree and takes every other buffer out of that chain, from the pin on, until the mean clock arrival of the ungated registers meets that of the gated ones. The six macro clock pins are taken off the clock net before the tree is built, so that the macros are not put on a tree of their own. Afterwards each macro gets its own BUFx16f, fed from the net of the ungated tree whose timed arrival brings the macro's pin 50 ps ahead of the mean register clock at SS and placed beside that net's driver, and a BUFx12 at its pin, which keeps the long wire off the pin's 25 fF. The lead is deliberate. The macro asks 50 ps of hold on its inputs and gives its data 218 ps after its clock, so an early macro clock needs no hold buffers ahead of the inputs and leaves the read paths more time, while the write paths, which start at a register and pass one multiplexer, have slack to spare. A macro pin (25 fF) hung on a leaf net itself slowed the clock edge at that leaf's flops to 129 ps at TT, against the 60 ps limit. As built in the released design (run 031, runs/031-clock-insertion.txt), the register clocks arrive 319.5 to 467.1 ps after the clk pin at SS, 370.8 ps on average, against the plan's insertion of about 300 ps, the memory clock pins 313.1 to 333.5 ps, and the worst register clock slew is 35.5 ps at TT.
 
 The registers on the data ports must lie within 5% of the period (47 ps) of the mean register clock at every corner, because the port budgets count from that mean. The leaves in the west corner of the ungated tree, which clock the ingress input registers, and the reset synchronizer came up to 36 ps after the mean. A leaf that clocks a port register more than 20 ps late (``PORT_CLOCK_LIMIT_PS``) therefore takes its input from a tap of its own, chosen in the same timed rounds as the memory taps, with its latest port register as the point that must meet the mean. The tap's sharper edge also speeds the leaf buffer itself, by about 30 ps, so the rounds time the register and not the leaf's input. A port register that is still late after that would get a tap itself. The taps are timed on placement parasitics, and on the routed wires of run 019 they clocked the ingress input registers up to 44 ps ahead of the mean. The swap ECO therefore measures the port registers again on the extracted wires and puts each tap whose registers are more than 20 ps early, with the leaf below it, in RVT, which moves them about 30 ps later at SS without moving a cell or a wire. The clock slew limit of 60 ps at TT holds at every register clock pin. On run 020's routed wires, 15 pins missed it, up to 83.8 ps at a register on a trunk net; the tree above now keeps those cases out. As a last resort the ECO stage gives each clock net whose register pins exceed 58 ps at TT (2 ps inside the limit, since sign-off's figure equalled the flow's on run 020) a copy of its driver beside those pins, fed from the driver's input. Its incremental route reworks the whole block and has not yet completed on it (run 021), and after four tries the stage passes the database on without it.
 
@@ -204,4 +204,4 @@ Sizing
 
 The parameter ``MASKS_PER_CYCLE`` (L) is 1 by default and may be 2. The cell count per unit at the first synthesis, and the choice of L from it, are recorded in ``runs/``.
 
-The plan named about 50,000 cells. The released design (run 030, commit d0be06e) synthesizes to 118,648 cells at L = 1, of which 111,622 are logic cells and 21,306 flops, with 16,684.5 um² of standard cells before the scan swap, and the routed block holds 123,192 cells with the clock tree and the hold buffers. That is about 2.4 times the plan and inside the locked bound of 150,000. The search (about 41,000 routed cells) and the Cholesky engine (about 26,000) take more than half, and neither L = 1 nor L = 2 came near the plan (runs/002-sizing.rst); the outline above was sized from the synthesized area, not from the planned count.
+The plan named about 50,000 cells. The released design (run 031, commit 6954e65, with the RTL of commit d0be06e) synthesizes to 118,648 cells at L = 1, of which 111,622 are logic cells and 21,306 flops, with 16,684.5 um² of standard cells before the scan swap, and the routed block holds 123,192 cells with the clock tree and the hold buffers. That is about 2.4 times the plan and inside the locked bound of 150,000. The search (about 41,000 routed cells) and the Cholesky engine (about 26,000) take more than half, and neither L = 1 nor L = 2 came near the plan (runs/002-sizing.rst); the outline above was sized from the synthesized area, not from the planned count.

@@ -166,7 +166,7 @@ Idle power               ``make power``               Standard-cell power at TT 
                                                       ``test=workload``; idle at most 15% of full load
 =======================  ===========================  =================================================================  ===================================
 
-On the final database of run 030 (``make signoff`` of commit d0be06e in an empty build folder): the floorplan targets passed 23 of 23, scan shift passed on all eight chains, the four-state reset simulation passed on the synthesized netlist, the power check gave 5.8% of full load, and in ``make own-cases`` every failing input failed on its item. The verdicts on ``SCAN_CHAINS`` and on the planned chains are newer than run 030. On run 030's databases the check passed 24 of 24 in CI's form (placed database, before stitching) and 24 of 24 on the final database, and each of the two ``SCAN_CHAINS`` cases failed on its item, with the five damaged databases still failing on theirs.
+On the final database of run 031 (``make signoff`` of commit 6954e65 in an empty build folder): the floorplan targets passed 24 of 24, ``SCAN_CHAINS`` among them, scan shift passed on all eight chains, the four-state reset simulation passed on the synthesized netlist, the power check gave 5.8% of full load, and in ``make own-cases`` every failing input failed on its item, the two ``SCAN_CHAINS`` cases of the floorplan check among them. In CI's form (placed database, before stitching) the check passed 24 of 24, the planned chains among them, and both ``SCAN_CHAINS`` cases failed on their items (CI rehearsal at 6954e65).
 
 Not covered
 -----------
