@@ -221,6 +221,7 @@ ci-flow: $(OUT)/4_1_global_place.odb
 ci:
 	signoff run signoff/pucch_rx.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci
 	$(MAKE) sim
+	$(MAKE) faults
 	$(MAKE) ci-flow
 	signoff run signoff/pucch_rx.toml --early $(OUT)/4_1_global_place.odb
 	$(MAKE) check-floorplan
@@ -264,6 +265,7 @@ own-cases:
 	scripts/power/negative.sh
 	PYTHON_EXE=$(PYTHON_EXE) scripts/views/run_cases.sh
 	tests/cases/excerpt/run.sh
+	BUILD=$(OWN)/faults tests/cases/faults/run.sh
 
 # full sign-off
 # every check runs even when an earlier one fails, and the target fails if any of them did
@@ -303,9 +305,13 @@ route-memory: $(OUT)/5_groute.odb
 	cat $(MEMORY_OUT)/logs/resources.txt
 
 # cases and simulation
-.PHONY: cases sim
+.PHONY: cases sim faults
 cases:
 	python3 model/gen_cases.py
 
 sim:
 	tb/run.sh
+
+# one-line faults in a copy of the RTL, each failing the bench run written for it
+faults:
+	BUILD=$(OWN)/faults tests/cases/faults/run.sh

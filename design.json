@@ -66,7 +66,8 @@
       "+test=hopping",
       "+test=workload",
       "+test=random",
-      "+test=pauses"
+      "+test=pauses",
+      "+test=backlog"
     ]
   },
   "spec": "doc/specification.rst",

@@ -182,7 +182,7 @@ These findings come from the reports of routed builds and their sign-off runs, n
      - A mutant that inverts the load condition of ``pilot_symbol`` in pucch_ingress survives, because it shows only when a DMRS RE waits three cycles or more while its symbol ends, and no run reaches that.
      - Minor
      - The testbench checks, under ``make sim`` and in CI, the symbol bit of every DMRS RE handed from ingress to channel estimation and that no DMRS RE waits while the symbol counter moves. The mutant still survives, with the reason in :doc:`verification`.
-     - ``make sim`` (eleven runs), CI
+     - ``make sim`` (twelve runs), CI
    * - C12
      - The placed timing of run 019 misses the placed goal (-60.9 ps against -47 ps, TNS -636.5 ps) on combine.scrambling_context[1] to combine.running1[48]. Each bit of combine's context index drives about 230 selects of the twelve-entry context table in pucch_regs, across the die through three placement buffers (about 350 ps of wire and buffering). The selection takes about 265 ps more, and the selected states went straight back into combine's running states in the same cycle. A build whose clk pin sat 12 nm away placed at -26.7 ps on the same path.
      - Minor
@@ -226,3 +226,8 @@ Findings after release
      - Serious
      - Ingress pulses as it writes the last data RE of a PRB-hop, padded REs of a ``SHORT`` packet included, and combine fetches a hop's weights only while the count of hops written but not yet fetched is above zero.
      - Run ``test=pauses``, which fails on release 1.0.1 with nine wrong LLR words in its five paused allocations
+   * - F2
+     - No bench run held combining's clock gate to the record in its output register. A ``busy`` term of pucch_combine changed from ``|| soft_valid`` to ``&& soft_valid`` closes the gate once combining is idle while its last record waits for the search, and the search then takes that record again each time it is ready. ``test=workload`` and ``test=errors`` reach this state only at their ends, where the copies wait in egress for a final status that never comes, so every run passed on the fault.
+     - Minor
+     - No RTL change: the design keeps the gate open. The bench run ``test=backlog`` sends allocations after a backlog in front of the search, and ``make faults`` checks that it fails on the fault.
+     - Run ``test=backlog``: passes on the RTL; on the fault, the allocation with tag 0x1A and those after it leave with the result of tag 0x19 (``make faults``, in CI)

@@ -124,6 +124,10 @@ Every run starts with ``rst_n`` low for at least eight cycles and sends a start 
      - Eleven allocations in which the source holds ``s_axis_tvalid`` low for 400 to 600 cycles inside the data packet, longer than the weight solve: before the last RE of a PRB-hop in a one-PRB one-symbol allocation, in a middle PRB of a four-PRB allocation, in symbol 1 of a two-symbol allocation without hopping and in both hops of two-symbol hopping allocations (once between the RE's two beats), then the same shapes paused before DMRS REs and other data REs, and pauses of 100 cycles. Four more packets pause before the last beat of short packets and before the last RE and the cut beats of long ones, and a plain allocation follows them.
      - F1
      - Source pauses
+   * - ``test=backlog``
+     - Twenty-four back-to-back one-PRB, one-symbol allocations, each descriptor directly ahead of its data, egress always ready. Ingress brings one every 26 cycles and the search needs 32, so records queue in front of the search, and the last one waits in combining's output register after combining has gone idle. After 300 quiet cycles one more allocation follows, then three back-to-back. Egress is then held for 800 cycles while six one-symbol allocations of one, two and four PRBs arrive, and after another 300 quiet cycles two more allocations follow. Every allocation after a backlog must get its own result.
+     - F2
+     - Result packets, rates
 
 Every run also prints ``FIGURE cycles``. The stall limit of ``test=mixed`` follows from the rates: a 26-beat UCI is searched in 32 cycles, so ingress must wait six cycles per one-PRB UCI once the RE slots are full, and one search time is allowed for the large allocation ahead of them.
 
@@ -131,10 +135,14 @@ The idle and load windows of ``test=workload`` feed the power check. The idle wi
 
 The loader of pucch_chol rounds the eight estimate sums of a PRB-hop (real and imaginary part of four streams) to 16-bit channel parts, and its loop gives every part its own saturation logic, so a mutant of one limit shows only when that part saturates. A part exceeds 0x7FFF only when its pilot products are within a few LSBs of their largest value, 2^16, where the rounding carry reaches the high bits. It never falls below -2^15, which is the part of the most negative sum. The stream must therefore be at full scale, in phase with the DMRS for a real part and turned by j for an imaginary part. In these allocations that stream dominates the combined value, and the limit 0x8000 in place of 0x7FFF reverses every soft value. Only the LLR of a_0 changes, which is zero for K = 11 at E = 16, so the eight allocations use K of 3 to 10. Survivor 12 of the draw on commit 6f3d3e1 forced the limit to 0x8000 for the imaginary part of stream 3 alone (bits 127:112 of the loader's ``channel``), while the run then saturated only the real part of stream 0. A copy of the RTL with the limit forced for any one of the eight parts fails ``test=registers``.
 
+Combining's clock gate stays open while its output register holds a record that the search has not taken: ``soft_valid`` is a term of the enable ``busy`` in pucch_combine. At the end of a burst the last record waits there after combining has gone idle, so that term alone keeps the gate open. Without it the gate closes, the output register keeps its valid flag when the search takes the record, and the search takes the same record again each time it is ready, about every 32 cycles. The copies wait in egress for a final status, which only a later decoded allocation queues, so a run that ends there shows nothing at the ports: ``test=workload`` and ``test=errors`` end in this state. The next allocation leaves with a copy's result under the old tag. ``test=backlog`` sends allocations after such a backlog. ``make faults`` (tests/cases/faults/run.sh) puts the fault into a copy of the RTL, ``&& soft_valid`` in place of ``|| soft_valid`` at the end of ``busy``, where ``&&`` binds to ``slot_release`` alone, and checks that ``test=backlog`` fails on it: from result 24 on, the allocation with tag 0x1A and those after it get the result of tag 0x19, the last of the burst. The same run passes on the unchanged copy, and the other eleven runs pass on the fault.
+
 Running
 -------
 
 ``make cases`` runs the generator, and ``make sim`` (``tb/run.sh``) builds the bench with Verilator from ``rtl/*.sv``, ``tb/models/*.sv`` and ``tb/cells/*.sv`` and runs every case, or the cases named as arguments, with logs in ``build/tb/``. The build uses the options of sign-off (``--timing``, ``-O1``, unique initial values) and defines ``PUCCH_RX_RTL``, which sign-off does not, so the internal checks are compiled only here. ``make ci`` runs ``make sim`` after sign-off's bench. In sign-off each plusargs entry above is one run, with ``+period_ns=0.941`` added.
+
+``make faults`` (tests/cases/faults/run.sh, also in ``make ci`` and ``make own-cases``) copies the RTL, the bench and the cases into ``build/own/faults/``, puts one fault into each copy, and builds and runs there the bench run written for that fault. Each entry names the file, the line, the text that must stand there once and its replacement, the verdict the run must give, and a text of its first mismatch. A control entry changes nothing and must pass. An entry whose text is not on its line, a copy with any other change, a wrong verdict or another first mismatch fails the script, which ends with ``fault cases pass`` or the count of wrong entries. The RTL of the checkout is not changed.
 
 Checks outside the bench
 ------------------------
@@ -180,7 +188,7 @@ Not covered
 - Latency of a result, other than through the throughput and stall figures.
 - Timing (R8) and floorplan (R10) items, which are covered by flow runs.
 - Scan stitching in CI. CI judges the chains that the flow's shares (flow/scripts/scan_shares.tcl) give the placed scan flops. A change to the stitching in flow/scripts/scan.tcl that left those shares shows only in ``make check-final``, after the clock tree.
-- The symbol bit of a DMRS RE that waits in ingress for three cycles or more while its symbol ends. A surviving mutant inverts the load condition of ``pilot_symbol`` in pucch_ingress, which then reloads from the symbol counter in every cycle in which ingress waits for the first beat of an RE and in every cycle in which a DMRS RE waits for channel estimation. An RE taken at once therefore keeps the right bit, and a waiting RE is passed on with the counter's value of the cycle before. The counter moves only on the second beat of subcarrier 11 of the last PRB, and ingress stops at a DMRS RE while the one before it waits, so only the RE on subcarrier 10 of the last PRB can see the change. With a beat in every cycle the counter moves at the end of the second cycle after that RE is offered, and the mutant passes the wrong symbol only if the RE still waits in the third cycle. The RE waits while the DMRS queue of channel estimation (four entries) still holds the subcarrier-10 RE of the PRB before, which starts once the covariance job ahead of it reaches quantity 14. That job is latest when the allocation before is a one-PRB, two-symbol allocation without hopping whose first-symbol job waits for an estimate entry. The full ring also holds ingress at a DMRS RE of the next allocation, and once the entry is given the second-symbol job waits about six cycles more for the diagonal word of the entry that it merges into. Counted from the restart of ingress, the subcarrier-10 RE of the next allocation's second symbol then waits two cycles. ``test=large`` contains this sequence. A simulation search over more than 2,000 generated sequences (full rings, held and throttled egress, queued descriptors, allocations of one to sixteen PRBs), with a monitor on the DMRS handshake inside ingress, found no longer wait at subcarrier 10 and no RE passed on with a changed bit, so the mutant is not seen at the ports. The testbench checks both conditions on the DMRS handshake from pucch_ingress to pucch_chest when ``tb/run.sh`` builds it, with ``PUCCH_RX_RTL`` defined. A run fails when a DMRS RE is handed over with another symbol bit than the symbol counter held at its first beat, or when a DMRS RE still waits at the handshake in a cycle in which the counter differs from its symbol, which can first happen in its third cycle of waiting. In the ten runs other than ``test=pauses`` about 10,400 DMRS REs are handed over, and only the one RE of ``test=large`` described above is taken after the counter has moved, in its third cycle. No run reaches the condition, so the mutant still survives. Sign-off does not compile these checks, because it accepts no reference into ``dut`` and also runs the testbench on flat netlists, where these names do not exist.
+- The symbol bit of a DMRS RE that waits in ingress for three cycles or more while its symbol ends. A surviving mutant inverts the load condition of ``pilot_symbol`` in pucch_ingress, which then reloads from the symbol counter in every cycle in which ingress waits for the first beat of an RE and in every cycle in which a DMRS RE waits for channel estimation. An RE taken at once therefore keeps the right bit, and a waiting RE is passed on with the counter's value of the cycle before. The counter moves only on the second beat of subcarrier 11 of the last PRB, and ingress stops at a DMRS RE while the one before it waits, so only the RE on subcarrier 10 of the last PRB can see the change. With a beat in every cycle the counter moves at the end of the second cycle after that RE is offered, and the mutant passes the wrong symbol only if the RE still waits in the third cycle. The RE waits while the DMRS queue of channel estimation (four entries) still holds the subcarrier-10 RE of the PRB before, which starts once the covariance job ahead of it reaches quantity 14. That job is latest when the allocation before is a one-PRB, two-symbol allocation without hopping whose first-symbol job waits for an estimate entry. The full ring also holds ingress at a DMRS RE of the next allocation, and once the entry is given the second-symbol job waits about six cycles more for the diagonal word of the entry that it merges into. Counted from the restart of ingress, the subcarrier-10 RE of the next allocation's second symbol then waits two cycles. ``test=large`` contains this sequence. A simulation search over more than 2,000 generated sequences (full rings, held and throttled egress, queued descriptors, allocations of one to sixteen PRBs), with a monitor on the DMRS handshake inside ingress, found no longer wait at subcarrier 10 and no RE passed on with a changed bit, so the mutant is not seen at the ports. The testbench checks both conditions on the DMRS handshake from pucch_ingress to pucch_chest when ``tb/run.sh`` builds it, with ``PUCCH_RX_RTL`` defined. A run fails when a DMRS RE is handed over with another symbol bit than the symbol counter held at its first beat, or when a DMRS RE still waits at the handshake in a cycle in which the counter differs from its symbol, which can first happen in its third cycle of waiting. In the eleven runs other than ``test=pauses`` about 10,600 DMRS REs are handed over, and only the one RE of ``test=large`` described above is taken after the counter has moved, in its third cycle. No run reaches the condition, so the mutant still survives. Sign-off does not compile these checks, because it accepts no reference into ``dut`` and also runs the testbench on flat netlists, where these names do not exist.
 - The fetch term of combine's count of written hops. The count steps down on ``fetch_return`` ANDed with combine's registered clock enable, and that enable is always high while ``fetch_return`` is, because combine is then reading. A mutant that drops the enable from that term is therefore equivalent and would survive if drawn. The short and long packets of ``test=pauses`` check only that the block carries on after them, since their results carry no LLRs that an early read could change.
 - Saturation of covariance mantissas. For one symbol, R is a sum of outer products, so no part of an off-diagonal value exceeds the largest diagonal value, which is below 2^(13+e_R), and no rounded part exceeds 2^13. In the two-symbol merge, each stored first-symbol part is within 2^(e-1) of its exact value, where e is the first symbol's exponent, and the merged exponent is at least e. A rounded part of the merged sum is then at most 2^13 + 1 = 8193 in magnitude, so the ``sat_15`` limits of 16383 and -16384 are never reached. A surviving mutant drops the test of bits 14:0 from the upper limit of pucch_chest_normalize. That test decides only a shifted value of 0x7FFF, that is a part that rounds to 2^14, which needs a part of about twice the largest diagonal value, so the mutant changes no output. The estimate sums take another path (``sat_20`` of the exact value) and do not pass this normalizer.
 - The full flag of the egress final-status queue, which has 16 entries. A decoded allocation's status is queued at its last RE and leaves with its result header. In between, the allocation holds an RE slot (eight of them) or sits in combining (one draining, one output register), in the search (input register, two UCIs in the pipeline, result register) or in the egress result register. At most 15 statuses are therefore pending, and the flag, which clears at 16, never does. A mutant that holds it high differs only at 16 pending statuses and survives. The last stretch of ``test=errors`` keeps 15 statuses pending for most of its hold, and a status queue that loses an entry at that depth fails it.

@@ -858,9 +858,42 @@ def pauses():
     case.write_files()
 
 
+def backlog():
+    """Allocations that arrive after the search has worked off a backlog.
+
+    Ingress brings a one-PRB, one-symbol allocation every 26 cycles and the search needs 32, so a
+    burst at full rate leaves records queued in front of the search, the last of them in combining's
+    output register after combining has gone idle. The allocations that follow each backlog must get
+    their own results.
+    """
+    case = Case("backlog", 12)
+    case.ready(100)
+    case.start()
+    case.drain()
+    # a burst at full rate, a quiet stretch, then allocations one at a time and in a burst
+    for _ in range(24):
+        case.allocation(case.random_descriptor(1, 1, 0), gaps=False)
+    case.drain()
+    case.wait(300)
+    case.allocation(case.random_descriptor(1, 1, 0), gaps=False)
+    case.drain()
+    for _ in range(3):
+        case.allocation(case.random_descriptor(1, 1, 0), gaps=False)
+    case.drain()
+    # a backlog behind a held egress, with records of several sizes
+    case.hold(800)
+    for n_prb in (1, 2, 1, 4, 1, 1):
+        case.allocation(case.random_descriptor(n_prb, 1, 0), gaps=False)
+    case.drain()
+    case.wait(300)
+    for _ in range(2):
+        case.allocation(case.random_descriptor(1, 1, 0), gaps=False)
+    case.write_files()
+
+
 RUNS = {"shapes": shapes, "codes": codes, "errors": errors, "registers": registers, "reset": resets,
         "large": large, "mixed": mixed, "hopping": hopping, "workload": workload, "random": traffic,
-        "pauses": pauses}
+        "pauses": pauses, "backlog": backlog}
 
 
 def main(names):

@@ -54,7 +54,7 @@ Figures come from run 031's whole sign-off (`make signoff` at commit 6954e65, a 
 
 RTL freeze: the RTL was frozen at commit 5554947. Each change since has its reason from a report: pucch_regs keeps the first beat of a configuration packet in first_hold (commit 21fa299, run 011's placement), the register names pair with the netlist (commit c542d31, runs/015), controls with many loads have kept copies (commit f7623b6, runs/017), pucch_chol's channel registers, which no unit read, are removed (commit eeb3874, survivor 102), the finer clock gates take the free clock so that every gated register is one gate below the root (commit 3f09585, run 017's tree), and pucch_regs registers combine's scrambling states while ingress keeps copies of pilot_valid (commits 1f01711 and a24c742, run 019's placement, merged at d1dbe5d and first built in run 022), and combining fetches a PRB-hop's weights only once ingress has written the hop's last data RE, so that a pause of the source cannot let it read a bank word before its write (commit d0be06e, bench run pauses, first built in run 030). The interface is unchanged, and the outline is the one fixed at RTL freeze: a die of 286.524 x 204.660 um (58,640 um²) with a core of 282.204 x 200.340 um.
 
-Closed: the specification and interface, the bit-exact model, the full RTL at L = 1, the top-level bench (eleven runs, bit-exact against the model, with the DMRS handshake and scrambling-state checks of `make sim`), mutants and coverage on the RTL (both in CI), the constraints of both modes, the flow from synthesis to a routed database without router violations, fill, GDS and the hand-off views, and run 031's whole sign-off, every check passing: lock, size, design, bench, structure, coverage, placement, equiv, mutants, gatesim, lvs, grid, rtl, drc (on 122 of the die's 609 windows), power, parasitics, corners, crossings, exceptions, constrained, sdc, macros, routing, ir, goals, clocks, electrical and slack (frozen, antenna, rebuilt, levels, faults and record have nothing to judge in that run; runs/signoff.csv is its record). Source pauses inside a data packet: combining never reads a data RE before ingress has written it (`test=pauses`). The rebuild's memory: every stage of `make signoff` stays under 36 GB on 8 threads (runs 028 to 031). The own checks passed on run 031: floorplan and scan targets (check-final 24 of 24, `SCAN_CHAINS` among them; in CI the same check holds `SCAN_CHAINS` to eight and judges the planned chains on the placed database), scan shift through all eight chains, the four-state reset simulation, the own power check (5.8% of full load), clock insertion at SS, TT and FF, and check-views, each with its failing cases. signoff/pending is empty, and tb/pending is not needed, since `test=pauses` passes.
+Closed: the specification and interface, the bit-exact model, the full RTL at L = 1, the top-level bench (twelve runs, bit-exact against the model, with the DMRS handshake and scrambling-state checks of `make sim`, and `make faults`, in which `test=backlog` fails on a combining clock gate that closes while a record waits for the search), mutants and coverage on the RTL (both in CI), the constraints of both modes, the flow from synthesis to a routed database without router violations, fill, GDS and the hand-off views, and run 031's whole sign-off, every check passing: lock, size, design, bench, structure, coverage, placement, equiv, mutants, gatesim, lvs, grid, rtl, drc (on 122 of the die's 609 windows), power, parasitics, corners, crossings, exceptions, constrained, sdc, macros, routing, ir, goals, clocks, electrical and slack (frozen, antenna, rebuilt, levels, faults and record have nothing to judge in that run; runs/signoff.csv is its record). Source pauses inside a data packet: combining never reads a data RE before ingress has written it (`test=pauses`). The rebuild's memory: every stage of `make signoff` stays under 36 GB on 8 threads (runs 028 to 031). The own checks passed on run 031: floorplan and scan targets (check-final 24 of 24, `SCAN_CHAINS` among them; in CI the same check holds `SCAN_CHAINS` to eight and judges the planned chains on the placed database), scan shift through all eight chains, the four-state reset simulation, the own power check (5.8% of full load), clock insertion at SS, TT and FF, and check-views, each with its failing cases. signoff/pending is empty, and tb/pending is not needed, since `test=pauses` passes.
 
 Open:
 - The rebuild fits in the machine's memory (closed above), but its margin rests on the router's batches: detailed routing peaks at 30.9 GB (runs 030 and 031), the sign-off run at 16.6 GB (run 030; 15.6 GB in run 031) and every other stage under 5 GB, of the machine's 48 GB. A clean rebuild of release 1.0 was killed at 49.0 GB (run 026); the cause and the fix are in runs/027 and above. The router still keeps each batch of workers until the batch ends, and the last batch of iteration 0 is the largest, so a denser design or a slower allocator would grow again toward that peak; `make route-memory` repeats the measurement. Two builds still should not share the machine during detailed routing.
@@ -87,7 +87,7 @@ The project needs GNU make, Python 3, Yosys with read_slang, OpenROAD with OpenS
 
 | Command | Does |
 |---|---|
-| `make ci` | The test command: sign-off of lock, design, bench, mutants and coverage, `make sim` (the bench with its checks inside ingress), the flow through global placement with its checks, early sign-off on the placed database, the floorplan check (the flow's settings, `SCAN_CHAINS` among them, and the chains that the flow's shares give the placed scan flops) with its two cases of `SCAN_CHAINS` at 7, and the cases of the sign-off excerpt script |
+| `make ci` | The test command: sign-off of lock, design, bench, mutants and coverage, `make sim` (the bench with its checks inside ingress), `make faults`, the flow through global placement with its checks, early sign-off on the placed database, the floorplan check (the flow's settings, `SCAN_CHAINS` among them, and the chains that the flow's shares give the placed scan flops) with its two cases of `SCAN_CHAINS` at 7, and the cases of the sign-off excerpt script |
 | `make views` | Every stage from synthesis to the routed database, GDS and the hand-off views in build/flow/views (`make view-database`, `view-netlist`, `view-lef`, `view-liberty`, `view-spef`, `view-sdc` and `view-gds` build one kind); `make check-views` reads them back; `make final-image` draws the routed signal layers |
 | `make signoff` | `make views`, then the whole sign-off with `--record` in the background while the own checks run (check-final, scan-shift, xprop, power, clock-insertion, check-views, own-cases); the sign-off log is printed at the end |
 | `make clock-insertion` | The clock arrival at the registers, the memories and the port registers at SS, TT and FF, one OpenROAD session a corner, for the integration notes |
@@ -95,5 +95,6 @@ The project needs GNU make, Python 3, Yosys with read_slang, OpenROAD with OpenS
 | `make route-memory` | Detailed routing of a copy of build/flow/5_groute.odb with the memory probes of scripts/memory preloaded (MEMORY_MALLOC=jemalloc or glibc, MEMORY_THREADS, MEMORY_ITERATIONS), for the memory traces of runs/027 |
 | `make cases` | Regenerates tests/cases from the model |
 | `make sim` | Builds the bench with Verilator and runs every case |
+| `make faults` | Puts each one-line fault of tests/cases/faults/run.sh into a copy of the RTL and checks that the bench run written for it fails there, and that the unchanged copy passes |
 
 Stages: synth, floorplan, pdn, global_place, place, cts, scan, repair, groute, route, eco, final, views. Each saves its database in build/flow and reruns only when the content of its inputs changes.
