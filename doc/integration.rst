@@ -123,9 +123,9 @@ Each rail has 13 supply pins on M9, stripes of 1.6 um running north to south ove
 
 The specification's static IR drop limit is 2% of the supply on each rail, and the drops of the block and the parent add. Sign-off measured the block with the macros counted at 8 mW for each RE bank, 5 mW for the estimate memory and 3 mW for the covariance memory.
 
-Sign-off's static analysis of run 031, with the supplies ideal at the block's M9 pins, gives a worst drop of 11.2 mV (1.601%) on VDD and 9.3 mV (1.322%) on VSS, both at the supply pins of the covariance memory near the south edge. The block therefore leaves 0.40% on VDD and 0.68% on VSS of the 2% to the parent's grid. The drop of the M5 straps was the limit in runs 013 and 017 (VDD 2.22% and 2.41% at a clock buffer between the west memories), and the straps are now laid at a pitch of 5.4 um.
+Sign-off's static analysis of run 032, with the supplies ideal at the block's M9 pins, gives a worst drop of 11.2 mV (1.601%) on VDD and 9.3 mV (1.322%) on VSS, both at the supply pins of the covariance memory near the south edge. The block therefore leaves 0.40% on VDD and 0.68% on VSS of the 2% to the parent's grid. The drop of the M5 straps was the limit in runs 013 and 017 (VDD 2.22% and 2.41% at a clock buffer between the west memories), and the straps are now laid at a pitch of 5.4 um.
 
-Power at TT comes from ``make power`` on the final netlist and SPEF, with the activity of the testbench's sustained one-PRB workload and of its idle window (runs/power-031.txt).
+Power at TT comes from ``make power`` on the final netlist and SPEF, with the activity of the testbench's sustained one-PRB workload and of its idle window (runs/power-032.txt).
 
 ============================  ========  =========
 Window                        Idle mW   Load mW
@@ -176,14 +176,14 @@ The GDS is the one that the final stage streamed with KLayout and the kit's laye
 What was run
 ------------
 
-On the final database of run 031, by ``make signoff`` at commit 6954e65 in an empty build folder, which repeated run 030's netlist, LEF, figures and reports byte for byte (runs/031-release-build.rst):
+On the final database of run 032, by ``make signoff`` at commit 47a1a3b in an empty build folder, which repeated the figures, worst paths and routed picture of runs 030 and 031 (runs/032-release-build.rst):
 
 - ``make views`` and ``make check-views``, which read back all 11 views and found the 155 ports in agreement.
-- The whole sign-off (runs/031-signoff.txt, figures in runs/signoff.csv), which ended SIGNOFF PASS with 28 checks passed, lock among them. Its DRC deck ran on 122 of the die's 609 windows, the fifth that the command checks on a die of this size, and every recorded run drew the same windows, so the DRC result covers those windows only. The IR drop and port skew figures above come from it, and the worst paths of each mode and corner, taken from the release run's reports of the same build, are in runs/031-paths.txt.
-- ``signoff run signoff/pucch_rx.toml --release`` on the same build, for release 1.1.1, which ended SIGNOFF PASS with 29 checks passed (runs/031-release.txt).
-- ``make power``: gate-level build, the ``test=workload`` run at 941 ps and power at TT for both windows (runs/power-031.txt). The check's failing inputs (scripts/power/negative.sh) all failed as they must.
-- ``make clock-insertion`` at SS, TT and FF (runs/031-clock-insertion.txt), and ``make scan-shift``, which shifted data through all eight chains without a mismatch.
+- The whole sign-off (runs/032-signoff.txt, figures in runs/signoff.csv), which ended SIGNOFF PASS with 27 checks passed; lock had nothing to compare in the clean checkout, and the release run judged it. Its DRC deck ran on 122 of the die's 609 windows, the fifth that the command checks on a die of this size, and every recorded run drew the same windows, so the DRC result covers those windows only. The IR drop and port skew figures above come from it, and the worst paths of each mode and corner are in runs/032-paths.txt.
+- ``signoff run signoff/pucch_rx.toml --release`` on the same build, for release 1.1.2, which ended SIGNOFF PASS with 29 checks passed, lock among them (runs/032-release.txt).
+- ``make power``: gate-level build, the ``test=workload`` run at 941 ps and power at TT for both windows (runs/power-032.txt). The check's failing inputs (scripts/power/negative.sh) all failed as they must.
+- ``make clock-insertion`` at SS, TT and FF (runs/032-clock-insertion.txt), and ``make scan-shift``, which shifted data through all eight chains without a mismatch.
 
-Release 1.1 changes the RTL of combining and ingress, so its netlist, placement, tree and routes are new. The pin table was made by ``python3 scripts/pins_table.py --update`` on run 030's LEF. Every pin keeps its edge, but the flow's pin placer sets the positions and the choice between the edge's two layers in each build, so against release 1.0.1 the ingress pins moved about 8 um north on the west edge, the egress pins about 6 to 8 um north on the east edge, rst_n and scan_out moved along the south edge, and several pins changed between M4 and M6. Release 1.1.1 leaves the netlist as it was, and its LEF equals release 1.1's byte for byte. A parent must take release 1.1's LEF or this one in place of 1.0.1's.
+Release 1.1 changes the RTL of combining and ingress, so its netlist, placement, tree and routes are new. The pin table was made by ``python3 scripts/pins_table.py --update`` on run 030's LEF. Every pin keeps its edge, but the flow's pin placer sets the positions and the choice between the edge's two layers in each build, so against release 1.0.1 the ingress pins moved about 8 um north on the west edge, the egress pins about 6 to 8 um north on the east edge, rst_n and scan_out moved along the south edge, and several pins changed between M4 and M6. Release 1.1.1 leaves the netlist as it was, and its LEF equals release 1.1's byte for byte. Release 1.1.2 changes only the bench and repeats their figures and routed picture; its LEF was not compared with theirs. A parent must take the LEF of the release it uses in place of 1.0.1's.
 
 Nothing was run at the level of the accelerator: neither the parent's tree against the block's insertion delay, nor four copies timed together, nor the drop of the parent's grid. Power was measured at TT only, from a run without cell delays, so glitch power is left out. The memories' power and the arrivals at their clock pins rest on typical-only views and are estimates.

@@ -204,4 +204,4 @@ Sizing
 
 The parameter ``MASKS_PER_CYCLE`` (L) is 1 by default and may be 2. The cell count per unit at the first synthesis, and the choice of L from it, are recorded in ``runs/``.
 
-The plan named about 50,000 cells. The released design (run 031, commit 6954e65, with the RTL of commit d0be06e) synthesizes to 118,648 cells at L = 1, of which 111,622 are logic cells and 21,306 flops, with 16,684.5 um² of standard cells before the scan swap, and the routed block holds 123,192 cells with the clock tree and the hold buffers. That is about 2.4 times the plan and inside the locked bound of 150,000. The search (about 41,000 routed cells) and the Cholesky engine (about 26,000) take more than half, and neither L = 1 nor L = 2 came near the plan (runs/002-sizing.rst); the outline above was sized from the synthesized area, not from the planned count.
+The plan named about 50,000 cells. The released design (run 032, commit 47a1a3b, with the RTL of commit d0be06e) synthesizes to 118,648 cells at L = 1, of which 111,622 are logic cells and 21,306 flops, with 16,684.5 um² of standard cells before the scan swap, and the routed block holds 123,192 cells with the clock tree and the hold buffers. That is about 2.4 times the plan and inside the locked bound of 150,000. The search (about 41,000 routed cells) and the Cholesky engine (about 26,000) take more than half, and neither L = 1 nor L = 2 came near the plan (runs/002-sizing.rst); the outline above was sized from the synthesized area, not from the planned count.

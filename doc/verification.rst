@@ -174,7 +174,7 @@ Idle power               ``make power``               Standard-cell power at TT 
                                                       ``test=workload``; idle at most 15% of full load
 =======================  ===========================  =================================================================  ===================================
 
-On the final database of run 031 (``make signoff`` of commit 6954e65 in an empty build folder): the floorplan targets passed 24 of 24, ``SCAN_CHAINS`` among them, scan shift passed on all eight chains, the four-state reset simulation passed on the synthesized netlist, the power check gave 5.8% of full load, and in ``make own-cases`` every failing input failed on its item, the two ``SCAN_CHAINS`` cases of the floorplan check among them. In CI's form (placed database, before stitching) the check passed 24 of 24, the planned chains among them, and both ``SCAN_CHAINS`` cases failed on their items (CI rehearsal at 6954e65).
+On the final database of run 032 (``make signoff`` of commit 47a1a3b in an empty build folder): the floorplan targets passed 24 of 24, ``SCAN_CHAINS`` among them, scan shift passed on all eight chains, the four-state reset simulation passed on the synthesized netlist, the power check gave 5.8% of full load, and in ``make own-cases`` every failing input failed on its item, the two ``SCAN_CHAINS`` cases of the floorplan check among them, and ``make faults`` passed its control and failed ``test=backlog`` on the ``busy`` fault at result 24. In CI's form (placed database, before stitching) the check passed 24 of 24, the planned chains among them, both ``SCAN_CHAINS`` cases failed on their items, and ``make faults`` gave the same verdicts (CI rehearsal at 47a1a3b).
 
 Not covered
 -----------
@@ -187,6 +187,7 @@ Not covered
 - Internal arbitration and memory contents, which are visible only through result values, order and ``s_axis_tready``.
 - Latency of a result, other than through the throughput and stall figures.
 - Timing (R8) and floorplan (R10) items, which are covered by flow runs.
+- Results held inside the block when a run ends. The completion check sees only the ports, so a result that waits in egress for a final status that never comes shows nothing in the quiet tail. Copies of a record left that way by a fault in combining's clock gate passed ``test=workload`` and ``test=errors``, whose loads end in that state; ``test=backlog`` sends allocations after it. Other states that hold a result inside the block at a run's end have not been searched for.
 - Scan stitching in CI. CI judges the chains that the flow's shares (flow/scripts/scan_shares.tcl) give the placed scan flops. A change to the stitching in flow/scripts/scan.tcl that left those shares shows only in ``make check-final``, after the clock tree.
 - The symbol bit of a DMRS RE that waits in ingress for three cycles or more while its symbol ends. A surviving mutant inverts the load condition of ``pilot_symbol`` in pucch_ingress, which then reloads from the symbol counter in every cycle in which ingress waits for the first beat of an RE and in every cycle in which a DMRS RE waits for channel estimation. An RE taken at once therefore keeps the right bit, and a waiting RE is passed on with the counter's value of the cycle before. The counter moves only on the second beat of subcarrier 11 of the last PRB, and ingress stops at a DMRS RE while the one before it waits, so only the RE on subcarrier 10 of the last PRB can see the change. With a beat in every cycle the counter moves at the end of the second cycle after that RE is offered, and the mutant passes the wrong symbol only if the RE still waits in the third cycle. The RE waits while the DMRS queue of channel estimation (four entries) still holds the subcarrier-10 RE of the PRB before, which starts once the covariance job ahead of it reaches quantity 14. That job is latest when the allocation before is a one-PRB, two-symbol allocation without hopping whose first-symbol job waits for an estimate entry. The full ring also holds ingress at a DMRS RE of the next allocation, and once the entry is given the second-symbol job waits about six cycles more for the diagonal word of the entry that it merges into. Counted from the restart of ingress, the subcarrier-10 RE of the next allocation's second symbol then waits two cycles. ``test=large`` contains this sequence. A simulation search over more than 2,000 generated sequences (full rings, held and throttled egress, queued descriptors, allocations of one to sixteen PRBs), with a monitor on the DMRS handshake inside ingress, found no longer wait at subcarrier 10 and no RE passed on with a changed bit, so the mutant is not seen at the ports. The testbench checks both conditions on the DMRS handshake from pucch_ingress to pucch_chest when ``tb/run.sh`` builds it, with ``PUCCH_RX_RTL`` defined. A run fails when a DMRS RE is handed over with another symbol bit than the symbol counter held at its first beat, or when a DMRS RE still waits at the handshake in a cycle in which the counter differs from its symbol, which can first happen in its third cycle of waiting. In the eleven runs other than ``test=pauses`` about 10,600 DMRS REs are handed over, and only the one RE of ``test=large`` described above is taken after the counter has moved, in its third cycle. No run reaches the condition, so the mutant still survives. Sign-off does not compile these checks, because it accepts no reference into ``dut`` and also runs the testbench on flat netlists, where these names do not exist.
 - The fetch term of combine's count of written hops. The count steps down on ``fetch_return`` ANDed with combine's registered clock enable, and that enable is always high while ``fetch_return`` is, because combine is then reading. A mutant that drops the enable from that term is therefore equivalent and would survive if drawn. The short and long packets of ``test=pauses`` check only that the block carries on after them, since their results carry no LLRs that an early read could change.
